@@ -1,0 +1,328 @@
+arauca-wfg specification
+========================
+
+arauca-wfg generates the coded, predistorted transmit samples for 64 elements of a phased-array
+ionospheric radar. Four instances sit side by side on the exciter die and drive the 256-element panel.
+Inside one instance, four hardened sample tiles (``u_tile0`` to ``u_tile3``, west to east) each emit one
+complex sample per cycle of ``clk_core`` (137.5 MHz) and serve 16 elements in turn, so every element gets
+one sample every 16 cycles (8.59 MS/s). The top level runs the pulse sequencer, four carrier NCOs, the
+envelope ramp, the feeder that fans table words out to the tiles, the loopback learner that adapts one
+element's correction per pulse, and the APB register interface.
+
+This page gives everything that is visible at the ports and in the registers. The reference model in
+``model/`` implements it bit for bit. Ports and registers are listed in :doc:`interface`.
+
+Time and the array sync bus
+---------------------------
+
+Time on the array is a 48-bit count of core cycles, driven by the array master on ``sync_in_time`` in
+every cycle and incremented by one each cycle. ``sync_in_strobe`` marks a command on ``sync_in_cmd`` in
+the same word. The instance registers the bus twice and drives it out on ``sync_out_*``, so
+``sync_out_*`` equals ``sync_in_*`` of two cycles earlier. These two registers have no reset and no clock
+gate: the bus passes through an instance in every state, including its own core reset.
+
+An instance at position ``pos_strap = p`` sees every bus word 2p cycles after instance 0. It delays its
+own copy of the bus by a further 2(3 - p) cycles behind the two pass-through registers, so all four
+instances decode each word in the same cycle, 8 cycles after instance 0 saw it at its port. The time field
+of the decoded word is the instance's **local time**. In every cycle
+
+    local time = (``sync_in_time`` at this instance's port) + 2p - 8, modulo 2^48.
+
+The strap delay registers, like the pass-through registers, have neither reset nor clock gate. Only the
+command decoder behind them is reset. ``pos_strap`` is a static strap and must not change while
+``rst_core_n`` is high.
+
+Commands
+~~~~~~~~
+
+A command acts in the cycle whose local time equals the time field of its word, in every instance.
+
+========  ======  ==============================================================================
+code      name    action at local time T
+========  ======  ==============================================================================
+0         NOP     none
+1         ARM     NCO load as for NCO_LOAD, LFSR seeded, sequence armed for the start time in
+                  ``START_TIME``; a sequence that runs stops at T first
+2         HALT    no further pulse starts; a pulse in progress at T is completed
+3         ABORT   the sequence stops at T and a pulse in progress is cut
+4         NCO_LOAD  all four NCO accumulators cleared and loaded with the shadowed frequency words
+5 to 15   --      reserved, ignored
+========  ======  ==============================================================================
+
+While the core is in reset, commands are ignored. All instances share ``rst_core_n``. Every instance acts
+on a command whose word stands at instance 0's port in the cycle in which ``rst_core_n`` rises, or later,
+because that word is decoded 8 cycles later and the core reset is released within 3 cycles of the rising
+edge. Earlier commands are ignored by every instance alike, provided that ``rst_core_n`` rose more than 5
+cycles before the command's word reached instance 0.
+
+**ARM.** ARM at local time T reads ``START_TIME`` as the first start time S0. The sequence is armed when
+(S0 - T) mod 2^48 lies between 32 (the least lead) and 2^47 - 1. With a shorter lead, or a start time in
+the past, the sequence is not armed and the event ARM_LATE is set. The NCO load and the LFSR seeding take
+place in either case.
+
+**HALT.** HALT at T when the sequence is armed but has not started yet returns it to idle. When a pulse is
+in progress at T (S <= T < S + length), the sequence stops at the end of that pulse, or at the next start
+time if that comes first. Otherwise it stops at T.
+
+**ABORT.** The sequence stops at T. A pulse in progress is cut at T, and a pending learner update is
+dropped (event LEARN_SKIPPED).
+
+The sequence **runs** from its first start time S0 until it stops. A sample of local time t is valid when
+the sequence runs at t.
+
+Sample timing
+-------------
+
+A frame is 16 cycles. The sample of local time t belongs to slot k = t mod 16, and every tile works on that
+slot in that cycle. Element e of the instance (0 to 63) is slot e mod 16 of tile e / 16, and the panel
+element is 64p + e.
+
+The sample of time t leaves the instance on ``smpN_*`` in the cycle whose local time is t + L, where
+
+    L = 11 + ceil(N / 2) = 19 cycles at N = 16 CORDIC iterations (``CORDIC_ITERATIONS``),
+
+for every element, every tile and every instance. The cycle of local time t is the sample's start-time
+match when t is the first of the element's slots at or after the pulse's start time, so L is the latency
+from the start-time match to each element's first sample (limit 22).
+
+============================  ======  ================================================
+stage                         cycles  work
+============================  ======  ================================================
+match                         1       pulse membership, offset in pulse, baud and code
+envelope                      2       ramp product (two stages), NCO and code registered
+feeder                        1       broadcast values at the tiles' edge
+tile input                    1       port registers
+phase                         1       carrier + steering + code, quadrant fold
+CORDIC                        ceil(N/2)  two iterations a stage, round and saturate
+complex multiply              3       partial products, product sums, real and imaginary sums
+round                         1       round half away from zero, saturate
+tile output                   1       port registers
+============================  ======  ================================================
+
+``smpN_valid`` is 1 for the sample of time t when the sequence runs at t. ``smpN_tag`` is t mod 16.
+``smpN_i`` and ``smpN_q`` are zero whenever ``smpN_valid`` is 0 and between pulses. ``smpN_tag`` is only
+defined while ``smpN_valid`` is 1.
+
+Pulses
+------
+
+Descriptors
+~~~~~~~~~~~
+
+The sequence is a list of 64-bit descriptors in the descriptor table, starting at entry 0. Pulse n uses
+entry n, and the entry after one with the last flag is entry 0 again, so the list repeats until HALT or
+ABORT.
+
+=======  ===========  ==================================================================
+bits     field        meaning
+=======  ===========  ==================================================================
+22:0     interval     cycles from this pulse's start to the next one; values below 32 count as 32
+33:23    bauds        pulse length in bauds; 0 gives a silent pulse that only keeps the timing
+45:34    baud_len_m1  baud length in cycles, minus one (1 to 4096 cycles)
+47:46    code_kind    0 no code, 1 stored code, 2 LFSR code, 3 reserved (taken as no code)
+55:48    code_addr    first code word of a stored code
+57:56    channel      frequency channel: NCO and coefficient set
+61:58    beam         steering set
+62       learn        the learner adapts its element during this pulse
+63       last         the next pulse uses entry 0
+=======  ===========  ==================================================================
+
+Pulse n starts at S_n. S_0 is the ARM start time and S_(n+1) = (S_n + interval_n) mod 2^48. Its length is
+len = bauds x (baud_len_m1 + 1) cycles. The sample of time t belongs to pulse n when
+(t - S_n) mod 2^48 < len and the next pulse has not started yet, so a pulse longer than its interval is cut
+at the next start. All time arithmetic is modulo 2^48, and a sequence that crosses the wrap loses no pulse.
+
+For a sample in a pulse, k = (t - S) mod 2^48 is its offset and b = floor(k / baud_len) its baud.
+
+Codes
+~~~~~
+
+The code bit c of baud b adds pi to the sample's phase when it is 1.
+
+- No code: c = 0.
+- Stored code: c is bit (b mod 32) of code word (code_addr + floor(b / 32)) mod 256.
+- LFSR code: a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1. Its state s gives
+  c = s[0] for the current baud, and steps to (s >> 1) XOR (s[0] ? 0x80200003 : 0) at the end of every
+  baud of an LFSR-coded pulse, including the last baud. ARM loads s from ``LFSR_SEED`` (0 is taken as 1).
+  Pulses of other kinds leave s alone, and so do HALT and ABORT.
+
+Envelope
+~~~~~~~~
+
+Every sample in a pulse has the amplitude
+
+    a = min(ENV_LEVEL, ENV_STEP x min(k + 1, len - k, 4095))
+
+so the pulse rises by ``ENV_STEP`` a cycle from its first sample and falls alike towards its last one.
+Outside a pulse a = 0. The CORDIC gain K = 1.6468 is removed here: the reset value of ``ENV_LEVEL`` is
+floor(32767 / K) = 19897, which brings a full-scale envelope to 16-bit full scale at the CORDIC output.
+The reset value of ``ENV_STEP`` is 0xFFFF, a rectangular pulse.
+
+Carrier NCOs
+~~~~~~~~~~~~
+
+Each frequency channel has a 32-bit phase accumulator. NCO_LOAD or ARM at local time T copies the four
+``FREQ`` shadow registers into the working frequency words and clears the accumulators, so that for
+t >= T the accumulator of channel ch holds
+
+    acc_ch(t) = F_ch x (t - T) mod 2^32.
+
+The accumulators run in every cycle, between pulses too, so a channel keeps its phase. After a core reset
+both accumulators and working words are zero until the next NCO_LOAD or ARM. Because every instance loads
+at the same local time, every instance has the same carrier phase at the same local time, wherever its APB
+writes fell. The carrier phase of a sample is acc_ch(t)[31:14], for the channel of its pulse.
+
+Tiles
+-----
+
+Phase
+~~~~~
+
+For element e of tile i at slot k, with beam b and channel ch of the pulse, the tile adds
+
+    theta = (carrier + (steer << 2) + (c << 17)) mod 2^18
+
+where steer is the 16-bit steering phase of entry (b, e) and theta counts in units of 2 pi / 2^18.
+
+CORDIC
+~~~~~~
+
+The CORDIC rotates (a, 0) by theta in N = ``CORDIC_ITERATIONS`` iterations (13 to 18 accepted, 16 built).
+The top two bits of theta select the quadrant, which sets the start vector with A = 4a: (A, 0), (0, A),
+(-A, 0) or (0, -A). The residual angle z0 = theta[15:0] << 2 then counts in units of 2 pi / 2^20.
+x and y are signed with two fractional bits and are wide enough that no input wraps. Iteration i
+(0 to N - 1) takes d = +1 when z >= 0, else -1, and computes
+
+    x' = x - d (y >>> i),  y' = y + d (x >>> i),  z' = z - d ATAN_i,  ATAN_i = round(2^20 atan(2^-i) / (2 pi)).
+
+The result is rounded to whole units, half away from zero, and saturated to [-32768, 32767]. This is the
+uncorrected sample at the output scale, which also feeds the reference tap.
+
+Correction and rounding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient (cr, ci) of element e for the pulse's channel is Q2.14 (16384 is 1.0). The tile forms the
+exact products
+
+    P_re = X cr - Y ci,  P_im = X ci + Y cr
+
+and rounds each to P / 2^14, to nearest with ties away from zero, saturated to [-32768, 32767].
+
+Loopback learner
+----------------
+
+Once per pulse with the learn flag, the learner adapts the coefficient of one element e. The element
+(``LEARN_CTRL.element``), the step shift s (``LEARN_CTRL.shift``) and the loopback delay X (``LB_DELAY``,
+16 to 4064 cycles, values outside count as the nearer end) are taken at the pulse's start time S.
+
+Reference
+~~~~~~~~~
+
+The reference of element e for sample time t (t mod 16 = e mod 16) is its CORDIC output, before the
+correction. Its reference cycle is the cycle in which that sample is at the ports, of local time t + L.
+While the sequence runs, the learner writes e's reference into its delay line once a frame, with zero
+samples between pulses.
+
+Pairing and gradient
+~~~~~~~~~~~~~~~~~~~~
+
+A loopback sample at the ``lb_*`` ports in the cycle of local time t + L + X, with ``lb_valid`` high, pairs
+with the reference of sample t when S <= t < S + len (modulo 2^48). These pairs form the window, which is
+the pulse shifted by L + X, so nothing written before the pulse can enter it. For each pair, with the
+reference r and the loopback sample l, the error is d = r - l (17 bits a part), and the two 40-bit
+accumulators, cleared at S, take in order
+
+    G_re = sat40(G_re + d_re r_re),  G_re = sat40(G_re + d_im r_im),
+    G_im = sat40(G_im + d_im r_re),  G_im = sat40(G_im - d_re r_im)
+
+where sat40 saturates to [-2^39, 2^39 - 1]. The sum is the gradient of the error power against the
+coefficient, with the loopback path's gain left out. The update therefore converges only while that path's
+phase lies within 90 degrees of zero. The loopback path must be calibrated to that before learning.
+
+Update
+~~~~~~
+
+The learner captures e's coefficient c for the pulse's channel from the feeder's first read of it in the
+pulse. When the window has closed it writes
+
+    c'_re = sat16(c_re + sat16(G_re >>> s)),  c'_im = sat16(c_im + sat16(G_im >>> s))
+
+back into the coefficient table, at local time U = S + len + L + X + 12. The next pulse must therefore
+start after U, so the least gap after a learned pulse is X + L + 13 cycles (X + 32 at N = 16). If a pulse
+starts at or before U, or ABORT or ARM acts at or before U, the update is dropped and the event
+LEARN_SKIPPED is set. HALT does not drop it. An APB
+write to the same coefficient (same channel and element) that is performed after the capture and before
+the update also drops the update and sets LEARN_CANCELLED, so that software's value stands. An APB write
+performed before the capture is captured. Otherwise LEARN_DONE is set when the update is written.
+
+Capture
+~~~~~~~
+
+The capture table keeps the first 256 loopback samples with ``lb_valid`` high from the cycle of local time
+S + L + X on, for each learned pulse, at entries 0 to 255. A later learned pulse starts over.
+
+Tables and the order of requests
+--------------------------------
+
+The seven SRAMs hold the tables below. The core's own user always comes first, and an APB access waits for
+a cycle that the core does not use.
+
+=====================  ==========  =========================================  =======================
+table                  macro       core users                                 APB
+=====================  ==========  =========================================  =======================
+descriptors            256 x 64    sequencer: one read a pulse                read, staged write
+codes                  256 x 32    sequencer: one read each 32 bauds          read, write
+steering               256 x 64    feeder: one read a cycle of a pulse         read, write (16 bits)
+coefficients 0 and 1   64 x 64     feeder: one read a cycle; learner update    read, write (32 bits)
+reference delay        256 x 32    learner: one write and one read a frame     none
+capture                256 x 32    learner: one write a loopback sample        read
+=====================  ==========  =========================================  =======================
+
+Where requests meet on one word, the outcome is as follows.
+
+- The sequencer fetches descriptor n + 1 in the first cycles after pulse n starts (and descriptor 0 at ARM).
+  An APB write to that entry that is performed before the fetch is used, a later one takes effect the next
+  time round. The same holds for code words, which are fetched ahead of the baud that needs them, so a
+  code word should not be written while a pulse that uses it can be in flight.
+- The feeder reads steering and coefficient entries only for samples inside a pulse. An APB access to
+  those tables waits for the end of the pulse's reads, so it never changes a pulse in flight.
+- The learner's update against an APB write of the same coefficient: see Update.
+- An APB read of the capture table while a capture runs returns the old or the new sample of that entry.
+- An APB access to a table that does not find a free cycle within 1024 core cycles ends with
+  ``apb_slverr`` and has no effect, and the event TABLE_TIMEOUT is set.
+
+APB and the clock crossing
+--------------------------
+
+The APB slave runs on ``clk_apb``. Every access crosses into ``clk_core`` over one four-phase request and
+acknowledge handshake, each direction through a two-stage synchronizer, with the address and data held
+stable while the request is up. A register access ends within 12 ``clk_apb`` cycles and a table access
+within 1024 ``clk_core`` cycles plus that. All registers live in the core domain.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-stage
+synchronizer. With ``scan_mode`` high the synchronizers are bypassed and the ports drive the resets.
+
+=============  ===============================================================================
+reset          effect when asserted alone
+=============  ===============================================================================
+rst_core_n     Every core register returns to its reset value, including all APB registers, the
+               NCOs and the learner. The sequence stops and every tile's pipeline is cleared, so
+               ``smpN_*`` are zero and invalid within one cycle. Table contents are kept. The sync
+               bus passes through unchanged. Every APB access ends with ``apb_slverr`` within 4
+               ``clk_apb`` cycles, and an access in flight when the reset came may or may not have
+               taken effect.
+rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low.
+               No transfer is accepted until the reset has been released. The core side keeps its
+               state. A write in flight may or may not have been performed, and the core side
+               completes its half of the handshake.
+=============  ===============================================================================
+
+Each reset must be held low for at least 120 ns, which covers 8 cycles of ``clk_apb`` and 16 of
+``clk_core`` and so clears both halves of the handshake. After ``rst_core_n`` rises the bridge sees the
+core out of reset within 4 ``clk_apb`` cycles. An access that starts before then may end with
+``apb_slverr`` (without effect) or complete normally, and later accesses complete normally. After
+``rst_apb_n`` rises, ``apb_ready`` stays low until the bridge is out of reset, so an access that starts in
+the first cycle afterwards waits and completes normally.
