@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below showed a
+failing case. The fix is in the specification (or the floorplan) and the last column names the test or run
+that covers it. A bench run is a run of the top-level bench (``+test=NAME``), and "not run yet" means the test
+or run exists only in the test plan so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - NCOs ran from each instance's own reset and took frequency words as their APB writes arrived, so a
+       2.5 MHz word written 137 cycles apart left two instances 177 degrees apart.
+     - high
+     - Shadowed frequency words, loaded with cleared accumulators by NCO_LOAD and ARM at the command's local
+       time; LFSR seeded at ARM.
+     - four-instance array test (``make test-array``), straps 0 to 3, APB writes at different times
+   * - DR-2
+     - Commands acted on arrival, 2p cycles apart, so HALT or ARM a few cycles before a start time split the
+       panel.
+     - high
+     - Each instance delays its copy of the bus by 2(3 - p) cycles and acts when the local time equals the
+       command's time.
+     - bench runs ``strap1`` to ``strap3`` and the array test
+   * - DR-3
+     - The pass-through registers were reset with the core, so one instance's reset cut the bus to the east.
+     - high
+     - Pass-through registers without reset or clock gate.
+     - bench run ``reset_core`` (``sync_out`` checked against ``sync_in`` in every cycle of every run)
+   * - DR-4
+     - The learner summed stale references, paired slots 16 cycles apart and could lose its update to the
+       next pulse or overwrite an APB write.
+     - high
+     - Delay line written every frame while running, delay counted in cycles from the reference cycle,
+       window shifted by the delay, update after the window with a least gap, skip and cancel events.
+     - bench run ``learn``
+   * - DR-5
+     - With the CORDIC gain removed in the coefficient, the reference tap needed 17 bits and the learner drove
+       the output 4.3 dB high.
+     - high
+     - Gain removed in the envelope (level 19897); CORDIC guard bit and saturation.
+     - bench run ``fullscale``
+   * - DR-6
+     - A pulse across the 48-bit wrap was lost and the next start fired early.
+     - medium
+     - All time arithmetic modulo 2^48, start found by the sign of t - S.
+     - bench run ``wrap``
+   * - DR-7
+     - A table access during a long pulse or a core reset kept ``apb_ready`` low for ever.
+     - medium
+     - Wait bound of 1024 core cycles with ``apb_slverr``; immediate ``apb_slverr`` while the core is in
+       reset.
+     - bench runs ``apb_wait`` and ``reset_core``
+   * - DR-8
+     - The top band did not close once SRAM halos were counted, and the outline was 2.48:1.
+     - high
+     - Halos counted in the band heights, outline solved at exactly 2.5:1.
+     - floorplan check in CI; top placement and global route (not run yet)
+   * - DR-9
+     - Metal1 and Metal5 both run horizontally, so a Metal5-only tile grid reached only the rails beneath it.
+     - high
+     - Vertical Metal4 straps between the Metal1 rails and the Metal5 pin straps.
+     - grid and IR checks of the sign-off run at both levels (not run yet)
+   * - DR-10
+     - About 850 wires had to cross the south SRAM row through gaps of 466 to 667 tracks.
+     - high
+     - Wrappers, arbiters, write formatting, read-back and tap select in the feeder band, about 300 wires
+       through the gaps, soft blockages over them.
+     - top global route with its congestion picture (not run yet)
+   * - DR-11
+     - 2,333 scan flops already filled 60% of the planned tile cell area.
+     - medium
+     - Tile budget raised to about 300,000 um2 of cells until synthesis measured it.
+     - first synthesis (runs/)
+   * - DR-12
+     - Eight scan pairs could not balance eight tile chains and the APB flops.
+     - medium
+     - Nine pairs: chains 0 to 7 each one tile chain and an eighth of the top's core flops, chain 8 the APB
+       flops.
+     - scan shift simulation through every chain (not run yet)
+   * - R2-1
+     - The strap delay registers were reset with the core. With all four instances released just before
+       instance 0 samples an ARM, instance 0 dropped the word in its delay line while instances 2 and 3,
+       which see it 4 and 6 cycles later, started.
+     - high
+     - Strap delay registers without reset or clock gate; only the decoder behind them is reset. The
+       specification gives the earliest command after reset release, measured at instance 0's port.
+     - array test with ARM in the cycle in which ``rst_core_n`` rises and a few cycles either side
+
+The block-LMS update with the conjugate reference converges only while the loopback path's phase lies within
+90 degrees. This is not a fault of the plan, and the specification states the condition.
