@@ -16,7 +16,8 @@ Time and the array sync bus
 ---------------------------
 
 Time on the array is a 48-bit count of core cycles, driven by the array master on ``sync_in_time`` in
-every cycle and incremented by one each cycle. ``sync_in_strobe`` marks a command on ``sync_in_cmd`` in
+every cycle and incremented by one each cycle. The master must not jump the time while a sequence is armed
+or runs. ``sync_in_strobe`` marks a command on ``sync_in_cmd`` in
 the same word. The instance registers the bus twice and drives it out on ``sync_out_*``, so
 ``sync_out_*`` equals ``sync_in_*`` of two cycles earlier. These two registers have no reset and no clock
 gate: the bus passes through an instance in every state, including its own core reset.
@@ -51,17 +52,21 @@ code      name    action at local time T
 
 While the core is in reset, commands are ignored. All instances share ``rst_core_n``. Every instance acts
 on a command whose word stands at instance 0's port in the cycle in which ``rst_core_n`` rises, or later,
-because that word is decoded 8 cycles later and the core reset is released within 3 cycles of the rising
-edge. Earlier commands are ignored by every instance alike, provided that ``rst_core_n`` rose more than 5
-cycles before the command's word reached instance 0.
+because that word is decoded 8 cycles later and the core reset is released 2 to 3 cycles after the rising
+edge. A command that reaches instance 0 more than 6 cycles before the rising edge is ignored by every
+instance alike. The master sends no command in the 6 cycles before ``rst_core_n`` rises, where the
+synchronizers of different instances may decide differently.
 
 **ARM.** ARM at local time T reads ``START_TIME`` as the first start time S0. The sequence is armed when
 (S0 - T) mod 2^48 lies between 32 (the least lead) and 2^47 - 1. With a shorter lead, or a start time in
 the past, the sequence is not armed and the event ARM_LATE is set. The NCO load and the LFSR seeding take
 place in either case.
 
+A command whose local time T equals a pulse's start time acts first, so that pulse does not start when
+the command is HALT or ABORT, and is replaced by the new sequence when it is ARM.
+
 **HALT.** HALT at T when the sequence is armed but has not started yet returns it to idle. When a pulse is
-in progress at T (S <= T < S + length), the sequence stops at the end of that pulse, or at the next start
+in progress at T (S < T < S + length), the sequence stops at the end of that pulse, or at the next start
 time if that comes first. Otherwise it stops at T.
 
 **ABORT.** The sequence stops at T. A pulse in progress is cut at T, and a pending learner update is
@@ -142,9 +147,10 @@ The code bit c of baud b adds pi to the sample's phase when it is 1.
 - No code: c = 0.
 - Stored code: c is bit (b mod 32) of code word (code_addr + floor(b / 32)) mod 256.
 - LFSR code: a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1. Its state s gives
-  c = s[0] for the current baud, and steps to (s >> 1) XOR (s[0] ? 0x80200003 : 0) at the end of every
-  baud of an LFSR-coded pulse, including the last baud. ARM loads s from ``LFSR_SEED`` (0 is taken as 1).
-  Pulses of other kinds leave s alone, and so do HALT and ABORT.
+  c = s[0] for the current baud, and steps to (s >> 1) XOR (s[0] ? 0x80200003 : 0) after the last sample
+  of every baud of an LFSR-coded pulse that is sent whole, including the pulse's last baud. A baud that the
+  next start, ABORT or ARM cuts short does not step it. ARM loads s from ``LFSR_SEED`` (0 is taken as 1),
+  and the seed wins over a step in the same cycle. Pulses of other kinds leave s alone.
 
 Envelope
 ~~~~~~~~
