@@ -84,7 +84,7 @@ element is 64p + e.
 
 The sample of time t leaves the instance on ``smpN_*`` in the cycle whose local time is t + L, where
 
-    L = 11 + ceil(N / 2) = 19 cycles at N = 16 CORDIC iterations (``CORDIC_ITERATIONS``),
+    L = 11 + ceil(N / 2) = 20 cycles at N = 18 CORDIC iterations (``CORDIC_ITERATIONS``),
 
 for every element, every tile and every instance. The cycle of local time t is the sample's start-time
 match when t is the first of the element's slots at or after the pulse's start time, so L is the latency
@@ -193,7 +193,7 @@ where steer is the 16-bit steering phase of entry (b, e) and theta counts in uni
 CORDIC
 ~~~~~~
 
-The CORDIC rotates (a, 0) by theta in N = ``CORDIC_ITERATIONS`` iterations (13 to 18 accepted, 16 built).
+The CORDIC rotates (a, 0) by theta in N = ``CORDIC_ITERATIONS`` iterations (13 to 18 accepted, 18 built).
 The top two bits of theta select the quadrant, which sets the start vector with A = 4a: (A, 0), (0, A),
 (-A, 0) or (0, -A). The residual angle z0 = theta[15:0] << 2 then counts in units of 2 pi / 2^20.
 x and y are signed with two fractional bits and are wide enough that no input wraps. Iteration i
@@ -254,7 +254,7 @@ pulse. When the window has closed it writes
     c'_re = sat16(c_re + sat16(G_re >>> s)),  c'_im = sat16(c_im + sat16(G_im >>> s))
 
 back into the coefficient table, at local time U = S + len + L + X + 12. The next pulse must therefore
-start after U, so the least gap after a learned pulse is X + L + 13 cycles (X + 32 at N = 16). If a pulse
+start after U, so the least gap after a learned pulse is X + L + 13 cycles (X + 33 at N = 18). If a pulse
 starts at or before U, or ABORT or ARM acts at or before U, the update is dropped and the event
 LEARN_SKIPPED is set. HALT does not drop it. An APB
 write to the same coefficient (same channel and element) that is performed after the capture and before

@@ -1,7 +1,7 @@
 package wfg_pkg;
 
   // CORDIC depth, accepted range 13 to 18
-  localparam int CORDIC_ITERATIONS = 16;
+  localparam int CORDIC_ITERATIONS = 18;
   localparam int CORDIC_STAGES = (CORDIC_ITERATIONS + 1) / 2;
 
   // tile pipeline, from the tile's fd_* ports to its smp_* ports

@@ -1,0 +1,760 @@
+"""Test scenarios of the top-level testbench, one per +test=NAME run."""
+
+import cmath
+import math
+import random
+
+from wfg_model import (
+    ABORT, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, CORE_PERIOD_NS, END, HALT,
+    LB_MODEL, LFSR_CODE, MARK_START, NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE,
+    SET_TIME, STORED_CODE, STRAP, SYNC_CMD, TIME_MASK, Cordic, Descriptor, Stim, apb_edge, capture_address,
+    code_address, coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
+)
+
+LATENCY = Cordic(16).latency
+MIN_RESET_PS = 120000
+
+
+def configure(iterations):
+    """Scenario gaps that depend on the pipeline follow the CORDIC iteration count."""
+    global LATENCY
+    LATENCY = Cordic(iterations).latency
+
+
+def q14(value):
+    """Complex value to a Q2.14 coefficient word, rounded and clipped to the format."""
+    def part(x):
+        return max(-32768, min(32767, round(x * 16384)))
+    return pack_iq(part(value.real), part(value.imag))
+
+
+class Builder:
+    def __init__(self, name, summary, strap=0, time0=0, seed=1):
+        self.name = name
+        self.summary = summary
+        self.strap = strap
+        self.time0 = time0 & TIME_MASK
+        self.rng = random.Random(seed)
+        self.stims = [Stim(0, SET_TIME, self.time0, "time"), Stim(0, STRAP, strap, "strap")]
+        self.now = 48
+        self.apb_hi = 0.0
+        self.timeline = []
+
+    # time
+
+    def local(self, cycle):
+        return (self.time0 + cycle + 2 * self.strap - 8) & TIME_MASK
+
+    def cycle_of(self, time):
+        return (time - self.local(0)) & TIME_MASK
+
+    def note(self, text, cycle=None):
+        self.timeline.append((self.now if cycle is None else cycle, text))
+
+    # APB
+
+    def access(self, kind, address, data=0, note="", table=False, extra_ns=0.0, at=None):
+        cycle = self.now if at is None else at
+        start = apb_edge(max(cycle * CORE_PERIOD_NS, self.apb_hi))
+        end = start + APB_ACCESS_LIMIT * APB_PERIOD_NS
+        if table:
+            end = apb_edge(end + 4 * CORE_PERIOD_NS)
+        self.apb_hi = end + extra_ns
+        stim = Stim(cycle, kind, addr=address, data=data & 0xFFFFFFFF, note=note)
+        self.stims.append(stim)
+        return stim
+
+    def write(self, address, data, note="", **options):
+        return self.access(APB_WRITE, address, data, note, table=address >= 0x1000, **options)
+
+    def read(self, address, note="", **options):
+        return self.access(APB_READ, address, 0, note, table=address >= 0x1000, **options)
+
+    def reg(self, name, value, note=""):
+        return self.write(REGISTER_ADDRESS[name], value, note or name)
+
+    def read_reg(self, name, note=""):
+        return self.read(REGISTER_ADDRESS[name], note or name)
+
+    def settle(self, margin=2):
+        self.now = max(self.now, cycle_ceil(self.apb_hi) + margin)
+        return self.now
+
+    def wait(self, cycles):
+        self.now += cycles
+        return self.now
+
+    def at(self, cycle):
+        self.now = max(self.now, cycle)
+        return self.now
+
+    # tables
+
+    def descriptor(self, entry, desc):
+        word = desc.pack()
+        self.write(desc_address(entry), word & 0xFFFFFFFF, "descriptor %d low" % entry)
+        self.write(desc_address(entry, True), word >> 32, "descriptor %d high" % entry)
+
+    def descriptors(self, descs):
+        for entry, desc in enumerate(descs):
+            self.descriptor(entry, desc)
+
+    def codes(self, first, words):
+        for offset, word in enumerate(words):
+            self.write(code_address(first + offset), word, "code word %d" % (first + offset))
+
+    def steering(self, beam, phases):
+        for element, phase in enumerate(phases):
+            self.write(steer_address(beam, element), phase, "steering %d/%d" % (beam, element))
+
+    def coefficients(self, channel, words):
+        for element, word in enumerate(words):
+            self.write(coef_address(channel, element), word, "coefficient %d/%d" % (channel, element))
+
+    def random_steering(self):
+        return [self.rng.randrange(1 << 16) for _ in range(64)]
+
+    def random_coefficients(self, low=0.5, high=0.98):
+        words = []
+        for _ in range(64):
+            value = cmath.rect(self.rng.uniform(low, high), self.rng.uniform(-math.pi, math.pi))
+            words.append(q14(value))
+        return words
+
+    # sync bus and testbench
+
+    def command(self, command, act_cycle, note=""):
+        """Send a command so that it acts in testbench cycle act_cycle."""
+        cycle = act_cycle - 8 + 2 * self.strap
+        self.stims.append(Stim(cycle, SYNC_CMD, command, note))
+        self.note("%s acts at local time %d" % (note or command, self.local(act_cycle)), act_cycle)
+        return self.local(act_cycle)
+
+    def arm(self, lead=None, note="ARM", start=None):
+        """Write START_TIME and send ARM with the given lead (or for a given start); returns the start time."""
+        self.settle(4)
+        low = self.reg("START_TIME_LO", 0)
+        high = self.reg("START_TIME_HI", 0)
+        act = self.settle(4) + 8
+        if start is None:
+            start = self.local(act) + lead
+        start &= TIME_MASK
+        low.data, high.data = start & 0xFFFFFFFF, start >> 32
+        self.command(ARM, act, "%s, lead %d" % (note, (start - self.local(act)) & TIME_MASK))
+        self.now = act
+        return start
+
+    def set_time0(self, time0):
+        """Move the run's time; only before anything has used the local time."""
+        self.time0 = time0 & TIME_MASK
+        self.stims[0].payload = self.time0
+
+    def mark(self, start):
+        self.stims.append(Stim(self.now, MARK_START, start & TIME_MASK, "pulse start"))
+
+    def loopback(self, element, delay, gain, enable=True):
+        g = q14(gain) if enable else 0
+        payload = element | delay << 6 | (g & 0xFFFF) << 18 | (g >> 16) << 34 | int(enable) << 50
+        self.stims.append(Stim(self.now, LB_MODEL, payload, "loopback model"))
+
+    def reset(self, domain, cycle, offset_ps, length_ps=MIN_RESET_PS):
+        kind = RESET_CORE if domain == "core" else RESET_APB
+        self.stims.append(Stim(cycle, kind, length_ps | offset_ps << 32, "%s reset" % domain))
+        release = cycle * CORE_PERIOD_NS + (offset_ps + length_ps) / 1000.0
+        # an access in flight can end only after the bridge is out of reset again
+        self.apb_hi = max(self.apb_hi, release + 20 * APB_PERIOD_NS)
+        self.note("%s reset for %d ps" % (domain, length_ps), cycle)
+        return release
+
+    def end(self, margin=64):
+        self.settle(margin)
+        self.stims.append(Stim(self.now, END, 0, "end"))
+        return self.now
+
+
+def first_cycle_after(release_ns):
+    return int(math.ceil(release_ns / CORE_PERIOD_NS))
+
+
+def frequency(megahertz):
+    return round(megahertz * 1e6 / 137.5e6 * (1 << 32)) & 0xFFFFFFFF
+
+
+# workload
+
+def workload():
+    b = Builder("workload", "Sustained pulse train over all code kinds, channels and three beams, "
+                "with one learned pulse against the loopback model.", strap=0,
+                time0=0x0000_1B2C_3D4E_0000, seed=11)
+    element, delay, gain = 37, 120, cmath.rect(0.9, math.radians(-20))
+
+    b.reg("ENV_STEP", 3000)
+    for channel, mhz in enumerate((2.5, -1.75, 6.1, 0.37)):
+        b.reg("FREQ%d" % channel, frequency(mhz))
+    b.reg("LFSR_SEED", 0x1D872B41)
+    b.reg("LEARN_CTRL", element | 21 << 8)
+    b.reg("LB_DELAY", delay)
+    b.codes(0, [b.rng.randrange(1 << 32) for _ in range(8)])
+
+    learned_length = 16 * 32
+    descs = [
+        Descriptor(interval=480, bauds=13, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=0, beam=0),
+        Descriptor(interval=450, bauds=25, baud_len=16, code_kind=LFSR_CODE, channel=1, beam=1),
+        Descriptor(interval=420, bauds=1, baud_len=350, code_kind=NO_CODE, channel=2, beam=2),
+        Descriptor(interval=480, bauds=72, baud_len=6, code_kind=STORED_CODE, code_addr=1, channel=3, beam=0),
+        Descriptor(interval=learned_length + delay + LATENCY + 13 + 40, bauds=16, baud_len=32,
+                   code_kind=STORED_CODE, code_addr=4, channel=0, beam=1, learn=True),
+        Descriptor(interval=460, bauds=40, baud_len=10, code_kind=LFSR_CODE, channel=0, beam=2),
+        Descriptor(interval=200, bauds=0, baud_len=64, channel=1, beam=0),
+        Descriptor(interval=440, bauds=5, baud_len=80, code_kind=3, channel=1, beam=0, last=True),
+    ]
+    b.descriptors(descs)
+    for beam in range(3):
+        b.steering(beam, b.random_steering())
+    for channel in range(4):
+        words = b.random_coefficients()
+        if channel == 0:
+            words[element] = q14(1.0)
+        b.coefficients(channel, words)
+
+    b.settle(8)
+    b.loopback(element, delay, gain)
+    start = b.arm(64)
+    b.note("sequence armed for %d" % start)
+    time = start
+    starts = []
+    for number in range(len(descs) + 1):
+        desc = descs[number % len(descs)]
+        if desc.bauds:
+            starts.append(time)
+        time = (time + desc.period) & TIME_MASK
+    for pulse_start in starts:
+        b.mark(pulse_start)
+
+    # status while pulse 2 runs
+    b.at(b.cycle_of(starts[2]) + 60)
+    b.read_reg("STATUS", "running, pulse in progress")
+    b.read_reg("DESC_INDEX", "entry 2")
+
+    # HALT inside pulse 8 (entry 0 again), which completes it
+    last_start = starts[-1]
+    b.at(b.cycle_of(last_start) + 100)
+    b.command(HALT, b.cycle_of(last_start) + 100, "HALT in the ninth pulse")
+    b.wait(600)
+    b.read_reg("EVENTS", "LEARN_DONE expected")
+    b.read(coef_address(0, element), "learned coefficient")
+    b.read_reg("STATUS", "idle")
+    b.end()
+    return b
+
+
+# straps
+
+def strap(position):
+    b = Builder("strap%d" % position, "Sync commands a few cycles before start times and NCO loads at odd "
+                "times under strap %d." % position, strap=position,
+                time0=0x0000_7000_0000_1000 * position + 0x35, seed=20 + position)
+    channel, beam = position, 4 + position
+    b.reg("ENV_STEP", 2500 + 1000 * position)
+    b.reg("FREQ%d" % channel, frequency(1.5 + position))
+    b.reg("LFSR_SEED", b.rng.randrange(1 << 32))
+    b.codes(10, [b.rng.randrange(1 << 32) for _ in range(2)])
+    length = 192
+    descs = [
+        Descriptor(interval=256, bauds=8, baud_len=24, code_kind=STORED_CODE, code_addr=10, channel=channel, beam=beam),
+        Descriptor(interval=240, bauds=12, baud_len=16, code_kind=LFSR_CODE, channel=channel, beam=beam),
+        Descriptor(interval=150, bauds=6, baud_len=32, code_kind=NO_CODE, channel=channel, beam=beam),
+        Descriptor(interval=250, bauds=2, baud_len=96, code_kind=STORED_CODE, code_addr=11, channel=channel,
+                   beam=beam, last=True),
+    ]
+    assert descs[0].length == length
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+    few = 2 + position
+
+    # least lead, then HALT a few cycles before the start of pulse 2 (in the gap)
+    start = b.arm(32, "ARM at the least lead")
+    b.wait(20)
+    s2 = start + descs[0].period + descs[1].period
+    b.reg("FREQ%d" % channel, frequency(-2.25 - position), "shadow only until NCO_LOAD")
+    odd = b.cycle_of(start + descs[0].period + 77 + 2 * position)
+    b.at(odd - 12)
+    b.command(NCO_LOAD, odd, "NCO_LOAD at an odd time inside pulse 1")
+    b.command(9 + position, odd + 20, "reserved command, ignored")
+    b.command(0, odd + 21, "NOP")
+    b.at(b.cycle_of(s2) - few - 10)
+    b.command(HALT, b.cycle_of(s2) - few, "HALT %d cycles before a start" % few)
+    b.wait(80)
+
+    # lead one short of the least: ARM_LATE, nothing armed
+    b.arm(31, "ARM one cycle late")
+    b.wait(60)
+    b.read_reg("EVENTS", "ARM_LATE")
+    b.reg("EVENTS", 0x1F, "clear")
+    b.read_reg("STATUS", "idle")
+
+    # HALT a few cycles before the first start
+    start = b.arm(48 + 16 * position)
+    b.at(b.cycle_of(start) - few - 10)
+    b.command(HALT, b.cycle_of(start) - few, "HALT before the first start")
+    b.wait(40)
+    b.read_reg("STATUS", "idle")
+    b.settle(60)
+
+    # ABORT a few cycles before a start in the gap, then NCO_LOAD in a gap
+    start = b.arm(40)
+    s1 = start + descs[0].period
+    gap = b.cycle_of(start) + length + 30 + position
+    b.at(gap - 12)
+    b.command(NCO_LOAD, gap, "NCO_LOAD in a gap")
+    b.at(b.cycle_of(s1 + descs[1].period) - few - 10)
+    b.command(ABORT, b.cycle_of(s1 + descs[1].period) - few, "ABORT before a start")
+    b.wait(60)
+
+    # ABORT inside a pulse, a few cycles before the next start (pulse 2 is cut by it)
+    start = b.arm(36 + position)
+    s3 = start + descs[0].period + descs[1].period + descs[2].period
+    b.at(b.cycle_of(s3) - few - 10)
+    b.command(ABORT, b.cycle_of(s3) - few, "ABORT inside pulse 2, before a start")
+    b.wait(60)
+
+    # HALT inside pulse 2, which the next start cuts: it stops at that start
+    start = b.arm(50)
+    s3 = start + descs[0].period + descs[1].period + descs[2].period
+    b.at(b.cycle_of(s3) - few - 40)
+    b.command(HALT, b.cycle_of(s3) - few - 30, "HALT inside pulse 2, which the next start cuts")
+    b.wait(80)
+
+    # HALT inside a pulse, which completes it
+    start = b.arm(32 + few)
+    b.at(b.cycle_of(start) + 50)
+    b.command(HALT, b.cycle_of(start) + 60 + position, "HALT inside pulse 0")
+    b.wait(300)
+    b.read_reg("STATUS", "idle")
+    b.read_reg("EVENTS", "nothing new")
+    b.end()
+    return b
+
+
+# resets
+
+def reset_core():
+    b = Builder("reset_core", "Core reset of the least length in mid-pulse, re-programming, an access in the "
+                "first cycle after the reset and ARM again.", strap=1, time0=0x0000_0456_7890_ABCD, seed=31)
+    channel, beam = 1, 3
+    b.reg("ENV_STEP", 1800)
+    b.reg("ENV_LEVEL", 18000)
+    b.reg("FREQ1", frequency(3.3))
+    b.reg("LFSR_SEED", 0xACE1ACE1)
+    b.codes(0, [0x0F0F3355, 0x12345678])
+    descs = [
+        Descriptor(interval=300, bauds=20, baud_len=12, code_kind=LFSR_CODE, channel=channel, beam=beam),
+        Descriptor(interval=280, bauds=7, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=channel,
+                   beam=beam, last=True),
+    ]
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+
+    start = b.arm(80)
+    cut = b.cycle_of(start) + 2 * 580 + 111
+    b.at(cut - 6)
+    b.read_reg("LFSR_SEED", "in flight at the core reset")
+    release = b.reset("core", cut, 2345)
+    b.note("core reset in pulse 4")
+    # ARM whose word reaches the instance during the reset: ignored
+    b.command(ARM, cut + 9, "ARM during the core reset (ignored)")
+    b.at(first_cycle_after(release))
+    b.reg("FREQ1", frequency(-4.1), "first cycle after the reset, either outcome")
+    b.wait(40)
+    for name in ("ENV_LEVEL", "ENV_STEP", "LFSR_SEED", "LB_DELAY", "START_TIME_LO", "FREQ0", "STATUS",
+                 "EVENTS", "DESC_INDEX", "TIME_HI", "POSITION", "ID"):
+        b.read_reg(name, "after the core reset")
+    b.read(coef_address(channel, 5), "table kept")
+    b.read(desc_address(1), "table kept")
+    b.read(desc_address(1, True), "table kept")
+
+    b.reg("ENV_STEP", 1800)
+    b.reg("ENV_LEVEL", 18000)
+    b.reg("FREQ1", frequency(3.3))
+    b.reg("LFSR_SEED", 0xACE1ACE1)
+    start = b.arm(100, "ARM after the core reset")
+    b.at(b.cycle_of(start) + 3 * 580 + 50)
+    b.command(HALT, b.cycle_of(start) + 3 * 580 + 50, "HALT")
+    b.wait(300)
+    b.read_reg("STATUS")
+    b.end()
+    return b
+
+
+def reset_apb():
+    b = Builder("reset_apb", "APB resets of the least length during register and table writes while pulses "
+                "run, each followed by an access in its first cycle after.", strap=2,
+                time0=0x0000_0100_0000_0000, seed=41)
+    channel, beam = 2, 9
+    b.reg("ENV_STEP", 4000)
+    b.reg("FREQ2", frequency(0.9))
+    b.reg("LFSR_SEED", 0x00C0FFEE)
+    b.codes(0, [0xA5A5A5A5, 0x3C3C3C3C])
+    b.codes(40, [0x0BADF00D])
+    descs = [
+        Descriptor(interval=400, bauds=10, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=channel, beam=beam),
+        Descriptor(interval=360, bauds=30, baud_len=10, code_kind=LFSR_CODE, channel=channel, beam=beam, last=True),
+    ]
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+
+    start = b.arm(64)
+    base = b.cycle_of(start)
+    for n, (address, data, offset_ps) in enumerate(((REGISTER_ADDRESS["FREQ0"], 0x13572468, 3100),
+                                                    (code_address(40), 0xDEADBEEF, 1700),
+                                                    (REGISTER_ADDRESS["LEARN_CTRL"], 0x0A15, 5200))):
+        b.at(base + 300 + 760 * n)
+        for name in ("LFSR_SEED", "ENV_STEP"):
+            b.read_reg(name, "traffic")
+        b.settle(0)
+        b.write(address, data, "interrupted by an APB reset")
+        reset_cycle = b.now + 6 + 4 * n
+        release = b.reset("apb", reset_cycle, offset_ps)
+        b.at(first_cycle_after(release))
+        b.read_reg("FREQ2", "first cycle after the APB reset")
+        b.read(address, "interrupted write, either value")
+        b.write(address, data ^ 0xFFFF, "rewrite")
+        b.read(address, "rewritten")
+    b.at(base + 2400)
+    b.command(HALT, base + 2400, "HALT")
+    b.wait(400)
+    b.read_reg("STATUS")
+    b.end()
+    return b
+
+
+def reset_cdc():
+    b = Builder("reset_cdc", "Resets of each domain, alone and together, swept through one APB transfer from a "
+                "random start state.", strap=3, time0=0x0000_2222_4444_8888, seed=51)
+    registers = ["START_TIME_LO", "LFSR_SEED", "ENV_STEP", "LEARN_CTRL", "LB_DELAY", "FREQ0", "FREQ1", "FREQ2", "FREQ3"]
+    for name in registers:
+        b.reg(name, b.rng.randrange(1 << 32))
+    b.codes(0, [b.rng.randrange(1 << 32) for _ in range(8)])
+    b.settle(20)
+
+    sweep = 0
+    for domains in (("core",), ("apb",), ("core", "apb")):
+        for step in range(14):
+            kind = ("write_reg", "write_table", "read_reg", "read_table")[step % 4]
+            target = (REGISTER_ADDRESS[registers[5 + sweep % 4]] if "reg" in kind else code_address(sweep % 8))
+            b.settle(4)
+            cycle = b.now
+            start_ns = apb_edge(cycle * CORE_PERIOD_NS)
+            if kind.startswith("write"):
+                b.write(target, b.rng.randrange(1 << 32), "interrupted %s" % kind)
+            else:
+                b.read(target, "interrupted %s" % kind)
+            # sweep the reset through the transfer: setup phase, request, acknowledge, end
+            reset_ns = start_ns + 2.0 + 17.0 * step
+            reset_cycle = int(reset_ns // CORE_PERIOD_NS)
+            offset_ps = int(round((reset_ns - reset_cycle * CORE_PERIOD_NS) * 1000))
+            release = 0.0
+            for domain in domains:
+                release = b.reset(domain, reset_cycle, offset_ps)
+            if step % 2:
+                b.at(first_cycle_after(release))
+                b.read_reg("ID", "first cycle after the reset")
+            b.at(first_cycle_after(release) + 48)
+            b.settle(2)
+            value = b.rng.randrange(1 << 32)
+            b.reg("ENV_STEP", value, "works after the reset")
+            b.read_reg("ENV_STEP", "works after the reset")
+            b.read(target, "interrupted target")
+            sweep += 1
+    b.read_reg("ID")
+    b.read_reg("STATUS")
+    b.end()
+    return b
+
+
+# learner
+
+def learn():
+    b = Builder("learn", "Learner convergence against a loopback gain of 0.8 at 30 degrees, a too-short gap, an "
+                "APB write between capture and update, and an update after HALT.", strap=1,
+                time0=0x0000_0ABC_DEF0_1234, seed=61)
+    element, delay, channel, beam = 21, 100, 0, 2
+    gain = cmath.rect(0.8, math.radians(30))
+    length = 24 * 16
+    gap = delay + LATENCY + 13 + 60
+
+    b.reg("ENV_STEP", 2000)
+    b.reg("ENV_LEVEL", 12000)
+    b.reg("FREQ0", frequency(1.2))
+    b.reg("LEARN_CTRL", element | 19 << 8)
+    b.reg("LB_DELAY", delay)
+    b.codes(0, [0x9AC35E71, 0x00FF00FF])
+    learned = dict(bauds=12, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=channel, beam=beam, learn=True)
+    descs = [Descriptor(interval=length + gap, **learned) for _ in range(6)]
+    descs.append(Descriptor(interval=length + 60, **learned))
+    descs.append(Descriptor(interval=length + gap, bauds=12, baud_len=32, channel=channel, beam=beam))
+    descs.append(Descriptor(interval=length + gap + 40, **learned))
+    descs.append(Descriptor(interval=length + gap, last=True, **learned))
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    words[element] = q14(1.0)
+    b.coefficients(channel, words)
+    b.settle(8)
+    b.loopback(element, delay, gain)
+    start = b.arm(64)
+    starts = [start]
+    for desc in descs:
+        starts.append((starts[-1] + desc.period) & TIME_MASK)
+
+    # after the skip (pulse 6) and before pulse 8
+    b.at(b.cycle_of(starts[7]) + length + 40)
+    b.read_reg("EVENTS", "LEARN_DONE and LEARN_SKIPPED")
+    b.reg("EVENTS", 0x1F, "clear")
+
+    # APB write between capture and update of pulse 8
+    end8 = b.cycle_of(starts[8]) + length
+    b.at(end8 + 24)
+    b.write(coef_address(channel, element), q14(1.1 - 0.55j), "between capture and update: cancels it")
+    b.at(b.cycle_of(starts[9]) - 60)
+    b.read_reg("EVENTS", "LEARN_CANCELLED")
+    b.reg("EVENTS", 0x1F, "clear")
+
+    # HALT in pulse 9: the update still comes
+    b.at(b.cycle_of(starts[9]) + 200)
+    b.command(HALT, b.cycle_of(starts[9]) + 200, "HALT in the last learned pulse")
+    b.at(b.cycle_of(starts[9]) + length + gap + 40)
+    b.read_reg("STATUS", "idle, nothing pending")
+    b.read_reg("EVENTS", "LEARN_DONE after HALT")
+    b.read(coef_address(channel, element), "learned coefficient")
+    for entry in (0, 1, 2, 12, 23, 24, 25):
+        b.read(capture_address(entry), "capture of pulse 9")
+    b.end()
+    b.learn_target = 1 / gain
+    return b
+
+
+# full scale
+
+def fullscale():
+    b = Builder("fullscale", "Full-scale envelope at quadrant and octant edges with extreme coefficients, and a "
+                "learned pulse at full scale with a unit loopback gain.", strap=3,
+                time0=0x0000_0FED_CBA9_8765, seed=71)
+    steering = []
+    for quadrant in range(4):
+        for offset in (0, 1, 8191, 8192, 8193, 16383):
+            steering.append(quadrant * 16384 + offset)
+    while len(steering) < 64:
+        steering.append(b.rng.randrange(1 << 16))
+    extremes = [(16384, 0), (-32768, 0), (32767, 0), (0, 32767), (0, -32768), (32767, 32767),
+                (-32768, -32768), (-32768, 32767), (16384, 16384), (-16384, 0), (32767, -32768)]
+    set_a = [pack_iq(16384, 0) if e % 2 else pack_iq(*extremes[(e // 2) % len(extremes)]) for e in range(64)]
+    set_b = [pack_iq(*extremes[(5 * e + 3) % len(extremes)]) for e in range(64)]
+    element = 22
+    set_a[element] = pack_iq(16384, 0)
+
+    b.reg("FREQ1", frequency(0.123))
+    b.reg("LEARN_CTRL", element | 24 << 8)
+    b.reg("LB_DELAY", 40)
+    b.codes(0, [0xAAAAAAAA, 0x5555CCCC])
+    descs = [
+        Descriptor(interval=300, bauds=8, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=0, beam=0),
+        Descriptor(interval=300, bauds=1, baud_len=256, code_kind=NO_CODE, channel=1, beam=0),
+        Descriptor(interval=300, bauds=16, baud_len=16, code_kind=LFSR_CODE, channel=0, beam=0),
+        Descriptor(interval=256 + 40 + LATENCY + 13 + 50, bauds=8, baud_len=32, code_kind=NO_CODE, channel=0,
+                   beam=0, learn=True, last=True),
+    ]
+    b.descriptors(descs)
+    b.steering(0, steering)
+    b.coefficients(0, set_a)
+    b.coefficients(1, set_b)
+    b.settle(8)
+    b.loopback(element, 40, 1.0)
+
+    for level in (19897, 32767):
+        b.reg("ENV_LEVEL", level, "full scale %d" % level)
+        start = b.arm(48, "ARM at level %d" % level)
+        halt = b.cycle_of(start) + 3 * 300 + 100
+        b.at(halt - 10)
+        b.command(HALT, halt, "HALT in the learned pulse")
+        b.wait(400)
+        b.read_reg("EVENTS", "learner")
+        b.reg("EVENTS", 0x1F, "clear")
+        b.read(coef_address(0, element), "unit coefficient stays")
+    b.end()
+    return b
+
+
+# time wrap
+
+def wrap():
+    b = Builder("wrap", "Pulses, a learned pulse and the NCO straddling the 48-bit wrap of the local time.",
+                strap=2, time0=0, seed=81)
+    channel, beam, element, delay = 3, 11, 50, 48
+    b.reg("ENV_STEP", 5000)
+    b.reg("FREQ3", frequency(4.4))
+    b.reg("LFSR_SEED", 0)
+    b.reg("LEARN_CTRL", element | 20 << 8)
+    b.reg("LB_DELAY", delay)
+    b.codes(254, [0xF00F1234, 0x0FF0ABCD])
+    b.codes(0, [0x11112222])
+    learned_length = 320
+    descs = [
+        Descriptor(interval=300, bauds=40, baud_len=6, code_kind=STORED_CODE, code_addr=255, channel=channel, beam=beam),
+        Descriptor(interval=5, bauds=1, baud_len=20, code_kind=NO_CODE, channel=channel, beam=beam),
+        Descriptor(interval=290, bauds=24, baud_len=10, code_kind=LFSR_CODE, channel=channel, beam=beam),
+        # the least gap after a learned pulse, exactly
+        Descriptor(interval=learned_length + delay + LATENCY + 13, bauds=10, baud_len=32, code_kind=STORED_CODE,
+                   code_addr=254, channel=channel, beam=beam, learn=True),
+        Descriptor(interval=310, bauds=9, baud_len=30, code_kind=LFSR_CODE, channel=channel, beam=beam, last=True),
+    ]
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+    b.settle(8)
+    # the local time wraps some 1,500 cycles from here
+    b.set_time0((1 << 48) - (b.now + 1500) - 2 * b.strap + 8)
+    b.loopback(element, delay, cmath.rect(0.95, math.radians(10)))
+
+    b.read_reg("TIME_LO", "before the wrap")
+    b.read_reg("TIME_HI", "before the wrap")
+    # a start time in the past (lead over 2^47) is late
+    b.arm(-1000, "ARM with a start in the past")
+    b.wait(40)
+    b.read_reg("EVENTS", "ARM_LATE")
+    b.reg("EVENTS", 1, "clear")
+    # the learned pulse 3 straddles the wrap
+    first = -(descs[0].period + descs[1].period + descs[2].period + 150)
+    start = b.arm(start=first, note="ARM so that the learned pulse straddles the wrap")
+    total = sum(d.period for d in descs)
+    b.at(b.cycle_of(start) + total + 40)
+    b.command(HALT, b.cycle_of(start) + total + 40, "HALT in the second round")
+    b.wait(500)
+    b.read_reg("TIME_LO", "after the wrap")
+    b.read_reg("TIME_HI", "after the wrap")
+    b.read(coef_address(channel, element), "learned across the wrap")
+    b.read_reg("EVENTS", "LEARN_DONE")
+    b.end()
+    return b
+
+
+# APB map, waits and timeouts
+
+def apb_wait():
+    b = Builder("apb_wait", "Register map, table windows and descriptor staging, table accesses that time out "
+                "during a long pulse, and table accesses during a core reset.", strap=0,
+                time0=0x0000_0000_0000_0100, seed=91)
+    # reset values of the whole map
+    for offset in sorted(REGISTERS):
+        b.read(offset, "reset value of %s" % REGISTERS[offset][0])
+    # read-write registers take every bit they keep
+    for offset, (name, kind, reset, bits) in sorted(REGISTERS.items()):
+        if kind == "rw":
+            b.write(offset, 0xFFFFFFFF, name)
+            b.read(offset, name)
+            b.write(offset, 0x5A5AA5A5, name)
+            b.read(offset, name)
+    b.reg("LFSR_SEED", 1)
+    b.reg("ENV_LEVEL", 19897)
+    b.reg("ENV_STEP", 0xFFFF)
+    b.reg("LB_DELAY", 16)
+    b.reg("LEARN_CTRL", 0)
+    b.reg("EVENTS", 0x1F, "W1C with nothing set")
+    # read-only registers and unmapped addresses
+    for name in ("ID", "STATUS", "POSITION", "DESC_INDEX", "TIME_LO", "TIME_HI"):
+        b.reg(name, 0x12345678, "read-only")
+    for address in (0x0048, 0x0FFC, 0x1800, 0x2400, 0x2FFC, 0x4400, 0x5400, 0x6000, 0x8000, 0xFFFC):
+        b.write(address, 0xFFFFFFFF, "unmapped")
+        b.read(address, "unmapped")
+    b.read(0x0003, "bits 1:0 ignored")
+    # table windows, first and last entries
+    for address, value in ((desc_address(0), 0x11111111), (desc_address(0, True), 0x22222222),
+                           (desc_address(255), 0x33333333), (desc_address(255, True), 0x44444444),
+                           (code_address(0), 0x55555555), (code_address(255), 0x66666666),
+                           (steer_address(0, 0), 0xFFFF7777), (steer_address(15, 63), 0x00008888),
+                           (coef_address(0, 0), 0x9999AAAA), (coef_address(3, 63), 0xBBBBCCCC)):
+        b.write(address, value, "window edge")
+    for address in (desc_address(0), desc_address(0, True), desc_address(255), desc_address(255, True),
+                    code_address(0), code_address(255), steer_address(0, 0), steer_address(15, 63),
+                    coef_address(0, 0), coef_address(3, 63), capture_address(0), capture_address(255)):
+        b.read(address, "window edge")
+    b.write(capture_address(7), 0x1234, "capture is read-only")
+    # descriptor staging order
+    b.write(desc_address(3), 0xA0A0A0A0, "stage low")
+    b.write(desc_address(3, True), 0xB0B0B0B0, "commit entry 3")
+    b.write(desc_address(5), 0xC0C0C0C0, "stage low for 5")
+    b.write(desc_address(9, True), 0xD0D0D0D0, "high of 9 takes the staged low")
+    b.read(desc_address(3), "low of 3")
+    b.read(desc_address(3, True), "high of 3 from the read hold")
+    b.read(desc_address(9), "low of 9 is the staged value")
+    b.read(desc_address(5, True), "high without its low read: hold of entry 9")
+    b.read(desc_address(5), "entry 5 was never committed")
+
+    # a long pulse for the table waits
+    channel, beam = 0, 0
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+    b.steering(1, [0] * 2)
+    long_pulse = Descriptor(interval=4200, bauds=40, baud_len=100, channel=channel, beam=beam)
+    follow = Descriptor(interval=400, bauds=4, baud_len=64, channel=channel, beam=beam, last=True)
+    b.descriptors([long_pulse, follow])
+    b.reg("ENV_STEP", 900)
+    b.reg("FREQ0", frequency(2.0))
+    start = b.arm(64)
+    s0 = b.cycle_of(start)
+    b.at(s0 + 200)
+    b.read(steer_address(1, 0), "times out", extra_ns=1100 * CORE_PERIOD_NS)
+    b.at(s0 + 1500)
+    b.write(coef_address(channel, 3), 0x00004000, "times out", extra_ns=1100 * CORE_PERIOD_NS)
+    b.at(s0 + 2700)
+    b.read(code_address(0), "code table is free during the pulse")
+    b.read(desc_address(1), "descriptor table is free during the pulse")
+    b.read(desc_address(1, True), "descriptor table is free during the pulse")
+    b.read_reg("EVENTS", "TABLE_TIMEOUT")
+    b.reg("EVENTS", 0x10, "clear")
+    b.at(s0 + 3600)
+    b.write(steer_address(beam, 17), 0x4321, "waits for the pulse end", extra_ns=600 * CORE_PERIOD_NS)
+    b.at(s0 + 4200 + 300)
+    b.command(HALT, b.now, "HALT in the gap after the second pulse")
+    b.wait(40)
+    b.read(steer_address(1, 0), "unchanged")
+    b.read(coef_address(channel, 3), "unchanged")
+    b.read(steer_address(beam, 17), "written after the pulse")
+    b.read_reg("EVENTS", "cleared")
+
+    # table accesses while the core is held in reset
+    b.settle(8)
+    release = b.reset("core", b.now, 1000, 3000000)
+    b.wait(20)
+    for address in (desc_address(1), code_address(0), steer_address(0, 0), coef_address(0, 0),
+                    capture_address(0), REGISTER_ADDRESS["ENV_STEP"]):
+        b.read(address, "during the core reset")
+    b.write(code_address(9), 0x99, "during the core reset")
+    b.write(coef_address(1, 1), 0x99, "during the core reset")
+    b.at(first_cycle_after(release))
+    b.read(steer_address(beam, 17), "first cycle after the reset, either outcome")
+    b.wait(60)
+    b.read(steer_address(beam, 17), "kept through the reset")
+    b.read(coef_address(channel, 3), "kept")
+    b.read(code_address(0), "kept")
+    b.read_reg("ENV_STEP", "reset value")
+    b.end()
+    return b
+
+
+SCENARIOS = {
+    "workload": workload,
+    "strap1": lambda: strap(1),
+    "strap2": lambda: strap(2),
+    "strap3": lambda: strap(3),
+    "reset_core": reset_core,
+    "reset_apb": reset_apb,
+    "reset_cdc": reset_cdc,
+    "learn": learn,
+    "fullscale": fullscale,
+    "wrap": wrap,
+    "apb_wait": apb_wait,
+}

@@ -1,0 +1,1314 @@
+"""Bit-exact reference model of one arauca-wfg instance, run in testbench cycles."""
+
+import math
+from dataclasses import dataclass, field
+
+TIME_MASK = (1 << 48) - 1
+HALF_TIME = 1 << 47
+FRAME = 16
+LEAST_LEAD = 32
+MIN_INTERVAL = 32
+TABLE_TIMEOUT = 1024
+ID_VALUE = 0x57460001
+
+CORE_PERIOD_NS = 7.2727
+APB_PERIOD_NS = 20.0
+APB_PHASE_NS = 3.0
+BENCH_RESET_NS = 200.0
+APB_ACCESS_LIMIT = 12
+
+# stimulus kinds
+SYNC_CMD = 0x01
+SET_TIME = 0x02
+APB_WRITE = 0x03
+APB_READ = 0x04
+STRAP = 0x05
+LB_MODEL = 0x06
+RESET_CORE = 0x07
+RESET_APB = 0x08
+MARK_START = 0x09
+CHECK = 0x0A
+LB_RAW = 0x0B
+END = 0x0F
+
+# expected record kinds
+EXACT = 0x01
+ZERO_RUN = 0x02
+
+# sync commands
+NOP, ARM, HALT, ABORT, NCO_LOAD = 0, 1, 2, 3, 4
+COMMAND_NAMES = {NOP: "NOP", ARM: "ARM", HALT: "HALT", ABORT: "ABORT", NCO_LOAD: "NCO_LOAD"}
+
+# events
+ARM_LATE, LEARN_DONE, LEARN_SKIPPED, LEARN_CANCELLED, TABLE_TIMEOUT_EVENT = range(5)
+EVENT_NAMES = ["ARM_LATE", "LEARN_DONE", "LEARN_SKIPPED", "LEARN_CANCELLED", "TABLE_TIMEOUT"]
+
+# code kinds
+NO_CODE, STORED_CODE, LFSR_CODE = 0, 1, 2
+
+LFSR_TAPS = 0x80200003
+
+
+class ScenarioError(Exception):
+    """The scenario lets the outcome depend on something the specification leaves open."""
+
+
+# arithmetic
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    if value > top:
+        return top
+    if value < -top - 1:
+        return -top - 1
+    return value
+
+
+def round_shift(value, shift):
+    half = 1 << (shift - 1)
+    if value >= 0:
+        return (value + half) >> shift
+    return -((-value + half) >> shift)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_iq(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def unpack_iq(word):
+    return signed(word, 16), signed(word >> 16, 16)
+
+
+def complex_round(x, y, coef_re, coef_im):
+    """(x + jy)(cr + j ci) / 2^14, rounded half away from zero and saturated per part."""
+    real = round_shift(x * coef_re - y * coef_im, 14)
+    imag = round_shift(x * coef_im + y * coef_re, 14)
+    return sat(real, 16), sat(imag, 16)
+
+
+def lfsr_step(state):
+    return (state >> 1) ^ (LFSR_TAPS if state & 1 else 0)
+
+
+def sat40(value):
+    return sat(value, 40)
+
+
+class Cordic:
+    def __init__(self, iterations=18):
+        self.iterations = iterations
+        self.atan = [round((1 << 20) * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(iterations)]
+        self.gain = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(iterations))
+        self.latency = 11 + (iterations + 1) // 2
+        self.saturations = 0
+        self.cache = {}
+
+    def rotate(self, amplitude, theta):
+        key = (amplitude, theta)
+        hit = self.cache.get(key)
+        if hit is not None:
+            self.saturations += hit[1]
+            return hit[0]
+        big = 4 * amplitude
+        quadrant = theta >> 16
+        x, y = ((big, 0), (0, big), (-big, 0), (0, -big))[quadrant]
+        z = (theta & 0xFFFF) << 2
+        for i, step in enumerate(self.atan):
+            if z >= 0:
+                x, y, z = x - (y >> i), y + (x >> i), z - step
+            else:
+                x, y, z = x + (y >> i), y - (x >> i), z + step
+        out_x = round_shift(x, 2)
+        out_y = round_shift(y, 2)
+        result = (sat(out_x, 16), sat(out_y, 16))
+        saturated = int(result != (out_x, out_y))
+        self.saturations += saturated
+        if len(self.cache) < 200000:
+            self.cache[key] = (result, saturated)
+        return result
+
+
+# descriptors
+
+@dataclass
+class Descriptor:
+    interval: int = 1000
+    bauds: int = 1
+    baud_len: int = 100
+    code_kind: int = NO_CODE
+    code_addr: int = 0
+    channel: int = 0
+    beam: int = 0
+    learn: bool = False
+    last: bool = False
+
+    def pack(self):
+        assert 0 <= self.interval < 1 << 23 and 0 <= self.bauds < 1 << 11
+        assert 1 <= self.baud_len <= 4096
+        return (self.interval
+                | self.bauds << 23
+                | (self.baud_len - 1) << 34
+                | self.code_kind << 46
+                | self.code_addr << 48
+                | self.channel << 56
+                | self.beam << 58
+                | int(self.learn) << 62
+                | int(self.last) << 63)
+
+    @classmethod
+    def unpack(cls, word):
+        return cls(interval=word & 0x7FFFFF,
+                   bauds=(word >> 23) & 0x7FF,
+                   baud_len=((word >> 34) & 0xFFF) + 1,
+                   code_kind=(word >> 46) & 3,
+                   code_addr=(word >> 48) & 0xFF,
+                   channel=(word >> 56) & 3,
+                   beam=(word >> 58) & 0xF,
+                   learn=bool((word >> 62) & 1),
+                   last=bool((word >> 63) & 1))
+
+    @property
+    def length(self):
+        return self.bauds * self.baud_len
+
+    @property
+    def period(self):
+        return max(self.interval, MIN_INTERVAL)
+
+
+# register map
+
+REGISTERS = {
+    0x00: ("ID", "const", ID_VALUE, 0),
+    0x04: ("STATUS", "status", 0, 0),
+    0x08: ("EVENTS", "events", 0, 0x1F),
+    0x0C: ("POSITION", "position", 0, 0),
+    0x10: ("START_TIME_LO", "rw", 0, 0xFFFFFFFF),
+    0x14: ("START_TIME_HI", "rw", 0, 0xFFFF),
+    0x18: ("LFSR_SEED", "rw", 1, 0xFFFFFFFF),
+    0x1C: ("ENV_LEVEL", "rw", 19897, 0xFFFF),
+    0x20: ("ENV_STEP", "rw", 0xFFFF, 0xFFFF),
+    0x24: ("LEARN_CTRL", "rw", 0, 0x3F3F),
+    0x28: ("LB_DELAY", "rw", 16, 0xFFF),
+    0x2C: ("DESC_INDEX", "desc_index", 0, 0),
+    0x30: ("FREQ0", "rw", 0, 0xFFFFFFFF),
+    0x34: ("FREQ1", "rw", 0, 0xFFFFFFFF),
+    0x38: ("FREQ2", "rw", 0, 0xFFFFFFFF),
+    0x3C: ("FREQ3", "rw", 0, 0xFFFFFFFF),
+    0x40: ("TIME_LO", "time_lo", 0, 0),
+    0x44: ("TIME_HI", "time_hi", 0, 0),
+}
+REGISTER_ADDRESS = {entry[0]: offset for offset, entry in REGISTERS.items()}
+
+DESC_BASE, CODE_BASE, STEER_BASE, COEF_BASE, CAPTURE_BASE = 0x1000, 0x2000, 0x3000, 0x4000, 0x5000
+
+
+def desc_address(entry, high=False):
+    return DESC_BASE + 8 * entry + (4 if high else 0)
+
+
+def code_address(word):
+    return CODE_BASE + 4 * word
+
+
+def steer_address(beam, element):
+    return STEER_BASE + 4 * (64 * beam + element)
+
+
+def coef_address(channel, element):
+    return COEF_BASE + 4 * (64 * channel + element)
+
+
+def capture_address(entry):
+    return CAPTURE_BASE + 4 * entry
+
+
+@dataclass
+class Target:
+    kind: str
+    key: object = None
+    error: bool = False
+    table: str = ""
+
+
+def decode(address, write):
+    address &= 0xFFFC
+    if address in REGISTERS:
+        name, kind, _, _ = REGISTERS[address]
+        if kind == "rw":
+            return Target("reg", name)
+        if kind == "events":
+            return Target("events")
+        return Target(kind, name, error=write)
+    if DESC_BASE <= address < DESC_BASE + 0x800:
+        entry = (address - DESC_BASE) >> 3
+        if address & 4:
+            return Target("desc_hi", entry, table="desc" if write else "")
+        return Target("desc_lo", entry, table="" if write else "desc")
+    if CODE_BASE <= address < CODE_BASE + 0x400:
+        return Target("code", (address - CODE_BASE) >> 2, table="code")
+    if STEER_BASE <= address < STEER_BASE + 0x1000:
+        index = (address - STEER_BASE) >> 2
+        return Target("steer", (index >> 6, index & 63), table="steer")
+    if COEF_BASE <= address < COEF_BASE + 0x400:
+        index = (address - COEF_BASE) >> 2
+        return Target("coef", (index >> 6, index & 63), table="coef")
+    if CAPTURE_BASE <= address < CAPTURE_BASE + 0x400:
+        return Target("capture", (address - CAPTURE_BASE) >> 2, error=write, table="" if write else "capture")
+    return Target("unmapped", error=True)
+
+
+# records
+
+@dataclass
+class Stim:
+    cycle: int
+    kind: int
+    payload: int = 0
+    note: str = ""
+    # APB fields, completed by the model
+    addr: int = 0
+    data: int = 0
+    mask: int = 0xFFFFFFFF
+    slverr: int = 0
+    either: int = 0
+
+    def encode(self):
+        payload = self.payload
+        if self.kind == APB_WRITE:
+            payload = self.addr | self.data << 16 | self.slverr << 48 | self.either << 49
+        elif self.kind == APB_READ:
+            payload = (self.addr | (self.data & self.mask) << 16 | self.mask << 48
+                       | self.slverr << 80 | self.either << 81)
+        assert 0 <= self.cycle < 1 << 32 and 0 <= payload < 1 << 88
+        return "%08x%02x%022x" % (self.cycle, self.kind, payload)
+
+
+def encode_expect(cycle, kind, payload):
+    assert 0 <= payload < 1 << 152
+    return "%08x%02x%038x" % (cycle, kind, payload)
+
+
+# values that APB and the core both touch
+
+class Change:
+    __slots__ = ("lo", "hi", "order", "value", "maybe", "source")
+
+    def __init__(self, lo, hi, value, order=None, maybe=False, source=""):
+        self.lo, self.hi, self.value, self.order, self.maybe, self.source = lo, hi, value, order, maybe, source
+
+
+class Word:
+    """A register or table word with every change that can reach it, in windows of testbench cycles.
+
+    APB changes carry their order in the APB sequence, which fixes them against other APB accesses
+    whatever their windows. A probe returns every value that the word can hold, so the caller can
+    reject a race or mask the bits that it leaves open.
+    """
+
+    strict = True
+
+    def __init__(self, name, initial, bits=32, reset=None):
+        self.name = name
+        self.initial = initial
+        self.bits = bits
+        self.reset = reset
+        self.changes = []
+        self.cache = None
+
+    def add(self, change):
+        self.changes.append(change)
+        self.cache = None
+
+    def candidates(self, lo, hi, order=None):
+        def before(a):
+            if order is not None and a.order is not None:
+                return a.order < order
+            return a.hi < lo
+
+        def after(a):
+            if order is not None and a.order is not None:
+                return a.order > order
+            return a.lo > hi
+
+        def later(b, a):
+            if a.order is not None and b.order is not None:
+                return b.order > a.order
+            return b.lo > a.hi
+
+        firm = [b for b in self.changes if not b.maybe and before(b)]
+        values = []
+        for a in self.changes:
+            if after(a):
+                continue
+            if any(later(b, a) for b in firm):
+                continue
+            values.append(a.value)
+        if not firm:
+            values.append(self.initial)
+        return values
+
+    def read(self, lo, hi, order=None):
+        """Value and mask of the bits that every candidate agrees on."""
+        values = self.candidates(lo, hi, order)
+        full = (1 << self.bits) - 1
+        if any(v is None for v in values):
+            return 0, 0
+        differ = 0
+        for v in values[1:]:
+            differ |= v ^ values[0]
+        return values[0], full & ~differ
+
+    def use(self, lo, hi, what=""):
+        """The one value that the core sees in [lo, hi]; a race or an unwritten word is an error."""
+        cache = self.cache
+        if cache is not None and cache[0] <= lo and hi <= cache[1]:
+            return cache[2]
+        values = set(self.candidates(lo, hi))
+        if not Word.strict:
+            known = [v for v in values if v is not None]
+            return max(known) if known else 0
+        if len(values) != 1 or None in values:
+            shown = sorted("unknown" if v is None else hex(v) for v in values)
+            raise ScenarioError("%s used in cycles %d..%d %s can be %s" % (self.name, lo, hi, what, ", ".join(shown)))
+        value = values.pop()
+        if not any(c.lo <= hi and c.hi >= lo for c in self.changes):
+            left = max((c.hi for c in self.changes if c.hi < lo), default=-(1 << 60)) + 1
+            right = min((c.lo for c in self.changes if c.lo > hi), default=1 << 60) - 1
+            self.cache = (left, right, value)
+        return value
+
+
+# APB timing
+
+def apb_edge(time_ns):
+    """First clk_apb rising edge at or after time_ns."""
+    k = math.ceil((time_ns - APB_PHASE_NS) / APB_PERIOD_NS - 1e-9)
+    return APB_PHASE_NS + APB_PERIOD_NS * max(k, 0)
+
+
+def cycle_floor(time_ns):
+    return int(math.floor(time_ns / CORE_PERIOD_NS))
+
+
+def cycle_ceil(time_ns):
+    return int(math.ceil(time_ns / CORE_PERIOD_NS))
+
+
+@dataclass
+class Access:
+    stim: Stim
+    order: int
+    target: Target
+    start_lo: float = 0.0
+    start_hi: float = 0.0
+    end_lo: float = 0.0
+    end_hi: float = 0.0
+    perform_lo: int = 0
+    perform_hi: int = 0
+    error: bool = False
+    either: bool = False
+    effect: str = "no"
+    outcome: str = ""
+
+
+@dataclass
+class Reset:
+    domain: str
+    assert_ns: float
+    release_ns: float
+
+    @property
+    def assert_cycle(self):
+        return cycle_floor(self.assert_ns)
+
+    @property
+    def release_cycle(self):
+        return cycle_floor(self.release_ns)
+
+
+# learner state
+
+@dataclass
+class Learn:
+    start: int
+    start_cycle: int
+    length: int
+    channel: int
+    element: int
+    shift: int
+    delay: int
+    update_time: int
+    update_cycle: int
+    refs: dict = field(default_factory=dict)
+    coef: int = None
+    capture_cycle: int = None
+    g_re: int = 0
+    g_im: int = 0
+    pairs: int = 0
+    pending: bool = True
+    outcome: str = "pending"
+    new_coef: int = None
+    cancel_lo: int = None
+
+
+@dataclass
+class Capture:
+    start_cycle: int
+    index: int = 0
+    maybe_until: int = -1
+
+
+@dataclass
+class Pulse:
+    number: int
+    entry: int
+    start: int
+    start_cycle: int
+    desc: Descriptor
+    end_cycle: int = None
+    outcome: str = "complete"
+
+
+class Instance:
+    def __init__(self, stims, iterations=18):
+        self.cordic = Cordic(iterations)
+        self.latency = self.cordic.latency
+        self.stims = sorted(stims, key=lambda s: s.cycle)
+        self.time0 = 0
+        self.strap = 0
+        self.end_cycle = None
+        self.resets = [Reset("core", 0.0, BENCH_RESET_NS), Reset("apb", 0.0, BENCH_RESET_NS)]
+        self.commands = {}
+        self.lb_segments = []
+        self.lb_raw = {}
+        self.apb = []
+        self.checks = []
+        self.marks = []
+        for order, s in enumerate(self.stims):
+            if s.kind == SET_TIME:
+                if s.cycle != 0:
+                    raise ScenarioError("SET_TIME is only used at cycle 0")
+                self.time0 = s.payload & TIME_MASK
+            elif s.kind == STRAP:
+                if s.cycle != 0:
+                    raise ScenarioError("STRAP is only used at cycle 0")
+                self.strap = s.payload & 3
+            elif s.kind == END:
+                self.end_cycle = s.cycle
+            elif s.kind in (RESET_CORE, RESET_APB):
+                start = s.cycle * CORE_PERIOD_NS + ((s.payload >> 32) & 0xFFFF) / 1000.0
+                length = (s.payload & 0xFFFFFFFF) / 1000.0
+                self.resets.append(Reset("core" if s.kind == RESET_CORE else "apb", start, start + length))
+            elif s.kind == SYNC_CMD:
+                act = s.cycle + 8 - 2 * self.strap
+                self.commands[act] = s.payload & 0xF
+            elif s.kind == LB_MODEL:
+                self.lb_segments.append((s.cycle, s.payload))
+            elif s.kind == LB_RAW:
+                self.lb_raw[s.cycle] = s.payload
+            elif s.kind in (APB_WRITE, APB_READ):
+                self.apb.append(Access(s, len(self.apb), decode(s.addr, s.kind == APB_WRITE)))
+            elif s.kind == CHECK:
+                self.checks.append(s)
+            elif s.kind == MARK_START:
+                self.marks.append(s.payload & TIME_MASK)
+        if self.end_cycle is None:
+            raise ScenarioError("no END record")
+        self.core_resets = [r for r in self.resets if r.domain == "core"]
+        self.apb_resets = [r for r in self.resets if r.domain == "apb"]
+
+    # time
+
+    def local(self, cycle):
+        return (self.time0 + cycle + 2 * self.strap - 8) & TIME_MASK
+
+    def cycle_of(self, time):
+        """Testbench cycle whose local time is time (the run never jumps its time)."""
+        return (time - self.local(0)) & TIME_MASK
+
+    # state that APB writes reach
+
+    def build_words(self):
+        self.regs = {}
+        for offset, (name, kind, reset, bits) in REGISTERS.items():
+            if kind == "rw":
+                self.regs[name] = Word(name, reset, 32, reset)
+        self.events = [Word(name, 0, 1, 0) for name in EVENT_NAMES]
+        self.desc = [Word("descriptor %d" % i, None, 64) for i in range(256)]
+        self.code = [Word("code word %d" % i, None) for i in range(256)]
+        self.steer = {(b, e): Word("steering %d/%d" % (b, e), None, 16) for b in range(16) for e in range(64)}
+        self.coef = {(c, e): Word("coefficient %d/%d" % (c, e), None) for c in range(4) for e in range(64)}
+        self.capture = [Word("capture %d" % i, None) for i in range(256)]
+        for reset in self.core_resets[1:]:
+            cycle = reset.assert_cycle
+            for word in list(self.regs.values()) + self.events:
+                word.add(Change(cycle, cycle, word.reset, source="core reset"))
+
+    def schedule(self, busy):
+        """APB access windows, outcomes and the changes that they make."""
+        self.build_words()
+        previous_lo = previous_hi = 0.0
+        staging = 0
+        core_resets = sorted(self.core_resets[1:], key=lambda r: r.assert_ns)
+        reset_index = 0
+        previous_access = None
+        for access in self.apb:
+            s, target = access.stim, access.target
+            request = s.cycle * CORE_PERIOD_NS
+            access.start_lo = apb_edge(max(request, previous_lo))
+            access.start_hi = apb_edge(max(request, previous_hi))
+            access.end_lo = access.start_lo + 2 * APB_PERIOD_NS
+            access.end_hi = access.start_hi + APB_ACCESS_LIMIT * APB_PERIOD_NS
+            access.error = target.error
+            perform_lo_ns = access.start_lo + APB_PERIOD_NS
+            perform_hi_ns = access.end_hi
+            timeout = None
+
+            if target.table in ("steer", "coef") and not access.error:
+                arrive_lo = cycle_floor(perform_lo_ns)
+                arrive_hi = cycle_ceil(access.start_hi + 3 * APB_PERIOD_NS) + 2
+                outcomes = set()
+                perform = []
+                for arrive in range(arrive_lo, arrive_hi + 1):
+                    period = next(((b0, b1) for b0, b1 in busy if b0 - 2 <= arrive <= b1), None)
+                    if period is None:
+                        outcomes.add("done")
+                        perform.append(arrive)
+                        continue
+                    wait = period[1] + 1 - arrive
+                    if wait <= TABLE_TIMEOUT - 64:
+                        outcomes.add("done")
+                        perform.append(period[1] + 4)
+                        perform.append(max(period[1] - 10, arrive))
+                    elif wait >= TABLE_TIMEOUT + 64:
+                        outcomes.add("timeout")
+                        perform.append(arrive + TABLE_TIMEOUT)
+                    else:
+                        raise ScenarioError("APB access %d at 0x%04x: wait %d is too close to the timeout"
+                                            % (access.order, s.addr, wait))
+                if len(outcomes) > 1:
+                    raise ScenarioError("APB access %d at 0x%04x can either wait out a pulse or time out"
+                                        % (access.order, s.addr))
+                if outcomes == {"timeout"}:
+                    timeout = (min(perform) - 2, max(perform) + 2)
+                    access.error = True
+                    access.outcome = "timeout"
+                perform_hi_ns = max(perform) * CORE_PERIOD_NS + CORE_PERIOD_NS
+                perform_lo_ns = max(perform_lo_ns, min(perform) * CORE_PERIOD_NS)
+                access.end_hi = max(access.end_hi, apb_edge(perform_hi_ns + 8 * APB_PERIOD_NS))
+            elif target.table:
+                perform_hi_ns += 4 * CORE_PERIOD_NS
+                access.end_hi = apb_edge(access.end_hi + 4 * CORE_PERIOD_NS)
+
+            # resets of either domain
+            state = "normal"
+            for reset in self.core_resets[1:]:
+                if access.end_hi < reset.assert_ns - 10:
+                    continue
+                if access.start_lo >= reset.release_ns + 6 * APB_PERIOD_NS:
+                    continue
+                if (access.start_lo >= reset.assert_ns + APB_PERIOD_NS
+                        and access.start_hi <= reset.release_ns - APB_PERIOD_NS):
+                    state = "in reset" if state == "normal" else state
+                    access.end_hi = access.start_hi + 5 * APB_PERIOD_NS
+                    continue
+                state = "either"
+                access.end_hi = max(access.end_hi, apb_edge(reset.release_ns)
+                                    + (6 + APB_ACCESS_LIMIT) * APB_PERIOD_NS)
+            for reset in self.apb_resets[1:]:
+                if access.end_hi < reset.assert_ns - 10:
+                    continue
+                if access.start_lo >= reset.release_ns:
+                    if access.start_lo < reset.release_ns + 6 * APB_PERIOD_NS:
+                        access.end_hi += 4 * APB_PERIOD_NS
+                    continue
+                if access.start_lo >= reset.assert_ns - APB_PERIOD_NS and access.start_hi < reset.release_ns:
+                    if access.start_lo >= reset.assert_ns:
+                        raise ScenarioError("APB access %d starts during an APB reset" % access.order)
+                state = "either"
+                access.end_lo = min(access.end_lo, reset.assert_ns)
+                access.end_hi = max(access.end_hi, apb_edge(reset.release_ns)
+                                    + (6 + APB_ACCESS_LIMIT) * APB_PERIOD_NS)
+            if state == "in reset":
+                access.error = True
+                access.outcome = "core in reset"
+                timeout = None
+                perform_hi_ns = access.end_hi
+            elif state == "either":
+                access.either = True
+                access.outcome = "either"
+                timeout = None
+                perform_hi_ns = max(perform_hi_ns, access.end_hi)
+
+            access.perform_lo = cycle_floor(perform_lo_ns) - 1
+            access.perform_hi = cycle_ceil(perform_hi_ns) + 1
+            if s.kind != APB_WRITE or target.error or (access.error and not access.either):
+                access.effect = "no"
+            else:
+                access.effect = "maybe" if access.either else "yes"
+            if not access.outcome:
+                access.outcome = "error" if access.error else "done"
+
+            # core resets between the previous access and this one clear the staging register
+            while reset_index < len(core_resets) and core_resets[reset_index].assert_ns < access.start_hi:
+                reset = core_resets[reset_index]
+                reset_index += 1
+                settled = previous_access is None or reset.assert_ns > previous_access.end_hi
+                staging = 0 if settled and reset.assert_ns < access.start_lo else None
+
+            if timeout is not None:
+                word = self.events[TABLE_TIMEOUT_EVENT]
+                word.add(Change(timeout[0], timeout[1], 1, source="table timeout"))
+            if access.effect != "no":
+                staging = self.apply_write(access, staging)
+            previous_lo, previous_hi = access.end_lo, access.end_hi
+            previous_access = access
+
+    def apply_write(self, access, staging):
+        s, target = access.stim, access.target
+        maybe = access.effect == "maybe"
+
+        def change(value):
+            return Change(access.perform_lo, access.perform_hi, value, access.order, maybe, "APB write %d" % access.order)
+
+        if target.kind == "reg":
+            offset = s.addr & 0xFFFC
+            self.regs[target.key].add(change(s.data & REGISTERS[offset][3]))
+        elif target.kind == "events":
+            for bit in range(5):
+                if s.data >> bit & 1:
+                    self.events[bit].add(change(0))
+        elif target.kind == "desc_lo":
+            return None if maybe else s.data
+        elif target.kind == "desc_hi":
+            value = None if staging is None else (s.data << 32) | staging
+            self.desc[target.key].add(change(value))
+        elif target.kind == "code":
+            self.code[target.key].add(change(s.data))
+        elif target.kind == "steer":
+            self.steer[target.key].add(change(s.data & 0xFFFF))
+        elif target.kind == "coef":
+            self.coef[target.key].add(change(s.data))
+        return staging
+
+    # simulation
+
+    def run(self):
+        """Settle the table wait windows on loose passes, then run once with every race check on."""
+        busy = []
+        try:
+            Word.strict = False
+            for _ in range(6):
+                self.schedule(busy)
+                self.simulate()
+                if self.busy == busy:
+                    break
+                busy = self.busy
+            else:
+                raise ScenarioError("table wait windows do not settle")
+        finally:
+            Word.strict = True
+        self.schedule(busy)
+        self.simulate()
+        if self.busy != busy:
+            raise ScenarioError("table wait windows differ on the checked pass")
+        self.check_commands()
+        self.evaluate_reads()
+        self.check_bench_rules()
+        return self
+
+    def in_core_reset(self, cycle):
+        for reset in self.core_resets:
+            if reset.assert_cycle <= cycle <= reset.release_cycle + 3:
+                return True
+        return False
+
+    def command_acts(self, act):
+        """True when the decoder acts on the command, False when a core reset makes it ignore it."""
+        first_port = act - 8
+        for reset in self.core_resets:
+            start, rise = reset.assert_cycle, reset.release_cycle
+            if reset is not self.core_resets[0] and start - 1 <= act <= start + 1:
+                raise ScenarioError("command at cycle %d acts as the core reset is asserted" % act)
+            if act >= start and first_port < rise:
+                if rise - 6 <= first_port:
+                    raise ScenarioError("command at cycle %d reaches instance 0 as the core reset rises" % act)
+                return False
+            if act >= start and rise <= first_port <= rise + 1:
+                raise ScenarioError("command at cycle %d reaches instance 0 as the core reset rises" % act)
+        return True
+
+    def simulate(self):
+        latency = self.latency
+        end = self.end_cycle
+        self.out = [None] * (end + latency + 2)
+        self.status = [(0, 0xF)] * (end + 1)
+        self.desc_index = [(0, 0xFF)] * (end + 1)
+        self.pulses = []
+        self.learns = []
+        self.busy = []
+        self.log = []
+        self.check_off = []
+        self.cordic.saturations = 0
+        self.output_saturations = 0
+
+        self.state = "idle"
+        self.first_start = None
+        self.pulse = None
+        self.next_start = None
+        self.next_entry = 0
+        self.next_desc = None
+        self.stop_at = None
+        self.lfsr = 1
+        self.lfsr_known = True
+        self.freq = [0, 0, 0, 0]
+        self.nco_time = None
+        self.learn = None
+        self.capture_state = None
+        self.next_capture = None
+        self.learn_pulse = None
+        self.index_known = True
+
+        reset_starts = {r.assert_cycle: r for r in self.core_resets[1:]}
+        self.reset_starts = sorted(reset_starts)
+        lb_segments = sorted(self.lb_segments)
+        segment_index = -1
+
+        for cycle in range(end + 1):
+            time = self.local(cycle)
+            if cycle in reset_starts:
+                self.core_reset(cycle)
+
+            # loopback input of this cycle
+            while segment_index + 1 < len(lb_segments) and lb_segments[segment_index + 1][0] <= cycle:
+                segment_index += 1
+            lb = None
+            if segment_index >= 0:
+                since, payload = lb_segments[segment_index]
+                if payload >> 50 & 1:
+                    element, delay = payload & 63, payload >> 6 & 0xFFF
+                    source = cycle - delay
+                    if source >= since and source >= 0 and self.out[source] is not None:
+                        tag, samples = self.out[source]
+                        if tag == element & 15:
+                            i, q = samples[2 * (element >> 4)], samples[2 * (element >> 4) + 1]
+                            g_re, g_im = signed(payload >> 18, 16), signed(payload >> 34, 16)
+                            lb = complex_round(i, q, g_re, g_im)
+                elif cycle in self.lb_raw:
+                    raw = self.lb_raw[cycle]
+                    if raw >> 32 & 1:
+                        lb = (signed(raw, 16), signed(raw >> 16, 16))
+
+            if self.in_core_reset(cycle):
+                self.status[cycle] = (0, 0xF)
+                self.desc_index[cycle] = (0, 0xFF)
+                continue
+
+            if cycle in self.commands:
+                command = self.commands[cycle]
+                if self.command_acts(cycle):
+                    self.command(command, time, cycle)
+                else:
+                    self.log.append((cycle, "%s ignored in core reset" % COMMAND_NAMES.get(command, command)))
+
+            self.sequence(time, cycle)
+            self.sample(time, cycle)
+            self.learner(time, cycle, lb)
+            self.record_status(time, cycle)
+
+        for pulse in self.pulses:
+            if pulse.desc.length:
+                last = pulse.end_cycle if pulse.end_cycle is not None else end
+                self.busy.append((pulse.start_cycle - 6, last + 28))
+        self.busy.sort()
+
+    def core_reset(self, cycle):
+        if self.state == "run":
+            self.end_pulse(cycle, "cut by core reset")
+        self.state = "idle"
+        self.pulse = None
+        self.stop_at = None
+        self.freq = [0, 0, 0, 0]
+        self.nco_time = None
+        if self.learn is not None and self.learn.pending:
+            self.learn.pending = False
+            self.learn.outcome = "dropped by core reset"
+        self.learn = None
+        self.capture_state = None
+        self.next_capture = None
+        self.learn_pulse = None
+        self.index_known = True
+        for later in range(cycle + 1, min(cycle + self.latency + 1, len(self.out))):
+            self.out[later] = None
+        self.check_off.append((cycle, cycle + 3))
+        self.log.append((cycle, "core reset"))
+
+    def set_event(self, bit, cycle, lo=None):
+        self.events[bit].add(Change(cycle if lo is None else lo, cycle, 1, source=EVENT_NAMES[bit]))
+        self.log.append((cycle, EVENT_NAMES[bit]))
+
+    def drop_update(self, time, cycle, reason):
+        learn = self.learn
+        if learn is not None and learn.pending and ((learn.update_time - time) & TIME_MASK) < HALF_TIME:
+            learn.pending = False
+            learn.outcome = "skipped: " + reason
+            self.set_event(LEARN_SKIPPED, cycle)
+
+    def command(self, command, time, cycle):
+        name = COMMAND_NAMES.get(command, "reserved %d" % command)
+        self.log.append((cycle, name))
+        if command == ARM:
+            if self.state == "run":
+                self.stop(cycle, "stopped by ARM")
+            self.state = "idle"
+            self.nco_load(time, cycle)
+            seed = self.regs["LFSR_SEED"].use(cycle - 2, cycle + 2, "at ARM")
+            self.lfsr = seed or 1
+            self.lfsr_known = True
+            self.drop_update(time, cycle, "ARM")
+            low = self.regs["START_TIME_LO"].use(cycle - 2, cycle + 2, "at ARM")
+            high = self.regs["START_TIME_HI"].use(cycle - 2, cycle + 2, "at ARM")
+            start = (high << 32 | low) & TIME_MASK
+            lead = (start - time) & TIME_MASK
+            if LEAST_LEAD <= lead < HALF_TIME:
+                self.state = "armed"
+                self.first_start = start
+                self.next_entry = 0
+                self.next_desc = Descriptor.unpack(self.desc[0].use(cycle, cycle + 8, "fetched at ARM"))
+                self.index_known = True
+            else:
+                self.set_event(ARM_LATE, cycle)
+        elif command == HALT:
+            if self.state == "armed":
+                self.state = "idle"
+                self.index_known = False
+            elif self.state == "run":
+                pulse = self.pulse
+                offset = (time - pulse.start) & TIME_MASK
+                if offset < min(pulse.desc.length, pulse.desc.period):
+                    self.stop_at = (pulse.start + min(pulse.desc.length, pulse.desc.period)) & TIME_MASK
+                else:
+                    self.stop(cycle, "halted")
+        elif command == ABORT:
+            if self.state == "run":
+                self.stop(cycle, "aborted")
+            elif self.state == "armed":
+                self.index_known = False
+            self.state = "idle"
+            self.drop_update(time, cycle, "ABORT")
+        elif command == NCO_LOAD:
+            self.nco_load(time, cycle)
+
+    def nco_load(self, time, cycle):
+        self.freq = [self.regs["FREQ%d" % ch].use(cycle - 2, cycle + 2, "at NCO load") for ch in range(4)]
+        self.nco_time = time
+
+    def stop(self, cycle, reason):
+        self.end_pulse(cycle, reason)
+        self.state = "idle"
+        self.stop_at = None
+        self.index_known = False
+
+    def end_pulse(self, cycle, reason):
+        pulse = self.pulse
+        if pulse is None or pulse.end_cycle is not None:
+            return
+        desc = pulse.desc
+        offset = (self.local(cycle) - pulse.start) & TIME_MASK
+        span = min(offset, desc.length, desc.period)
+        pulse.end_cycle = pulse.start_cycle + span - 1
+        if span < desc.length:
+            pulse.outcome = reason
+            if desc.code_kind == LFSR_CODE and span % desc.baud_len:
+                self.lfsr_known = False
+
+    def sequence(self, time, cycle):
+        if self.state == "armed" and time == self.first_start:
+            self.state = "run"
+            self.begin_pulse(time, cycle)
+        elif self.state == "run":
+            if self.stop_at is not None and time == self.stop_at:
+                self.end_pulse(cycle, "halted")
+                self.state = "idle"
+                self.stop_at = None
+                self.index_known = False
+            elif time == self.next_start:
+                self.end_pulse(cycle, "cut by the next start")
+                self.begin_pulse(time, cycle)
+
+    def begin_pulse(self, time, cycle):
+        desc = self.next_desc
+        entry = self.next_entry
+        pulse = Pulse(len(self.pulses), entry, time, cycle, desc)
+        self.pulses.append(pulse)
+        self.pulse = pulse
+        self.next_start = (time + desc.period) & TIME_MASK
+        self.next_entry = 0 if desc.last else (entry + 1) & 0xFF
+        self.next_desc = Descriptor.unpack(self.desc[self.next_entry].use(cycle, cycle + 8, "fetched after a start"))
+        if desc.length == 0:
+            pulse.end_cycle = cycle - 1
+        self.drop_update(time, cycle, "pulse %d starts" % pulse.number)
+        if desc.code_kind == LFSR_CODE and not self.lfsr_known:
+            raise ScenarioError("LFSR pulse at cycle %d after a cut LFSR pulse" % cycle)
+        if desc.learn and desc.length:
+            control = self.regs["LEARN_CTRL"].use(cycle - 2, cycle + 2, "at a learned start")
+            delay = self.regs["LB_DELAY"].use(cycle - 2, cycle + 2, "at a learned start")
+            delay = min(max(delay, 16), 4064)
+            update = (time + desc.length + self.latency + delay + 12) & TIME_MASK
+            learn = Learn(start=time, start_cycle=cycle, length=desc.length, channel=desc.channel,
+                          element=control & 63, shift=control >> 8 & 63, delay=delay,
+                          update_time=update, update_cycle=cycle + desc.length + self.latency + delay + 12)
+            self.learn = learn
+            self.learns.append(learn)
+            if self.capture_state is not None:
+                self.capture_state.maybe_until = cycle + self.latency + delay
+            self.next_capture = Capture(cycle + self.latency + delay)
+            self.learn_pulse = pulse
+
+    def sample(self, time, cycle):
+        out_cycle = cycle + self.latency
+        if self.state != "run":
+            return
+        # a core reset before the sample leaves clears it, so it is not formed
+        if any(cycle < start <= out_cycle for start in self.reset_starts):
+            return
+        pulse = self.pulse
+        desc = pulse.desc
+        offset = (time - pulse.start) & TIME_MASK
+        slot = time & 15
+        if offset >= desc.length or offset >= desc.period:
+            self.out[out_cycle] = (slot, (0,) * 8)
+            return
+        baud = offset // desc.baud_len
+        if desc.code_kind == STORED_CODE:
+            word = self.code[(desc.code_addr + (baud >> 5)) & 0xFF].use(cycle - 64, cycle, "by a stored code")
+            code = word >> (baud & 31) & 1
+        elif desc.code_kind == LFSR_CODE:
+            code = self.lfsr & 1
+            if offset % desc.baud_len == desc.baud_len - 1:
+                self.lfsr = lfsr_step(self.lfsr)
+        else:
+            code = 0
+        level = self.regs["ENV_LEVEL"].use(cycle - 2, cycle + 2, "by the envelope")
+        step = self.regs["ENV_STEP"].use(cycle - 2, cycle + 2, "by the envelope")
+        amplitude = min(level, step * min(offset + 1, desc.length - offset, 4095))
+        if self.nco_time is None:
+            carrier = 0
+        else:
+            carrier = (self.freq[desc.channel] * ((time - self.nco_time) & 0xFFFFFFFF) & 0xFFFFFFFF) >> 14
+        samples = []
+        learn = self.learn if (self.learn is not None and self.learn.start == pulse.start
+                               and self.learn_pulse is pulse) else None
+        for tile in range(4):
+            element = 16 * tile + slot
+            steer = self.steer[(desc.beam, element)].use(cycle - 2, cycle + 16, "by pulse %d" % pulse.number)
+            coef = self.coef[(desc.channel, element)].use(cycle - 2, cycle + 16, "by pulse %d" % pulse.number)
+            theta = (carrier + (steer << 2) + (code << 17)) & 0x3FFFF
+            x, y = self.cordic.rotate(amplitude, theta) if amplitude else (0, 0)
+            coef_re, coef_im = unpack_iq(coef)
+            i, q = complex_round(x, y, coef_re, coef_im)
+            if i in (32767, -32768) or q in (32767, -32768):
+                self.output_saturations += 1
+            samples += (i, q)
+            if learn is not None and element == learn.element:
+                learn.refs[time] = (x, y)
+                if learn.coef is None:
+                    learn.coef = coef
+                    learn.capture_cycle = cycle
+        self.out[out_cycle] = (slot, tuple(samples))
+
+    def learner(self, time, cycle, lb):
+        capture = self.capture_state
+        pending_capture = self.next_capture
+        if pending_capture is not None and cycle >= pending_capture.start_cycle:
+            self.capture_state = capture = pending_capture
+            self.next_capture = None
+        if lb is not None and capture is not None and cycle >= capture.start_cycle and capture.index < 256:
+            maybe = cycle < capture.maybe_until
+            self.capture[capture.index].add(Change(cycle, cycle, pack_iq(*lb), maybe=maybe, source="capture"))
+            capture.index += 1
+
+        learn = self.learn
+        if learn is None:
+            return
+        if lb is not None and learn.pending:
+            reference = (time - self.latency - learn.delay) & TIME_MASK
+            if ((reference - learn.start) & TIME_MASK) < learn.length and (reference & 15) == (learn.element & 15):
+                pair = learn.refs.get(reference)
+                if pair is not None:
+                    r_re, r_im = pair
+                    d_re, d_im = r_re - lb[0], r_im - lb[1]
+                    learn.g_re = sat40(learn.g_re + d_re * r_re)
+                    learn.g_re = sat40(learn.g_re + d_im * r_im)
+                    learn.g_im = sat40(learn.g_im + d_im * r_re)
+                    learn.g_im = sat40(learn.g_im - d_re * r_im)
+                    learn.pairs += 1
+        if learn.pending and time == learn.update_time:
+            self.update(learn, cycle)
+
+    def update(self, learn, cycle):
+        learn.pending = False
+        word = self.coef[(learn.channel, learn.element)]
+        if learn.coef is None:
+            learn.outcome = "no coefficient captured"
+            return
+        capture_lo, capture_hi = learn.capture_cycle - 4, learn.capture_cycle + 20
+        for change in word.changes:
+            if change.order is None or change.hi < capture_lo or change.lo > cycle:
+                continue
+            if change.lo <= capture_hi or change.hi >= cycle - 1 or change.maybe:
+                raise ScenarioError("APB write %d to %s meets the learner's capture or update at cycle %d"
+                                    % (change.order, word.name, cycle))
+            learn.outcome = "cancelled"
+            learn.cancel_lo = change.lo
+            self.set_event(LEARN_CANCELLED, cycle, lo=change.lo)
+            return
+        coef_re, coef_im = unpack_iq(learn.coef)
+        new_re = sat(coef_re + sat(learn.g_re >> learn.shift, 16), 16)
+        new_im = sat(coef_im + sat(learn.g_im >> learn.shift, 16), 16)
+        learn.new_coef = pack_iq(new_re, new_im)
+        word.add(Change(cycle, cycle, learn.new_coef, source="learner update"))
+        learn.outcome = "done"
+        self.set_event(LEARN_DONE, cycle)
+
+    def record_status(self, time, cycle):
+        running = self.state == "run"
+        armed = self.state == "armed"
+        in_pulse = False
+        if running:
+            pulse = self.pulse
+            offset = (time - pulse.start) & TIME_MASK
+            in_pulse = offset < min(pulse.desc.length, pulse.desc.period)
+        learn = self.learn
+        pending = learn is not None and learn.pending
+        unknown = 0
+        if learn is not None and (abs(cycle - learn.start_cycle) <= 4 or abs(cycle - learn.update_cycle) <= 4):
+            unknown |= 8
+        if learn is not None and learn.outcome == "cancelled" and cycle <= learn.update_cycle + 4:
+            unknown |= 8
+        if learn is not None and learn.outcome == "pending":
+            for change in self.coef[(learn.channel, learn.element)].changes:
+                if change.order is not None and change.lo > learn.start_cycle and change.lo <= cycle:
+                    unknown |= 8
+        value = int(running) | int(armed) << 1 | int(in_pulse) << 2 | int(pending) << 3
+        self.status[cycle] = (value, unknown)
+        # the entry between pulses and after a stop is left open
+        if armed:
+            self.desc_index[cycle] = (0, 0)
+        elif in_pulse:
+            self.desc_index[cycle] = (self.pulse.entry, 0)
+        elif self.state == "idle" and self.index_known:
+            self.desc_index[cycle] = (0, 0)
+        else:
+            self.desc_index[cycle] = (0, 0xFF)
+
+    # checks after the run
+
+    def check_commands(self):
+        for act in self.commands:
+            if act > self.end_cycle:
+                raise ScenarioError("command at cycle %d acts after the end" % act)
+
+    def window_value(self, series, lo, hi, bits):
+        """Value of a per-cycle (value, unknown bits) series and the bits that hold over [lo, hi]."""
+        lo = max(lo - 4, 0)
+        hi = min(hi + 4, len(series) - 1)
+        value = series[lo][0]
+        known = (1 << bits) - 1
+        for cycle in range(lo, hi + 1):
+            other, unknown = series[cycle]
+            known &= ~unknown & ~(other ^ value)
+        return value, known
+
+    def local_window(self, lo, hi):
+        lo, hi = max(lo - 4, 0), hi + 4
+        first = self.local(lo)
+        differ = 0
+        for cycle in range(lo, hi + 1):
+            differ |= self.local(cycle) ^ first
+        return first, TIME_MASK & ~differ
+
+    def evaluate_reads(self):
+        hold = (0, 0xFFFFFFFF)
+        time_high = (0, 0xFFFF)
+        core_resets = sorted(self.core_resets[1:], key=lambda r: r.assert_ns)
+        reset_index = 0
+        previous = None
+        for access in self.apb:
+            s, target = access.stim, access.target
+            while reset_index < len(core_resets) and core_resets[reset_index].assert_ns < access.start_hi:
+                reset = core_resets[reset_index]
+                reset_index += 1
+                settled = (previous is None or reset.assert_ns > previous.end_hi) and reset.assert_ns < access.start_lo
+                hold = (0, 0xFFFFFFFF) if settled else (0, 0)
+                time_high = (0, 0xFFFF) if settled else (0, 0)
+            previous = access
+            s.slverr = int(access.error)
+            s.either = int(access.either)
+            if s.kind == APB_WRITE:
+                continue
+            lo, hi = access.perform_lo, access.perform_hi
+            value, mask = 0, 0xFFFFFFFF
+            kind = target.kind
+            if kind == "const":
+                value = ID_VALUE
+            elif kind == "position":
+                value = self.strap
+            elif kind == "reg":
+                value, mask = self.regs[target.key].read(lo, hi, access.order)
+            elif kind == "events":
+                value = mask = 0
+                for bit, word in enumerate(self.events):
+                    bit_value, bit_mask = word.read(lo, hi, access.order)
+                    value |= bit_value << bit
+                    mask |= bit_mask << bit
+                mask |= 0xFFFFFFE0
+            elif kind == "status":
+                value, known = self.window_value(self.status, lo, hi, 4)
+                mask = 0xFFFFFFF0 | known
+            elif kind == "desc_index":
+                value, known = self.window_value(self.desc_index, lo, hi, 8)
+                mask = 0xFFFFFF00 | known
+            elif kind == "time_lo":
+                time, known = self.local_window(lo, hi)
+                value, mask = time & 0xFFFFFFFF, known & 0xFFFFFFFF
+                time_high = (time >> 32, known >> 32)
+            elif kind == "time_hi":
+                value, mask = time_high[0], time_high[1] | 0xFFFF0000
+            elif kind == "desc_lo":
+                word, known = self.desc[target.key].read(lo, hi, access.order)
+                value, mask = word & 0xFFFFFFFF, known & 0xFFFFFFFF
+                hold = (word >> 32, known >> 32)
+            elif kind == "desc_hi":
+                value, mask = hold
+            elif kind == "code":
+                value, mask = self.code[target.key].read(lo, hi, access.order)
+            elif kind == "steer":
+                value, mask = self.steer[target.key].read(lo, hi, access.order)
+                mask |= 0xFFFF0000
+            elif kind == "coef":
+                value, mask = self.coef[target.key].read(lo, hi, access.order)
+            elif kind == "capture":
+                value, mask = self.capture[target.key].read(lo, hi, access.order)
+            # an access that may end in error compares data only when it completes, and then the
+            # window, which spans the reset, already masks what the reset leaves open
+            if access.error and not access.either:
+                value, mask = 0, 0
+            if access.error or access.either:
+                if kind == "desc_lo":
+                    hold = (0, 0)
+                if kind == "time_lo":
+                    time_high = (0, 0)
+            s.data, s.mask = value & mask, mask
+
+    def check_bench_rules(self):
+        """Records other than APB must not meet a long-running access, and END must find APB idle."""
+        seen = []
+        accesses = {id(a.stim): a for a in self.apb}
+        for s in self.stims:
+            if s.kind in (APB_WRITE, APB_READ):
+                seen.append(accesses[id(s)])
+                continue
+            if s.kind in (SET_TIME, STRAP):
+                continue
+            at = s.cycle * CORE_PERIOD_NS
+            open_accesses = [a for a in seen if a.end_hi > at]
+            if s.kind == END and open_accesses:
+                raise ScenarioError("END at cycle %d while APB access %d can still run" % (s.cycle, open_accesses[0].order))
+            if len(open_accesses) > 1:
+                raise ScenarioError("record at cycle %d meets %d queued APB accesses" % (s.cycle, len(open_accesses)))
+            if open_accesses and at > open_accesses[0].start_lo + 190 * CORE_PERIOD_NS:
+                raise ScenarioError("record at cycle %d meets APB access %d started at %.0f ns"
+                                    % (s.cycle, open_accesses[0].order, open_accesses[0].start_lo))
+        for a in self.apb:
+            if a.end_hi - a.start_hi > 2900 * CORE_PERIOD_NS:
+                raise ScenarioError("APB access %d can run past the testbench watchdog" % a.order)
+
+    # outputs
+
+    def expected(self):
+        """Expected records: EXACT for nonzero cycles, ZERO_RUN for valid zero runs."""
+        records = []
+        run_start = None
+        run_tag = 0
+        end = self.end_cycle
+        for cycle in range(end + 1):
+            entry = self.out[cycle]
+            zero = entry is not None and not any(entry[1])
+            if run_start is not None and not zero:
+                records.append(encode_expect(run_start, ZERO_RUN, (cycle - run_start) << 32 | run_tag))
+                run_start = None
+            if entry is None:
+                continue
+            tag, samples = entry
+            if zero:
+                if run_start is None:
+                    run_start, run_tag = cycle, tag
+                continue
+            payload = 0
+            for stream in range(4):
+                i, q = samples[2 * stream], samples[2 * stream + 1]
+                payload |= (1 << 36 | tag << 32 | (q & 0xFFFF) << 16 | (i & 0xFFFF)) << (37 * stream)
+            records.append(encode_expect(cycle, EXACT, payload))
+        if run_start is not None:
+            records.append(encode_expect(run_start, ZERO_RUN, (end + 1 - run_start) << 32 | run_tag))
+        records.append(encode_expect(0, 0, 0))
+        return records
+
+    def check_records(self):
+        """CHECK records around every core reset after the first."""
+        records = []
+        for start, stop in self.check_off:
+            records.append(Stim(start, CHECK, 0, "core reset"))
+            records.append(Stim(stop, CHECK, 1, "core reset"))
+        return records
+
+    def figures(self):
+        valid = [c for c in range(self.end_cycle + 1) if self.out[c] is not None]
+        nonzero = sum(1 for c in valid for k in range(4) if any(self.out[c][1][2 * k:2 * k + 2]))
+        figures = {
+            "cycles": self.end_cycle + 1,
+            "pulses": len(self.pulses),
+            "valid_cycles": len(valid),
+            "nonzero_samples": nonzero,
+            "cordic_saturations": self.cordic.saturations,
+            "output_saturations": self.output_saturations,
+            "apb_accesses": len(self.apb),
+            "apb_errors": sum(1 for a in self.apb if a.error and not a.either),
+            "apb_either": sum(1 for a in self.apb if a.either),
+            "apb_timeouts": sum(1 for a in self.apb if a.outcome == "timeout"),
+        }
+        if valid:
+            span = valid[-1] - valid[0] + 1
+            figures["samples_per_cycle"] = round(4 * len(valid) / span, 4)
+        if self.marks:
+            figures["start_latency_cycles"] = self.start_latency()
+        figures["sync_passthrough_cycles"] = 2
+        return figures
+
+    def start_latency(self):
+        """The testbench's latency measurement, done on the model's own outputs."""
+        latencies = set()
+        for start in self.marks:
+            for slot in range(16):
+                match = start + ((slot - start) & 15)
+                cycle = self.cycle_of(match)
+                for stream in range(4):
+                    probe = cycle
+                    while probe <= self.end_cycle:
+                        entry = self.out[probe]
+                        if entry is not None and entry[0] == slot and any(entry[1][2 * stream:2 * stream + 2]):
+                            break
+                        probe += 1
+                    else:
+                        raise ScenarioError("no first sample for start %d, stream %d, slot %d" % (start, stream, slot))
+                    latencies.add(probe - cycle)
+        if len(latencies) != 1:
+            raise ScenarioError("start latency differs between elements: %s" % sorted(latencies))
+        return latencies.pop()

@@ -1,0 +1,154 @@
+"""Unit tests of the reference model in model/."""
+
+import cmath
+import math
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import gen_vectors  # noqa: E402
+import wfg_model as m  # noqa: E402
+from scenarios import Builder, q14  # noqa: E402
+
+
+def test_round_half_away_from_zero():
+    assert [m.round_shift(v, 2) for v in (2, 6, -2, -6, 1, -1, 3, -3)] == [1, 2, -1, -2, 0, 0, 1, -1]
+    assert m.round_shift(1 << 13, 14) == 1
+    assert m.round_shift(-(1 << 13), 14) == -1
+    assert m.sat(40000, 16) == 32767 and m.sat(-40000, 16) == -32768
+    assert m.sat40(1 << 45) == (1 << 39) - 1
+
+
+def test_complex_multiply_extremes():
+    assert m.complex_round(12345, -321, 16384, 0) == (12345, -321)
+    assert m.complex_round(20000, 0, -32768, 0) == (-32768, 0)
+    assert m.complex_round(-32768, -32768, 32767, 32767) == (0, -32768)
+    assert m.complex_round(3, 0, 8192, 0) == (2, 0)
+
+
+def test_cordic_table_gain_and_latency():
+    cordic = m.Cordic(16)
+    assert cordic.atan[0] == 131072 and cordic.atan[1] == 77376
+    assert cordic.latency == 19
+    assert math.floor(32767 / cordic.gain) == 19897
+    assert m.Cordic(13).latency == 18 and m.Cordic(18).latency == 20
+
+
+@pytest.mark.parametrize("iterations", [13, 16, 18])
+def test_cordic_tracks_the_ideal_rotation(iterations):
+    cordic = m.Cordic(iterations)
+    worst = 0.0
+    for theta in range(0, 1 << 18, 997):
+        x, y = cordic.rotate(12000, theta)
+        ideal = 12000 * cordic.gain * cmath.exp(2j * math.pi * theta / (1 << 18))
+        worst = max(worst, abs(complex(x, y) - ideal))
+    assert worst < 2.0 + 12000 * cordic.gain * 2.0 ** (1 - iterations) * 4
+
+
+def test_cordic_saturates_at_full_scale():
+    x, y = m.Cordic(16).rotate(32767, 0)
+    assert x == 32767 and abs(y) <= 1
+    x, y = m.Cordic(16).rotate(19897, 2 << 16)
+    assert x in (-32767, -32766) and abs(y) <= 1
+
+
+def test_lfsr_polynomial():
+    assert m.lfsr_step(1) == 0x80200003
+    assert m.lfsr_step(0x80200003) == 0x40100001 ^ 0x80200003
+    state, seen = 0xACE1, set()
+    for _ in range(1000):
+        seen.add(state)
+        state = m.lfsr_step(state)
+    assert len(seen) == 1000
+
+
+def test_descriptor_fields():
+    desc = m.Descriptor(interval=0x7FFFFF, bauds=0x7FF, baud_len=4096, code_kind=3, code_addr=0xAB,
+                        channel=2, beam=9, learn=True, last=False)
+    word = desc.pack()
+    assert word & 0x7FFFFF == 0x7FFFFF
+    assert word >> 23 & 0x7FF == 0x7FF
+    assert word >> 34 & 0xFFF == 4095
+    assert word >> 46 & 3 == 3 and word >> 48 & 0xFF == 0xAB
+    assert word >> 56 & 3 == 2 and word >> 58 & 0xF == 9 and word >> 62 == 1
+    assert m.Descriptor.unpack(word) == desc
+    assert m.Descriptor(interval=5).period == 32
+
+
+def test_word_orders_apb_and_core_changes():
+    word = m.Word("w", 0)
+    word.add(m.Change(100, 140, 5, order=1))
+    word.add(m.Change(150, 150, 7))
+    assert word.read(200, 240, order=2) == (7, 0xFFFFFFFF)
+    assert word.read(120, 160, order=2)[1] == 0xFFFFFFFF & ~(5 ^ 7)
+    assert word.use(160, 170) == 7
+    with pytest.raises(m.ScenarioError):
+        word.use(130, 131)
+    word.add(m.Change(300, 340, 9, order=3, maybe=True))
+    assert word.read(400, 420, order=4)[1] == 0xFFFFFFFF & ~(7 ^ 9)
+
+
+def test_decode_map():
+    assert m.decode(0x0000, True).error
+    assert m.decode(0x0048, False).kind == "unmapped"
+    assert m.decode(0x17FC, True).kind == "desc_hi"
+    assert m.decode(0x3FFC, False).key == (15, 63)
+    assert m.decode(0x43FC, False).key == (3, 63)
+    assert m.decode(0x5000, True).error
+    assert m.decode(0x5000, False).table == "capture"
+
+
+def small_run(strap=1, halt_after=200, learn=None):
+    b = Builder("unit", "unit", strap=strap, time0=(1 << 48) - 9000, seed=5)
+    b.reg("ENV_STEP", 4000)
+    b.reg("FREQ0", 0x01234567)
+    b.steering(0, [1000 * e for e in range(64)])
+    b.coefficients(0, [q14(1.0)] * 64)
+    b.descriptor(0, m.Descriptor(interval=300, bauds=4, baud_len=50, learn=learn is not None, last=True))
+    if learn is not None:
+        b.reg("LEARN_CTRL", learn[0] | 12 << 8)
+        b.reg("LB_DELAY", learn[1])
+        b.settle(4)
+        b.loopback(learn[0], learn[1], learn[2])
+    start = b.arm(40)
+    b.at(b.cycle_of(start) + halt_after)
+    b.command(m.HALT, b.now)
+    b.wait(300)
+    b.end()
+    return b, start, m.Instance(b.stims).run()
+
+
+def test_first_sample_latency_and_halt():
+    b, start, instance = small_run(halt_after=250)
+    first = b.cycle_of(start)
+    valid = [c for c in range(instance.end_cycle + 1) if instance.out[c] is not None]
+    assert valid[0] == first + instance.latency
+    assert instance.out[valid[0]][0] == start & 15
+    assert valid[-1] == first + 250 + instance.latency - 1
+    assert any(instance.out[first + instance.latency][1])
+    assert not any(instance.out[first + 220 + instance.latency][1])
+
+
+def test_learner_keeps_a_matched_coefficient_and_moves_a_wrong_one():
+    _, _, instance = small_run(halt_after=250, learn=(7, 40, 1.0))
+    (learn,) = instance.learns
+    assert learn.outcome == "done" and learn.pairs == 13 and learn.new_coef == q14(1.0)
+    _, _, instance = small_run(halt_after=250, learn=(7, 40, 0.5))
+    (learn,) = instance.learns
+    new = complex(*m.unpack_iq(learn.new_coef))
+    assert new.real > 16384 and abs(new.imag) < 64
+
+
+def test_generator_is_deterministic(tmp_path):
+    first, second = tmp_path / "a", tmp_path / "b"
+    first.mkdir()
+    second.mkdir()
+    gen_vectors.generate("reset_cdc", str(first), 16, quiet=True)
+    gen_vectors.generate("reset_cdc", str(second), 16, quiet=True)
+    for name in ("reset_cdc.stim", "reset_cdc.exp", "reset_cdc.json"):
+        assert (first / name).read_bytes() == (second / name).read_bytes()
+    lines = (first / "reset_cdc.stim").read_text().split()
+    assert all(len(line) == 32 for line in lines) and lines[-1][8:10] == "0f"
