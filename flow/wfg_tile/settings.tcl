@@ -1,0 +1,61 @@
+# wfg_tile flow settings, by stage
+
+set top wfg_tile
+
+# The layout closes the functional and the shift paths together (see the constraints).
+set mode layout
+
+# floorplan
+# The core holds the synthesized cells with their flops at scan size, and the growth that
+# placement, the clock tree and repair bring, at the planned utilization.
+set utilization 0.58
+set utilization_tolerance 0.05
+set repair_growth 0.14
+set aspect_ratio 1.0
+set site_name CoreSite
+set core_margin {7.68 7.56}
+set track_pitch {0.48 0.42}
+set signal_layers {Metal2 Metal4}
+set pin_layer Metal4
+set pin_size {0.2 1.0}
+
+# pins, west to east along each edge
+set clock_pin clk_core
+set north_west_pins {fd_valid fd_tag fd_code fd_carrier fd_steer fd_env}
+set north_east_pins {fd_ref_slot fd_coef_re fd_coef_im ref_i ref_q rst_core_n scan_en scan_mode scan_in scan_out}
+set south_pins {smp_valid smp_tag smp_i smp_q}
+set east_pins {}
+set west_pins {}
+
+# scan
+set scan_chains 2
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1]}
+set scan_outputs {scan_out[0] scan_out[1]}
+set scan_swap {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_band 30.0
+set scan_tail_exclude {}
+
+# power grid
+# Metal1 rails, vertical Metal4 straps, and horizontal Metal5 straps that are the supply
+# pins. Offsets give the centre of the first strap from the core's corner, and each net
+# repeats at the pitch.
+set supply_layers {Metal1 Metal4 Metal5}
+set rail_width 0.44
+set strap4_width 2.0
+set strap4_pitch 70.0
+set strap4_offset 20.0
+set strap5_width 5.0
+set strap5_pitch 50.0
+set strap5_offset 15.0
+
+# global placement
+set place_density 0.65
+
+# resize
+set setup_margin 0.05

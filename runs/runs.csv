@@ -1,0 +1,9 @@
+run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cells,cell_area_um2,utilization_pct,record
+wfg_tile-01,wfg_tile,stitch,0.646,0.000,0.050,-,-,10796,165270,54.4,wfg_tile-01-first-placement.rst
+wfg_tile-02,wfg_tile,stitch,0.179,0.000,0.049,-,-,11337,171715,56.5,wfg_tile-02-signoff-aim.rst
+wfg_tile-03,wfg_tile,stitch,0.102,0.000,0.049,-,-,11325,171686,54.7,wfg_tile-03-growth.rst
+wfg_tile-04,wfg_tile,stitch,0.221,0.000,0.049,-,-,11254,171180,54.1,wfg_tile-04-synthesis-margin.rst
+wfg_tile-05,wfg_tile,stitch,-0.006,-0.012,0.049,-,-,11352,170318,53.8,wfg_tile-05-rtl-update.rst
+wfg_tile-06,wfg_tile,stitch,-0.302,-3.668,0.049,-,-,11867,178103,54.0,wfg_tile-06-resize.rst
+wfg_tile-06,wfg_tile,resize,0.353,0.000,0.049,-,-,12514,181476,55.0,wfg_tile-06-resize.rst
+arauca_wfg-01,arauca_wfg,synth,0.04,-,-,-,-,15216,706125,-,-
