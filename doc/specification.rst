@@ -253,13 +253,20 @@ pulse. When the window has closed it writes
 
     c'_re = sat16(c_re + sat16(G_re >>> s)),  c'_im = sat16(c_im + sat16(G_im >>> s))
 
-back into the coefficient table, at local time U = S + len + L + X + 12. The next pulse must therefore
-start after U, so the least gap after a learned pulse is X + L + 13 cycles (X + 33 at N = 18). If a pulse
-starts at or before U, or ABORT or ARM acts at or before U, the update is dropped and the event
-LEARN_SKIPPED is set. HALT does not drop it. An APB
+back into the coefficient table. The update is decided at local time U = S + len + L + X + 12 and written
+in the next cycle. The next pulse must therefore start after U, so the least gap after a learned pulse is
+X + L + 13 cycles (X + 33 at N = 18). If a pulse starts at or before U, or ABORT or ARM acts at or before U,
+the update is dropped and the event LEARN_SKIPPED is set. HALT does not drop it. A learned pulse too short
+to hold a sample of the element captures nothing, writes nothing and still sets LEARN_DONE. An APB
 write to the same coefficient (same channel and element) that is performed after the capture and before
-the update also drops the update and sets LEARN_CANCELLED, so that software's value stands. An APB write
-performed before the capture is captured. Otherwise LEARN_DONE is set when the update is written.
+U also drops the update and sets LEARN_CANCELLED, so that software's value stands. An APB write performed
+before the capture is captured, one performed at U is overwritten by the update, and later ones overwrite
+it. Otherwise LEARN_DONE is set when the update is written. A pulse that both skips and cancels sets both
+events.
+
+The corrected output is saturated, so the learner also needs amplitude headroom: with a full-scale envelope
+and a loopback gain below 1, the coefficient that the update seeks (1/g) drives the output into saturation
+and keeps climbing to the rail. Learn with ``ENV_LEVEL`` at most |g| times its full-scale value.
 
 Capture
 ~~~~~~~

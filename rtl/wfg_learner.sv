@@ -1,0 +1,704 @@
+// Loopback learner: adapts one element's coefficient once per learned pulse by a block-LMS step.
+//
+// We keep the element's reference in a delay line of 256 frames and read it back when its
+// loopback sample arrives L + X cycles later. Each pair in the pulse's window feeds four products
+// through one two-stage multiplier into two saturating accumulators. At U = S + len + L + X + 12
+// the scaled sums are added to the coefficient captured from the feeder and sent back as a write,
+// unless a pulse start, ABORT, ARM or an APB write to that coefficient has dropped the update.
+module wfg_learner
+  import wfg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [TIME_WIDTH-1:0] local_time,
+  input  logic [5:0] cfg_learn_element,
+  input  logic [5:0] cfg_learn_shift,
+  input  logic [11:0] cfg_lb_delay,
+
+  input  logic sq_pulse_start,
+  input  logic sq_learn,
+  input  logic [1:0] sq_channel,
+  input  logic [22:0] sq_length,
+  input  logic sq_drop,
+
+  input  logic [15:0] lb_i,
+  input  logic [15:0] lb_q,
+  input  logic lb_valid,
+
+  output logic [5:0] ln_element,
+  input  logic lr_valid,
+  input  logic [15:0] lr_i,
+  input  logic [15:0] lr_q,
+  input  logic lc_valid,
+  input  logic [1:0] lc_channel,
+  input  logic [15:0] lc_re,
+  input  logic [15:0] lc_im,
+  input  logic cw_valid,
+  input  logic [1:0] cw_channel,
+  input  logic [5:0] cw_element,
+  output logic lu_req,
+  output logic [1:0] lu_channel,
+  output logic [5:0] lu_element,
+  output logic [15:0] lu_re,
+  output logic [15:0] lu_im,
+  input  logic lu_ack,
+
+  output logic st_learn_pending,
+  output logic ev_learn_done,
+  output logic ev_learn_skipped,
+  output logic ev_learn_cancelled,
+
+  input  logic cap_req,
+  input  logic [9:0] tbl_index,
+  output logic cap_ack,
+  output logic cap_err,
+  output logic [31:0] cap_rdata,
+
+  output logic refdly_en,
+  output logic refdly_we,
+  output logic [7:0] refdly_addr,
+  output logic [31:0] refdly_din,
+  output logic [31:0] refdly_bm,
+  input  logic [31:0] refdly_dout,
+
+  output logic capture_en,
+  output logic capture_we,
+  output logic [7:0] capture_addr,
+  output logic [31:0] capture_din,
+  output logic [31:0] capture_bm,
+  input  logic [31:0] capture_dout
+);
+
+  localparam logic [11:0] DELAY_MIN = 12'd16;
+  localparam logic [11:0] DELAY_MAX = 12'd4064;
+
+  // The reference for sample t is written at about t + REF_TAP_DELAY + 2 and read at t + L + X,
+  // so the tap may lag the sample by at most L + 16 - 3 cycles.
+  assert property (@(posedge clk) REF_TAP_DELAY >= 0 && REF_TAP_DELAY <= START_LATENCY + 13);
+  assert property (@(posedge clk) COEF_TAP_DELAY >= 1 && COEF_TAP_DELAY <= 16);
+
+  // Pulse start
+
+  logic learn_begin;
+  logic [11:0] delay;
+  logic [12:0] lead;
+
+  assign learn_begin = sq_pulse_start & sq_learn & ~sq_drop;
+
+  always_comb begin
+    if (cfg_lb_delay < DELAY_MIN) begin
+      delay = DELAY_MIN;
+    end else if (cfg_lb_delay > DELAY_MAX) begin
+      delay = DELAY_MAX;
+    end else begin
+      delay = cfg_lb_delay;
+    end
+  end
+
+  assign lead = 13'(delay) + 13'(START_LATENCY);
+
+  // settings of the followed pulse, written once a learned pulse
+  logic setup_clk;
+  logic [5:0] shift;
+  logic [1:0] channel;
+  logic [22:0] length;
+  logic [TIME_WIDTH-1:0] window_start;
+  logic [11:0] read_offset;
+  logic [23:0] update_offset;
+
+  wfg_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(learn_begin),
+    .test_enable(scan_en),
+    .gclk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ln_element <= '0;
+      shift <= '0;
+      channel <= '0;
+      length <= '0;
+      window_start <= '0;
+      read_offset <= '0;
+      update_offset <= '0;
+    end else begin
+      ln_element <= cfg_learn_element;
+      shift <= cfg_learn_shift;
+      channel <= sq_channel;
+      length <= sq_length;
+      window_start <= local_time + TIME_WIDTH'(lead);
+      read_offset <= 12'd1 - lead[11:0];
+      update_offset <= 24'(sq_length) + 24'd10;
+    end
+  end
+
+  // Learn state
+
+  logic active;
+  logic fresh;
+  logic captured;
+  logic update_due;
+  logic capture_coef;
+  logic cw_hit;
+  logic dropped;
+  logic finish;
+
+  logic write_match;
+  logic [1:0] recent_write;
+
+  assign capture_coef = active & ~captured & lc_valid & (lc_channel == channel);
+  assign write_match = active & cw_valid & (cw_channel == channel) & (cw_element == ln_element);
+
+  // The feeder reports its coefficient read three cycles after the read and an APB write one
+  // cycle after the write. A write reported in the two cycles before lc_valid therefore came
+  // after the read, and counts as after the capture.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_write <= '0;
+    end else begin
+      recent_write <= {recent_write[0], write_match};
+    end
+  end
+
+  assign cw_hit = (write_match & (captured | capture_coef)) | (capture_coef & (|recent_write));
+  assign dropped = active & (sq_pulse_start | sq_drop);
+  assign finish = active & update_due & ~dropped & ~cw_hit;
+
+  // The window registers below still hold the previous pulse's values in the cycle after a
+  // start, so that cycle is masked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      fresh <= 1'b0;
+      captured <= 1'b0;
+    end else begin
+      fresh <= learn_begin;
+      if (learn_begin) begin
+        active <= 1'b1;
+        captured <= 1'b0;
+      end else begin
+        if (dropped | cw_hit | update_due) begin
+          active <= 1'b0;
+        end
+        if (capture_coef) begin
+          captured <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // time since the window opened, local time of the previous cycle minus S + L + X
+  logic track_clk;
+  logic [TIME_WIDTH-1:0] since_start;
+  logic capture_armed;
+  logic in_window;
+
+  wfg_clock_gate u_track_gate (
+    .clk(clk),
+    .enable(active | capture_armed),
+    .test_enable(scan_en),
+    .gclk(track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= '0;
+    end else begin
+      since_start <= local_time - window_start;
+    end
+  end
+
+  assign in_window = (since_start[TIME_WIDTH-1:23] == '0) & (since_start[22:0] < length);
+
+  // U follows the cycle in which since_start, which lags local time by one cycle, equals
+  // len + 10. A start in that cycle opens a new window, so it must not mark the next one as U.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_due <= 1'b0;
+    end else begin
+      update_due <= active & ~fresh & ~sq_pulse_start & (since_start == TIME_WIDTH'(update_offset));
+    end
+  end
+
+  // Loopback port registers
+
+  logic [15:0] loop_i;
+  logic [15:0] loop_q;
+  logic loop_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_i <= '0;
+      loop_q <= '0;
+      loop_valid <= 1'b0;
+    end else begin
+      loop_i <= lb_i;
+      loop_q <= lb_q;
+      loop_valid <= lb_valid;
+    end
+  end
+
+  // Reference delay line
+
+  logic [11:0] write_time;
+  logic [11:0] read_time;
+  logic write_phase;
+  logic read_phase;
+  logic write_pending;
+  logic [7:0] write_address;
+  logic read_done;
+
+  // sample time of the reference on lr_* now, and of the loopback sample at the ports next cycle
+  assign write_time = local_time[11:0] - 12'(REF_TAP_DELAY);
+  assign read_time = local_time[11:0] + read_offset;
+  assign write_phase = active & (write_time[3:0] == ln_element[3:0]);
+  assign read_phase = active & (read_time[3:0] == ln_element[3:0]);
+
+  // Outside the sequence the tap has no valid sample and we store zero, so a pair whose
+  // reference was never sent adds nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refdly_din <= '0;
+    end else if (write_phase) begin
+      refdly_din <= lr_valid ? {lr_q, lr_i} : 32'd0;
+    end
+  end
+
+  // One read and one write a frame. When both fall in one cycle the read goes first and the
+  // write follows in the next cycle, which is free because reads are 16 cycles apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refdly_en <= 1'b0;
+      refdly_we <= 1'b0;
+      refdly_addr <= '0;
+      write_pending <= 1'b0;
+      write_address <= '0;
+    end else begin
+      if (read_phase) begin
+        refdly_en <= 1'b1;
+        refdly_we <= 1'b0;
+        refdly_addr <= read_time[11:4];
+      end else if (write_phase) begin
+        refdly_en <= 1'b1;
+        refdly_we <= 1'b1;
+        refdly_addr <= write_time[11:4];
+      end else if (write_pending) begin
+        refdly_en <= 1'b1;
+        refdly_we <= 1'b1;
+        refdly_addr <= write_address;
+      end else begin
+        refdly_en <= 1'b0;
+        refdly_we <= 1'b0;
+      end
+      write_pending <= read_phase & write_phase;
+      if (read_phase & write_phase) begin
+        write_address <= write_time[11:4];
+      end
+    end
+  end
+
+  assign refdly_bm = '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= refdly_en & ~refdly_we;
+    end
+  end
+
+  // Capture table
+
+  logic capture_open;
+  logic capture_opening;
+  logic capture_write;
+  logic [7:0] capture_count;
+  logic capture_pending;
+  logic [7:0] capture_entry;
+  logic capture_grant;
+  logic capture_read_done;
+
+  assign capture_opening = capture_armed & ~fresh & ~since_start[TIME_WIDTH-1];
+  assign capture_write = loop_valid & (capture_open | capture_opening);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_armed <= 1'b0;
+      capture_open <= 1'b0;
+      capture_count <= '0;
+    end else if (learn_begin) begin
+      capture_armed <= 1'b1;
+      capture_open <= 1'b0;
+      capture_count <= '0;
+    end else begin
+      if (capture_opening) begin
+        capture_armed <= 1'b0;
+        capture_open <= 1'b1;
+      end
+      if (capture_write) begin
+        capture_count <= capture_count + 8'd1;
+        if (capture_count == 8'd255) begin
+          capture_open <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pending <= 1'b0;
+      capture_entry <= '0;
+      capture_din <= '0;
+    end else begin
+      capture_pending <= capture_write;
+      if (capture_write) begin
+        capture_entry <= capture_count;
+        capture_din <= {loop_q, loop_i};
+      end
+    end
+  end
+
+  wfg_table_port u_capture_port (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req(cap_req),
+    .free(~capture_pending),
+    .grant(capture_grant),
+    .ack(cap_ack),
+    .err(cap_err)
+  );
+
+  // the capture write has the macro; an APB read takes a cycle without one
+  assign capture_en = capture_pending | capture_grant;
+  assign capture_we = capture_pending;
+  assign capture_addr = capture_pending ? capture_entry : tbl_index[7:0];
+  assign capture_bm = '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_read_done <= 1'b0;
+    end else begin
+      capture_read_done <= capture_grant;
+    end
+  end
+
+  assert property (@(posedge clk) cap_req |-> tbl_index[9:8] == 2'b00);
+
+  // SRAM read registers, at the macro pins
+
+  logic pin_clk;
+  logic signed [15:0] reference_i;
+  logic signed [15:0] reference_q;
+
+  wfg_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(read_done | capture_read_done),
+    .test_enable(scan_en),
+    .gclk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_i <= '0;
+      reference_q <= '0;
+      cap_rdata <= '0;
+    end else begin
+      reference_i <= refdly_dout[15:0];
+      reference_q <= refdly_dout[31:16];
+      cap_rdata <= capture_dout;
+    end
+  end
+
+  // Pairing and products
+  //
+  // A pair is the loopback sample of the cycle after a delay-line read, when its sample time lies
+  // in the window. Its reference stands at the pins one cycle later, the error is formed in that
+  // cycle, and the four products leave the operand registers in the next four cycles.
+
+  logic pair;
+  logic pair_ready;
+  logic [1:0] step;
+  logic stepping;
+  logic operand_valid;
+  logic operand_im;
+  logic partial_valid;
+  logic partial_im;
+  logic product_valid;
+  logic product_im;
+
+  assign pair = active & ~fresh & read_done & loop_valid & in_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_ready <= 1'b0;
+      stepping <= 1'b0;
+      step <= '0;
+      operand_valid <= 1'b0;
+      operand_im <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_im <= 1'b0;
+      product_valid <= 1'b0;
+      product_im <= 1'b0;
+    end else if (sq_pulse_start) begin
+      pair_ready <= 1'b0;
+      stepping <= 1'b0;
+      step <= '0;
+      operand_valid <= 1'b0;
+      operand_im <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_im <= 1'b0;
+      product_valid <= 1'b0;
+      product_im <= 1'b0;
+    end else begin
+      pair_ready <= pair;
+      if (pair_ready) begin
+        stepping <= 1'b1;
+        step <= '0;
+      end else if (stepping) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
+          stepping <= 1'b0;
+        end
+      end
+      operand_valid <= stepping;
+      operand_im <= step[1];
+      partial_valid <= operand_valid;
+      partial_im <= operand_im;
+      product_valid <= partial_valid;
+      product_im <= partial_im;
+    end
+  end
+
+  // arithmetic registers run on a clock that stops between pairs
+  logic mac_clk;
+  logic mac_enable;
+  logic [1:0] update_follow;
+
+  assign mac_enable = pair | pair_ready | stepping | operand_valid | partial_valid | product_valid
+                    | learn_begin | capture_coef | (|update_follow);
+
+  wfg_clock_gate u_mac_gate (
+    .clk(clk),
+    .enable(mac_enable),
+    .test_enable(scan_en),
+    .gclk(mac_clk)
+  );
+
+  // the scaled sum and the new coefficient follow each change of the sums or the coefficient
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_follow <= '0;
+    end else begin
+      update_follow <= {update_follow[0], product_valid | learn_begin | capture_coef};
+    end
+  end
+
+  logic signed [15:0] held_i;
+  logic signed [15:0] held_q;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_i <= '0;
+      held_q <= '0;
+    end else if (pair) begin
+      held_i <= loop_i;
+      held_q <= loop_q;
+    end
+  end
+
+  // error d = r - l, and -d_re for the one subtracted product
+  logic signed [16:0] error_re;
+  logic signed [16:0] error_im;
+  logic signed [16:0] error_re_negated;
+  logic signed [15:0] factor_re;
+  logic signed [15:0] factor_im;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_re <= '0;
+      error_im <= '0;
+      error_re_negated <= '0;
+      factor_re <= '0;
+      factor_im <= '0;
+    end else if (pair_ready) begin
+      error_re <= 17'(reference_i) - 17'(held_i);
+      error_im <= 17'(reference_q) - 17'(held_q);
+      error_re_negated <= 17'(held_i) - 17'(reference_i);
+      factor_re <= reference_i;
+      factor_im <= reference_q;
+    end
+  end
+
+  // G_re += d_re r_re, G_re += d_im r_im, G_im += d_im r_re, G_im += (-d_re) r_im
+  logic signed [16:0] operand_a;
+  logic signed [15:0] operand_b;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+      operand_b <= '0;
+    end else if (stepping) begin
+      case (step)
+        2'd0: begin
+          operand_a <= error_re;
+          operand_b <= factor_re;
+        end
+        2'd1: begin
+          operand_a <= error_im;
+          operand_b <= factor_im;
+        end
+        2'd2: begin
+          operand_a <= error_im;
+          operand_b <= factor_re;
+        end
+        default: begin
+          operand_a <= error_re_negated;
+          operand_b <= factor_im;
+        end
+      endcase
+    end
+  end
+
+  // Multiplier stage one: the 17 x 16 product split at operand_b's byte boundary into a signed
+  // high-byte product and a product with the low byte taken as unsigned.
+  localparam int PARTIAL_WIDTH = 26;
+
+  logic signed [7:0] operand_b_high;
+  logic signed [8:0] operand_b_low;
+  logic signed [PARTIAL_WIDTH-1:0] partial_high;
+  logic signed [PARTIAL_WIDTH-1:0] partial_low;
+
+  assign operand_b_high = operand_b[15:8];
+  assign operand_b_low = {1'b0, operand_b[7:0]};
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= '0;
+      partial_low <= '0;
+    end else if (operand_valid) begin
+      partial_high <= PARTIAL_WIDTH'(operand_a) * PARTIAL_WIDTH'(operand_b_high);
+      partial_low <= PARTIAL_WIDTH'(operand_a) * PARTIAL_WIDTH'(operand_b_low);
+    end
+  end
+
+  // multiplier stage two: exact 33-bit product
+  logic signed [32:0] product;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else if (partial_valid) begin
+      product <= (33'(partial_high) <<< 8) + 33'(partial_low);
+    end
+  end
+
+  // accumulators
+  logic signed [39:0] sum_re;
+  logic signed [39:0] sum_im;
+  logic signed [40:0] sum_next;
+
+  function automatic logic signed [39:0] saturate40(input logic signed [40:0] value);
+    if (value[40] != value[39]) begin
+      return value[40] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
+    end
+    return value[39:0];
+  endfunction
+
+  assign sum_next = (product_im ? 41'(sum_im) : 41'(sum_re)) + 41'(product);
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (learn_begin) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (product_valid & ~product_im) begin
+      sum_re <= saturate40(sum_next);
+    end else if (product_valid) begin
+      sum_im <= saturate40(sum_next);
+    end
+  end
+
+  // Update
+
+  logic signed [15:0] coef_re;
+  logic signed [15:0] coef_im;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_re <= '0;
+      coef_im <= '0;
+    end else if (capture_coef) begin
+      coef_re <= lc_re;
+      coef_im <= lc_im;
+    end
+  end
+
+  function automatic logic signed [15:0] saturate16(input logic signed [39:0] value);
+    if (value[39:15] != {25{value[39]}}) begin
+      return value[39] ? 16'sh8000 : 16'sh7fff;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [15:0] step_re;
+  logic signed [15:0] step_im;
+  logic signed [15:0] updated_re;
+  logic signed [15:0] updated_im;
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_re <= '0;
+      step_im <= '0;
+      updated_re <= '0;
+      updated_im <= '0;
+    end else begin
+      step_re <= saturate16(sum_re >>> shift);
+      step_im <= saturate16(sum_im >>> shift);
+      updated_re <= saturate16(40'(coef_re) + 40'(step_re));
+      updated_im <= saturate16(40'(coef_im) + 40'(step_im));
+    end
+  end
+
+  // Write request and events. A pulse that ends before its element's first slot gives no
+  // coefficient read and no pair, and finishes without a write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lu_req <= 1'b0;
+      lu_channel <= '0;
+      lu_element <= '0;
+      lu_re <= '0;
+      lu_im <= '0;
+    end else begin
+      if (finish & captured & ~lu_req) begin
+        lu_req <= 1'b1;
+        lu_channel <= channel;
+        lu_element <= ln_element;
+        lu_re <= updated_re;
+        lu_im <= updated_im;
+      end else if (lu_ack) begin
+        lu_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_learn_done <= 1'b0;
+      ev_learn_skipped <= 1'b0;
+      ev_learn_cancelled <= 1'b0;
+      st_learn_pending <= 1'b0;
+    end else begin
+      ev_learn_done <= (lu_req & lu_ack) | (finish & ~captured);
+      ev_learn_skipped <= dropped | (finish & captured & lu_req);
+      ev_learn_cancelled <= cw_hit;
+      st_learn_pending <= learn_begin | (active & ~dropped & ~cw_hit & ~update_due)
+                          | (finish & captured) | (lu_req & ~lu_ack);
+    end
+  end
+
+endmodule
