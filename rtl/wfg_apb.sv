@@ -209,7 +209,7 @@ module wfg_apb (
     end
   end
 
-  assert property (@(posedge clk_apb) apb_enable |-> apb_sel);
+  assert property (@(posedge clk_apb) disable iff (!rst_apb_n) apb_enable |-> apb_sel);
 
   // register bank
   wfg_regs u_regs (

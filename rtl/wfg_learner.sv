@@ -385,7 +385,7 @@ module wfg_learner
     end
   end
 
-  assert property (@(posedge clk) cap_req |-> tbl_index[9:8] == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) cap_req |-> tbl_index[9:8] == 2'b00);
 
   // SRAM read registers, at the macro pins
 

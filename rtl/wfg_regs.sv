@@ -448,6 +448,6 @@ module wfg_regs (
 
   assign mapped = in_registers | in_desc | in_code | in_steer | in_coef | in_capture;
 
-  assert property (@(posedge clk_core) refused |-> ~mapped | (write & (read_only | in_capture)));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) refused |-> ~mapped | (write & (read_only | in_capture)));
 
 endmodule
