@@ -7,3 +7,4 @@ wfg_tile-05,wfg_tile,stitch,-0.006,-0.012,0.049,-,-,11352,170318,53.8,wfg_tile-0
 wfg_tile-06,wfg_tile,stitch,-0.302,-3.668,0.049,-,-,11867,178103,54.0,wfg_tile-06-resize.rst
 wfg_tile-06,wfg_tile,resize,0.353,0.000,0.049,-,-,12514,181476,55.0,wfg_tile-06-resize.rst
 arauca_wfg-01,arauca_wfg,synth,0.04,-,-,-,-,15216,706125,-,-
+synthesis-01,both,synth,-,-,-,-,-,59068,-,-,synthesis-01-cordic-depth.rst
