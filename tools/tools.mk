@@ -27,3 +27,6 @@ tool-versions:
 	@$(PNR) --version
 	@$(SIM) --version
 	@$(EQUIV) --version
+
+include tools/eqcheck.mk
+include tools/sim.mk
