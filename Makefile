@@ -5,7 +5,12 @@
 #   make wfg_tile-resize      port buffers, repair and legal placement
 #   make wfg_tile-check       the placed level against the floorplan and scan targets
 #   make wfg_tile-report      placed timing in each mode, and the floorplan check
-#   make wfg_tile-image       picture of the placed level in doc/images
+#   make wfg_tile-cts         clock tree, and setup and hold repair at both corners
+#   make wfg_tile-route       global route, antenna repair and detailed route
+#   make wfg_tile-gds         fill, final database, netlist, parasitics and GDS, with timing by mode
+#   make wfg_tile-views       LEF abstract and Liberty at each corner in build/LEVEL/views
+#   make wfg_tile-signoff     the sign-off command on the level's GDS
+#   make wfg_tile-image       picture of the routed level in doc/images
 #
 # Each stage writes build/LEVEL/STAGE.odb, .def and .v. A stage runs again only when the content
 # of one of its inputs has changed, as recorded in its .stamp file.
@@ -27,6 +32,9 @@ export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Cells that no step may choose. Synthesis also leaves out the scan flops, which come in
@@ -59,6 +67,7 @@ export BLOCKS = $($*_BLOCKS)
 export MACRO_LEFS = $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export SLOW_LIBS = $(CELL_SLOW) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIBS = $(CELL_FAST) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIBS = $(CELL_TYP) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # content stamps
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that
@@ -96,6 +105,12 @@ $(eval $(call stage_rules,grid,flow/%/grid.tcl,build/%/scan.odb))
 $(eval $(call stage_rules,place,flow/place.tcl,build/%/grid.odb))
 $(eval $(call stage_rules,stitch,flow/scan_stitch.tcl,build/%/place.odb))
 $(eval $(call stage_rules,resize,flow/resize.tcl,build/%/stitch.odb))
+$(eval $(call stage_rules,cts,flow/cts.tcl,build/%/resize.odb))
+$(eval $(call stage_rules,groute,flow/global_route.tcl,build/%/cts.odb))
+$(eval $(call stage_rules,antenna,flow/antenna.tcl,build/%/groute.odb))
+$(eval $(call stage_rules,route,flow/detailed_route.tcl,build/%/antenna.odb))
+$(eval $(call stage_rules,fill,flow/fill.tcl,build/%/route.odb))
+$(eval $(call stage_rules,final,flow/final.tcl,build/%/fill.odb))
 
 # reports and pictures
 build/%/stitch.func.rpt: build/%/stitch.odb flow/report.tcl
@@ -104,13 +119,39 @@ build/%/stitch.func.rpt: build/%/stitch.odb flow/report.tcl
 build/%/stitch.shift.rpt: build/%/stitch.odb flow/report.tcl
 	STAGE=stitch REPORT_MODE=shift $(call layout,flow/report.tcl,build/$*/report.shift.log)
 
+build/%/final.func.rpt: build/%/final.odb flow/report.tcl
+	STAGE=final REPORT_MODE=func $(call layout,flow/report.tcl,build/$*/final.func.log)
+
+build/%/final.shift.rpt: build/%/final.odb flow/report.tcl
+	STAGE=final REPORT_MODE=shift $(call layout,flow/report.tcl,build/$*/final.shift.log)
+
 doc/images/%_placed.png: build/%/stitch.def flow/image.tcl
 	@mkdir -p $(@D)
 	STAGE=stitch IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(call logged,openroad -no_splash -exit flow/image.tcl,build/$*/image.log)
 
+doc/images/%.png: build/%/final.gds flow/picture.py
+	@mkdir -p $(@D)
+	$(call logged,klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=640,build/$*/picture.log)
+
+# GDS, with the cells' own layouts in place of their abstracts
+build/%/final.gds: build/%/final.def flow/stream_gds.py
+	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)",build/$*/gds.log)
+
+# views for the level above, one session each
+define view_rule
+build/$(1)/views/$(2): build/%/views/$(2): build/%/final.odb flow/views.tcl constraints/%.sdc
+	@mkdir -p $$(@D)
+	VIEW=$(3) $$(call layout,flow/views.tcl,build/$$*/views/$(3).log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),$(level).lef,lef)))
+$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval $(call view_rule,$(level),$(level)_$(corner).lib,$(corner)))))
+
 # targets by level
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-resize $(level)-check $(level)-report $(level)-image)
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-gds $(level)-views $(level)-signoff)
 
 $(addsuffix -synth,$(LEVELS)): %-synth: build/%/synth.v
 
@@ -124,7 +165,27 @@ $(addsuffix -check,$(LEVELS)): %-check: build/%/stitch.def
 $(addsuffix -report,$(LEVELS)): %-report: build/%/stitch.func.rpt build/%/stitch.shift.rpt %-check
 	@grep -h "^mode\|^setup\|^hold\|^Design area" $(filter %.rpt,$^)
 
-$(addsuffix -image,$(LEVELS)): %-image: doc/images/%_placed.png
+$(addsuffix -cts,$(LEVELS)): %-cts: build/%/cts.def
+
+$(addsuffix -route,$(LEVELS)): %-route: build/%/route.def
+
+$(addsuffix -gds,$(LEVELS)): %-gds: build/%/final.gds build/%/final.func.rpt build/%/final.shift.rpt
+	@grep -h "^mode\|^setup\|^hold\|^corner\|^Design area" $(filter %.rpt,$^)
+
+$(addsuffix -views,$(LEVELS)): %-views: $$(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$$*/views/$$*$$(view))
+
+# The sign-off command runs on at most THREADS cores, and its whole run takes tens of minutes.
+$(addsuffix -signoff,$(LEVELS)): %-signoff: build/%/synth.v build/%/final.def build/%/final.gds
+	signoff run signoff/$*.toml -j $(THREADS)
+
+$(addsuffix -image,$(LEVELS)): %-image: doc/images/%.png
+
+$(addsuffix -placed-image,$(LEVELS)): %-placed-image: doc/images/%_placed.png
 
 clean-%:
 	rm -rf build/$*
+
+# project checks outside the sign-off command
+include tests/xreset/xreset.mk
+include tests/scan/scan.mk
+include ci.mk

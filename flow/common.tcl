@@ -29,8 +29,13 @@ proc hook {event} {
     }
 }
 
+# Stages behind the clock tree set ::clock_tree_built first, so that port budgets count from
+# the mean arrival at the registers.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
     hook constraints
@@ -48,14 +53,24 @@ proc write_stage {name} {
     write_verilog $::build_dir/$name.v
 }
 
-proc report_stage {name} {
+# Parasitics: -placement, -global_routing, or none where the stage has extracted its own.
+proc report_stage {name {parasitics -placement}} {
     set report $::build_dir/$name.rpt
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+        estimate_parasitics $parasitics
+    }
     report_design_area > $report
     report_worst_slack -max -digits 3 >> $report
     report_tns -max -digits 3 >> $report
     report_worst_slack -min -digits 3 >> $report
+    set out [open $report a]
+    foreach corner {slow fast} {
+        puts $out [format "corner %s: setup %.3f, hold %.3f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    close $out
     report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+    report_checks -path_delay min -format full_clock_expanded >> $report
 }
 
 # A stage fails on a gap in the constraints or a cell without supply.

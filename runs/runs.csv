@@ -8,3 +8,7 @@ wfg_tile-06,wfg_tile,stitch,-0.302,-3.668,0.049,-,-,11867,178103,54.0,wfg_tile-0
 wfg_tile-06,wfg_tile,resize,0.353,0.000,0.049,-,-,12514,181476,55.0,wfg_tile-06-resize.rst
 arauca_wfg-01,arauca_wfg,synth,0.04,-,-,-,-,15216,706125,-,-
 synthesis-01,both,synth,-,-,-,-,-,59068,-,-,synthesis-01-cordic-depth.rst
+wfg_tile-07,wfg_tile,cts,0.227,0.000,0.051,-,-,12835,184969,56.0,wfg_tile-07-clock-tree.rst
+wfg_tile-07,wfg_tile,groute,0.214,0.000,0.057,0,-,12942,185123,56.1,wfg_tile-07-clock-tree.rst
+wfg_tile-08,wfg_tile,route,0.160,0.000,0.057,0,0,12960,185221,56.1,wfg_tile-08-signoff.rst
+wfg_tile-08,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,wfg_tile-08-signoff.rst

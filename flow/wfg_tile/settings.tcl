@@ -59,3 +59,22 @@ set place_density 0.65
 
 # resize
 set setup_margin 0.05
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger.
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The instance's skew of 0.7 ns covers the top's registers and all four tiles, so the tile
+# keeps well inside it.
+set cts_max_skew 0.15
+set hold_margin 0.05
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Plain fill only, because the kit's decap cells break the Metal1 spacing rule.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

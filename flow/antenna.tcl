@@ -1,0 +1,16 @@
+# Antenna repair on the global routes
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_stage groute
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas -report_file $build_dir/antenna.antennas.rpt
+check_placement
+estimate_parasitics -global_routing
+
+check_stage antenna
+write_stage antenna
+report_stage antenna none

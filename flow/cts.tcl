@@ -1,0 +1,31 @@
+# Clock tree from the clock pin, then setup and hold repair on the propagated clocks
+
+source flow/common.tcl
+
+read_stage resize
+estimate_parasitics -placement
+
+# tree
+set cts_options {}
+hook clock_tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size {*}$cts_options
+report_cts -out_file $build_dir/cts.tree.rpt
+
+# Port budgets count from the mean clock arrival at the registers, which exists only now,
+# so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+check_stage cts
+write_stage cts
+report_stage cts
+report_clock_skew >> $build_dir/cts.rpt

@@ -1,0 +1,22 @@
+# Detailed route on the signal layers
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_stage antenna
+
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/route.drc.rpt
+
+check_antennas -report_file $build_dir/route.antennas.rpt
+check_placement
+
+# Extraction drops the router's patches from the database, so the stage is written first.
+write_stage route
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+check_stage route
+report_stage route none

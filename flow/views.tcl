@@ -1,0 +1,53 @@
+# Views of a routed level for the level above: its LEF abstract, or its Liberty at one
+# corner (VIEW: lef, slow, typ or fast)
+#
+# Each corner's Liberty is written in a session that has read that corner alone, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+
+source flow/common.tcl
+
+set view $::env(VIEW)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+if {$view eq "lef"} {
+    read_db $build_dir/final.odb
+    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    exit
+}
+
+set libraries [dict get [list slow $::env(SLOW_LIBS) typ $::env(TYP_LIBS) fast $::env(FAST_LIBS)] $view]
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_db $build_dir/final.odb
+hook views
+
+# constraints without driving cells
+# A driving cell on an input, the clock's above all, would count into every arc of the model.
+set source [open $::env(SDC)]
+set constraints $view_dir/${top}_$view.sdc
+set target [open $constraints w]
+set continued 0
+foreach line [split [read $source] "\n"] {
+    set skip [expr {$continued || [regexp {^\s*set_driving_cell\M} $line]}]
+    set continued [expr {$skip && [string index [string trimright $line] end] eq "\\"}]
+    if {!$skip} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib
