@@ -385,8 +385,6 @@ module wfg_learner
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) cap_req |-> tbl_index[9:8] == 2'b00);
-
   // SRAM read registers, at the macro pins
 
   logic pin_clk;

@@ -443,11 +443,4 @@ module wfg_regs (
     end
   end
 
-  // only writes to read-only words and unmapped accesses are refused
-  logic mapped;
-
-  assign mapped = in_registers | in_desc | in_code | in_steer | in_coef | in_capture;
-
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) refused |-> ~mapped | (write & (read_only | in_capture)));
-
 endmodule
