@@ -1,0 +1,20 @@
+// Clock gate cell, which the cell models read from Liberty leave out
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable;
+
+  // transparent while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
