@@ -188,4 +188,5 @@ clean-%:
 # project checks outside the sign-off command
 include tests/xreset/xreset.mk
 include tests/scan/scan.mk
+include tests/array/array.mk
 include ci.mk

@@ -69,7 +69,8 @@
       "+test=learn",
       "+test=fullscale",
       "+test=wrap",
-      "+test=apb_wait"
+      "+test=apb_wait",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,14 +21,15 @@ or run exists only in the test plan so far.
      - high
      - Shadowed frequency words, loaded with cleared accumulators by NCO_LOAD and ARM at the command's local
        time; LFSR seeded at ARM.
-     - four-instance array test (``make test-array``), straps 0 to 3, APB writes at different times
+     - array test (``make test-array``, case ``array``): four chained instances, straps 0 to 3, frequency
+       words written 137 cycles apart, all 256 elements against the model
    * - DR-2
      - Commands acted on arrival, 2p cycles apart, so HALT or ARM a few cycles before a start time split the
        panel.
      - high
      - Each instance delays its copy of the bus by 2(3 - p) cycles and acts when the local time equals the
        command's time.
-     - bench runs ``strap1`` to ``strap3`` and the array test
+     - bench runs ``strap1`` to ``strap3`` and ``make test-array``
    * - DR-3
      - The pass-through registers were reset with the core, so one instance's reset cut the bus to the east.
      - high
@@ -92,7 +93,8 @@ or run exists only in the test plan so far.
      - high
      - Strap delay registers without reset or clock gate; only the decoder behind them is reset. The
        specification gives the earliest command after reset release, measured at instance 0's port.
-     - array test with ARM in the cycle in which ``rst_core_n`` rises and a few cycles either side
+     - array test (``make test-array``, case ``array_reset``): ARM at -12 to +4 cycles around the rise of
+       the shared ``rst_core_n``, every instance alike
 
 The block-LMS update with the conjugate reference converges only while the loopback path's phase lies within
 90 degrees. This is not a fault of the plan, and the specification states the condition.

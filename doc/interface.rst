@@ -82,7 +82,7 @@ offset   name             access  reset        contents
 0x0020   ENV_STEP         RW      0xFFFF       [15:0] envelope step a cycle
 0x0024   LEARN_CTRL       RW      0            [5:0] element, [13:8] step shift
 0x0028   LB_DELAY         RW      16           [11:0] loopback delay X in cycles, 16 to 4064
-0x002C   DESC_INDEX       RO      0            [7:0] entry of the pulse in progress, else of the next pulse (0 after ARM)
+0x002C   DESC_INDEX       RO      0            [7:0] entry of the pulse in progress, else of the next pulse (0 after ARM); not defined after the sequence stops
 0x0030   FREQ0            RW      0            channel 0 frequency word, shadow
 0x0034   FREQ1            RW      0            channel 1 frequency word, shadow
 0x0038   FREQ2            RW      0            channel 2 frequency word, shadow

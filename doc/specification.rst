@@ -303,6 +303,8 @@ Where requests meet on one word, the outcome is as follows.
 - An APB read of the capture table while a capture runs returns the old or the new sample of that entry.
 - An APB access to a table that does not find a free cycle within 1024 core cycles ends with
   ``apb_slverr`` and has no effect, and the event TABLE_TIMEOUT is set.
+- A table access that an APB reset cuts while it waits is still finished by the core side, with or
+  without effect. The next access, whatever its address, waits until then.
 
 APB and the clock crossing
 --------------------------

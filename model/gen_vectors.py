@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write the top-level testbench's vectors (tests/cases/NAME.stim, .exp, .json) from the reference model."""
+"""Write the testbench vectors (tests/cases/NAME.stim, .exp, .json) from the reference model.
+
+An array scenario writes one set for each of its four instances, NAME_0 to NAME_3.
+"""
 
 import argparse
 import json
@@ -8,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scenarios import SCENARIOS, configure  # noqa: E402
+from scenarios import ARRAY_SCENARIOS, SCENARIOS, configure  # noqa: E402
 from wfg_model import (  # noqa: E402
     APB_READ, APB_WRITE, END, Instance, ScenarioError, unpack_iq,
 )
@@ -41,7 +44,13 @@ def learner_report(instance, target):
 
 def generate(name, directory, iterations, quiet=False):
     configure(iterations)
-    builder = SCENARIOS[name]()
+    if name in ARRAY_SCENARIOS:
+        lanes = ARRAY_SCENARIOS[name]().lanes
+        return [write_case(lane.name, lane, directory, iterations, quiet) for lane in lanes]
+    return write_case(name, SCENARIOS[name](), directory, iterations, quiet)
+
+
+def write_case(name, builder, directory, iterations, quiet):
     instance = Instance(builder.stims, iterations).run()
     records = builder.stims + instance.check_records()
     end = [s for s in records if s.kind == END]
@@ -110,7 +119,7 @@ def generate(name, directory, iterations, quiet=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
+    parser.add_argument("names", nargs="*", help="scenarios to write (default: every single-instance one)")
     parser.add_argument("--out", default=CASES, help="output folder")
     parser.add_argument("--iterations", type=int, default=18, help="CORDIC iterations")
     parser.add_argument("--quiet", action="store_true")

@@ -340,8 +340,9 @@ def strap(position):
 # resets
 
 def reset_core():
-    b = Builder("reset_core", "Core reset of the least length in mid-pulse, re-programming, an access in the "
-                "first cycle after the reset and ARM again.", strap=1, time0=0x0000_0456_7890_ABCD, seed=31)
+    b = Builder("reset_core", "Core resets of the least length in mid-pulse and in a learned pulse with its "
+                "update pending, re-programming, an access in the first cycle after the reset, ARM again and "
+                "learning on two channels.", strap=1, time0=0x0000_0456_7890_ABCD, seed=31)
     channel, beam = 1, 3
     b.reg("ENV_STEP", 1800)
     b.reg("ENV_LEVEL", 18000)
@@ -384,13 +385,60 @@ def reset_core():
     b.command(HALT, b.cycle_of(start) + 3 * 580 + 50, "HALT")
     b.wait(300)
     b.read_reg("STATUS")
+
+    # core reset in a learned pulse on channel 3, after its coefficient capture, with a command
+    # in the decoder shortly before; then learning on channels 3 and 0 from the reset state
+    element, delay, gain = 45, 64, cmath.rect(0.85, math.radians(15))
+    length = 10 * 32
+    gap = delay + LATENCY + 13 + 40
+
+    def learn_setup():
+        b.reg("ENV_STEP", 2500)
+        b.reg("ENV_LEVEL", 15000)
+        b.reg("FREQ0", frequency(2.2))
+        b.reg("FREQ3", frequency(-1.3))
+        b.reg("LEARN_CTRL", element | 20 << 8)
+        b.reg("LB_DELAY", delay)
+
+    learn_setup()
+    learned = [
+        Descriptor(interval=length + gap, bauds=10, baud_len=32, code_kind=STORED_CODE, code_addr=1, channel=3,
+                   beam=beam, learn=True),
+        Descriptor(interval=length + gap, bauds=10, baud_len=32, channel=0, beam=beam, learn=True, last=True),
+    ]
+    b.descriptors(learned)
+    for set_channel in (0, 3):
+        words = b.random_coefficients()
+        words[element] = q14(1.0)
+        b.coefficients(set_channel, words)
+    b.settle(8)
+    b.loopback(element, delay, gain)
+    start = b.arm(80, "ARM for learning")
+    cut = b.cycle_of(start) + 2 * (length + gap) + 230
+    b.at(cut - 40)
+    b.command(NCO_LOAD, cut - 3, "NCO_LOAD just before the core reset")
+    release = b.reset("core", cut, 4100)
+    b.note("core reset in the learned pulse 2, update pending")
+    b.at(first_cycle_after(release) + 60)
+    b.read_reg("EVENTS", "nothing after the core reset")
+    b.read(coef_address(3, element), "no update of the reset pulse")
+    learn_setup()
+    start = b.arm(100, "ARM for learning after the core reset")
+    b.at(b.cycle_of(start) + 3 * (length + gap) + 100)
+    b.command(HALT, b.now, "HALT in pulse 3")
+    b.wait(length + gap + 40)
+    b.read_reg("EVENTS", "LEARN_DONE")
+    b.read_reg("STATUS", "idle, nothing pending")
+    b.read(coef_address(3, element), "learned on channel 3")
+    b.read(coef_address(0, element), "learned on channel 0")
     b.end()
     return b
 
 
 def reset_apb():
     b = Builder("reset_apb", "APB resets of the least length during register and table writes while pulses "
-                "run, each followed by an access in its first cycle after.", strap=2,
+                "run and during table accesses that wait for a long pulse, each followed by accesses from its "
+                "first cycle after.", strap=2,
                 time0=0x0000_0100_0000_0000, seed=41)
     channel, beam = 2, 9
     b.reg("ENV_STEP", 4000)
@@ -427,6 +475,32 @@ def reset_apb():
     b.command(HALT, base + 2400, "HALT")
     b.wait(400)
     b.read_reg("STATUS")
+
+    # APB resets while a table access waits for a long pulse, then accesses right after each
+    long_pulse = Descriptor(interval=1300, bauds=10, baud_len=100, channel=channel, beam=beam, last=True)
+    b.descriptor(0, long_pulse)
+    for n, (address, offset_ps) in enumerate(((steer_address(beam, 3), 2600),
+                                              (coef_address(channel, 40), 11900),
+                                              (steer_address(beam, 60), 6100))):
+        start = b.arm(64, "ARM for a table wait")
+        b.at(b.cycle_of(start) + 150 + 40 * n)
+        if n == 1:
+            b.write(address, 0x1234ABCD, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
+        else:
+            b.read(address, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
+        release = b.reset("apb", b.now + 12 + 5 * n, offset_ps)
+        b.at(first_cycle_after(release))
+        b.read_reg("ID", "first access after the APB reset, behind the abandoned table access")
+        b.reg("FREQ1", 0x5A5A0000 + n, "register write after the APB reset")
+        b.read_reg("FREQ1", "register write after the APB reset")
+        b.read(code_address(40), "table read after the APB reset")
+        if n == 1:
+            b.write(address, q14(0.75 + 0.25j), "rewrite of the cut write")
+        b.read(address, "table word after the APB reset")
+        b.settle(8)
+        b.at(b.cycle_of(start) + long_pulse.length + 60)
+        b.command(HALT, b.now, "HALT after the long pulse")
+        b.wait(40)
     b.end()
     return b
 
@@ -479,7 +553,8 @@ def reset_cdc():
 
 def learn():
     b = Builder("learn", "Learner convergence against a loopback gain of 0.8 at 30 degrees, a too-short gap, an "
-                "APB write between capture and update, and an update after HALT.", strap=1,
+                "APB write between capture and update, an update after HALT, updates dropped by ABORT and ARM "
+                "inside the window and at U, and a learned pulse at each loopback delay modulo 16.", strap=1,
                 time0=0x0000_0ABC_DEF0_1234, seed=61)
     element, delay, channel, beam = 21, 100, 0, 2
     gain = cmath.rect(0.8, math.radians(30))
@@ -532,6 +607,50 @@ def learn():
     b.read(coef_address(channel, element), "learned coefficient")
     for entry in (0, 1, 2, 12, 23, 24, 25):
         b.read(capture_address(entry), "capture of pulse 9")
+    b.reg("EVENTS", 0x1F, "clear")
+
+    # ABORT and ARM at or before U drop the update of pulse 0
+    update_after = length + LATENCY + delay + 12
+    for when, what in ((length + 40, "ABORT inside the window, after the pulse"),
+                       (150, "ABORT inside the learned pulse"),
+                       (update_after, "ABORT at U"),
+                       (length + 70, "ARM inside the window")):
+        start = b.arm(80, "ARM for a dropped update")
+        drop = b.cycle_of(start) + when
+        if what.startswith("ARM"):
+            b.at(b.cycle_of(start) + 100)
+            b.command(HALT, b.cycle_of(start) + 100, "HALT in the learned pulse")
+            b.at(drop - 80)
+            later = (b.local(drop) + 200) & TIME_MASK
+            b.reg("START_TIME_LO", later & 0xFFFFFFFF)
+            b.reg("START_TIME_HI", later >> 32)
+            assert b.settle(4) < drop
+            b.command(ARM, drop, what)
+            b.at(drop + 20)
+            b.command(HALT, drop + 20, "HALT before the first start")
+        else:
+            b.at(drop - 12)
+            b.command(ABORT, drop, what)
+        b.at(b.cycle_of(start) + update_after + 60)
+        b.read_reg("EVENTS", "LEARN_SKIPPED, no LEARN_DONE")
+        b.read(coef_address(channel, element), "coefficient unchanged")
+        b.read_reg("STATUS", "idle, nothing pending")
+        b.reg("EVENTS", 0x1F, "clear")
+        b.settle(40)
+
+    # one short learned pulse for each loopback delay modulo the frame
+    short = Descriptor(interval=1000, bauds=8, baud_len=16, channel=channel, beam=beam, learn=True, last=True)
+    b.descriptor(0, short)
+    for delay in range(16, 32):
+        b.reg("LB_DELAY", delay)
+        b.settle(4)
+        b.loopback(element, delay, gain)
+        start = b.arm(64, "ARM with a loopback delay of %d" % delay)
+        b.at(b.cycle_of(start) + 40)
+        b.command(HALT, b.now, "HALT in the short pulse")
+        b.at(b.cycle_of(start) + short.length + LATENCY + delay + 13 + 20)
+    b.read_reg("EVENTS", "LEARN_DONE")
+    b.read(coef_address(channel, element), "learned at every delay")
     b.end()
     b.learn_target = 1 / gain
     return b
@@ -540,8 +659,9 @@ def learn():
 # full scale
 
 def fullscale():
-    b = Builder("fullscale", "Full-scale envelope at quadrant and octant edges with extreme coefficients, and a "
-                "learned pulse at full scale with a unit loopback gain.", strap=3,
+    b = Builder("fullscale", "Full-scale envelope at quadrant and octant edges with extreme coefficients, a "
+                "learned pulse at full scale with a unit loopback gain, and a long learned pulse that saturates "
+                "the learner and fills the capture table.", strap=3,
                 time0=0x0000_0FED_CBA9_8765, seed=71)
     steering = []
     for quadrant in range(4):
@@ -584,6 +704,26 @@ def fullscale():
         b.read_reg("EVENTS", "learner")
         b.reg("EVENTS", 0x1F, "clear")
         b.read(coef_address(0, element), "unit coefficient stays")
+
+    # A long learned pulse against a loopback turned by 90 degrees: the sums saturate at 40 bits,
+    # one at each end, and so do the steps and the coefficient. The capture table keeps the first 256 samples, and
+    # the slow ramp reaches the 4095-cycle limit of the envelope.
+    long_pulse = Descriptor(interval=12800 + 40 + LATENCY + 13 + 40, bauds=128, baud_len=100, channel=0, beam=0,
+                            learn=True, last=True)
+    b.descriptor(0, long_pulse)
+    b.reg("ENV_LEVEL", 19897)
+    b.reg("ENV_STEP", 16)
+    b.reg("LEARN_CTRL", element | 2 << 8)
+    b.settle(8)
+    b.loopback(element, 40, 1j)
+    start = b.arm(48, "ARM for the long learned pulse")
+    b.at(b.cycle_of(start) + 200)
+    b.command(HALT, b.now, "HALT in the long pulse")
+    b.at(b.cycle_of(start) + long_pulse.period + 20)
+    b.read_reg("EVENTS", "LEARN_DONE")
+    b.read(coef_address(0, element), "coefficient at its rail")
+    for entry in (0, 1, 128, 254, 255):
+        b.read(capture_address(entry), "first 256 loopback samples")
     b.end()
     return b
 
@@ -637,6 +777,47 @@ def wrap():
     b.read_reg("TIME_HI", "after the wrap")
     b.read(coef_address(channel, element), "learned across the wrap")
     b.read_reg("EVENTS", "LEARN_DONE")
+    b.end()
+    return b
+
+
+# status registers around pulse starts
+
+def status():
+    b = Builder("status", "DESC_INDEX read at each cycle position around pulse starts, after ARM, through "
+                "gaps, a silent pulse and the wrap of the list.", strap=1,
+                time0=0x0000_3141_5926_5358, seed=101)
+    channel, beam = 1, 6
+    b.reg("ENV_STEP", 7000)
+    b.reg("FREQ1", frequency(3.7))
+    interval, length = 96, 56
+    descs = [Descriptor(interval=interval, bauds=7, baud_len=8, channel=channel, beam=beam) for _ in range(6)]
+    descs[3] = Descriptor(interval=interval, bauds=0, baud_len=8, channel=channel, beam=beam)
+    descs[5].last = True
+    b.descriptors(descs)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+
+    # a first sequence leaves entry 4 as the last pulse in progress
+    start = b.arm(64, "ARM, first sequence")
+    b.at(b.cycle_of(start) + 4 * interval + 20)
+    b.command(ABORT, b.now, "ABORT in entry 4")
+    b.wait(40)
+
+    # The cycle in which a register read samples moves in steps of two or three core cycles with
+    # the clk_apb edge, so the request steps one cycle a pulse over the few cycles before a start.
+    start = b.arm(200, "ARM, second sequence")
+    b.at(b.cycle_of(start) - 40)
+    b.read_reg("DESC_INDEX", "armed, 0 after ARM")
+    pulses = 48
+    for number in range(pulses):
+        pulse_start = b.cycle_of(start) + number * interval
+        b.at(pulse_start - 10 + number % 8)
+        b.read_reg("DESC_INDEX", "around the start of pulse %d" % number)
+    b.at(b.cycle_of(start) + pulses * interval + 10)
+    b.command(HALT, b.now, "HALT in a pulse")
+    b.wait(150)
+    b.read_reg("STATUS", "idle")
     b.end()
     return b
 
@@ -745,6 +926,182 @@ def apb_wait():
     return b
 
 
+# four chained instances
+
+class Array:
+    """Four instances chained on the sync bus, one Builder each.
+
+    Lane p sees every bus word 2p cycles after lane 0, so its own bus time is the array time
+    minus 2p, and every lane has the same local time in each testbench cycle. The lanes share
+    the clocks and resets, and each has its own APB master.
+    """
+
+    def __init__(self, name, summary, time0, seed):
+        self.name = name
+        self.lanes = [Builder("%s_%d" % (name, p), summary, strap=p, time0=time0 - 2 * p, seed=seed + p)
+                      for p in range(4)]
+
+    def local(self, cycle):
+        return self.lanes[0].local(cycle)
+
+    def cycle_of(self, time):
+        return self.lanes[0].cycle_of(time)
+
+    def set_time0(self, time0):
+        for p, lane in enumerate(self.lanes):
+            lane.set_time0(time0 - 2 * p)
+
+    def settle(self, margin=2):
+        return max(lane.settle(margin) for lane in self.lanes)
+
+    def at(self, cycle):
+        for lane in self.lanes:
+            lane.at(cycle)
+        return cycle
+
+    def command(self, command, act_cycle, note=""):
+        for lane in self.lanes:
+            lane.command(command, act_cycle, note)
+        return self.local(act_cycle)
+
+    def reset(self, cycle, offset_ps, length_ps):
+        release = 0.0
+        for lane in self.lanes:
+            release = lane.reset("core", cycle, offset_ps, length_ps)
+        return release
+
+    def arm(self, lead, note="ARM"):
+        """START_TIME written by each lane at its own pace, then one ARM for all."""
+        self.at(self.settle(4))
+        writes = []
+        for p, lane in enumerate(self.lanes):
+            lane.wait(STAGGER * p)
+            writes.append((lane.reg("START_TIME_LO", 0), lane.reg("START_TIME_HI", 0)))
+        act = self.settle(4) + 8
+        start = (self.local(act) + lead) & TIME_MASK
+        for low, high in writes:
+            low.data, high.data = start & 0xFFFFFFFF, start >> 32
+        self.command(ARM, act, "%s, lead %d" % (note, lead))
+        self.at(act)
+        return start
+
+    def end(self, margin=64):
+        self.at(self.settle(margin))
+        return [lane.end(0) for lane in self.lanes]
+
+
+STAGGER = 137
+
+
+def array_tables(array, beams, channels):
+    """Own steering and coefficients in every lane, except element 0, the same everywhere."""
+    for lane in array.lanes:
+        for beam in beams:
+            phases = lane.random_steering()
+            phases[0] = 0
+            lane.steering(beam, phases)
+        for channel in channels:
+            words = lane.random_coefficients()
+            words[0] = q14(1.0)
+            lane.coefficients(channel, words)
+
+
+def array_alignment():
+    a = Array("array", "Four chained instances whose APB writes land 137 cycles apart: every element against "
+              "the model, carriers loaded by ARM and by NCO_LOAD inside a pulse.", time0=0x0000_2A2A_5A5A_1234,
+              seed=111)
+    codes = [random.Random(5).randrange(1 << 32) for _ in range(4)]
+    descs = [
+        Descriptor(interval=480, bauds=13, baud_len=32, code_kind=STORED_CODE, code_addr=0, channel=0, beam=0),
+        Descriptor(interval=450, bauds=25, baud_len=16, code_kind=LFSR_CODE, channel=1, beam=1),
+        Descriptor(interval=420, bauds=1, baud_len=350, code_kind=NO_CODE, channel=2, beam=0),
+        Descriptor(interval=480, bauds=72, baud_len=6, code_kind=STORED_CODE, code_addr=1, channel=3, beam=1,
+                   last=True),
+    ]
+    first = [frequency(mhz) for mhz in (2.5, -1.75, 6.1, 0.37)]
+    second = [frequency(mhz) for mhz in (-3.3, 1.1, 0.9, 5.05)]
+
+    # frequency words first, 137 cycles apart from lane to lane, then the rest of the set-up
+    for p, lane in enumerate(a.lanes):
+        lane.at(48 + STAGGER * p)
+        for channel, word in enumerate(first):
+            lane.reg("FREQ%d" % channel, word)
+        lane.reg("ENV_STEP", 3000)
+        lane.reg("LFSR_SEED", 0x1D872B41)
+        lane.codes(0, codes)
+        lane.descriptors(descs)
+    array_tables(a, (0, 1), range(4))
+
+    start = a.arm(64, "ARM for the whole array")
+    round_length = sum(d.period for d in descs)
+
+    # new words written while pulses run, loaded by NCO_LOAD inside a pulse of the second round
+    a.at(a.cycle_of(start) + 300)
+    for p, lane in enumerate(a.lanes):
+        lane.wait(STAGGER * p)
+        for channel, word in enumerate(second):
+            lane.reg("FREQ%d" % channel, word, "shadow only until NCO_LOAD")
+    load = a.cycle_of(start) + round_length + 480 + 201
+    assert a.settle(4) < load - 12
+    a.at(load - 12)
+    a.command(NCO_LOAD, load, "NCO_LOAD inside pulse 5")
+    halt = a.cycle_of(start) + 3 * round_length + 100
+    a.at(halt - 12)
+    a.command(HALT, halt, "HALT in the first pulse of the fourth round")
+    a.at(halt + 600)
+    for lane in a.lanes:
+        lane.read_reg("STATUS", "idle")
+        lane.read_reg("EVENTS", "nothing")
+    a.end()
+    return a
+
+
+def array_reset():
+    a = Array("array_reset", "Four chained instances sharing rst_core_n, with ARM sent at instance 0's port "
+              "before, at and after the cycle in which the reset rises: every instance starts, or none.",
+              time0=0, seed=121)
+    desc = Descriptor(interval=200, bauds=10, baud_len=12, code_kind=LFSR_CODE, channel=0, beam=0, last=True)
+    for p, lane in enumerate(a.lanes):
+        lane.at(48 + STAGGER * p)
+        lane.descriptor(0, desc)
+    array_tables(a, (0,), (0,))
+    a.at(a.settle(8))
+
+    # Registers are back at their reset values when the ARM acts, so START_TIME is 0 and the
+    # sequence arms only while the local time lies in the upper half of the range. The last
+    # trial comes shortly before the wrap, so its first pulse starts at local time 0.
+    # ARM offset from the cycle of the rise at instance 0's port, and the rise's time in that cycle
+    trials = ((-12, 3100), (-9, 600), (-7, 6900), (-7, 600), (0, 6900), (0, 600), (1, 3100), (2, 6900),
+              (4, 600), (0, 3100))
+    trial_length = 180
+    wrap = a.lanes[0].now + trial_length * len(trials) + 120
+    a.set_time0((1 << 48) - wrap + 8)
+
+    for number, (offset, phase_ps) in enumerate(trials):
+        rise = a.lanes[0].now + 40
+        a.reset(rise - 24, 1000, 24 * round(CORE_PERIOD_NS * 1000) + phase_ps - 1000)
+        a.command(ARM, rise + offset + 8, "ARM %+d cycles from the rise at instance 0" % offset)
+        if number < len(trials) - 1:
+            a.at(rise + 60)
+            for lane in a.lanes:
+                lane.read_reg("STATUS", "armed in every lane, or in none")
+                lane.read_reg("EVENTS", "no ARM_LATE")
+            a.at(rise + trial_length - 40)
+    a.at(a.cycle_of(0) + 5 * desc.period + 20)
+    a.command(HALT, a.lanes[0].now, "HALT after five pulses")
+    a.at(a.lanes[0].now + 300)
+    for lane in a.lanes:
+        lane.read_reg("STATUS", "idle")
+    a.end()
+    return a
+
+
+ARRAY_SCENARIOS = {
+    "array": array_alignment,
+    "array_reset": array_reset,
+}
+
+
 SCENARIOS = {
     "workload": workload,
     "strap1": lambda: strap(1),
@@ -757,4 +1114,5 @@ SCENARIOS = {
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,
+    "status": status,
 }

@@ -730,17 +730,25 @@ class Instance:
         return False
 
     def command_acts(self, act):
-        """True when the decoder acts on the command, False when a core reset makes it ignore it."""
+        """True when the decoder acts on the command, False when a core reset makes it ignore it.
+
+        The rule counts from the cycle in which rst_core_n rises, as the word stands at instance 0's
+        port: from that cycle on the command acts, more than 6 cycles before it is ignored, and the
+        6 cycles between are left open. A rise next to a clock edge leaves its cycle open too.
+        """
         first_port = act - 8
         for reset in self.core_resets:
             start, rise = reset.assert_cycle, reset.release_cycle
             if reset is not self.core_resets[0] and start - 1 <= act <= start + 1:
                 raise ScenarioError("command at cycle %d acts as the core reset is asserted" % act)
-            if act >= start and first_port < rise:
-                if rise - 6 <= first_port:
-                    raise ScenarioError("command at cycle %d reaches instance 0 as the core reset rises" % act)
+            if act < start or first_port > rise + 1:
+                continue
+            phase = reset.release_ns - rise * CORE_PERIOD_NS
+            if rise - 7 <= first_port <= rise and not 0.2 < phase < CORE_PERIOD_NS - 0.2:
+                raise ScenarioError("command at cycle %d meets a core reset that rises at a clock edge" % act)
+            if first_port < rise - 6:
                 return False
-            if act >= start and rise <= first_port <= rise + 1:
+            if first_port < rise:
                 raise ScenarioError("command at cycle %d reaches instance 0 as the core reset rises" % act)
         return True
 
@@ -1098,11 +1106,13 @@ class Instance:
                     unknown |= 8
         value = int(running) | int(armed) << 1 | int(in_pulse) << 2 | int(pending) << 3
         self.status[cycle] = (value, unknown)
-        # the entry between pulses and after a stop is left open
+        # the entry after a stop is left open
         if armed:
             self.desc_index[cycle] = (0, 0)
         elif in_pulse:
             self.desc_index[cycle] = (self.pulse.entry, 0)
+        elif running and self.stop_at is None:
+            self.desc_index[cycle] = (self.next_entry, 0)
         elif self.state == "idle" and self.index_known:
             self.desc_index[cycle] = (0, 0)
         else:

@@ -18,6 +18,9 @@ module arauca_wfg_tb;
   localparam longint FIRST_EDGE_PS = 10000;
   localparam longint DRIVE_PS = 1000;
   localparam longint END_MARGIN_CYCLES = 5000;
+  localparam longint REGISTER_ACCESS_APB = 12;
+  localparam longint TABLE_WAIT_CORE = 1024;
+  localparam longint RESET_ACCESS_APB = 4;
 
   // stimulus kinds
   localparam logic [7:0] KIND_SYNC_CMD = 8'h01;
@@ -253,6 +256,11 @@ module arauca_wfg_tb;
   // reset observation
   int core_reset_samples = 0;
   longint apb_edges = 0;
+  longint core_fall_ps = -1;
+  longint core_rise_ps = -1;
+  longint apb_reset_ps = -1;
+  longint abandoned_until_ps = -1;
+  bit table_cut = 1'b0;
 
   // figures
   longint valid_samples = 0;
@@ -730,6 +738,20 @@ module arauca_wfg_tb;
     end
   end
 
+  always @(negedge rst_core_n)
+    core_fall_ps = now_ps();
+
+  always @(posedge rst_core_n)
+    core_rise_ps = now_ps();
+
+  always @(rst_apb_n) begin
+    apb_reset_ps = now_ps();
+    if (rst_apb_n && table_cut) begin
+      abandoned_until_ps = now_ps() + TABLE_WAIT_CORE * period_fs / 1000 + 24 * 2 * APB_HALF_PS;
+      table_cut = 1'b0;
+    end
+  end
+
   // APB reset keeps the bridge quiet
   always @(posedge clk_apb) begin
     apb_edges++;
@@ -747,6 +769,41 @@ module arauca_wfg_tb;
     apb_write = 1'b0;
     apb_addr = '0;
     apb_wdata = '0;
+  endtask
+
+  // Access length. A register access ends within 12 clk_apb cycles and a table access within 1024
+  // clk_core cycles more. While the core is in reset an access ends within 4 clk_apb cycles of the
+  // reset or of its own start. Accesses next to an APB reset, or to the release of a core reset, are
+  // left out, and so are those behind a table access that an APB reset cut, which the core side
+  // still finishes.
+  task automatic check_access_length(int index, bit in_table, longint start_ps, longint end_ps);
+    longint period_ps;
+    longint limit_ps;
+    longint from_ps;
+    string what;
+    period_ps = 2 * APB_HALF_PS;
+    if (apb_reset_ps >= start_ps - 20 * period_ps || start_ps < abandoned_until_ps)
+      return;
+    if (core_fall_ps >= 0 && (core_fall_ps <= end_ps && (core_fall_ps >= start_ps || core_rise_ps < core_fall_ps))) begin
+      from_ps = core_fall_ps > start_ps ? core_fall_ps : start_ps;
+      limit_ps = RESET_ACCESS_APB * period_ps;
+      what = "in a core reset";
+    end
+    else if (core_rise_ps >= start_ps - 5 * period_ps) begin
+      return;
+    end
+    else begin
+      from_ps = start_ps;
+      limit_ps = REGISTER_ACCESS_APB * period_ps;
+      what = "register access";
+      if (in_table) begin
+        limit_ps += TABLE_WAIT_CORE * period_fs / 1000;
+        what = "table access";
+      end
+    end
+    if (end_ps - from_ps > limit_ps)
+      mismatch($sformatf("cycle %0d: APB record %0d, a %s, took %0d ps, over %0d ps", core_cycle_at(end_ps), index,
+                         what, end_ps - from_ps, limit_ps));
   endtask
 
   task automatic apb_access(int index, inout longint last_edge_ps);
@@ -813,6 +870,7 @@ module arauca_wfg_tb;
     if (cut) begin
       apb_idle();
       last_edge_ps = -1;
+      table_cut = payload[15:12] != 4'h0;
       if (!finished)
         $display("cycle %0d: APB %s of 0x%h from record %0d cut by rst_apb_n", core_cycle_at(now_ps()),
                  what, payload[15:0], index);
@@ -832,6 +890,7 @@ module arauca_wfg_tb;
           (apb_rdata & payload[79:48]) !== (payload[47:16] & payload[79:48]))
         mismatch($sformatf("cycle %0d: APB read of 0x%h from record %0d gave %h, expected %h under mask %h",
                            core_cycle_at(now_ps()), payload[15:0], index, apb_rdata, payload[47:16], payload[79:48]));
+      check_access_length(index, payload[15:12] != 4'h0, start_ps, now_ps());
       last_edge_ps = now_ps();
     end
   endtask

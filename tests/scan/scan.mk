@@ -19,7 +19,7 @@ scan_defines = $(if $(filter wfg_tile,$(SCAN_LEVEL)),LEVEL_TILE) FUNCTIONAL
 SCAN_CELLS = build/scan/cells.v
 SCAN_MACRO_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach macro,$(arauca_wfg_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
-SCAN_MODELS = $(SCAN_CELLS) tests/scan/clock_gate.sv $(SCAN_MACRO_MODELS)
+SCAN_MODELS = $(SCAN_CELLS) tests/models/clock_gate.sv $(SCAN_MACRO_MODELS)
 
 $(SCAN_CELLS): $(CELL_SLOW)
 	@mkdir -p $(@D)

@@ -1,4 +1,4 @@
-// Clock gate cell, which the cell models read from Liberty leave out
+// Clock gate cell sg13g2_slgcp_1, for simulators that cannot use the kit model or that build cells from Liberty
 module sg13g2_slgcp_1 (
   output wire GCLK,
   input  wire GATE,
