@@ -185,6 +185,8 @@ $(addsuffix -placed-image,$(LEVELS)): %-placed-image: doc/images/%_placed.png
 clean-%:
 	rm -rf build/$*
 
+include flow/arauca_wfg/level.mk
+
 # project checks outside the sign-off command
 include tests/xreset/xreset.mk
 include tests/scan/scan.mk

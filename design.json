@@ -82,7 +82,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/arauca_wfg/config.tcl",
+    "config": "flow/arauca_wfg/settings.tcl",
     "sdc": [
       "constraints/arauca_wfg.sdc"
     ]

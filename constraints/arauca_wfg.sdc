@@ -51,7 +51,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan controls
-# The layout mode leaves them free, so that repair sees the functional and the shift paths.
+# The layout mode leaves the scan enable free, so that repair sees the functional and the
+# shift paths.
 switch $mode {
     func {
         # Functional mode holds the scan enable low and keeps the reset synchronizers in the path.
@@ -62,6 +63,11 @@ switch $mode {
         # Shift mode holds the scan enable high and lets the reset ports bypass the synchronizers.
         set_case_analysis 1 [get_ports scan_en]
         set_case_analysis 1 [get_ports scan_mode]
+    }
+    layout {
+        # The layout keeps the reset synchronizers in the path, as in functional mode, because
+        # scan_mode is static in both modes and its own paths need no repair.
+        set_case_analysis 0 [get_ports scan_mode]
     }
 }
 
@@ -117,7 +123,9 @@ if {$mode eq "shift"} {
 # asynchronous inputs
 # rst_core_n and rst_apb_n assert asynchronously and are released through two-stage
 # synchronizers, and pos_strap is static while the core runs. Their paths keep a bound
-# and need no hold check.
+# and need no hold check. The input delays only name a clock for them.
+budget $core_outside [get_ports {rst_core_n pos_strap*}] {} 0.0
+budget $apb_outside [get_ports rst_apb_n] {} 0.0
 set_max_delay -ignore_clock_latency $crossing_bound -from $asynchronous_inputs
 # Hold does not apply to the resets and the strap, which are asynchronous to both clocks.
 set_false_path -hold -from $asynchronous_inputs

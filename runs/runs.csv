@@ -12,3 +12,7 @@ wfg_tile-07,wfg_tile,cts,0.227,0.000,0.051,-,-,12835,184969,56.0,wfg_tile-07-clo
 wfg_tile-07,wfg_tile,groute,0.214,0.000,0.057,0,-,12942,185123,56.1,wfg_tile-07-clock-tree.rst
 wfg_tile-08,wfg_tile,route,0.160,0.000,0.057,0,0,12960,185221,56.1,wfg_tile-08-signoff.rst
 wfg_tile-08,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,wfg_tile-08-signoff.rst
+arauca_wfg-02,arauca_wfg,stitch,-3.456,-188.001,-0.641,-,-,19599,361570,39.1,arauca_wfg-02-first-placement.rst
+arauca_wfg-02,arauca_wfg,resize,-0.312,-1.652,-0.639,806,-,21752,380380,41.1,arauca_wfg-02-first-placement.rst
+arauca_wfg-03,arauca_wfg,stitch,-3.023,-94.166,-0.600,-,-,19876,364408,35.1,arauca_wfg-03-feeder-band.rst
+arauca_wfg-03,arauca_wfg,resize,0.124,0.000,-0.660,106,-,22677,389153,37.5,arauca_wfg-03-feeder-band.rst

@@ -2,6 +2,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -9,6 +10,8 @@ import tomllib
 from pathlib import Path
 
 EDGES = ("north", "south", "east", "west")
+DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                    "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 
 def read_settings(path):
@@ -259,14 +262,64 @@ class Checker:
                     moved.append(a)
             self.expect(not moved, f"pins: {west} and {east} at the same offsets and layer" + (f", not {', '.join(moved[:3])}" if moved else ""))
 
-    def spans(self):
-        """Groups of pins that must stay within an x span, as {pattern x_from x_to ...}."""
-        words = self.words("pin_spans")
-        for pattern, low, high in zip(words[0::3], words[1::3], words[2::3]):
-            names = self.ports([pattern])
-            outside = [n for n in names if not self.design.pins[n]["box"]
-                       or self.design.pins[n]["box"][0] < float(low) or self.design.pins[n]["box"][2] > float(high)]
-            self.expect(names and not outside, f"pins: {len(names)} of {pattern} within x {low} to {high} um")
+    def block(self, name):
+        """A macro by its own name or that of the wrapper around it, as (left, bottom, right, top)."""
+        found = [n for n, e in self.design.components.items()
+                 if (n == name or n.startswith(name + "."))
+                 and self.masters.get(e["master"], {}).get("class") == "BLOCK" and e["place"]]
+        if len(found) != 1:
+            return None
+        entry = self.design.components[found[0]]
+        width, height = self.masters[entry["master"]]["size"]
+        if entry["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = entry["place"]
+        return (x, y, x + width, y + height)
+
+    def glob_ports(self, pattern):
+        return sorted(p for p in self.design.pins if fnmatch.fnmatchcase(p, pattern))
+
+    def pin_places(self):
+        """Pins over a macro's x span, between two macros in x, or between two macros in y."""
+        words = self.words("pins_over")
+        for pattern, name in zip(words[0::2], words[1::2]):
+            box = self.block(name)
+            names = self.glob_ports(pattern)
+            outside = [n for n in names if box is None or not self.design.pins[n]["box"]
+                       or self.design.pins[n]["box"][0] < box[0] or self.design.pins[n]["box"][2] > box[2]]
+            self.expect(names and not outside, f"pins: {len(names)} of {pattern} over {name}" +
+                        (f", not {', '.join(outside[:3])}" if outside else ""))
+        words = self.words("pins_between")
+        for pattern, west, east in zip(words[0::3], words[1::3], words[2::3]):
+            low, high = self.block(west), self.block(east)
+            names = self.glob_ports(pattern)
+            outside = [n for n in names if low is None or high is None or not self.design.pins[n]["box"]
+                       or self.design.pins[n]["box"][0] < low[2] or self.design.pins[n]["box"][2] > high[0]]
+            self.expect(names and not outside, f"pins: {len(names)} of {pattern} between {west} and {east}" +
+                        (f", not {', '.join(outside[:3])}" if outside else ""))
+        words = self.words("pins_beside")
+        for pattern, south, north in zip(words[0::3], words[1::3], words[2::3]):
+            low, high = self.block(south), self.block(north)
+            names = self.glob_ports(pattern)
+            outside = [n for n in names if low is None or high is None or not self.design.pins[n]["box"]
+                       or self.design.pins[n]["box"][1] < low[3] or self.design.pins[n]["box"][3] > high[1]]
+            self.expect(names and not outside, f"pins: {len(names)} of {pattern} between {south} and {north} in height" +
+                        (f", not {', '.join(outside[:3])}" if outside else ""))
+
+    def block_row(self):
+        """Blocks in one row, west to east, with channels no wider than the limit."""
+        names = self.words("tiles")
+        if not names:
+            return
+        boxes = [self.block(n) for n in names]
+        self.expect(all(boxes), f"blocks: {', '.join(names)} placed")
+        if not all(boxes):
+            return
+        self.expect(len({b[1] for b in boxes}) == 1, f"blocks: {', '.join(names)} in one row")
+        channels = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
+        limit = self.value("tile_channel_max")
+        self.expect(all(0 < c <= limit for c in channels),
+                    f"blocks: channels {', '.join(f'{c:.2f}' for c in channels)} um west to east, at most {limit}")
 
     def signal_layers(self):
         low, high = self.words("signal_layers")
@@ -295,16 +348,20 @@ class Checker:
         patterns = self.words("macro_instances")
         if not patterns:
             return
-        orient = self.value_word("macro_orientation", "N")
+        orient = self.value_word("macro_orientation", "R0")
         pin_halo, other_halo = self.value("halo_pin_side", 0.0), self.value("halo_other", 0.0)
         found = {n: e for n, e in self.design.components.items()
                  if self.masters.get(e["master"], {}).get("class") == "BLOCK"}
         for pattern in patterns:
             names = [n for n in found if re.search(pattern, n)]
             self.expect(len(names) == 1, f"macros: one instance matches {pattern}" + (f", found {len(names)}" if len(names) != 1 else ""))
+        haloed = self.words("halo_instances") or list(found)
         for name, entry in sorted(found.items()):
-            self.expect(entry["status"] in ("FIXED", "PLACED") and entry["orient"] == orient,
-                        f"macros: {name} {entry['status']} {entry['orient']}, expected {orient}")
+            placed = DEF_ORIENTATIONS.get(entry["orient"], entry["orient"])
+            self.expect(entry["status"] in ("FIXED", "PLACED") and placed == orient,
+                        f"macros: {name} {entry['status']} {placed}, expected {orient}")
+            if not any(name == h or name.startswith(h + ".") for h in haloed):
+                continue
             halo = entry["halo"]
             self.expect(halo is not None and min(halo) >= other_halo - 0.001 and max(halo) >= pin_halo - 0.001,
                         f"macros: {name} halo {halo}, at least {pin_halo} on the pin side and {other_halo} elsewhere")
@@ -331,7 +388,7 @@ class Checker:
                 continue
             x, y = entry["place"]
             width, height = master["size"]
-            if any(x < b[2] and x + width > b[0] and y < b[3] and y + height > b[1] for b in boxes):
+            if any(x < b[2] - 1e-6 and x + width > b[0] + 1e-6 and y < b[3] - 1e-6 and y + height > b[1] + 1e-6 for b in boxes):
                 inside.append(name)
         self.expect(not inside, f"keep-outs: no cell in {len(boxes)} halos and hard blockages" +
                     (f", {len(inside)} inside, such as {inside[0]}" if inside else ""))
@@ -347,33 +404,64 @@ class Checker:
         for net, members in self.design.nets.items():
             for member in members:
                 pin_nets[member] = net
+        blocks = {n for n, e in self.design.components.items()
+                  if self.masters.get(e["master"], {}).get("class") == "BLOCK"}
+
+        def reached(net):
+            """Scan inputs and ports that a net reaches, through the buffers and inverters of repair."""
+            found, ports, nets, seen = [], [], [net], set()
+            while nets:
+                net = nets.pop()
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                for inst, pin in self.design.nets[net]:
+                    if inst == "PIN":
+                        ports.append(pin)
+                    elif pin == "SCD" and inst in flops:
+                        found.append((inst, None))
+                    elif inst in blocks and re.fullmatch(r"scan_in\[\d+\]", pin):
+                        found.append((inst, pin))
+                    elif pin == "A" and re.search(r"_(buf|inv)_\d+$", self.design.components.get(inst, {}).get("master", "")):
+                        nets.append(pin_nets.get((inst, "X")) or pin_nets.get((inst, "Y")))
+            return found, ports
+
         chains = []
         for index, port in enumerate(self.words("scan_inputs")):
             net = pin_nets.get(("PIN", port))
             end = self.words("scan_outputs")[index]
             chain = []
+            passed = []
             seen = set()
             while net and net not in seen:
                 seen.add(net)
-                members = self.design.nets[net]
-                if ("PIN", end) in members and not any(p == "SCD" and i in flops and i not in chain for i, p in members):
+                found, ports = reached(net)
+                found = [f for f in found if f[0] not in chain]
+                if end in ports and not found:
                     chains.append(chain)
                     break
-                following = [i for i, p in members if p == "SCD" and i in flops and i not in chain]
-                if len(following) != 1:
+                if len(found) != 1:
                     break
-                chain.append(following[0])
-                net = pin_nets.get((following[0], "Q"))
+                inst, pin = found[0]
+                # A block's own chain runs from its scan input to the scan output of that bit.
+                if pin:
+                    passed.append(f"{inst}/{pin}")
+                    net = pin_nets.get((inst, pin.replace("scan_in", "scan_out")))
+                else:
+                    chain.append(inst)
+                    net = pin_nets.get((inst, "Q"))
             else:
                 chain = None
             lengths = len(chain) if chain is not None else 0
-            self.expect(chains and chains[-1] is chain, f"scan: chain {index} from {port} to {end}, {lengths} flops")
+            self.expect(chains and chains[-1] is chain, f"scan: chain {index} from {port} to {end}, {lengths} flops" +
+                        (f" and {', '.join(passed)}" if passed else ""))
         stitched = sum(len(c) for c in chains)
         expected = int(self.value("scan_chains", 0))
         self.expect(len(chains) == expected, f"scan: {len(chains)} chains, {expected} planned")
         self.expect(stitched == len(flops) and len(flops) > 0, f"scan: {stitched} of {len(flops)} scan flops on a chain")
-        if len(chains) > 1:
-            lengths = [len(c) for c in chains]
+        balanced = int(self.value("scan_balanced", len(chains)))
+        if balanced > 1 and len(chains) >= balanced:
+            lengths = [len(c) for c in chains[:balanced]]
             self.expect(max(lengths) - min(lengths) <= 1 + 0.02 * max(lengths), f"scan: chain lengths {lengths}")
 
     def run(self):
@@ -381,8 +469,9 @@ class Checker:
         self.utilization()
         self.pins()
         self.pairs()
-        self.spans()
+        self.pin_places()
         self.macros()
+        self.block_row()
         self.keepouts()
         self.layers()
         self.scan()

@@ -1,0 +1,126 @@
+# arauca_wfg flow settings, by stage
+
+set top arauca_wfg
+
+# The layout closes the functional and the shift paths together (see the constraints).
+set mode layout
+
+# floorplan
+set site_name CoreSite
+set core_margin {7.68 7.56}
+set track_pitch {0.48 0.42}
+set signal_layers {Metal2 TopMetal1}
+set die_ratio 2.5
+
+# Bands from south to north, in um, each rounded up to whole rows. The halos of the SRAM rows
+# count in the bands: the feeder band holds the south row's pin-side halo, the control band the
+# south row's north halo and the north row's pin-side halo, and the north margin the north
+# row's own north halo. The feeder band has 50 um of rows over its halo, not 30: the broadcast
+# to the tiles runs east-west in it, and with 30 um the global route overflowed there by 700
+# tracks on Metal3.
+set output_strip 20.0
+set feeder_band 90.0
+set control_band 175.0
+set north_margin 20.0
+
+# tiles, west to east
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set tile_channel 20.0
+set tile_channel_max 25.0
+set tile_edge_min 20.0
+set tile_row_clearance 1.0
+
+# SRAM rows, by wrapper instance, west to east
+# The gaps of the south row carry about 400 nets between the control band and the feeder
+# band. At 80 um the east gap overflowed by 240 tracks in the global route.
+set south_row {u_coef_ram0 u_steer_ram u_coef_ram1}
+set south_gap 120.0
+set north_west_row {u_desc_ram u_code_ram}
+set north_east_row {u_refdly_ram u_capture_ram}
+set corridor 200.0
+set halo_pin_side 40.0
+set halo_other 20.0
+set macro_orientation R0
+set soft_blockages 2
+set macro_instances {u_tile0 u_tile1 u_tile2 u_tile3 u_coef_ram0 u_steer_ram u_coef_ram1
+    u_desc_ram u_code_ram u_refdly_ram u_capture_ram}
+set halo_instances {u_coef_ram0 u_steer_ram u_coef_ram1 u_desc_ram u_code_ram u_refdly_ram u_capture_ram}
+
+# pins
+# The north pins stand over the corridor, the APB side west of clk_core and the loopback and
+# test ports east of it. The sync bus leaves on the east edge at the offsets at which it enters
+# on the west edge, so that instances abut. Each sample stream leaves below its own tile.
+set clock_pin clk_core
+set north_west_pins {rst_apb_n clk_apb apb_addr apb_sel apb_enable apb_write apb_wdata apb_rdata
+    apb_ready apb_slverr rst_core_n}
+set north_east_pins {lb_valid lb_i lb_q pos_strap scan_en scan_mode scan_in scan_out}
+set west_pins {sync_in_strobe sync_in_cmd sync_in_time}
+set east_pins {sync_out_strobe sync_out_cmd sync_out_time}
+set south_pins {smp0_valid smp0_tag smp0_i smp0_q smp1_valid smp1_tag smp1_i smp1_q
+    smp2_valid smp2_tag smp2_i smp2_q smp3_valid smp3_tag smp3_i smp3_q}
+set matched_pins {sync_in_strobe sync_out_strobe sync_in_cmd sync_out_cmd sync_in_time sync_out_time}
+set pins_over {smp0_* u_tile0 smp1_* u_tile1 smp2_* u_tile2 smp3_* u_tile3}
+set pins_between {apb_* u_code_ram u_refdly_ram lb_* u_code_ram u_refdly_ram
+    scan_* u_code_ram u_refdly_ram clk_* u_code_ram u_refdly_ram rst_* u_code_ram u_refdly_ram
+    pos_strap* u_code_ram u_refdly_ram}
+set pins_beside {sync_in_* u_steer_ram u_desc_ram sync_out_* u_steer_ram u_desc_ram}
+set edge_pin_layer Metal4
+set side_pin_layer Metal3
+set edge_pin_size {0.2 1.0}
+set side_pin_size {1.0 0.2}
+
+# placement regions
+set centre_registers {u_sync.pass_first* u_sync.pass_second*}
+set centre_density 0.5
+
+# scan
+# Chains 0 to 7 each run through one tile chain (tile k / 2, chain k % 2) and an eighth of
+# the top's clk_core flops, and chain 8 holds the clk_apb flops. No chain ends on the first
+# stage of a synchronizer.
+set scan_chains 9
+set scan_balanced 8
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
+set scan_swap {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_band 30.0
+set scan_tail_exclude {*metastable*}
+set scan_apb_clock clk_apb
+
+# power grid
+# Metal1 rails, vertical Metal4 straps that join them to horizontal Metal5 straps over the
+# top's rows, Metal5 straps over each SRAM across its upright Metal4 supply pins, and
+# TopMetal1 straps over the whole die, which cross all Metal5 straps, the tiles' supply pins
+# among them, and are the top's own supply pins. Offsets give the first strap's centre from
+# the core's corner, and each net repeats at the pitch.
+set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+set rail_width 0.44
+set strap4_width 2.0
+set strap4_pitch 70.0
+set strap4_offset 20.0
+set strap5_width 5.0
+set strap5_pitch 50.0
+set strap5_offset 15.0
+set sram_strap_width 4.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 12.0
+set top_strap_width 6.0
+set top_strap_pitch 100.0
+set top_strap_offset 25.0
+
+# global placement
+set place_density 0.60
+
+# resize
+set setup_margin 0.05
+
+# global route
+# Metal2 and Metal3 carry the cells' pin access, so the router keeps more of their tracks in
+# reserve there than above. TopMetal1 keeps all of its three tracks a gcell, which any
+# adjustment would cut to two.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
