@@ -236,6 +236,13 @@ module arauca_wfg_tb;
 
   // comparison state
   bit check_on = 1'b1;
+
+  // Outputs are judged only once the first core reset has acted, since the gate-level runs start
+  // from a random or all-ones state.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_core_n)
+    reset_seen = 1'b1;
   int exp_next = 0;
   longint zero_run_start = 0;
   longint zero_run_end = 0;
@@ -479,7 +486,7 @@ module arauca_wfg_tb;
     now_local = local_time(cycle);
 
     // unknown control outputs
-    if (cycle >= 2 && $isunknown({valid, sync_out_strobe}))
+    if (reset_seen && cycle >= 2 && $isunknown({valid, sync_out_strobe}))
       mismatch($sformatf("cycle %0d: smp valid %b sync_out_strobe %b unknown", cycle, valid, sync_out_strobe));
 
     // core reset clears the streams within one cycle
@@ -491,7 +498,7 @@ module arauca_wfg_tb;
 
     // invalid samples are zero
     for (int n = 0; n < 4; n++)
-      if (valid[n] === 1'b0 && (i[n] !== '0 || q[n] !== '0))
+      if (reset_seen && valid[n] === 1'b0 && (i[n] !== '0 || q[n] !== '0))
         mismatch($sformatf("cycle %0d smp%0d invalid but not zero: %s", cycle, n, sample_text(valid[n], tag[n], i[n], q[n])));
 
     // sync pass-through
@@ -526,7 +533,7 @@ module arauca_wfg_tb;
         mismatch($sformatf("expected record %0d has the unknown kind %h", exp_next, exp_kind(exp_next)));
       exp_next++;
     end
-    if (check_on)
+    if (check_on && reset_seen)
       for (int n = 0; n < 4; n++) begin
         logic [36:0] field;
         if (have_exact)

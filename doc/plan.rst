@@ -1,0 +1,121 @@
+arauca-wfg implementation plan
+==============================
+
+arauca-wfg is built as two levels. The sample tile ``wfg_tile`` is hardened once and placed four times
+(``u_tile0`` to ``u_tile3``, west to east). The top ``arauca_wfg`` holds the sequencer, NCOs, envelope,
+feeder, learner, APB bridge and seven SRAMs, and places the tiles as hard macros. The behaviour is in
+:doc:`specification` and the ports in :doc:`interface`. This page derives the sizes, budgets and margins
+of the implementation. Figures marked as measured come from the runs named beside them, listed in
+``runs/``.
+
+Pipeline and latency
+--------------------
+
+The latency L from a sample's start-time match to the ports is 11 + ceil(N / 2) cycles for N CORDIC
+iterations. The requirements accept 13 to 18 iterations and limit L to 22 cycles. We build N = 18, the count
+whose tile comes nearest the cell estimate (run synthesis-01), so L = 20 and 2 cycles are spare. The
+pipeline is not stretched to use them, because the limit is on the block's response as seen by the
+radar and the two spare cycles cover a later CORDIC or multiplier split.
+
+Every multiply is split over two stages: the tile's four 16 x 16 products as a 16 x 8 high and low half
+each, the envelope's 16 x 12 ramp product as two 16 x 6 halves, and the learner's 17 x 16 products
+likewise. The NCO accumulators and the learner's 40-bit sums are single-cycle loops with no multiply.
+
+Clocks, modes and budgets
+-------------------------
+
+========  =========  ==============  ============  ===========
+clock     period     setup margin    hold margin   domain
+========  =========  ==============  ============  ===========
+clk_core  7.2727 ns  0.2182 ns (3%)  0.05 ns       core, tiles
+clk_apb   20 ns      0.6 ns (3%)     0.05 ns       APB bridge
+shift     40 ns      1.2 ns (3%)     0.05 ns       both clock ports in scan shift
+========  =========  ==============  ============  ===========
+
+Both modes are timed at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5%
+derates on cells and nets, early and late. The two clocks are asynchronous. Every path between them
+crosses the request and acknowledge handshake, and each such path has a maximum delay of one
+``clk_core`` period with no hold check, which keeps the held address and data stable for far longer than
+the two synchronizer stages need.
+
+Port budgets count from the mean clock arrival at the instance's registers. The top's budgets are the
+requirements' (sync bus 2.6 ns each way, sample streams 3.3 ns, loopback 3.6 ns, APB 8 ns). Every tile port
+is registered right at the tile's edge, so the tile needs only about 1 ns behind each port. Its
+constraints give 55% of the period (4.0 ns) to the outside on every port. On the sample streams that
+leaves the top 0.7 ns for its output strip after the requirements' 3.3 ns.
+
+Clock tree
+----------
+
+The insertion limit of 4.6 ns at every flop is shared between the two levels. The tile's tree runs from its
+clock pin at the centre of its north edge, and its flops sit 1.0 ns behind the pin with 0.036 ns of skew at
+the slow corner (run wfg_tile-08). The top's trunk reaches the four tile pins, the seven SRAMs and its own
+registers, and its own registers are balanced to the tiles' flops, so the skew limit of 0.7 ns holds across
+the instance. With the tile at 1.0 ns, the trunk to a tile pin may take up to 3.6 ns less the skew
+allowance. Clock gates are ``sg13g2_slgcp_1`` behind ``wfg_clock_gate``, with the test enable on
+``scan_en``.
+
+Tile floorplan
+--------------
+
+The tile's core is sized from its measured cell area. The floorplan script takes the synthesized cell
+area, adds the growth of the scan flop swap, allows 14% for the clock tree and repair, and divides by the
+utilization target of 58%. At 18 iterations synthesis gave 151,807 um2 of cells, which gives a square core of
+574.56 um and a die of 589.92 x 589.68 um. The routed tile holds 12,960 cells in 185,221 um2, 56.1% of the
+core (run wfg_tile-08).
+
+The feeder inputs ``fd_*`` and the reference taps ``ref_*`` enter on the north edge, west and east of the
+clock pin at its centre, and the sample stream ``smp_*`` leaves on the south edge. Signals use Metal1 to
+Metal4. The supply grid has Metal1 rails, vertical Metal4 straps 2 um wide every 70 um, and horizontal
+Metal5 straps 5 um wide every 50 um, which are the tile's supply pins. Metal1 and Metal5 both run
+horizontally on this kit, so the Metal4 straps are what joins the rails to the pins.
+
+Top floorplan
+-------------
+
+The die is exactly 2.5 times as wide as it is tall. The height is the sum of the bands below, from south
+to north, each rounded up to whole rows. The halos of the SRAM rows (40 um on the pin side and 20 um
+elsewhere) count in the bands.
+
+================  ==========  ======================================================================
+band              height      contents
+================  ==========  ======================================================================
+output strip      22.68 um    port buffers of the four sample streams
+tiles             589.68 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
+feeder band       94.50 um    the south row's 40 um halo and 50 um of rows: SRAM output registers,
+                              the south row's arbiters, write formatting and read-back, the feeder
+south SRAM row    118.78 um   ``u_coef_ram0``, ``u_steer_ram``, ``u_coef_ram1``, pins facing south
+control band      176.06 um   both rows' halos and the sequencer, NCOs, envelope, sync registers, APB
+                              bridge and learner
+north SRAM row    118.78 um   ``u_desc_ram``, ``u_code_ram``, a 200 um pin corridor,
+                              ``u_refdly_ram``, ``u_capture_ram``, pins facing south
+north margin      21.08 um    the north row's own halo
+================  ==========  ======================================================================
+
+The stack adds up to 1,149.12 um with the core margins, so the die is 2,872.80 x 1,149.12 um. The four
+tiles and their channels take 2,420 um of that width, centred, with about 226 um of rows at each end.
+Solving instead from the tile row (2,460 um wide, so 984 um tall) would leave about 10 um for the control
+band. The feeder band has 50 um of rows rather than the first estimate's 30 um, because the broadcast to
+the tiles runs east-west in it and overflowed Metal3 by 700 tracks in a global route at 30 um. The gaps of
+the south row are 120 um wide and covered by soft blockages, since the about 400 nets between the
+control band and the feeder band overflowed an 80 um gap (run arauca_wfg-03).
+
+The sync bus enters on the west edge and leaves on the east edge at identical offsets on the same layer, at
+the height of the control band. Its pass-through registers are held in a region at the die's centre, so
+both halves of the path are about half the die wide. Each sample stream leaves on the south edge below its
+own tile. The clocks, resets, APB, loopback, scan and strap pins stand on the north edge over the corridor,
+the loopback and test pins east of the clock.
+
+The top routes signals on Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip. Its grid has
+Metal1 rails and Metal4 straps over its own rows, Metal5 straps over the rows and across each SRAM's
+upright Metal4 supply pins, and vertical TopMetal1 straps 6 um wide every 100 um over the whole die, which
+cross the tiles' Metal5 pins. The TopMetal1 straps are the top's supply pins. The static IR-drop limit of
+3% per rail is split into 1.5% for the tile and 1.5% for the top, since their drops add.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location after global placement. Each
+tile has two chains (556 and 557 flops). At the top, chains 0 to 7 each carry one tile chain and an eighth
+of the top's ``clk_core`` flops, and chain 8 carries the 94 ``clk_apb`` flops, so the longest chain has 956
+flops. No chain ends on the first stage of a synchronizer.
