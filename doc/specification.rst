@@ -214,6 +214,23 @@ exact products
 
 and rounds each to P / 2^14, to nearest with ties away from zero, saturated to [-32768, 32767].
 
+Tile ports
+~~~~~~~~~~
+
+The tile is hardened alone, so its own ports are specified too. With M = ceil(N / 2) (9 at N = 18):
+
+- A sample's broadcast values (``fd_valid``, ``fd_tag``, ``fd_carrier``, ``fd_steer``, ``fd_code`` and
+  ``fd_env``) stand at the tile's ports in one cycle F. Its coefficient (``fd_coef_re``, ``fd_coef_im``)
+  stands there in cycle F + 1 + M.
+- The corrected sample leaves on ``smp_i``, ``smp_q``, ``smp_tag`` and ``smp_valid`` in cycle F + 7 + M,
+  with the tag and valid bit that came with it.
+- ``fd_ref_slot`` is read in cycle F + 1 + M. When the sample is valid and its tag equals that slot,
+  ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M. They are
+  not defined in other cycles.
+- A sample whose ``fd_env`` is 0 leaves as zero. The top sends ``fd_env`` = 0 with every invalid sample,
+  and ``smp_*`` and ``ref_*`` are not defined for an invalid sample with another envelope.
+- ``rst_core_n`` clears every register within the cycle, so ``smp_*`` and ``ref_*`` are zero during reset.
+
 Loopback learner
 ----------------
 

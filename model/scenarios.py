@@ -554,7 +554,8 @@ def reset_cdc():
 def learn():
     b = Builder("learn", "Learner convergence against a loopback gain of 0.8 at 30 degrees, a too-short gap, an "
                 "APB write between capture and update, an update after HALT, updates dropped by ABORT and ARM "
-                "inside the window and at U, and a learned pulse at each loopback delay modulo 16.", strap=1,
+                "inside the window and at U, a learned pulse at each loopback delay modulo 16, and learned pulses "
+                "whose element moves through every tile.", strap=1,
                 time0=0x0000_0ABC_DEF0_1234, seed=61)
     element, delay, channel, beam = 21, 100, 0, 2
     gain = cmath.rect(0.8, math.radians(30))
@@ -651,6 +652,37 @@ def learn():
         b.at(b.cycle_of(start) + short.length + LATENCY + delay + 13 + 20)
     b.read_reg("EVENTS", "LEARN_DONE")
     b.read(coef_address(channel, element), "learned at every delay")
+
+    # One sequence of learned pulses whose element moves through every tile and several slots.
+    # Each pulse's element is written during the pulse before, and the last pulse is not learned,
+    # so it carries every new coefficient.
+    followed = (5, 28, 12, 39, 63, 0)
+    delay = 45
+    length = 12 * 16
+    period = length + delay + LATENCY + 13 + 24
+    short = dict(bauds=12, baud_len=16, code_kind=STORED_CODE, code_addr=0, channel=channel, beam=beam)
+    descs = [Descriptor(interval=period, learn=True, **short) for _ in followed]
+    descs.append(Descriptor(interval=period, last=True, **short))
+    b.reg("EVENTS", 0x1F, "clear")
+    b.descriptors(descs)
+    b.reg("LB_DELAY", delay)
+    b.reg("LEARN_CTRL", followed[0] | 19 << 8)
+    b.settle(4)
+    b.loopback(followed[0], delay, gain)
+    start = b.arm(64, "ARM for learning across the tiles")
+    for number, following in enumerate(followed[1:]):
+        pulse_start = b.cycle_of(start) + number * period
+        b.at(pulse_start + 100)
+        b.reg("LEARN_CTRL", following | 19 << 8, "element of the next learned pulse")
+        b.at(pulse_start + length + LATENCY + delay + 14)
+        b.loopback(following, delay, gain)
+    last_start = b.cycle_of(start) + len(followed) * period
+    b.at(last_start + 100)
+    b.command(HALT, b.now, "HALT in the pulse after the learned ones")
+    b.at(last_start + length + LATENCY + 40)
+    b.read_reg("EVENTS", "LEARN_DONE")
+    for following in followed:
+        b.read(coef_address(channel, following), "learned element %d" % following)
     b.end()
     b.learn_target = 1 / gain
     return b
