@@ -358,3 +358,16 @@ core out of reset within 4 ``clk_apb`` cycles. An access that starts before then
 ``apb_slverr`` (without effect) or complete normally, and later accesses complete normally. After
 ``rst_apb_n`` rises, ``apb_ready`` stays low until the bridge is out of reset, so an access that starts in
 the first cycle afterwards waits and completes normally.
+
+Outline
+-------
+
+The outline follows from the measured areas at 58% tile utilization, as :doc:`plan` derives it.
+
+================  =======================================================
+item              size
+================  =======================================================
+instance die      2,872.80 x 1,149.12 um, exactly 2.5:1, long side east-west
+tile die          589.92 x 589.68 um (core 574.56 um square)
+tile channels     20.16 um between neighbouring tiles
+================  =======================================================
