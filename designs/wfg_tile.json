@@ -23,43 +23,19 @@
     "sync": false
   },
   "bench": {
-    "top": "arauca_wfg_tb",
+    "top": "wfg_tile_tb",
     "files": [
-      "rtl/wfg_sync_cell.sv",
-      "rtl/wfg_reset_sync.sv",
-      "rtl/wfg_sram_256x64.sv",
-      "rtl/wfg_sram_64x64.sv",
-      "rtl/wfg_sram_256x32.sv",
-      "rtl/wfg_table_port.sv",
-      "rtl/wfg_sync.sv",
-      "rtl/wfg_sequencer.sv",
-      "rtl/wfg_nco.sv",
-      "rtl/wfg_envelope.sv",
-      "rtl/wfg_feeder.sv",
-      "rtl/wfg_learner.sv",
-      "rtl/wfg_regs.sv",
-      "rtl/wfg_apb.sv",
-      "rtl/arauca_wfg.sv",
-      "tb/arauca_wfg_tb.sv"
+      "tb/wfg_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=strap1",
-      "+test=strap2",
-      "+test=strap3",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_cdc",
-      "+test=learn",
-      "+test=fullscale",
-      "+test=wrap",
-      "+test=apb_wait",
-      "+test=status"
+      "+test=corners",
+      "+test=random",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -225,11 +225,17 @@ The tile is hardened alone, so its own ports are specified too. With M = ceil(N 
 - The corrected sample leaves on ``smp_i``, ``smp_q``, ``smp_tag`` and ``smp_valid`` in cycle F + 7 + M,
   with the tag and valid bit that came with it.
 - ``fd_ref_slot`` is read in cycle F + 1 + M. When the sample is valid and its tag equals that slot,
-  ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M. They are
-  not defined in other cycles.
+  ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M. Where two
+  such windows overlap, the later sample shows from its own F + 3 + M on. ``ref_*`` are not defined in
+  other cycles.
 - A sample whose ``fd_env`` is 0 leaves as zero. The top sends ``fd_env`` = 0 with every invalid sample,
-  and ``smp_*`` and ``ref_*`` are not defined for an invalid sample with another envelope.
-- ``rst_core_n`` clears every register within the cycle, so ``smp_*`` and ``ref_*`` are zero during reset.
+  and ``smp_*`` and ``ref_*`` are not defined for an invalid sample with another envelope. ``smp_tag`` is
+  defined only while ``smp_valid`` is 1.
+- ``rst_core_n`` clears every register within the cycle, so ``smp_*`` and ``ref_*`` are zero during reset,
+  and samples in flight leave as zero invalid samples. The first sample taken after a reset is the one at
+  the ports in the cycle in which ``rst_core_n`` rises.
+- ``scan_out`` carries the scan chains in the netlist and is tied low in the RTL. It has no function
+  outside scan shift.
 
 Loopback learner
 ----------------
