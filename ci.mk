@@ -12,7 +12,7 @@ CI_STEPS = model signoff-top signoff-tile tile-place tile-floorplan tile-equiv e
 
 # The mutants run takes every core. The other runs take THREADS.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_TILE_CHECKS = lock,design,bench
+CI_TILE_CHECKS = lock,design,bench,coverage,mutants
 
 # signoff_run: folder, configuration, options. The sign-off command's own exit status decides:
 # PASS, PARTIAL and OPEN (every miss listed in signoff/pending) pass, FAIL and ERROR fail.
