@@ -192,3 +192,4 @@ include tests/xreset/xreset.mk
 include tests/scan/scan.mk
 include tests/array/array.mk
 include ci.mk
+include scripts/checks.mk
