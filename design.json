@@ -78,8 +78,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
-  ],
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "wfg_tile"],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/arauca_wfg/settings.tcl",
