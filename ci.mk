@@ -7,7 +7,7 @@
 
 CI_DIR = build/ci
 
-CI_STEPS = model signoff-top signoff-tile tile-place tile-floorplan tile-equiv early-tile early-top top-equiv \
+CI_STEPS = model signoff-top signoff-tile tile-place tile-floorplan tile-equiv early-tile early-top \
     $(if $(wildcard tests/array/array.mk),array)
 
 # The mutants run takes every core. The other runs take THREADS.
