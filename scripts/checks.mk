@@ -264,3 +264,17 @@ handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR
 handoff_libs = $(call corner_libs,$(1),slow) $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block)_slow.lib)
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
+
+# the whole sign-off
+# Every level is rebuilt to GDS from its RTL by the prerequisites of its sign-off run, the tile
+# first, and then the project's own checks run. Each step runs to its end, so that one miss does
+# not hide the next, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
+	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
+	exit $$status
