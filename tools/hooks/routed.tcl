@@ -1,0 +1,7 @@
+# After the detailed route: repair of timing and limits on extracted parasitics, with the
+# touched nets routed again, where the settings ask for it (routed_repair)
+
+if {[info exists routed_repair] && $routed_repair} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
