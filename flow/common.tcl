@@ -41,6 +41,27 @@ proc read_constraints {} {
     hook constraints
 }
 
+# Setup in other modes
+# The layout mode joins the constraints of the sign-off modes but for their case settings, so
+# a path that one mode alone opens, such as the reset ports past their synchronizers in shift
+# mode, is repaired in that mode (setup_modes in the settings). Each mode's case settings are
+# taken off before the layout mode is read again.
+proc repair_setup_modes {parasitics} {
+    if {![info exists ::setup_modes]} {
+        return
+    }
+    foreach other $::setup_modes {
+        set ::env(SIGNOFF_MODE) $other
+        read_constraints
+        estimate_parasitics $parasitics
+        repair_timing -setup -setup_margin $::setup_margin
+        unset_case_analysis [all_inputs]
+    }
+    set ::env(SIGNOFF_MODE) $::mode
+    read_constraints
+    estimate_parasitics $parasitics
+}
+
 proc read_stage {name} {
     read_views
     read_db $::build_dir/$name.odb
@@ -73,11 +94,35 @@ proc report_stage {name {parasitics -placement}} {
     report_checks -path_delay min -format full_clock_expanded >> $report
 }
 
+# An input port that drives nothing is listed as an unconstrained endpoint once its input delay
+# counts from a register's clock pin behind the tree, though it has no path to time. The top's
+# unused APB address and enable bits are such ports, so these lines alone pass.
+proc open_gaps {report} {
+    set file [open $report]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set block [ord::get_db_block]
+    set gaps 0
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+            continue
+        }
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+            continue
+        }
+        incr gaps
+    }
+    return $gaps
+}
+
 # A stage fails on a gap in the constraints or a cell without supply.
 proc check_stage {name} {
     set report $::build_dir/$name.checks.rpt
     check_setup -verbose > $report
-    if {[file size $report] > 0} {
+    if {[open_gaps $report]} {
         error "$name: the constraints leave gaps, see $report"
     }
     set open {}

@@ -9,6 +9,7 @@ lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build_dir/route.drc.rpt
+hook routed
 
 check_antennas -report_file $build_dir/route.antennas.rpt
 check_placement

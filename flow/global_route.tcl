@@ -5,6 +5,51 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_stage cts
 
+# diodes at hardened blocks
+# The kit's antenna deck sees no gate inside a block and passes a net whose driver only a
+# higher metal joins, so a net across a block's edge can break the rule unseen. Each such net
+# gets a diode beside the block's input pin, or beside every gate that the block's output
+# drives, ahead of routing. Clock nets keep their tree as built.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create $::block $::diode_master "block_diode_$::diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set_dont_touch [get_cells [$diode getName]]
+    incr ::diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                    set box [[$sink getInst] getBBox]
+                    add_diode $net [$box xMin] [$box yMin]
+                }
+            }
+        }
+    }
+}
+if {$diodes} {
+    global_connect
+    detailed_placement
+    check_placement
+    puts "global route: $diodes diodes at the pins of hardened blocks"
+}
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -21,6 +66,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin
+repair_setup_modes -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -31,6 +31,9 @@ while not layers.at_end():
         properties.dither_pattern = 0
     layers.next()
 
+# The picture keeps the level's own proportions.
 view.zoom_fit()
+box = view.active_cellview().layout().top_cell().dbbox()
 size = int(width)
-view.save_image_with_options(out, size, size, 1, 1, 1, db.DBox(), False)
+height = max(1, round(size * box.height() / box.width()))
+view.save_image_with_options(out, size, height, 1, 1, 1, box, False)

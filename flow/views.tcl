@@ -16,9 +16,37 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
+# The layers above the level's top signal layer hold its supply straps alone, which stand in
+# the abstract as pins. Their obstructions go, so that the level above can route between the
+# straps.
 if {$view eq "lef"} {
     read_db $build_dir/final.odb
-    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    set abstract $view_dir/$top.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+    set file [open $abstract]
+    set lines [split [read $file] "\n"]
+    close $file
+    set file [open $abstract w]
+    set in_obstruction 0
+    set keep 1
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set keep 1
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer [$tech findLayer $name]
+            set keep [expr {$layer eq "NULL" || [$layer getRoutingLevel] <= $top_level}]
+        }
+        if {$keep} {
+            puts $file $line
+        }
+    }
+    close $file
     exit
 }
 

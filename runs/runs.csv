@@ -16,3 +16,9 @@ arauca_wfg-02,arauca_wfg,stitch,-3.456,-188.001,-0.641,-,-,19599,361570,39.1,ara
 arauca_wfg-02,arauca_wfg,resize,-0.312,-1.652,-0.639,806,-,21752,380380,41.1,arauca_wfg-02-first-placement.rst
 arauca_wfg-03,arauca_wfg,stitch,-3.023,-94.166,-0.600,-,-,19876,364408,35.1,arauca_wfg-03-feeder-band.rst
 arauca_wfg-03,arauca_wfg,resize,0.124,0.000,-0.660,106,-,22677,389153,37.5,arauca_wfg-03-feeder-band.rst
+arauca_wfg-04,arauca_wfg,stitch,-2.232,-58.594,-0.592,-,-,19834,363961,35.1,arauca_wfg-04-routed-tile-views.rst
+arauca_wfg-04,arauca_wfg,resize,-0.254,-2.970,-0.586,20,-,22136,384999,37.1,arauca_wfg-04-routed-tile-views.rst
+arauca_wfg-05,arauca_wfg,cts,1.776,0.000,0.100,-,-,23136,402031,38.7,arauca_wfg-05-clock-tree-and-route.rst
+arauca_wfg-05,arauca_wfg,groute,1.939,0.000,0.100,21,-,25244,432753,41.7,arauca_wfg-05-clock-tree-and-route.rst
+arauca_wfg-05,arauca_wfg,route,0.070,0.000,0.051,-,0,27344,449171,43.3,arauca_wfg-05-clock-tree-and-route.rst
+arauca_wfg-06,arauca_wfg,signoff,1.017,0.000,0.108,21,0,27535,451597,43.5,arauca_wfg-06-first-signoff.rst

@@ -424,6 +424,9 @@ class Checker:
                         found.append((inst, pin))
                     elif pin == "A" and re.search(r"_(buf|inv)_\d+$", self.design.components.get(inst, {}).get("master", "")):
                         nets.append(pin_nets.get((inst, "X")) or pin_nets.get((inst, "Y")))
+                    elif pin == "A" and re.search(r"\.scan_gate_", inst):
+                        # the gate that holds a tile's scan input low outside shift
+                        nets.append(pin_nets.get((inst, "X")))
             return found, ports
 
         chains = []

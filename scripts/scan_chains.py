@@ -15,6 +15,8 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_buf_\d+$"), "A", "X", False),
     (re.compile(r"sg13g2_dlygate\w*$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
+    # the top's gate ahead of each tile's scan input, whose other input is the scan enable
+    (re.compile(r"sg13g2_and2_\d+$"), "A", "X", False, re.compile(r"scan_gate")),
 ]
 
 TOKEN = re.compile(
@@ -326,7 +328,9 @@ class Tracer:
                 scan_flops.add(instance)
                 loads[connected[SCAN_DATA_PIN][0]].append(("flop", instance, connected))
                 continue
-            for pattern, input_pin, output_pin, inverting in PASS_CELLS:
+            for pattern, input_pin, output_pin, inverting, *named in PASS_CELLS:
+                if named and not named[0].search(instance):
+                    continue
                 if pattern.match(cell) and input_pin in connected and output_pin in connected:
                     loads[connected[input_pin][0]].append(("pass", instance, (connected[output_pin][0], inverting)))
                     break

@@ -1,6 +1,14 @@
 include = "signoff/arauca_wfg.limits.toml"
 design = "design.json"
 
+# The decks on a die of 3.3 mm2 are the longest checks; every time-out is tripled.
+patience = 3
+
+[files]
+synth = "build/arauca_wfg/synth.v"
+def = "build/arauca_wfg/final.def"
+gds = "build/arauca_wfg/final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -10,11 +18,14 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# tiles, by the views of the tile's repaired placement until its final views exist
+# tiles, by the routed tile's views and GDS, whose decks and level rest on the tile's own
+# sign-off run (make wfg_tile-signoff)
 [[macro]]
 name = "wfg_tile"
-lef = "build/arauca_wfg/tile_views/wfg_tile.lef"
-lib = { slow = "build/arauca_wfg/tile_views/wfg_tile_slow.lib", typical = "build/arauca_wfg/tile_views/wfg_tile_typ.lib", fast = "build/arauca_wfg/tile_views/wfg_tile_fast.lib" }
+lef = "build/wfg_tile/views/wfg_tile.lef"
+lib = { slow = "build/wfg_tile/views/wfg_tile_slow.lib", typical = "build/wfg_tile/views/wfg_tile_typ.lib", fast = "build/wfg_tile/views/wfg_tile_fast.lib" }
+gds = "build/wfg_tile/final.gds"
+report = "build/signoff/wfg_tile/report.json"
 
 # modes, both from the one SDC, which reads SIGNOFF_MODE
 [[mode]]
@@ -102,6 +113,13 @@ reason = "held by clk_core from before the acknowledge rises until the request f
 scheme = "static"
 from = ["pos_strap"]
 reason = "the position strap is tied on the board and never changes while the instance runs"
+
+# APB addresses are word-aligned, and the bridge takes a transfer in its setup phase, when
+# apb_sel rises, so the access phase's enable is read by an assertion alone.
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "word-aligned APB addresses, and a bridge that starts on apb_sel in the setup phase"
 
 # scan chains, stitched after global placement
 [[inserted]]

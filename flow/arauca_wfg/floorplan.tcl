@@ -70,7 +70,7 @@ lassign $track_pitch pitch_x pitch_y
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch $top_metal1_pitch -y_offset 1.46 -y_pitch $top_metal1_pitch
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # tiles
@@ -143,6 +143,16 @@ foreach {west east} [list $west_name $middle_name $middle_name $east_name] {
     create_blockage -region [list $left [expr {$tile_y + $tile_height}] \
         $right [expr {$south_y + $south_height + $halo_other}]] -soft
 }
+
+# The rows beside and below the tile row serve only the sample streams' port buffers, which
+# repair puts in later. Left open, they took over a thousand cells of the feeder band in
+# global placement, whose wires then ran down the tile channels and along the feeder band.
+set tile_row_west [lindex [block_box [lindex $tiles 0]] 0]
+set tile_row_east [lindex [block_box [lindex $tiles end]] 2]
+set tile_row_top [expr {$tile_y + $tile_height}]
+create_blockage -region [list $margin_x $margin_y $tile_row_west $tile_row_top] -soft
+create_blockage -region [list $tile_row_east $margin_y [expr {$die_width - $margin_x}] $tile_row_top] -soft
+create_blockage -region [list $tile_row_west $margin_y $tile_row_east $tile_y] -soft
 
 set row_area 0.0
 foreach row [$block getRows] {

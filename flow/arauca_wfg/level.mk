@@ -1,31 +1,13 @@
 # arauca_wfg: the tiles as hard macros, and the top's own scan stitching
 
-# Tile views from the tile's repaired placement, until its final views exist. The stem is the
-# block's level, so each view is written with the tile's own settings and constraints.
-TILE_VIEWS = build/arauca_wfg/tile_views
-TILE_VIEW_STAGE ?= resize
+# The tiles are read by the views of the routed tile.
+TILE_VIEWS = build/wfg_tile/views
 TILE_VIEW_FILES = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TILE_VIEWS)/wfg_tile$(view))
-
-$(TILE_VIEWS)/%.lef: build/%/$(TILE_VIEW_STAGE).odb flow/arauca_wfg/tile_views.tcl
-	@mkdir -p $(@D)
-	VIEW=lef VIEW_DIR=$(@D) VIEW_STAGE=$(TILE_VIEW_STAGE) $(call layout,flow/arauca_wfg/tile_views.tcl,$(@D)/$*.lef.log)
-
-$(TILE_VIEWS)/%_slow.lib: build/%/$(TILE_VIEW_STAGE).odb flow/arauca_wfg/tile_views.tcl
-	@mkdir -p $(@D)
-	VIEW=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_DIR=$(@D) VIEW_STAGE=$(TILE_VIEW_STAGE) $(call layout,flow/arauca_wfg/tile_views.tcl,$(@D)/$*_slow.log)
-
-$(TILE_VIEWS)/%_typ.lib: build/%/$(TILE_VIEW_STAGE).odb flow/arauca_wfg/tile_views.tcl
-	@mkdir -p $(@D)
-	VIEW=typ VIEW_LIBS="$(TYP_LIBS)" VIEW_DIR=$(@D) VIEW_STAGE=$(TILE_VIEW_STAGE) $(call layout,flow/arauca_wfg/tile_views.tcl,$(@D)/$*_typ.log)
-
-$(TILE_VIEWS)/%_fast.lib: build/%/$(TILE_VIEW_STAGE).odb flow/arauca_wfg/tile_views.tcl
-	@mkdir -p $(@D)
-	VIEW=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_DIR=$(@D) VIEW_STAGE=$(TILE_VIEW_STAGE) $(call layout,flow/arauca_wfg/tile_views.tcl,$(@D)/$*_fast.log)
 
 # The layout stages, reports and checks of the top read the tile views beside the SRAMs';
 # synthesis keeps the tiles as black boxes. Each list is extended in its own definition, so
 # that it stays exactly as it was for every other target (the stamps hold it).
-top_layout = $(filter-out build/arauca_wfg/synth.% $(TILE_VIEWS)/%,$(filter build/arauca_wfg/% doc/images/arauca_wfg_% arauca_wfg-%,$@))
+top_layout = $(filter-out build/arauca_wfg/synth.%,$(filter build/arauca_wfg/% doc/images/arauca_wfg_% arauca_wfg-%,$@))
 $(eval export MACRO_LEFS = $(value MACRO_LEFS)$$(if $$(top_layout), $(TILE_VIEWS)/wfg_tile.lef))
 $(eval export SLOW_LIBS = $(value SLOW_LIBS)$$(if $$(top_layout), $(TILE_VIEWS)/wfg_tile_slow.lib))
 $(eval export FAST_LIBS = $(value FAST_LIBS)$$(if $$(top_layout), $(TILE_VIEWS)/wfg_tile_fast.lib))

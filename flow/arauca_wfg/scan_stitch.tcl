@@ -167,6 +167,22 @@ proc port_net {name} {
     $port getNet
 }
 
+# A tile's scan input takes its chain through an AND gate with the scan enable, so that it
+# stays low outside shift, as the tied input of the RTL does. The tile's inputs then carry
+# the same values as in the RTL in functional mode, where equivalence compares them.
+proc tile_scan_gate {tile input chain} {
+    set name "[$tile getName].scan_gate_[string map {[ _ ] {}} $input]"
+    set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_gate_cell] $name]
+    [$gate findITerm A] connect $chain
+    [$gate findITerm B] connect [[$::block findBTerm $::scan_enable] getNet]
+    set net [odb::dbNet_create $::block "${name}_out"]
+    [$gate findITerm X] connect $net
+    lassign [[$tile findITerm $input] getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $net
+}
+
 # Each element of a chain is a flop, or a tile's scan input and output pins.
 proc stitch {chain elements} {
     set previous [port_net [lindex $::scan_inputs $chain]]
@@ -181,7 +197,7 @@ proc stitch {chain elements} {
             lassign $element tile input output
             set scan_in [$tile findITerm $input]
             free_pin $scan_in
-            $scan_in connect $previous
+            $scan_in connect [tile_scan_gate $tile $input $previous]
             set scan_out [$tile findITerm $output]
             if {[$scan_out getNet] eq "NULL"} {
                 $scan_out connect [odb::dbNet_create $::block "[$tile getName].$output"]
@@ -232,6 +248,9 @@ set order [settle_tail [concat [snake [lrange $apb_flops 0 [expr {$half - 1}]] d
 set flops [stitch $tile_chains $order]
 puts "scan chain $tile_chains: $flops flops"
 close $chains
+global_connect
+detailed_placement
+check_placement
 
 check_stage stitch
 write_stage stitch

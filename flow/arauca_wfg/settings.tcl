@@ -9,6 +9,10 @@ set mode layout
 set site_name CoreSite
 set core_margin {7.68 7.56}
 set track_pitch {0.48 0.42}
+# TopMetal1's wires are 1.64 um wide and 1.64 um apart, so its tracks lie 3.28 um apart, not at
+# the technology LEF's 2.28 um. With 2.28 um the global route counted a third more crossings
+# over the SRAM rows than the router can lay, and the router took the rest through the gaps.
+set top_metal1_pitch 3.28
 set signal_layers {Metal2 TopMetal1}
 set die_ratio 2.5
 
@@ -69,9 +73,14 @@ set side_pin_layer Metal3
 set edge_pin_size {0.2 1.0}
 set side_pin_size {1.0 0.2}
 
-# placement regions
-set centre_registers {u_sync.pass_first* u_sync.pass_second*}
-set centre_density 0.5
+# placement regions in the control band: name, register patterns, offset of the centre from
+# the die's centre in um, density
+# The sync bus pass-through registers stand at the die's centre, so that the bus's input and
+# output budgets each see half the die's width of wire. Left to the placer, both ranks went to
+# the west edge, and the east outputs missed their budget by 0.55 ns.
+set control_regions {
+    sync_centre {u_sync.pass_first* u_sync.pass_second*} 0.0 0.5
+}
 
 # scan
 # Chains 0 to 7 each run through one tile chain (tile k / 2, chain k % 2) and an eighth of
@@ -90,6 +99,7 @@ set scan_swap {
 }
 set scan_band 30.0
 set scan_tail_exclude {*metastable*}
+set scan_gate_cell sg13g2_and2_1
 set scan_apb_clock clk_apb
 
 # power grid
@@ -115,12 +125,47 @@ set top_strap_offset 25.0
 
 # global placement
 set place_density 0.60
+# The placer's own estimate of congestion takes the global route's layer adjustments below, so
+# that it swells cells where the router will find too few horizontal tracks.
+set place_by_route_adjustments 1
 
 # resize
 set setup_margin 0.05
 
+# Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
+# core period, which the layout mode does not time.
+set setup_modes {shift}
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger. The
+# tiles' flops sit about 1.0 ns behind their clock pins, which the tiles' timing views give as
+# their insertion delay, and the tree balances the top's registers and the SRAMs to them.
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew 0.3
+
+# Hold is repaired with 0.1 ns in hand, twice the tile's, for the SRAMs' data and address
+# inputs, which missed hold by up to 0.66 ns at the fast corner after placement.
+set hold_margin 0.1
+
 # global route
 # Metal2 and Metal3 carry the cells' pin access, so the router keeps more of their tracks in
-# reserve there than above. TopMetal1 keeps all of its three tracks a gcell, which any
-# adjustment would cut to two.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# reserve there than above. Metal3 keeps 35%, more than twice the tile's 15% on fuller rows,
+# since at 50% the feeder band ran out of horizontal tracks. TopMetal1 keeps both of its tracks
+# a gcell, which any adjustment would cut to one.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+
+# detailed route
+# Where the south SRAM row's TopMetal1 tracks run out, the router takes nets through the row's
+# gaps, over twice as long as their global routes, so timing is repaired again on the routed
+# wires.
+set routed_repair 1
+
+# antennas
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Plain fill only, because the kit's decap cells break the Metal1 spacing rule.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
