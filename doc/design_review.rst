@@ -63,29 +63,32 @@ or run exists only in the test plan so far.
      - The top band did not close once SRAM halos were counted, and the outline was 2.48:1.
      - high
      - Halos counted in the band heights, outline solved at exactly 2.5:1.
-     - floorplan check in CI; top placement and global route (not run yet)
+     - floorplan check in CI (outline 2.5000:1); runs arauca_wfg-03 to -05: overflow fell from 806 to 21
+       tracks, still open
    * - DR-9
      - Metal1 and Metal5 both run horizontally, so a Metal5-only tile grid reached only the rails beneath it.
      - high
      - Vertical Metal4 straps between the Metal1 rails and the Metal5 pin straps.
-     - grid and IR checks of the sign-off run at both levels (not run yet)
+     - grid and IR checks of the sign-off runs: tile 0.043%, top 0.10% (top fed over all its TopMetal1
+       pins, not yet at the chip's TopMetal2 crossings)
    * - DR-10
      - About 850 wires had to cross the south SRAM row through gaps of 466 to 667 tracks.
      - high
      - Wrappers, arbiters, write formatting, read-back and tap select in the feeder band, about 300 wires
        through the gaps, soft blockages over them.
-     - top global route with its congestion picture (not run yet)
+     - top global route, runs arauca_wfg-03 to -05, with ``doc/images/arauca_wfg_congestion.png``: 21
+       tracks of overflow remain in the feeder band, open
    * - DR-11
      - 2,333 scan flops already filled 60% of the planned tile cell area.
      - medium
      - Tile budget raised to about 300,000 um2 of cells until synthesis measured it.
-     - first synthesis (runs/)
+     - run synthesis-01 (10,963 cells, 151,807 um2 at 18 iterations) and the tile floorplan from it
    * - DR-12
      - Eight scan pairs could not balance eight tile chains and the APB flops.
      - medium
      - Nine pairs: chains 0 to 7 each one tile chain and an eighth of the top's core flops, chain 8 the APB
        flops.
-     - scan shift simulation through every chain (not run yet)
+     - ``make scan-shift``: chains of 954 to 956 flops and one of 94
    * - R2-1
      - The strap delay registers were reset with the core. With all four instances released just before
        instance 0 samples an ARM, instance 0 dropped the word in its delay line while instances 2 and 3,
