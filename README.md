@@ -7,27 +7,37 @@ and the top (`arauca_wfg`) runs the pulse sequencer, carrier NCOs, envelope ramp
 learner and APB registers around seven SRAMs. Four instances abut on the exciter die and share the array
 sync bus.
 
-![arauca_wfg after placement](doc/images/arauca_wfg_placed.png)
+![arauca_wfg, routed](doc/images/arauca_wfg.png)
 
 ## Status
 
-The figures below come from the runs named in the last column, recorded in `runs/` (table
-`runs/runs.csv`), on the RTL of commit e5b5e9a for the tile and 061bf84 for the top. Neither level is
-signed off yet: the tile's last full sign-off run was OPEN, and the top has not been through a whole
-run.
+The figures below come from the whole sign-off runs of each level, recorded in `runs/` (table
+`runs/runs.csv`, runs wfg_tile-08 and arauca_wfg-06, and the rerun after the tile's new bench), on the
+RTL frozen at commit 763b4d8 and the flow of commit 29ca992. Both whole runs end in SIGNOFF PASS: the tile's on its own bench, and the
+top's, with the tiles as hardened blocks, at 20:50 on the layout of commit 29ca992. The project's own
+checks are listed below with what is still open.
 
-| target | limit | tile | top | run |
-|---|---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns) | setup +0.733 ns slow, hold +0.077 ns fast | setup +0.124 ns after placement and repair | wfg_tile-08, arauca_wfg-03 |
-| samples a cycle (four tiles) | 4.0 | | 4.0 | bench, workload |
-| start latency | at most 22 cycles | | 20 cycles | bench, workload |
-| sync pass-through | at most 3 cycles | | 2 cycles | bench, workload |
-| clock insertion, skew | 4.6 ns, 0.7 ns | 1.005 ns, 0.036 ns | not built | wfg_tile-08 |
-| tile utilization | 58% | 56.1% | | wfg_tile-08 |
-| outline | 2.5:1 | 589.92 x 589.68 um | 2,872.80 x 1,149.12 um, channels 20.16 um | arauca_wfg-03 |
-| static IR drop | 1.5% a level | 0.043% | not run | wfg_tile-08 |
-| router DRC, DRC and LVS decks | clean | clean | not run | wfg_tile-08 |
-| cells | 14,000 a tile, 16,000 top | 12,960 placed | 22,677 placed | wfg_tile-08, arauca_wfg-03 |
+| target | limit | tile | instance |
+|---|---|---|---|
+| core clock, setup at slow | 137.5 MHz (7.2727 ns) | +0.733 ns | +1.017 ns (flat through the tiles +1.137 ns) |
+| hold at fast | 0.05 ns uncertainty | +0.077 ns | +0.108 ns (flat +0.123 ns) |
+| scan shift at 25 MHz, setup and hold | | +26.48 ns, +0.077 ns | +2.275 ns, +0.108 ns |
+| samples a cycle (four tiles) | 4.0 | | 4.0 (bench workload) |
+| start latency | at most 22 cycles | | 20 cycles, every element and strap |
+| sync pass-through | at most 3 cycles | | 2 cycles |
+| clock insertion at every flop | at most 4.6 ns | 1.005 ns | 1.52 to 1.82 ns (flat) |
+| clock skew | at most 0.7 ns | 0.036 ns | 0.30 ns (flat) |
+| tile utilization | 58% | 56.1% | |
+| outline | 2.5:1, channels at most 25 um | 589.92 x 589.68 um | 2,872.80 x 1,149.12 um, channels 20.16 um |
+| static IR drop | 1.5% a level | 0.043% | 0.10% (fed over all TopMetal1 pins) |
+| global route overflow | none | 0 | 21 tracks (open) |
+| router DRC, DRC and LVS decks | clean | clean | clean |
+| cells | 14,000 a tile, 16,000 top | 12,960 placed | 27,535 placed (14,579 logic) |
+| power at the workload | | 18.4 mW | 89.2 mW |
+
+Open items stand in `signoff/pending`: the top's Liberty views carry no arcs for the static and reset
+inputs (own check `check-views`). The global-route overflow and the IR analysis fed at the chip's
+TopMetal2 crossings are open in the design review table.
 
 ## Documents
 
