@@ -14,7 +14,7 @@ sync bus.
 The figures below come from the whole sign-off runs of each level, recorded in `runs/` (table
 `runs/runs.csv`, runs wfg_tile-08 and arauca_wfg-06, and the rerun after the tile's new bench), on the
 RTL frozen at commit 763b4d8 and the flow of commit 29ca992. Both whole runs end in SIGNOFF PASS: the tile's on its own bench, and the
-top's, with the tiles as hardened blocks, at 20:50 on the layout of commit 29ca992. The project's own
+top's, with the tiles as hardened blocks, on the layout of commit 29ca992. The project's own
 checks are listed below with what is still open.
 
 | target | limit | tile | instance |
@@ -35,8 +35,22 @@ checks are listed below with what is still open.
 | cells | 14,000 a tile, 16,000 top | 12,960 placed | 27,535 placed (14,579 logic) |
 | power at the workload | | 18.4 mW | 89.2 mW |
 
+The project's own checks (`make checks`, `make xreset xreset-netlist`, `make scan-shift`,
+`make test-array`) on the same layouts:
+
+| check | result |
+|---|---|
+| flat timing through the tiles, func and shift, slow and fast | pass: setup +1.137 ns, hold +0.123 ns |
+| insertion and skew at all 7,637 flops, flat | pass: 1.524 to 1.822 ns, skew 0.298 ns |
+| outline, channels, tile utilization | pass: 2.5000:1, 20.16 um, 56.1% |
+| TopMetal2 and its rule TM2.bR | pass: no TopMetal2 shape |
+| two abutted instances by their views, every corner | pass: setup +2.348 ns, hold +0.778 ns |
+| Liberty views against the layout, within 5% | fail: see below |
+| four-state reset, scan shift, array test | pass |
+
 Open items stand in `signoff/pending`: the top's Liberty views carry no arcs for the static and reset
-inputs (own check `check-views`). The global-route overflow and the IR analysis fed at the chip's
+inputs, and the tile's views are written from the nominal extraction at every corner, which puts up to
+238 of 763 figures at the slow corner more than 5% from the sign-off extraction (own check `check-views`). The global-route overflow and the IR analysis fed at the chip's
 TopMetal2 crossings are open in the design review table.
 
 ## Documents
