@@ -76,6 +76,21 @@ close $target
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+
+# parasitics of the corner
+# The kit's extraction rules are nominal. Its maximum and minimum rule sets lie 12% above and
+# below them in capacitance, so the slow view reads the nominal parasitics with every
+# capacitance 12% larger and the fast view 12% smaller, as sign-off extracts those corners.
+set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $view]
+set source [open $build_dir/final.spef]
+set text [read $source]
+close $source
+regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_unit PF" text
+set parasitics $view_dir/${top}_$view.spef
+set target [open $parasitics w]
+puts -nonewline $target $text
+close $target
+unset text
+read_spef $parasitics
 
 write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib

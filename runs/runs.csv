@@ -23,3 +23,4 @@ arauca_wfg-05,arauca_wfg,groute,1.939,0.000,0.100,21,-,25244,432753,41.7,arauca_
 arauca_wfg-05,arauca_wfg,route,0.070,0.000,0.051,-,0,27344,449171,43.3,arauca_wfg-05-clock-tree-and-route.rst
 arauca_wfg-06,arauca_wfg,signoff,1.017,0.000,0.108,21,0,27535,451597,43.5,arauca_wfg-06-first-signoff.rst
 rtl-freeze,both,freeze,-,-,-,-,-,-,-,-,rtl-freeze.rst
+wfg_tile-09,wfg_tile,views,-,-,-,-,-,-,-,-,wfg_tile-09-views.rst

@@ -49,8 +49,8 @@ The project's own checks (`make checks`, `make xreset xreset-netlist`, `make sca
 | four-state reset, scan shift, array test | pass |
 
 Open items stand in `signoff/pending`: the top's Liberty views carry no arcs for the static and reset
-inputs, and the tile's views are written from the nominal extraction at every corner, which puts up to
-238 of 763 figures at the slow corner more than 5% from the sign-off extraction (own check `check-views`). The global-route overflow and the IR analysis fed at the chip's
+inputs, two pin capacitances of the tile's views lie 0.5 to 0.6 fF above the layout's, and the top's
+check compares with the wrong extraction (own check `check-views`, run wfg_tile-09). The global-route overflow and the IR analysis fed at the chip's
 TopMetal2 crossings are open in the design review table.
 
 ## Documents
