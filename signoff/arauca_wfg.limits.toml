@@ -75,3 +75,9 @@ max = 22
 [[goal]]
 figure = "bench_sync_passthrough_cycles"
 max = 3
+
+# outline at RTL freeze: 2,872.80 x 1,149.12 um, 2.5:1, from the tile row at 58% tile
+# utilization and the bands above it, with 1% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 3335000

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 589.92 x 589.68 um, core sized at 58% utilization, with 1% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 351000
