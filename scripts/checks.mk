@@ -8,7 +8,7 @@
 #   make check-views               the Liberty views against the routed level, at every port and corner
 #   make check-abutment            two abutted instances timed by the views alone, at every corner
 #   make checks-broken             each check on a bad input, on which it must fail
-#   make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+#   make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (scripts/handoff.mk)
 #
 # CHECK_LEVEL is arauca_wfg, or wfg_tile alone. CHECK_STAGE is the stage of that level that is
 # read (final), and its blocks are always read at their final stage. An earlier stage has no
@@ -71,7 +71,7 @@ done; \
 if [ $$status = 0 ]; then echo "$(1) PASS$(4)"; else echo "$(1) FAIL$(4)"; exit 1; fi
 endef
 
-.PHONY: checks checks-broken handoff
+.PHONY: checks checks-broken
 .PHONY: check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
 
 CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
@@ -131,57 +131,6 @@ check-floorplan-figures:
 check-topmetal2:
 	@$(PYTHON_EXE) scripts/topmetal2_spacing.py build/$(CHECK_LEVEL)/final.gds --top $(CHECK_LEVEL) --empty
 
-# Liberty views against the routed level
-# Both are timed with 0.1 ns at every input and the clock, 10 fF on every output and the
-# derates of the constraints, as the level above times the view. A view carries the derates in
-# its setup and hold figures, which the level above does not derate again, and not in its
-# clock-to-output figures, which it does. The 5 ps floor is a tenth of the hold uncertainty; the
-# 0.5 fF floor moves a repeater's delay by about 1 ps.
-VIEWS_DIR = $(CHECKS_DIR)/views/$(CHECK_LEVEL)
-VIEW_LIBS ?= build/$(CHECK_LEVEL)/views
-VIEW_SLEW = 0.1
-VIEW_LOAD = 0.010
-VIEW_DERATE = 0.05
-VIEW_CLOCKS = $(if $(filter arauca_wfg,$(CHECK_LEVEL)),clk_core clk_apb,clk_core)
-
-port_env = PORT_BLOCK=$(CHECK_LEVEL) PORT_CLOCKS="$(VIEW_CLOCKS)" PORT_SLEW=$(VIEW_SLEW) PORT_LOAD=$(VIEW_LOAD) \
-    PORT_DERATE=$(VIEW_DERATE)
-
-check-views:
-	@mkdir -p $(VIEWS_DIR)
-	@$(foreach corner,$(CHECK_CORNERS),$(port_env) PORT_SOURCE=view PORT_LIBS="$(VIEW_LIBS)/$(CHECK_LEVEL)_$(corner).lib" \
-	    PORT_TABLE=$(VIEWS_DIR)/$(corner)_view.tsv sta -no_splash -exit scripts/port_timing.tcl > $(VIEWS_DIR)/$(corner)_view.log 2>&1; ) true
-	@$(foreach corner,$(CHECK_CORNERS),$(port_env) PORT_SOURCE=layout $(call flat_env,func,$(corner)) FLAT_SDC=none \
-	    PORT_TABLE=$(VIEWS_DIR)/$(corner)_layout.tsv sta -no_splash -exit scripts/port_timing.tcl > $(VIEWS_DIR)/$(corner)_layout.log 2>&1 & ) wait
-	@for corner in $(CHECK_CORNERS); do \
-	    grep -h "PORT TIMING FAIL\|^parasitics" $(VIEWS_DIR)/$${corner}_view.log $(VIEWS_DIR)/$${corner}_layout.log; \
-	    python3 scripts/compare_views.py $(VIEWS_DIR)/$${corner}_view.tsv $(VIEWS_DIR)/$${corner}_layout.tsv --label $$corner \
-	        > $(VIEWS_DIR)/$${corner}.txt 2>&1; \
-	    grep -v "^VIEWS" $(VIEWS_DIR)/$${corner}.txt || true; \
-	done
-	@$(call verdict,VIEWS,$(foreach corner,$(CHECK_CORNERS),$(VIEWS_DIR)/$(corner).txt),^VIEWS)
-
-# two abutted instances
-# sync_out_* of the western instance meets sync_in_* of the eastern one pin for pin, with no
-# wire. The chip's tree gives both clock pins 2.0 ns of latency from one source and a 0.15 ns
-# slew; the clock uncertainty of the constraints is what the chip may add between them. Shift
-# mode differs only in its period, which leaves setup easier and hold the same. The tile stands
-# in for the top until the top's views exist, its sample outputs meeting its feeder inputs.
-ABUT_DIR = $(CHECKS_DIR)/abutment/$(CHECK_LEVEL)
-ABUT_VIEWS ?= build/$(CHECK_LEVEL)/views
-ABUT_PAIRS_arauca_wfg = sync_out_time sync_in_time sync_out_strobe sync_in_strobe sync_out_cmd sync_in_cmd
-ABUT_PAIRS_wfg_tile = smp_i fd_coef_re smp_q fd_coef_im smp_tag fd_tag smp_valid fd_valid ref_i fd_env ref_q fd_steer
-
-abut_env = ABUT_BLOCK=$(CHECK_LEVEL) ABUT_CLOCK=clk_core ABUT_PAIRS="$(ABUT_PAIRS_$(CHECK_LEVEL))" \
-    ABUT_PERIOD=7.2727 ABUT_SETUP_UNCERTAINTY=0.2182 ABUT_HOLD_UNCERTAINTY=0.05 ABUT_DERATE=0.05 \
-    ABUT_CHIP_LATENCY=2.0 ABUT_CHIP_SLEW=0.15
-
-check-abutment:
-	@mkdir -p $(ABUT_DIR)
-	@$(foreach corner,$(CHECK_CORNERS),$(abut_env) ABUT_CORNER=$(corner) ABUT_LIB=$(ABUT_VIEWS)/$(CHECK_LEVEL)_$(corner).lib \
-	    ABUT_TABLE=$(ABUT_DIR)/$(corner).txt sta -no_splash -exit scripts/abutment.tcl > $(ABUT_DIR)/$(corner).log 2>&1; ) true
-	@$(call verdict,ABUTMENT,$(foreach corner,$(CHECK_CORNERS),$(ABUT_DIR)/$(corner).log),^ABUTMENT,$(if $(filter wfg_tile,$(CHECK_LEVEL)), (the tile's views stand in for the top's)))
-
 # bad inputs
 # Each check runs on an input that it must reject, and this fails if it does not. The inputs are
 # made from the tile's final data and the placed top, and nothing is rebuilt for them.
@@ -190,8 +139,8 @@ BROKEN_TOP_STAGE = resize
 must_fail = if $(1) > $(BROKEN_DIR)/$(2).log 2>&1; then tail -5 $(BROKEN_DIR)/$(2).log; echo "$(2): passed a bad input"; exit 1; \
     else grep "FAIL" $(BROKEN_DIR)/$(2).log | tail -4; echo "$(2): failed on its bad input, as it must"; fi
 
-checks-broken:
-	@mkdir -p $(BROKEN_DIR)/views $(BROKEN_DIR)/abutment
+checks-broken: broken-views broken-abutment
+	@mkdir -p $(BROKEN_DIR)
 
 	@# the tile with every capacitance of its parasitics tripled, which misses setup
 	@sed 's/^\*C_UNIT .*/*C_UNIT 3 PF/' build/wfg_tile/final.spef > $(BROKEN_DIR)/heavy.spef
@@ -212,59 +161,6 @@ checks-broken:
 	@$(PYTHON_EXE) scripts/topmetal2_spacing.py $(BROKEN_DIR)/topmetal2.gds --write-case > /dev/null
 	@$(call must_fail,$(PYTHON_EXE) scripts/topmetal2_spacing.py $(BROKEN_DIR)/topmetal2.gds --listed 0,topmetal2)
 
-	@# the tile's slow view with every setup figure 100 ps longer, against the flow's own parasitics
-	@python3 scripts/liberty_shift.py build/wfg_tile/views/wfg_tile_slow.lib $(BROKEN_DIR)/views/wfg_tile_slow.lib \
-	    --timing-type setup_rising --add 0.1 > /dev/null
-	@$(call must_fail,$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile CHECK_CORNERS=slow \
-	    SIGNOFF_OUT_wfg_tile=none VIEW_LIBS=$(BROKEN_DIR)/views VIEWS_DIR=$(BROKEN_DIR)/views,views)
-
-	@# the tile's slow view with every hold figure 2 ns longer
-	@python3 scripts/liberty_shift.py build/wfg_tile/views/wfg_tile_slow.lib $(BROKEN_DIR)/abutment/wfg_tile_slow.lib \
-	    --timing-type hold_rising --add 2.0 > /dev/null
-	@$(call must_fail,$(MAKE) --no-print-directory check-abutment CHECK_LEVEL=wfg_tile CHECK_CORNERS=slow \
-	    ABUT_VIEWS=$(BROKEN_DIR)/abutment ABUT_DIR=$(BROKEN_DIR)/abutment,abutment)
-
-# hand-off
-# Each level's views as the flow writes them, with its constraints of each mode resolved on the
-# routed level at the slow corner, where the reference pin of every port budget is named.
-HANDOFF_DIR = build/handoff
-HANDOFF_LEVELS = wfg_tile arauca_wfg
-HANDOFF_MODES = func shift
-handoff_views = build/$(1)/final.gds $(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$(1)/views/$(1)$(view))
-
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
-
-.PHONY: $(addprefix handoff-,$(HANDOFF_LEVELS))
-
-# the hand-off of one level: level
-define handoff_rule
-handoff-$(1): $(call handoff_views,$(1))
-	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp build/$(1)/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach corner,slow typ fast,cp build/$(1)/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/ && ) true
-	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	$$(foreach corner,slow typ fast,$$(if $$(filter-out build/$(1)/final.spef,$$(call spef_of,$(1),$$(corner))), \
-	    cp $$(call spef_of,$(1),$$(corner)) $(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef && )) true
-	@for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_DEF=build/$(1)/final.def HANDOFF_CONSTRAINTS=constraints/$(1).sdc \
-	    HANDOFF_LEFS="$$(call handoff_lefs,$(1))" HANDOFF_LIBS="$$(call handoff_libs,$(1))" \
-	    HANDOFF_SPEF=$$(call spef_of,$(1),slow) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
-	    openroad -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.log; exit 1; }; \
-	done
-	@cd $(HANDOFF_DIR)/$(1) && rm -f *.log && sha256sum * > SHA256SUMS
-	@echo "HANDOFF $(1): $$$$(ls $(HANDOFF_DIR)/$(1) | tr '\n' ' ')"
-endef
-
-# LEF and slow Liberty of a level's cells, macros and blocks: level
-handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef)
-handoff_libs = $(call corner_libs,$(1),slow) $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block)_slow.lib)
-
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
-
 # the whole sign-off
 # Every level is rebuilt to GDS from its RTL by the prerequisites of its sign-off run, the tile
 # first, and then the project's own checks run. Each step runs to its end, so that one miss does
@@ -278,3 +174,5 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
 	exit $$status
+
+include scripts/views.mk scripts/abutment.mk scripts/handoff.mk
