@@ -70,12 +70,17 @@ export FAST_LIBS = $(CELL_FAST) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(m
 export TYP_LIBS = $(CELL_TYP) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # content stamps
-# A stamp holds the hashes of its inputs and is rewritten only when they change, so that
-# make sees a stage's inputs as new only when their content is.
+# A stamp holds the hashes of every file that its stage reads: its prerequisites, the level's
+# scripts, the layout tool's hooks, and the LEF and Liberty of the cells, SRAMs and blocks. It
+# is rewritten only when one of them changes, so that make sees a stage's inputs as new only
+# when their content is.
+stamp_reads = $(sort $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) \
+    $(wildcard $(HOOKS)/*) $(wildcard flow/$*/*.tcl) $(stamp_extra))
+
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@echo '$(RTL) $(RESETS) $(BLOCKS) $(SLOW_LIBS) $(SYNTH_EFFORT) $(SYNTH_MARGIN)' >> $@.new
+@sha256sum $(sort $(filter-out FORCE,$^) $(stamp_reads)) > $@.new
+@echo 'settings: $(RESETS) $(BLOCKS) $(SYNTH_EFFORT) $(SYNTH_MARGIN)' >> $@.new
 @if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -138,10 +143,15 @@ doc/images/%.png: build/%/final.gds flow/picture.py
 	$(call logged,klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH),build/$*/picture.log)
 
 # GDS, with the cells' own layouts in place of their abstracts
-build/%/final.gds: build/%/final.def flow/stream_gds.py
-	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	    -rd gds="$(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)",build/$*/gds.log)
+gds_layouts = $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)
+
+build/%/gds.stamp: stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
+build/%/gds.stamp: build/%/final.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds) FORCE
+	$(stamp)
+
+build/%/final.gds: build/%/gds.stamp
+	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=build/$*/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(gds_layouts)",build/$*/gds.log)
 
 # views for the level above, one session each
 define view_rule
