@@ -2,6 +2,9 @@
 # touched nets routed again, where the settings ask for it (routed_repair)
 
 if {[info exists routed_repair] && $routed_repair} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    if {![info exists routed_hold_margin]} {
+        set routed_hold_margin $hold_margin
+    }
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
