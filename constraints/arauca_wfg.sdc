@@ -23,8 +23,6 @@ set loopback_budget 3.6
 set apb_budget 8.0
 set shift_budget 10.0
 
-# A crossing between the clocks and an asynchronous input each get this bound.
-set crossing_bound 7.2727
 
 # clocks
 if {$mode eq "shift"} {
@@ -38,6 +36,11 @@ if {$mode eq "shift"} {
     set core_uncertainty 0.2182
     set apb_uncertainty 0.6
 }
+# A crossing between the clocks and an asynchronous input each get one core period. In shift
+# mode the resets bypass their synchronizers onto the whole reset tree, and the tester holds
+# them for a shift period, so the bound there is 40 ns.
+set crossing_bound $core_period
+
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_apb -period $apb_period [get_ports clk_apb]
 set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]

@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 # tree
 set cts_options {}
+if {[info exists cts_cluster_diameter]} {
+    lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 hook clock_tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size {*}$cts_options

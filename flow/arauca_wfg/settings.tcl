@@ -144,23 +144,36 @@ set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3
+# A cluster of sinks spans 100 um at most. Wider ones took registers on both sides of an SRAM
+# row on one leaf net, whose wire around the SRAM slowed the edge at the far registers to
+# 222 ps at the typical corner, over the 150 ps limit.
+set cts_cluster_diameter 100
 
-# Hold is repaired with 0.1 ns in hand, twice the tile's, for the SRAMs' data and address
-# inputs, which missed hold by up to 0.66 ns at the fast corner after placement.
-set hold_margin 0.1
+# Hold is repaired with 0.05 ns in hand, as in the tile. The repair's timing already takes the
+# early edges that switching neighbours bring, as sign-off reads them, so a larger margin is
+# paid twice. At 0.1 ns the repair on the routed wires added 1,657 hold buffers for endpoints
+# that met hold and missed only the margin (run arauca_wfg-05).
+set hold_margin 0.05
 
 # global route
 # Metal2 and Metal3 carry the cells' pin access, so the router keeps more of their tracks in
-# reserve there than above. Metal3 keeps 35%, more than twice the tile's 15% on fuller rows,
-# since at 50% the feeder band ran out of horizontal tracks. TopMetal1 keeps both of its tracks
-# a gcell, which any adjustment would cut to one.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# reserve there than above. Metal5 holds no pins and its straps are blockages already, so it
+# keeps 5%. The feeder band under u_steer_ram carries about 300 nets east-west at the mouth of
+# the east gap, where Metal3 and Metal5 are its only horizontal layers. With 35% on Metal3
+# and 15% on Metal5 the global route ended 21 tracks over there (run arauca_wfg-05), and with
+# 30% and 5% none. TopMetal1 keeps both of its tracks a gcell, which any adjustment would cut
+# to one.
+set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.05 TopMetal1 0.0}
 
 # detailed route
 # Where the south SRAM row's TopMetal1 tracks run out, the router takes nets through the row's
 # gaps, over twice as long as their global routes, so timing is repaired again on the routed
 # wires.
 set routed_repair 1
+# On the extracted wires the repair reads hold about 0.05 ns below sign-off, so it mends real
+# misses alone there. With the stage's margin it added 526 buffers for five endpoints that
+# met hold and missed only the margin.
+set routed_hold_margin 0.0
 
 # antennas
 set diode_cell sg13g2_antennanp
