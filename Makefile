@@ -145,7 +145,7 @@ doc/images/%.png: build/%/final.gds flow/picture.py
 # GDS, with the cells' own layouts in place of their abstracts
 gds_layouts = $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)
 
-build/%/gds.stamp: stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
+build/%/gds.stamp: private stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
 build/%/gds.stamp: build/%/final.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds) FORCE
 	$(stamp)
 

@@ -106,16 +106,21 @@ set scan_apb_clock clk_apb
 # Metal1 rails, vertical Metal4 straps that join them to horizontal Metal5 straps over the
 # top's rows, Metal5 straps over each SRAM across its upright Metal4 supply pins, and
 # TopMetal1 straps over the whole die, which cross all Metal5 straps, the tiles' supply pins
-# among them, and are the top's own supply pins. Offsets give the first strap's centre from
-# the core's corner, and each net repeats at the pitch.
+# among them, and are the top's own supply pins. The first strap's centre lies at its offset,
+# less half its width, from the core's corner, and each net repeats at the pitch.
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
 set rail_width 0.44
 set strap4_width 2.0
 set strap4_pitch 70.0
 set strap4_offset 20.0
-set strap5_width 5.0
+# The Metal5 straps over the rows are 2 um wide. At 5 um they took a fifth of the Metal5
+# tracks in the feeder band, where the global route ran short of horizontal tracks, and the
+# drop stays a tenth of its share. The centres are those of the 5 um straps, so that the strap
+# along the tile row's top edge still falls on the tiles and is left out: beside the edge it
+# shut 19 of the tiles' Metal4 pins in.
+set strap5_width 2.0
 set strap5_pitch 50.0
-set strap5_offset 15.0
+set strap5_offset 13.5
 set sram_strap_width 4.0
 set sram_strap_pitch 40.0
 set sram_strap_offset 12.0
