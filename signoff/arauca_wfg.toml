@@ -1,4 +1,4 @@
-include = "signoff/arauca_wfg.limits.toml"
+include = ["signoff/arauca_wfg.limits.toml", "signoff/arauca_wfg.sources.toml"]
 design = "design.json"
 
 # The decks on a die of 3.3 mm2 are the longest checks; every time-out is tripled.
@@ -127,3 +127,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched through the top's flops and the tiles' own chains after global placement"
+
+# static IR drop
+# The top is fed only where the chip's TopMetal2 straps, as the integration notes assume them,
+# cross its TopMetal1 pins. The points are generated from the DEF into
+# signoff/arauca_wfg.sources.toml (make power-sources).
+[power]
+mode = "func"

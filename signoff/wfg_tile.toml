@@ -1,4 +1,4 @@
-include = "signoff/wfg_tile.limits.toml"
+include = ["signoff/wfg_tile.limits.toml", "signoff/wfg_tile.sources.toml"]
 design = "designs/wfg_tile.json"
 
 # The decks and the mutant runs are the longest checks; their time-outs are doubled.
@@ -54,3 +54,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the scan mode reaches only the top's reset synchronizers"
+
+# static IR drop
+# The tile is fed only where the top's TopMetal1 straps cross its Metal5 pins, at the tile
+# position with the fewest crossings. The points are generated from the top's DEF into
+# signoff/wfg_tile.sources.toml (make power-sources).
+[power]
+mode = "func"
