@@ -144,13 +144,27 @@ build/%/final.gds: build/%/final.def flow/stream_gds.py
 	    -rd gds="$(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)",build/$*/gds.log)
 
 # views for the level above, one session each
+# Every view reads the level's layout as the sign-off command exports it, and each Liberty view
+# that command's extraction at its corner. The command's parasitics check alone writes both, into
+# a folder of its own, in under a minute for the tile and under two for the top on two cores.
+VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+view_corner = $(word $(2),$(subst :, ,$(1)))
+view_spef = build/signoff/%.views/parasitics/$(call view_corner,$(1),2).spef
+
+build/signoff/%.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))): \
+        build/%/final.def constraints/%.sdc signoff/%.toml signoff/%.limits.toml \
+        $$(foreach block,$$($$*_BLOCKS),$$(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$$(block)/views/$$(block)$$(view)))
+	@mkdir -p build/signoff
+	$(call logged,signoff run signoff/$*.toml --only parasitics -j $(THREADS) --out build/signoff/$*.views,build/signoff/$*.views.log)
+
 define view_rule
-build/$(1)/views/$(2): build/%/views/$(2): build/%/final.odb flow/views.tcl constraints/%.sdc
+build/$(1)/views/$(2): build/%/views/$(2): build/signoff/%.views/layout/final.def $(4) flow/views.tcl constraints/%.sdc
 	@mkdir -p $$(@D)
-	VIEW=$(3) $$(call layout,flow/views.tcl,build/$$*/views/$(3).log)
+	VIEW=$(3) VIEW_DIR=$$(@D) VIEW_DEF=$$< VIEW_SPEF=$$(filter %.spef,$$^) $$(call layout,flow/views.tcl,build/$$*/views/$(3).log)
 endef
+view_liberty_rule = $(call view_rule,$(1),$(1)_$(call view_corner,$(2),1).lib,$(call view_corner,$(2),1),$(call view_spef,$(2)))
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),$(level).lef,lef)))
-$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval $(call view_rule,$(level),$(level)_$(corner).lib,$(corner)))))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty_rule,$(level),$(corner)))))
 
 # targets by level
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-place $(level)-resize $(level)-check $(level)-report $(level)-image)

@@ -7,7 +7,7 @@
 source flow/common.tcl
 
 set view $::env(VIEW)
-set view_dir $build_dir/views
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 read_lef $::env(TECH_LEF)
@@ -20,7 +20,7 @@ foreach lef $::env(MACRO_LEFS) {
 # the abstract as pins. Their obstructions go, so that the level above can route between the
 # straps.
 if {$view eq "lef"} {
-    read_db $build_dir/final.odb
+    read_def $::env(VIEW_DEF)
     set abstract $view_dir/$top.lef
     write_abstract_lef -bloat_occupied_layers $abstract
 
@@ -54,7 +54,7 @@ set libraries [dict get [list slow $::env(SLOW_LIBS) typ $::env(TYP_LIBS) fast $
 foreach lib $libraries {
     read_liberty $lib
 }
-read_db $build_dir/final.odb
+read_def $::env(VIEW_DEF)
 hook views
 
 # constraints without driving cells
@@ -78,19 +78,32 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # parasitics of the corner
-# The kit's extraction rules are nominal. Its maximum and minimum rule sets lie 12% above and
-# below them in capacitance, so the slow view reads the nominal parasitics with every
-# capacitance 12% larger and the fast view 12% smaller, as sign-off extracts those corners.
-set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $view]
-set source [open $build_dir/final.spef]
-set text [read $source]
-close $source
-regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_unit PF" text
-set parasitics $view_dir/${top}_$view.spef
-set target [open $parasitics w]
-puts -nonewline $target $text
-close $target
-unset text
-read_spef $parasitics
+# The layout (VIEW_DEF) and its extraction at this corner (VIEW_SPEF) are those that sign-off
+# exports and times. A net that the SPEF misses would have no wire in the view, so every net
+# that drives a pin must be annotated.
+read_spef $::env(VIEW_SPEF)
+with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+set listing 0
+set unannotated {}
+foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set listing 1
+    } elseif {[regexp {^Found} $line]} {
+        set listing 0
+    } elseif {$listing && [string trim $line] ne ""} {
+        set name [string trim $line]
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        }
+        if {[llength $net] && $net ne "NULL"
+                && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend unannotated $name
+        }
+    }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] drivers without parasitics in $::env(VIEW_SPEF), such as [lindex $unannotated 0]"
+}
 
 write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib

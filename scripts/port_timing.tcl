@@ -2,7 +2,9 @@
 
 # PORT_SOURCE is "view", with the block's Liberty in PORT_LIBS, or "layout", with the routed
 # level as flat_design.tcl reads it. Both are timed under the same conditions and write the same
-# table, one figure a line, to PORT_TABLE.
+# table, one figure a line, to PORT_TABLE. With PORT_SOURCE "constraints", the view is read as
+# for "view", and the level's constraints (PORT_SDC) in mode PORT_MODE give the table instead:
+# the inputs that they hold by case analysis, and those whose hold they do not check.
 set block $::env(PORT_BLOCK)
 set source $::env(PORT_SOURCE)
 set clock_ports $::env(PORT_CLOCKS)
@@ -18,7 +20,7 @@ proc fail {message} {
 
 # The view is instantiated once in a harness with the same ports, so that both sources are
 # timed from ports that meet the block's pins directly.
-if {$source eq "view"} {
+if {$source in {view constraints}} {
     foreach lib $::env(PORT_LIBS) {
         if {![file readable $lib]} {
             fail "missing $lib"
@@ -61,6 +63,43 @@ if {$source eq "view"} {
     link_design ${block}_harness
 } elseif {[catch {source scripts/flat_design.tcl} message]} {
     fail $message
+} elseif {[llength $flat_unannotated]} {
+    fail "[llength $flat_unannotated] drivers without parasitics, such as [lindex $flat_unannotated 0]"
+}
+
+# case analysis and hold exceptions of the constraints
+# Only exceptions from ports alone are taken. OpenSTA keeps no list of them, so they are read
+# back from the constraints as it writes them.
+if {$source eq "constraints"} {
+    if {![file readable $::env(PORT_SDC)]} {
+        fail "missing $::env(PORT_SDC)"
+    }
+    set ::env(SIGNOFF_MODE) $::env(PORT_MODE)
+    if {[catch {read_sdc $::env(PORT_SDC)} message]} {
+        fail $message
+    }
+    set written [file rootname $::env(PORT_TABLE)].sdc
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set out [open $::env(PORT_TABLE) w]
+    foreach port [lsort [lmap port [all_inputs] {get_name $port}]] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value in {0 1}} {
+            puts $out [format "%s\tcase\t%s" $port $value]
+        }
+    }
+    foreach line [split $text "\n"] {
+        if {[regexp {^set_false_path -hold\s+-from\s+(.*)$} $line -> from] && ![regexp -- {-to|-through} $from]} {
+            foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
+                puts $out [format "%s\thold\tfalse" $port]
+            }
+        }
+    }
+    close $out
+    puts "port constraints $block $::env(PORT_MODE): $::env(PORT_TABLE)"
+    exit
 }
 
 # port conditions
@@ -85,6 +124,23 @@ set_timing_derate -early -cell_delay [expr {1 - $derate}]
 set_timing_derate -late -cell_delay [expr {1 + $derate}]
 set_timing_derate -early -net_delay [expr {1 - $derate}]
 set_timing_derate -late -net_delay [expr {1 + $derate}]
+
+# The views are written in one mode of the constraints (PORT_CONSTRAINTS, from a run with
+# PORT_SOURCE "constraints"), so its case analysis and hold exceptions hold here too.
+if {[info exists ::env(PORT_CONSTRAINTS)]} {
+    if {[catch {open $::env(PORT_CONSTRAINTS)} file]} {
+        fail $file
+    }
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] port kind value
+        switch $kind {
+            case {set_case_analysis $value [get_ports $port]}
+            hold {set_false_path -hold -from [get_ports $port]}
+            default {fail "unread line in $::env(PORT_CONSTRAINTS): $line"}
+        }
+    }
+    close $file
+}
 
 proc slack {side args} {
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
