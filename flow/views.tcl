@@ -21,6 +21,13 @@ foreach lef $::env(MACRO_LEFS) {
 # straps.
 if {$view eq "lef"} {
     read_def $::env(VIEW_DEF)
+
+    # The DEF gives every port as a signal, and the level above must see its clocks as clocks.
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match clk_* [$bterm getName]]} {
+            $bterm setSigType CLOCK
+        }
+    }
     set abstract $view_dir/$top.lef
     write_abstract_lef -bloat_occupied_layers $abstract
 
@@ -106,4 +113,18 @@ if {[llength $unannotated]} {
     error "[llength $unannotated] drivers without parasitics in $::env(VIEW_SPEF), such as [lindex $unannotated 0]"
 }
 
-write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/${top}_$view.lib
+set library $view_dir/${top}_$view.lib
+write_timing_model -library_name ${top}_$view -cell_name $top $library
+
+# The model gives the placed cells' area, and the level above needs the outline's.
+set die [[ord::get_db_block] getDieArea]
+set area [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
+set file [open $library]
+set text [read $file]
+close $file
+if {![regsub {(cell\s*\(\s*"?[^)"]*"?\s*\)\s*\{[^\}]*?\marea\s*:\s*)[0-9.eE+-]+} $text "\\1$area" text]} {
+    error "no cell area in $library"
+}
+set file [open $library w]
+puts -nonewline $file $text
+close $file
