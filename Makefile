@@ -133,9 +133,11 @@ doc/images/%_placed.png: build/%/stitch.def flow/image.tcl
 # The top's picture is as wide as the page allows, since its die is 2.5 times as wide as tall.
 PICTURE_WIDTH = $(if $(filter arauca_wfg,$*),800,640)
 
+# The script also writes the picture's caption, which names the colours, beside its log.
 doc/images/%.png: build/%/final.gds flow/picture.py
 	@mkdir -p $(@D)
-	$(call logged,klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH),build/$*/picture.log)
+	$(call logged,klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH) \
+	    -rd caption=build/$*/picture.caption,build/$*/picture.log)
 
 # GDS, with the cells' own layouts in place of their abstracts
 build/%/final.gds: build/%/final.def flow/stream_gds.py
