@@ -7,6 +7,7 @@
 #   make check-topmetal2           TopMetal2 shapes and the rule TM2.bR in the GDS
 #   make check-views               the Liberty views against the routed level, at every port and corner
 #   make check-abutment            two abutted instances timed by the views alone, at every corner
+#   make check-antenna-strict      the stricter antenna deck on the top's GDS (scripts/antenna.mk)
 #   make checks-broken             each check on a bad input, on which it must fail
 #   make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (scripts/handoff.mk)
 #
@@ -39,21 +40,19 @@ corner_signoff_fast = fast_1p32V_m40C
 corner_libs = $(corner_cells_$(2)) \
     $(foreach macro,$(foreach level,$(1) $($(1)_BLOCKS),$($(level)_MACROS)),$(SRAM_DIR)/lib/$(macro)_$(corner_sram_$(2)).lib)
 
-# parasitics of a routed level at a corner: level, corner
-# The sign-off run's extraction at that corner, where the run was on this very layout, else the
-# flow's own. A level at an earlier stage has none.
-SIGNOFF_OUT_wfg_tile ?= build/signoff/wfg_tile
-SIGNOFF_OUT_arauca_wfg ?= build/signoff/arauca_wfg
-signoff_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(corner_signoff_$(2)).spef
+# parasitics and netlist of a routed level at a corner: level, corner
+# Those of the sign-off command's own export and extraction, from which the level's views are
+# written (VIEW_SIGNOFF_LEVEL). A level at an earlier stage has no parasitics.
 level_spef = $(if $(filter $(CHECK_LEVEL),$(1)),$(if $(filter-out final,$(CHECK_STAGE)),none)) \
-    $(shell cmp -s $(SIGNOFF_OUT_$(1))/layout/final.def build/$(1)/final.def && test -f $(signoff_spef) \
-        && echo $(signoff_spef) || echo build/$(1)/final.spef)
+    $(VIEW_SIGNOFF_$(1))/parasitics/$(corner_signoff_$(2)).spef
 spef_of = $(firstword $(level_spef))
-level_netlist = build/$(1)/$(if $(filter $(CHECK_LEVEL),$(1)),$(CHECK_STAGE),final).v
+level_netlist = $(if $(filter $(CHECK_LEVEL),$(1)),$(if $(filter-out final,$(CHECK_STAGE)),build/$(1)/$(CHECK_STAGE).v)) \
+    $(VIEW_SIGNOFF_$(1))/layout/final.v
+netlist_of = $(firstword $(level_netlist))
 
 # flat session settings: mode, corner
 flat_env = FLAT_TOP=$(CHECK_LEVEL) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(CHECK_CLOCKS) \
-    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVEL) $(check_blocks),$(call level_netlist,$(level)))" \
+    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVEL) $(check_blocks),$(call netlist_of,$(level)))" \
     FLAT_LIBS="$(call corner_libs,$(CHECK_LEVEL),$(2))" \
     FLAT_PARASITICS="$(foreach level,$(CHECK_LEVEL) $(check_blocks),$(level) $(call spef_of,$(level),$(2)))" \
     FLAT_SDC=constraints/$(CHECK_LEVEL).sdc
@@ -74,7 +73,8 @@ endef
 .PHONY: checks checks-broken
 .PHONY: check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
 
-CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
+CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment \
+    check-antenna-strict
 
 checks:
 	@failed=; for check in $(CHECKS); do \
@@ -139,7 +139,7 @@ BROKEN_TOP_STAGE = resize
 must_fail = if $(1) > $(BROKEN_DIR)/$(2).log 2>&1; then tail -5 $(BROKEN_DIR)/$(2).log; echo "$(2): passed a bad input"; exit 1; \
     else grep "FAIL" $(BROKEN_DIR)/$(2).log | tail -4; echo "$(2): failed on its bad input, as it must"; fi
 
-checks-broken: broken-views broken-abutment
+checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@mkdir -p $(BROKEN_DIR)
 
 	@# the tile with every capacitance of its parasitics tripled, which misses setup
@@ -170,9 +170,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
 	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
+	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
 	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
+	$(MAKE) --no-print-directory checks-broken || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-include scripts/views.mk scripts/abutment.mk scripts/handoff.mk
+include scripts/views.mk scripts/abutment.mk scripts/handoff.mk scripts/antenna.mk scripts/power.mk

@@ -10,6 +10,8 @@
 # Liberty, which the instance's netlist needs. Parasitics are those of the level's whole
 # sign-off run, which must have read this very layout.
 HANDOFF_DIR ?= build/handoff
+SIGNOFF_OUT_wfg_tile ?= build/signoff/wfg_tile
+SIGNOFF_OUT_arauca_wfg ?= build/signoff/arauca_wfg
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_TOP = arauca_wfg
 HANDOFF_BLOCKS = $($(HANDOFF_TOP)_BLOCKS)
