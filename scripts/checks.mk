@@ -173,10 +173,10 @@ signoff:
 	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
 	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory checks-broken || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 include scripts/views.mk scripts/abutment.mk scripts/handoff.mk scripts/antenna.mk scripts/power.mk

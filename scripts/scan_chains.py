@@ -15,8 +15,9 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_buf_\d+$"), "A", "X", False),
     (re.compile(r"sg13g2_dlygate\w*$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
-    # the top's gate ahead of each tile's scan input, whose other input is the scan enable
-    (re.compile(r"sg13g2_and2_\d+$"), "A", "X", False, re.compile(r"scan_gate")),
+    # the top's gate ahead of each tile's scan input, whose other input is the scan enable;
+    # repair may swap its two inputs
+    (re.compile(r"sg13g2_and2_\d+$"), ("A", "B"), "X", False, re.compile(r"scan_gate")),
 ]
 
 TOKEN = re.compile(
@@ -331,8 +332,10 @@ class Tracer:
             for pattern, input_pin, output_pin, inverting, *named in PASS_CELLS:
                 if named and not named[0].search(instance):
                     continue
-                if pattern.match(cell) and input_pin in connected and output_pin in connected:
-                    loads[connected[input_pin][0]].append(("pass", instance, (connected[output_pin][0], inverting)))
+                input_pins = (input_pin,) if isinstance(input_pin, str) else input_pin
+                if pattern.match(cell) and output_pin in connected and all(pin in connected for pin in input_pins):
+                    for pin in input_pins:
+                        loads[connected[pin][0]].append(("pass", instance, (connected[output_pin][0], inverting)))
                     break
             else:
                 if cell in self.modules:
