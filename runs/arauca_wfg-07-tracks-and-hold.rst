@@ -129,11 +129,18 @@ Results
 ================================ ================ ================
 figure                            run 06           run 07
 ================================ ================ ================
+setup, sign-off, slow             +1.017 ns        +0.923 ns
+hold, sign-off, fast              +0.108 ns        +0.087 ns
 setup, flow, final, slow          +0.070 ns        -0.089 ns
 hold, flow, final, fast           +0.051 ns        +0.038 ns
 cells                             27,535           25,506
+cell area (sign-off)              451,597 um2      431,130 um2
 global route overflow             21 / 20          5 / 1
+power at the workload             89.2 mW          89.0 mW
 ================================ ================ ================
 
-The flow's own final figures are read with the sign-off aim. The sign-off figures of the run
-are in ``runs/signoff.csv``.
+The flow reads its final figures with the sign-off aim, and its setup miss is the recovery of
+the core reset's release at its synchronizer, which sign-off reads with 0.9 ns to spare. The
+whole sign-off run of this layout (``signoff run signoff/arauca_wfg.toml -j 4``) passed every
+check but ``record``, whose figures this run moves: cell area and the longest
+``set_max_delay``, now the 40 ns of shift mode.

@@ -24,3 +24,5 @@ arauca_wfg-05,arauca_wfg,route,0.070,0.000,0.051,-,0,27344,449171,43.3,arauca_wf
 arauca_wfg-06,arauca_wfg,signoff,1.017,0.000,0.108,21,0,27535,451597,43.5,arauca_wfg-06-first-signoff.rst
 rtl-freeze,both,freeze,-,-,-,-,-,-,-,-,rtl-freeze.rst
 wfg_tile-09,wfg_tile,views,-,-,-,-,-,-,-,-,wfg_tile-09-views.rst
+arauca_wfg-07,arauca_wfg,groute,-,-,-,5,-,-,-,-,arauca_wfg-07-tracks-and-hold.rst
+arauca_wfg-07,arauca_wfg,signoff,0.923,0.000,0.087,5,0,25506,431130,-,arauca_wfg-07-tracks-and-hold.rst
