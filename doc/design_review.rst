@@ -63,21 +63,22 @@ or run exists only in the test plan so far.
      - The top band did not close once SRAM halos were counted, and the outline was 2.48:1.
      - high
      - Halos counted in the band heights, outline solved at exactly 2.5:1.
-     - floorplan check in CI (outline 2.5000:1); runs arauca_wfg-03 to -05: overflow fell from 806 to 21
-       tracks, still open
+     - floorplan check in CI (outline 2.5000:1); runs arauca_wfg-03 to -07: overflow fell from 806 to 3
+       tracks after the tree and 4 before it (run signoff-01), at SRAM corners, with a clean detailed route
    * - DR-9
      - Metal1 and Metal5 both run horizontally, so a Metal5-only tile grid reached only the rails beneath it.
      - high
      - Vertical Metal4 straps between the Metal1 rails and the Metal5 pin straps.
-     - grid and IR checks of the sign-off runs: tile 0.043%, top 0.10% (top fed over all its TopMetal1
-       pins, not yet at the chip's TopMetal2 crossings)
+     - grid and IR checks of the sign-off runs, each level fed where the level above crosses its pins:
+       tile 0.091%, top 0.091% (run signoff-01)
    * - DR-10
      - About 850 wires had to cross the south SRAM row through gaps of 466 to 667 tracks.
      - high
      - Wrappers, arbiters, write formatting, read-back and tap select in the feeder band, about 300 wires
        through the gaps, soft blockages over them.
-     - top global route, runs arauca_wfg-03 to -05, with ``doc/images/arauca_wfg_congestion.png``: 21
-       tracks of overflow remain in the feeder band, open
+     - top global route, runs arauca_wfg-03 to -07, with ``doc/images/arauca_wfg_congestion.png``: 2 um
+       Metal5 row straps and a 5% Metal5 reserve took the feeder band's overflow from 21 tracks to none;
+       3 to 4 tracks remain at SRAM corners (run signoff-01)
    * - DR-11
      - 2,333 scan flops already filled 60% of the planned tile cell area.
      - medium

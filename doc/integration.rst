@@ -3,121 +3,185 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`.
+in :doc:`plan`. Figures come from run signoff-01 (``make signoff`` from an empty build folder, recorded in
+``runs/``) unless another run is named.
 
-Placement and abutment
-----------------------
+Outline and pins
+----------------
 
-The four instances sit in a row, instance 0 to the west, and abut. ``sync_out_*`` of instance p drives
-``sync_in_*`` of instance p + 1 directly. Both buses leave and enter at the same y offsets and on the same
-layer, so the pins meet without routing. Each instance's ``pos_strap`` is tied to its position, 0 to 3.
-The strap must not change while ``rst_core_n`` is high.
+The instance is 2,872.80 x 1,149.12 um (2.5:1, long side east-west). Its origin is the south-west corner.
+Every signal pin is a 0.2 x 1.0 um rectangle on the die's edge: Metal4 on the north and south edges,
+Metal3 on the east and west edges. Offsets below are pin centres, along x from the west edge or along y
+from the south edge, and the pins of a bus stand in order from bit 0 at the lower offset.
 
-The sync bus is registered twice inside each instance and has no reset, so it passes through an instance
-that is held in reset. Across four instances the bus takes 8 cycles, which the strap delay absorbs.
+=================================  =====  =======  ===============================================
+pins                               edge   layer    offsets (um)
+=================================  =====  =======  ===============================================
+rst_apb_n, clk_apb                 north  Metal4   1,339.20, 1,340.16
+apb_addr[15:0]                     north  Metal4   1,341.12 to 1,357.44
+apb_sel, apb_enable, apb_write     north  Metal4   1,358.88 to 1,360.80
+apb_wdata[31:0]                    north  Metal4   1,361.76 to 1,395.84
+apb_rdata[31:0]                    north  Metal4   1,396.80 to 1,430.88
+apb_ready, apb_slverr, rst_core_n  north  Metal4   1,431.84 to 1,433.76
+clk_core                           north  Metal4   1,436.64
+lb_valid, lb_i[15:0], lb_q[15:0]   north  Metal4   1,439.52 to 1,495.20
+pos_strap[1:0]                     north  Metal4   1,497.12, 1,498.56
+scan_en, scan_mode                 north  Metal4   1,500.48, 1,502.40
+scan_in[8:0], scan_out[8:0]        north  Metal4   1,503.84 to 1,533.60
+smpN_valid, smpN_tag[3:0],         south  Metal4   250.08 to 792.00 for N = 0, and 610.08 um
+smpN_i[15:0], smpN_q[15:0]                         further east for each next N (above tile N)
+sync_in_strobe, sync_in_cmd[3:0],  west   Metal3   854.28 to 968.10
+sync_in_time[47:0]
+sync_out_* (same bits)             east   Metal3   the same offsets as sync_in_*
+=================================  =====  =======  ===============================================
 
-Timing between neighbours
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The LEF abstract gives every pin exactly. The supply pins are vertical TopMetal1 straps (see Power), and the
+abstract obstructs Metal1 to TopMetal1 over the whole die and holds nothing on TopMetal2.
 
-The chip's tree balances the instances at their registers. It must bring each instance's ``clk_core`` pin
-its edge ahead of a common target by that instance's insertion delay, which the Liberty view states as the
-latency of its earliest and latest register (we take the mean of the two). Between neighbours the tree may
-then leave a skew of at most 0.5 ns either way. That allowance is ours to set, since the requirements bound
-only the skew inside an instance (0.7 ns). We keep it below that figure and check that the pair still meets
-hold with it at the fast corner.
+Abutment
+--------
 
-``make check-abutment`` times two instances side by side, west to east, from the LEF abstract and the
-Liberty view alone. Every ``sync_out_*`` pin of the western instance must meet the ``sync_in_*`` pin of the
-same name on the eastern one, on the same layer at the same height, or the check fails. The gap between the
-facing pin ends is the only wire, and it is timed from the technology LEF's sheet resistance and capacitance.
-The pins of the present abstract touch, so there is no wire. The clocks arrive as described above, the
-eastern one up to 0.5 ns early for setup and late for hold. The period, uncertainty, 5% derates and the
-``sg13g2_buf_8`` clock driver are those the instance was closed with. The check also fails where an eastern
-sync input has no setup or hold check, or where a slack is negative.
+The four instances sit in a row, instance 0 to the west, with no gap. ``sync_out_*`` of instance p meets
+``sync_in_*`` of instance p + 1 pin on pin, so the bus needs no routing. Each instance's ``pos_strap`` is
+tied to its position, 0 to 3, and must not change while ``rst_core_n`` is high. The sync bus is registered
+twice inside each instance and has no reset, so it passes through an instance that is held in reset.
+Across four instances the bus takes 8 cycles, which the strap delay absorbs.
 
-With the views of run arauca_wfg-06 all 53 bits meet at every corner. The worst setup path runs from
-``sync_out_time[0]`` to ``sync_in_time[0]`` and the worst hold path from ``sync_out_time[18]`` to
-``sync_in_time[18]`` at every corner. Skew moves both slacks one for one, so the skew limit is the
-allowance plus the smaller slack:
+``make check-abutment`` times two instances side by side from the LEF abstract and the Liberty view alone.
+Every ``sync_out_*`` pin of the western instance must meet the ``sync_in_*`` pin of the same name on the
+eastern one, on the same layer at the same height, or the check fails. The gap between the facing pin ends
+is the only wire and is timed from the technology LEF. The clocks arrive as described under Clocks below,
+with the eastern one up to 0.5 ns early for setup and late for hold. The period, uncertainty, 5% derates
+and the ``sg13g2_buf_8`` clock driver are those the instance was closed with. Skew moves both slacks one
+for one, so the skew that a pair tolerates is the allowance plus the smaller slack:
 
-=======  ================  ===============  ==========
-corner   setup slack (ns)  hold slack (ns)  skew limit
-=======  ================  ===============  ==========
-slow     1.841             1.376            1.876 ns
-typical  3.613             0.683            1.183 ns
-fast     4.638             0.277            0.777 ns
-=======  ================  ===============  ==========
+=======  ================  ===============  =============================
+corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
+=======  ================  ===============  =============================
+slow     3.126             1.129            1.629 ns
+typical  4.454             0.520            1.020 ns
+fast     5.225             0.163            0.663 ns
+=======  ================  ===============  =============================
 
-The margin left at the 0.5 ns allowance is therefore 0.277 ns, in hold at the fast corner. Those views were
-written from the flow's nominal extraction scaled to each corner, so the figures will move a little when the
-views are written from the sign-off run's parasitics. ``make broken-abutment`` moves ``sync_in_time[5]`` of
+All 53 bits meet at every corner. The worst setup path is ``sync_out_time[17]`` to ``sync_in_time[17]``
+and the worst hold path ``sync_out_time[23]`` to ``sync_in_time[23]``. The margin left at the 0.5 ns
+allowance is 0.163 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
 the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
 limit. The check fails on both.
 
-Clock and reset
----------------
+Clocks
+------
 
-``clk_core`` and ``clk_apb`` enter at the centre of the north edge. The insertion delay from
-``clk_core`` to every flop of the instance, tiles included, is at most 4.6 ns at the slow corner and the
-skew at most 0.7 ns, so the chip's tree can balance the four instances against each other with its own
-buffers. The instance's Liberty view states the clock pin's latency.
+``clk_core`` (137.5 MHz) and ``clk_apb`` (50 MHz, asynchronous to ``clk_core``) enter on the north edge.
+The chip's tree must bring each instance's clock pin its edge ahead of the common target by the
+instance's insertion delay, and may leave at most 0.5 ns of skew between neighbours. The insertion delay
+is the mean of the earliest and latest register's latency that the Liberty view gives for a 0.1 ns input
+slew:
 
-All four instances must share one ``rst_core_n``. The master must send no sync command in the 6 cycles
-before ``rst_core_n`` rises (see the specification, section Commands). Each reset must be held low for at
-least 120 ns.
+==========  =========  ==========  =========
+clock       slow       typical     fast
+==========  =========  ==========  =========
+clk_core    1.566 ns   0.988 ns    0.663 ns
+==========  =========  ==========  =========
+
+Inside the instance, flat through the tiles at the slow corner, the 7,637 ``clk_core`` registers see
+1.512 to 1.706 ns, a skew of 0.194 ns, against the specification's 4.6 ns and 0.7 ns. The seven SRAMs'
+clock pins see 1.460 to 1.506 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
+crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are active low, asserted asynchronously and released inside the instance
+through two-stage synchronizers. Each reset must be held low for at least 120 ns. All four instances must
+share one ``rst_core_n``, so that their sequencers leave reset in the same cycle or one apart, which the
+strap delay covers. The master sends no sync command in the 6 cycles before ``rst_core_n`` rises. A
+command whose word stands at instance 0's port in the cycle in which ``rst_core_n`` rises, or later, is
+acted on by every instance. After ``rst_core_n`` rises, an APB access that starts within 4 ``clk_apb``
+cycles may end with ``apb_slverr``, and later accesses complete normally. After ``rst_apb_n`` rises, an
+access may start in the first cycle. The specification, section Resets, gives what each reset clears.
+
+In scan test ``scan_mode`` is high, the synchronizers are bypassed, and the reset ports drive the reset
+trees directly. The tester holds both resets steady while it shifts.
 
 Power
 -----
 
 The instance's supply pins are vertical TopMetal1 straps 6 um wide across the whole die, each net every
-100 um and the two nets alternating 50 um apart. Nothing of the instance is drawn on TopMetal2. The chip
-must feed the pins from horizontal TopMetal2 straps across the whole width of the die, with a TopVia2 array
-at every crossing over a TopMetal1 strap of the same net:
+100 um and the two nets alternating 50 um apart. Nothing of the instance is drawn on TopMetal2, so the
+chip has all of TopMetal2 over it. The chip must feed the pins from horizontal TopMetal2 straps across the
+whole width of the die, with a TopVia2 array at every crossing over a TopMetal1 strap of the same net. The
+static drop below assumes these straps:
 
 ==================  ========================================================
-TopMetal2 straps    as assumed by the analysis below
+TopMetal2 straps    as assumed by the analysis
 ==================  ========================================================
 width               10 um
 pitch               100 um for each net, VSS and VDD alternating 50 um apart
 first strap         VSS, centred 25 um above the die's southern edge
 ==================  ========================================================
 
-Straps wider than 5 um that run side by side for over 50 um must be 5 um apart (the kit's rule TM2.bR).
-These are 40 um apart. A VDD strap carries about 7 mA (74 mA shared by 11 straps), well below TopMetal2's
-current limit of 16 mA per um of width.
+TopMetal2 lines wider than 5 um that run side by side for over 50 um must be 5 um apart (the kit's rule
+TM2.bR), in the chip's straps and rings over the instance too. These straps are 40 um apart. A VDD strap
+carries about 7 mA, well below TopMetal2's current limit of 16 mA per um of width.
 
-The static drop of each level is computed with ideal supplies at its feed points alone. The specification's
-3% per rail is split into 1.5% for each level, since the drops add. The top is fed at the crossings of the
-straps above over its TopMetal1 pins, 316 for VDD and 350 for VSS. A tile is fed at the crossings of the
-top's TopMetal1 straps over its Metal5 pins, where the top's grid places its TopVia1 arrays. These differ
-between tile positions, so the tile is analysed at ``u_tile0``, which shares the fewest with ``u_tile1``
-(66 for VDD and 60 for VSS, against 72 for VSS at ``u_tile2`` and ``u_tile3``). Its VSS feeds begin 104 um
-inside its western edge. ``make power-sources`` writes both lists of points from the top's routed DEF into
-files that the sign-off configurations include.
+The static drop of each level is computed with ideal supplies at its feed points alone, at the typical
+corner with the functional workload. The specification's 3% per rail is split into 1.5% for each level,
+since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (316 for
+VDD and 352 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
+which differ between tile positions, so it is analysed at ``u_tile0``, which has the fewest (66 for VDD
+and 60 for VSS). ``make power-sources`` writes both lists from the top's routed DEF into files that the
+sign-off configurations include.
 
-Both levels were analysed by ``signoff run --only power,ir`` on their signed-off layouts, with the functional
-workload at the typical corner (89.2 mW at the top, each tile counted at the 18.4 mW of its own run):
+=====  =====================================
+level  worst static drop, run signoff-01
+=====  =====================================
+top    0.091% (1.09 mV)
+tile   0.091% (1.10 mV)
+=====  =====================================
 
-=====  ================  ================  ==================
-level  VDD               VSS               run folder
-=====  ================  ================  ==================
-top    0.101% (1.21 mV)  0.065% (0.78 mV)  build/h_ir/top
-tile   0.079% (0.95 mV)  0.091% (1.10 mV)  build/h_ir/tile
-=====  ================  ================  ==================
+The drop in the chip's own TopMetal2 grid and pads is not included, and neither the slow corner nor
+dynamic drop was analysed. The instance draws 89.0 mW at the functional workload (typical corner, four
+tiles at 18.4 mW each included), from one supply of 1.2 V.
 
-Both levels are within their 1.5%. Fed over all of their pins, the same layouts gave 0.101% and 0.064% at
-the top and 0.074% and 0.086% in a tile (the levels' sign-off runs), so the worst drop lies in the grid
-below the pins, near the busiest cells (a clock buffer at the top, flops in the tile), and not in the feed.
-The top run shows at most 0.8 mV at the tiles' pins, so the drops of the two levels add to about 0.15% at
-a tile's cells. With the TopMetal2 straps every 400 um for each net instead (build/h_ir/top_sparse), the
-top gave 0.104% and 0.079%. The drop in the chip's own TopMetal2 grid and pads is not included, and
-neither the slow corner nor dynamic drop was analysed.
+Scan
+----
+
+The instance has nine scan chains between ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 7 each run
+through one of the tiles' two chains (tile k / 2, chain k % 2) and an eighth of the top's ``clk_core``
+registers, and chain 8 holds the 94 ``clk_apb`` registers:
+
+=============  =============
+chain          scan flops
+=============  =============
+0, 2, 4, 6     954
+1, 3, 5        955
+7              956
+8              94
+=============  =============
+
+Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` and the others by
+``clk_core``, so the two clocks need no fixed phase. The protocol:
+``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
+chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
+may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
+pattern through every chain of the routed netlist (run signoff-01: 0 bits wrong in every chain). Capture
+is not a timed mode of the hand-off.
+
+Fill
+----
+
+Every free site in the instance's rows holds a filler cell (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no
+decap cells, which break the kit's Metal1 spacing rule beside the instance's wires). The GDS holds no
+density fill on any layer, and the kit's density rules were not run on the instance. The chip's fill
+must cover the instance on every layer from Activ to TopMetal2, and keep the TM2.bR spacing to its
+TopMetal2 straps.
 
 Constraints assumed at the ports
 --------------------------------
 
-The instance was closed against these outside conditions. They are in the constraint files as variables
-at the top of each file.
+The instance was closed against these outside conditions. They stand as variables at the top of each
+constraint file, and the hand-off SDC files give them as plain numbers.
 
 ================================  =======================================================
 ports                             outside
@@ -133,7 +197,7 @@ apb_* outputs, scan_out           10 fF
 
 Budgets are those of the interface page: 2.6 ns each way on the sync bus, 3.3 ns on the sample streams,
 3.6 ns on the loopback input and 8 ns on the APB ports, counted from the mean clock arrival at the
-instance's registers, with a hold delay of 0 on every port.
+instance's registers, with a hold delay of 0 on every port. In shift mode every port has 10 ns each way.
 
 Loopback path
 -------------
@@ -147,9 +211,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the files below in ``build/handoff/`` and then checks them. The parasitics are
-those of each level's whole sign-off run, which is run again first where it did not read the present
-layout. The tiles are handed off as netlist, parasitics and Liberty, because the instance's netlist places
-them as ``wfg_tile`` cells. Each folder also holds a ``SHA256SUMS`` of its files.
+those of each level's whole sign-off run. The tiles are handed off as netlist, parasitics and Liberty,
+because the instance's netlist places them as ``wfg_tile`` cells. Each folder also holds a
+``SHA256SUMS`` of its files.
 
 ======================================  ===================================================================
 file                                    content
@@ -168,26 +232,25 @@ wfg_tile/wfg_tile_slow.spef             its parasitics, likewise ``_typ`` and ``
 wfg_tile/wfg_tile_slow.lib              its Liberty timing model, likewise ``_typ`` and ``_fast``
 ======================================  ===================================================================
 
+The Liberty views and the abstract are written from the layout and the per-corner extraction that the
+sign-off command exports and times. ``make check-views`` compares each view with the routed level, timed
+flat, at every port and corner, within 5% or 5 ps (0.5 fF for pin capacitance).
+
 The SDC files are plain SDC, with every variable of the project's constraints resolved to a number, so
 they need none of the project's scripts. Each port budget counts from a reference pin, the register nearest
-its clock's mean arrival at all three corners. The header of each file gives that mean and the reference
-pin's own arrival at each corner (for ``clk_core`` 1.720, 1.092 and 0.731 ns at slow, typical and fast).
-The reasons for the exceptions are given in the project's constraints.
+its clock's mean arrival at all three corners, and the header of each file gives that mean and the
+reference pin's own arrival at each corner. The reasons for the exceptions are given in the project's
+constraints.
 
 ``make check-handoff`` holds the views to the floorplan. The abstract must give every pin on the edge and
 layer that the floorplan plans for it, with clocks of USE CLOCK, obstruct Metal1 to TopMetal1, carry the
 supplies on TopMetal1 alone and hold nothing on TopMetal2. Every tile, SRAM and cell placed in the GDS must
 match its own GDS layer for layer. Each Liberty view must have the abstract's pins, supplies and area, an
-insertion delay on each clock and an arc on every port that some mode times (inputs that the netlist reads
-nowhere aside). Each SDC must be read back by ``sta`` on the hand-off netlist, Liberty and parasitics
-without a warning. ``make broken-handoff`` plants one fault of each kind in copies of the views, and the
-check names them all.
-
-On run arauca_wfg-06 the check fails on two faults of the views. The abstract gives ``clk_core`` and
-``clk_apb`` as USE SIGNAL, and each Liberty view gives the area of the placed cells (2,796,073 um2) in place
-of the die's 3,301,192 um2. The unread inputs ``apb_addr[1:0]`` and ``apb_enable`` have no arcs, as
-expected. The GDS matches its sources, but the merge repeats each shape of a cell that several source files
-draw (the kit's cells, which the tile's GDS holds as well, and subcells that the three SRAM files share).
-This does not change the geometry. Both SDC files read back without a warning, and on the netlist and
-parasitics they give the sign-off run's slack (1.017 ns of setup at slow and 0.108 ns of hold at fast in
-functional mode).
+insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
+and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
+hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
+(functional mode, run signoff-01: 0.951 ns of setup at slow and 0.071 ns of hold at fast).
+``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
+The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
+tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the
+geometry.

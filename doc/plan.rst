@@ -100,7 +100,10 @@ Solving instead from the tile row (2,460 um wide, so 984 um tall) would leave ab
 band. The feeder band has 50 um of rows rather than the first estimate's 30 um, because the broadcast to
 the tiles runs east-west in it and overflowed Metal3 by 700 tracks in a global route at 30 um. The gaps of
 the south row are 120 um wide and covered by soft blockages, since the about 400 nets between the
-control band and the feeder band overflowed an 80 um gap (run arauca_wfg-03).
+control band and the feeder band overflowed an 80 um gap (run arauca_wfg-03). Where nets turn out of the
+east gap under ``u_steer_ram``, about 300 nets run east-west in the feeder band on Metal3 and Metal5 alone,
+so the top's Metal5 row straps are 2 um wide and the global route keeps only 5% of Metal5 in reserve
+(run arauca_wfg-07).
 
 The sync bus enters on the west edge and leaves on the east edge at identical offsets on the same layer, at
 the height of the control band. Its pass-through registers are held in a region at the die's centre, so
@@ -111,7 +114,8 @@ the loopback and test pins east of the clock.
 The top routes signals on Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip. Its grid has
 Metal1 rails and Metal4 straps over its own rows, Metal5 straps over the rows and across each SRAM's
 upright Metal4 supply pins, and vertical TopMetal1 straps 6 um wide every 100 um over the whole die, which
-cross the tiles' Metal5 pins. The TopMetal1 straps are the top's supply pins. The static IR-drop limit of
+cross the tiles' Metal5 pins. The chip feeds the TopMetal1 straps from TopMetal2 straps, as the
+integration notes assume them. The TopMetal1 straps are the top's supply pins. The static IR-drop limit of
 3% per rail is split into 1.5% for the tile and 1.5% for the top, since their drops add.
 
 Scan
