@@ -75,7 +75,7 @@ export TYP_LIBS = $(CELL_TYP) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(mac
 # is rewritten only when one of them changes, so that make sees a stage's inputs as new only
 # when their content is.
 stamp_reads = $(sort $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) \
-    $(wildcard $(HOOKS)/*) $(wildcard flow/$*/*.tcl) $(stamp_extra))
+    $(filter-out $(HOOKS)/views.tcl,$(wildcard $(HOOKS)/*)) $(wildcard flow/$*/*.tcl) $(stamp_extra))
 
 define stamp
 @mkdir -p $(@D)
@@ -170,7 +170,8 @@ build/signoff/%.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call v
 	$(call logged,signoff run signoff/$*.toml --only parasitics -j $(THREADS) --out build/signoff/$*.views,build/signoff/$*.views.log)
 
 define view_rule
-build/$(1)/views/$(2): build/%/views/$(2): build/signoff/%.views/layout/final.def $(4) flow/views.tcl constraints/%.sdc
+build/$(1)/views/$(2): build/%/views/$(2): build/signoff/%.views/layout/final.def $(4) flow/views.tcl constraints/%.sdc \
+    $(wildcard $(HOOKS)/views.tcl)
 	@mkdir -p $$(@D)
 	VIEW=$(3) VIEW_DIR=$$(@D) VIEW_DEF=$$< VIEW_SPEF=$$(filter %.spef,$$^) $$(call layout,flow/views.tcl,build/$$*/views/$(3).log)
 endef
