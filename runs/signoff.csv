@@ -2,19 +2,19 @@ name,figure,value
 arauca_wfg,bench_samples_per_cycle,4
 arauca_wfg,bench_start_latency_cycles,20
 arauca_wfg,bench_sync_passthrough_cycles,2
-arauca_wfg,cell_area_um2,451597
+arauca_wfg,cell_area_um2,426792
 arauca_wfg,core_area_um2,3.24034e+06
 arauca_wfg,die_area_um2,3.30119e+06
 arauca_wfg,excepted_endpoints,6396
 arauca_wfg,exceptions,10
-arauca_wfg,hold_slack_ns,0.108245
-arauca_wfg,max_delays_ns,7.2727
+arauca_wfg,hold_slack_ns,0.071429
+arauca_wfg,max_delays_ns,47.2727
 arauca_wfg,period_ns,7.2727
-arauca_wfg,power_mw,89.2139
-arauca_wfg,setup_slack_ns,1.01713
+arauca_wfg,power_mw,89.019
+arauca_wfg,setup_slack_ns,0.95118
 arauca_wfg,synth_cells,15297
 arauca_wfg,timed_endpoints,21466
-arauca_wfg,wire_length_um,2.5653e+06
+arauca_wfg,wire_length_um,2.45676e+06
 wfg_tile,bench_cycles,7400
 wfg_tile,cell_area_um2,185221
 wfg_tile,core_area_um2,330119
