@@ -9,49 +9,58 @@ sync bus.
 
 ![arauca_wfg, routed](doc/images/arauca_wfg.png)
 
+The routed instance: placed logic in light grey, the four tiles in slate, the SRAMs in brown and signal
+wires on Metal2 in green, Metal3 in blue, Metal4 in red, Metal5 in purple and TopMetal1 in orange. Supply
+straps and Metal1 are not drawn.
+
 ## Status
 
-The figures below come from the whole sign-off runs of each level, recorded in `runs/` (table
-`runs/runs.csv`, runs wfg_tile-08 and arauca_wfg-06, and the rerun after the tile's new bench), on the
-RTL frozen at commit 763b4d8 and the flow of commit 29ca992. Both whole runs end in SIGNOFF PASS: the tile's on its own bench, and the
-top's, with the tiles as hardened blocks, on the layout of commit 29ca992. The project's own
-checks are listed below with what is still open.
+The figures below come from run signoff-01 (`make signoff` from an empty build folder at commit 790af6c,
+recorded in `runs/`), and from the whole sign-off run with `--record` on the same layout. Both levels
+end their whole sign-off runs in SIGNOFF PASS, and every one of the project's own checks passes on
+that layout, with the three mends that the run's record describes. The RTL is the one frozen at commit
+763b4d8.
 
 | target | limit | tile | instance |
 |---|---|---|---|
-| core clock, setup at slow | 137.5 MHz (7.2727 ns) | +0.733 ns | +1.017 ns (flat through the tiles +1.137 ns) |
-| hold at fast | 0.05 ns uncertainty | +0.077 ns | +0.108 ns (flat +0.123 ns) |
-| scan shift at 25 MHz, setup and hold | | +26.48 ns, +0.077 ns | +2.275 ns, +0.108 ns |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns) | +0.733 ns | +0.951 ns (flat through the tiles +0.951 ns) |
+| hold at fast | 0.05 ns uncertainty | +0.077 ns | +0.071 ns (flat +0.071 ns) |
+| scan shift at 25 MHz, setup and hold | | +26.48 ns, +0.077 ns | +26.75 ns, +0.071 ns (flat) |
 | samples a cycle (four tiles) | 4.0 | | 4.0 (bench workload) |
 | start latency | at most 22 cycles | | 20 cycles, every element and strap |
 | sync pass-through | at most 3 cycles | | 2 cycles |
-| clock insertion at every flop | at most 4.6 ns | 1.005 ns | 1.52 to 1.82 ns (flat) |
-| clock skew | at most 0.7 ns | 0.036 ns | 0.30 ns (flat) |
+| clock insertion at every flop | at most 4.6 ns | 1.005 ns | 1.512 to 1.706 ns (flat) |
+| clock skew | at most 0.7 ns | 0.036 ns | 0.194 ns (flat) |
 | tile utilization | 58% | 56.1% | |
 | outline | 2.5:1, channels at most 25 um | 589.92 x 589.68 um | 2,872.80 x 1,149.12 um, channels 20.16 um |
-| static IR drop | 1.5% a level | 0.043% | 0.10% (fed over all TopMetal1 pins) |
-| global route overflow | none | 0 | 21 tracks (open) |
+| static IR drop, fed where the level above crosses | 1.5% a level | 0.091% | 0.091% |
+| global route overflow | none | 0 | 3 tracks after the tree, 4 before it, at SRAM corners (open) |
 | router DRC, DRC and LVS decks | clean | clean | clean |
-| cells | 14,000 a tile, 16,000 top | 12,960 placed | 27,535 placed (14,579 logic) |
-| power at the workload | | 18.4 mW | 89.2 mW |
+| stricter antenna deck | no gate over the kit's ratio | | none (tiles included) |
+| Liberty views against the layout | within 5% at every port and corner | pass | pass |
+| two abutted instances by their views | setup and hold at every corner | | pass: hold +0.163 ns at fast with 0.5 ns of neighbour skew |
+| cells | 14,000 a tile, 16,000 top | 12,960 placed | 25,280 placed (14,865 logic) |
+| power at the workload | | 18.4 mW | 89.0 mW |
 
-The project's own checks (`make checks`, `make xreset xreset-netlist`, `make scan-shift`,
-`make test-array`) on the same layouts:
+The project's own checks in that run (`make checks`, `make xreset xreset-netlist`, `make scan-shift`,
+`make test-array`, `make checks-broken`, `make handoff`):
 
 | check | result |
 |---|---|
-| flat timing through the tiles, func and shift, slow and fast | pass: setup +1.137 ns, hold +0.123 ns |
-| insertion and skew at all 7,637 flops, flat | pass: 1.524 to 1.822 ns, skew 0.298 ns |
+| flat timing through the tiles, func and shift, slow and fast | pass: setup +0.951 ns, hold +0.071 ns |
+| insertion and skew at all 7,637 flops, flat | pass: 1.512 to 1.706 ns, skew 0.194 ns |
 | outline, channels, tile utilization | pass: 2.5000:1, 20.16 um, 56.1% |
 | TopMetal2 and its rule TM2.bR | pass: no TopMetal2 shape |
-| two abutted instances by their views, every corner | pass: setup +2.348 ns, hold +0.778 ns |
-| Liberty views against the layout, within 5% | fail: see below |
-| four-state reset, scan shift, array test | pass |
+| Liberty views against the layout, within 5% | pass at both levels and every corner |
+| two abutted instances, every corner | pass: setup +3.126 ns at slow, hold +0.163 ns at fast |
+| stricter antenna deck on the top's GDS | pass: no marker |
+| four-state reset, scan shift through all nine chains, array test | pass |
+| hand-off views against the floorplan, SDC read back | pass |
+| each check on its bad input | fails, as it must |
 
-Open items stand in `signoff/pending`: the top's Liberty views carry no arcs for the static and reset
-inputs, two pin capacitances of the tile's views lie 0.5 to 0.6 fF above the layout's, and the top's
-check compares with the wrong extraction (own check `check-views`, run wfg_tile-09). The global-route overflow and the IR analysis fed at the chip's
-TopMetal2 crossings are open in the design review table.
+Open: the top's global route still ends a few tracks over at the SRAMs' corners (3 after the clock tree,
+4 before it), where the detailed route is clean. The locked cell limits (28,000 a tile and 32,000 at
+the top) are twice the requirements' estimates, and bound the netlists from above only.
 
 ## Documents
 
@@ -86,6 +95,7 @@ synthesized netlist with the RTL, the early sign-off of both levels, and the fou
 | `make test-array` | four chained instances against the model |
 | `make xreset`, `make xreset-netlist` | four-state reset check on RTL and netlists |
 | `make scan-shift LEVEL=...` | a pattern through every scan chain |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/`, checked |
+| `make checks-broken` | each of the project's checks on a bad input, on which it must fail |
 
 `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/` from the reference model.
