@@ -30,3 +30,4 @@ tool-versions:
 
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/mutant_equiv.mk
