@@ -232,7 +232,8 @@ The tile is hardened alone, so its own ports are specified too. With M = ceil(N 
   and ``smp_*`` and ``ref_*`` are not defined for an invalid sample with another envelope. ``smp_tag`` is
   defined only while ``smp_valid`` is 1.
 - ``rst_core_n`` clears every register within the cycle, so ``smp_*`` and ``ref_*`` are zero during reset,
-  and samples in flight leave as zero invalid samples. The first sample taken after a reset is the one at
+  and samples in flight leave as zero invalid samples. ``smp_*`` stay zero, ``smp_tag`` included, until the
+  first valid sample taken after the reset leaves. The first sample taken after a reset is the one at
   the ports in the cycle in which ``rst_core_n`` rises.
 - ``scan_out`` carries the scan chains in the netlist and is tied low in the RTL. It has no function
   outside scan shift.
@@ -348,10 +349,11 @@ reset          effect when asserted alone
 =============  ===============================================================================
 rst_core_n     Every core register returns to its reset value, including all APB registers, the
                NCOs and the learner. The sequence stops and every tile's pipeline is cleared, so
-               ``smpN_*`` are zero and invalid within one cycle. Table contents are kept. The sync
-               bus passes through unchanged. Every APB access ends with ``apb_slverr`` within 4
-               ``clk_apb`` cycles, and an access in flight when the reset came may or may not have
-               taken effect.
+               ``smpN_*`` are zero and invalid within one cycle. They stay zero, ``smpN_tag``
+               included, until the first valid sample after the reset leaves the tile. Table
+               contents are kept. The sync bus passes through unchanged. Every APB access ends with
+               ``apb_slverr`` within 4 ``clk_apb`` cycles, and an access in flight when the reset
+               came may or may not have taken effect.
 rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low.
                No transfer is accepted until the reset has been released. The core side keeps its
                state. A write in flight may or may not have been performed, and the core side
@@ -361,9 +363,17 @@ rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and `
 Each reset must be held low for at least 120 ns, which covers 8 cycles of ``clk_apb`` and 16 of
 ``clk_core`` and so clears both halves of the handshake. After ``rst_core_n`` rises the bridge sees the
 core out of reset within 4 ``clk_apb`` cycles. An access that starts before then may end with
-``apb_slverr`` (without effect) or complete normally, and later accesses complete normally. After
-``rst_apb_n`` rises, ``apb_ready`` stays low until the bridge is out of reset, so an access that starts in
-the first cycle afterwards waits and completes normally.
+``apb_slverr`` (without effect) or complete normally, and later accesses complete normally. Once
+``rst_core_n`` has been low for two rising edges of ``clk_apb``, an access that starts while the core
+stays in reset ends with ``apb_slverr`` in its first access cycle, without a wait state.
+
+After ``rst_apb_n`` rises, the bridge leaves reset at the second rising edge of ``clk_apb`` and fills the
+synchronizers of the core's acknowledge and liveness in the next two. It looks at ``apb_sel`` first at the
+fifth edge, and ``apb_ready`` stays low until then. An access that starts in the first cycle afterwards
+therefore waits and completes normally. With the core in reset it ends with ``apb_slverr`` at the sixth
+edge, wherever between the first and the fourth edge its setup cycle began. The edges count from the
+first one after ``rst_apb_n`` rises. A release that meets an edge within the synchronizer's setup and hold
+time may add one edge.
 
 Outline
 -------

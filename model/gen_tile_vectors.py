@@ -153,6 +153,22 @@ class Tile:
         def reset_between(lo, hi):
             return since[hi + 1] - since[max(lo, 0)] > 0
 
+        # A reset clears every stage, and the stages behind the port registers stand still until a
+        # valid sample comes in, so cleared words (zero, tag 0) leave until that sample does.
+        cleared = [False] * count
+        holding = False
+        entry = None
+        for cycle in range(count):
+            if resets[cycle]:
+                holding, entry = True, None
+                continue
+            if holding and entry is not None and cycle >= entry + self.sample_lag:
+                holding = False
+            if holding:
+                cleared[cycle] = True
+                if entry is None and samples[cycle].valid:
+                    entry = cycle
+
         # reference windows
         windows = [set() for _ in range(count)]
         for source, sample in enumerate(samples):
@@ -165,15 +181,17 @@ class Tile:
                 windows[cycle].add(value)
 
         figures = dict(cycles=count, valid_samples=0, nonzero_samples=0, reset_cycles=sum(resets),
-                       samples_checked=0, references_checked=0, reference_conflicts=0, product_ties=0,
-                       output_saturations=0)
+                       samples_checked=0, references_checked=0, reference_conflicts=0, cleared_words=0,
+                       product_ties=0, output_saturations=0)
         lines = []
         for cycle in range(count):
             flags, valid, tag, i, q, ref = 0, 0, 0, 0, 0, (0, 0)
             if cycle >= first:
                 flags = CHECK_SAMPLE
                 source = cycle - self.sample_lag
-                if not resets[cycle] and source >= 0 and not reset_between(source, cycle):
+                if cleared[cycle]:
+                    figures["cleared_words"] += 1
+                elif not resets[cycle] and source >= 0 and not reset_between(source, cycle):
                     sample = samples[source]
                     valid, tag = sample.valid, sample.tag
                     i, q = self.output(sample)
@@ -181,7 +199,7 @@ class Tile:
                     figures["nonzero_samples"] += int(bool(i or q))
                     figures["output_saturations"] += int(i in (32767, -32768) or q in (32767, -32768))
                     figures["product_ties"] += self.ties(sample)
-                if resets[cycle] or valid:
+                if resets[cycle] or valid or cleared[cycle]:
                     flags |= CHECK_TAG
                 if resets[cycle]:
                     flags |= CHECK_REFERENCE
@@ -337,7 +355,8 @@ def random_run(iterations, seed=13):
 def reset_run(iterations, seed=14):
     case = Case("reset", "Resets of 1 to 40 cycles in mid-stream, at each offset against the reference "
                 "window, with a valid sample of the reference slot in the first cycle after each; bursts "
-                "that start and stop, down to a single sample, after idle stretches.", seed)
+                "that start and stop, down to a single sample, after idle stretches; idle stretches "
+                "between a reset and the next valid sample.", seed)
     rng = case.rng
 
     def stream(count):
@@ -362,6 +381,12 @@ def reset_run(iterations, seed=14):
         case.idle(rng.choice((1, 5, 12, 40)))
         case.slot = (case.time + rng.randrange(length)) & 15
         stream(length)
+    case.note("idle stretches after resets")
+    for gap in (1, 4, 9, 30):
+        stream(20)
+        case.reset(2)
+        case.idle(gap)
+        stream(20)
     case.idle(30)
     case.reset(3)
     case.note("burst starts in the first cycle after reset")

@@ -437,8 +437,9 @@ def reset_core():
 
 def reset_apb():
     b = Builder("reset_apb", "APB resets of the least length during register and table writes while pulses "
-                "run and during table accesses that wait for a long pulse, each followed by accesses from its "
-                "first cycle after.", strap=2,
+                "run, during table accesses that wait for a long pulse and inside a held core reset, each followed by "
+                "an access from its first cycle after, timed to the clk_apb edge where the core is in reset.",
+                strap=2,
                 time0=0x0000_0100_0000_0000, seed=41)
     channel, beam = 2, 9
     b.reg("ENV_STEP", 4000)
@@ -501,8 +502,38 @@ def reset_apb():
         b.at(b.cycle_of(start) + long_pulse.length + 60)
         b.command(HALT, b.now, "HALT after the long pulse")
         b.wait(40)
+
+    apb_resets_in_core_reset(b)
+    b.settle(8)
+    b.read_reg("ID", "both resets over")
+    b.reg("FREQ1", 0x0BEEF001, "both resets over")
+    b.read_reg("FREQ1", "both resets over")
     b.end()
     return b
+
+
+def apb_resets_in_core_reset(b):
+    """Five APB resets inside one held core reset, with an access after each; returns the accesses.
+
+    Each access starts 1 to 5 clk_apb edges after the release. The bridge takes none before the
+    fifth edge, and with the core in reset it ends each with apb_slverr at the next edge.
+    """
+    b.settle(8)
+    hold = b.now
+    b.reset("core", hold, 1000, 3000000)
+    b.note("core held in reset through five APB resets")
+    edge = apb_edge(hold * CORE_PERIOD_NS + 100.0)
+    reads = []
+    for lead in range(1, 6):
+        assert_ns = edge - 10.0 - MIN_RESET_PS / 1000.0
+        cycle = int(assert_ns // CORE_PERIOD_NS)
+        b.at(cycle)
+        b.reset("apb", cycle, round((assert_ns - cycle * CORE_PERIOD_NS) * 1000))
+        start_edge = edge + (lead - 1) * APB_PERIOD_NS
+        b.at(cycle_ceil(start_edge - APB_PERIOD_NS + 0.5))
+        reads.append(b.read_reg("ID", "starts at clk_apb edge %d after the APB reset, core in reset" % lead))
+        edge = apb_edge(start_edge + 400.0)
+    return reads
 
 
 def reset_cdc():

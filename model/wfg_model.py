@@ -16,6 +16,8 @@ APB_PERIOD_NS = 20.0
 APB_PHASE_NS = 3.0
 BENCH_RESET_NS = 200.0
 APB_ACCESS_LIMIT = 12
+BRIDGE_FIRST_EDGE = 5
+EDGE_MARGIN_NS = 1.0
 
 # stimulus kinds
 SYNC_CMD = 0x01
@@ -277,14 +279,15 @@ class Stim:
     mask: int = 0xFFFFFFFF
     slverr: int = 0
     either: int = 0
+    cycles: int = 0
 
     def encode(self):
         payload = self.payload
         if self.kind == APB_WRITE:
-            payload = self.addr | self.data << 16 | self.slverr << 48 | self.either << 49
+            payload = self.addr | self.data << 16 | self.slverr << 48 | self.either << 49 | self.cycles << 84
         elif self.kind == APB_READ:
             payload = (self.addr | (self.data & self.mask) << 16 | self.mask << 48
-                       | self.slverr << 80 | self.either << 81)
+                       | self.slverr << 80 | self.either << 81 | self.cycles << 84)
         assert 0 <= self.cycle < 1 << 32 and 0 <= payload < 1 << 88
         return "%08x%02x%022x" % (self.cycle, self.kind, payload)
 
@@ -392,6 +395,14 @@ def apb_edge(time_ns):
     return APB_PHASE_NS + APB_PERIOD_NS * max(k, 0)
 
 
+def apb_edge_after(time_ns):
+    """First clk_apb rising edge after time_ns, which must not fall next to an edge."""
+    edge = apb_edge(time_ns)
+    if edge - time_ns < EDGE_MARGIN_NS or time_ns - (edge - APB_PERIOD_NS) < EDGE_MARGIN_NS:
+        raise ScenarioError("a reset edge at %.3f ns falls within %.1f ns of a clk_apb edge" % (time_ns, EDGE_MARGIN_NS))
+    return edge
+
+
 def cycle_floor(time_ns):
     return int(math.floor(time_ns / CORE_PERIOD_NS))
 
@@ -413,6 +424,7 @@ class Access:
     perform_hi: int = 0
     error: bool = False
     either: bool = False
+    cycles: int = 0
     effect: str = "no"
     outcome: str = ""
 
@@ -608,6 +620,7 @@ class Instance:
 
             # resets of either domain
             state = "normal"
+            holding = None
             for reset in self.core_resets[1:]:
                 if access.end_hi < reset.assert_ns - 10:
                     continue
@@ -616,6 +629,7 @@ class Instance:
                 if (access.start_lo >= reset.assert_ns + APB_PERIOD_NS
                         and access.start_hi <= reset.release_ns - APB_PERIOD_NS):
                     state = "in reset" if state == "normal" else state
+                    holding = reset
                     access.end_hi = access.start_hi + 5 * APB_PERIOD_NS
                     continue
                 state = "either"
@@ -639,6 +653,7 @@ class Instance:
                 access.error = True
                 access.outcome = "core in reset"
                 timeout = None
+                self.exact_length(access, holding)
                 perform_hi_ns = access.end_hi
             elif state == "either":
                 access.either = True
@@ -669,6 +684,26 @@ class Instance:
                 staging = self.apply_write(access, staging)
             previous_lo, previous_hi = access.end_lo, access.end_hi
             previous_access = access
+
+    def exact_length(self, access, holding):
+        """Length in clk_apb cycles of an access that the bridge answers while the core is held in reset.
+
+        The bridge takes an access at the edge after its start, but not before the fifth edge after
+        rst_apb_n rises, and answers with apb_slverr at the next edge. The core's alive flag must
+        have been low for two edges by then, and the access must end before the core reset does.
+        """
+        if access.start_lo != access.start_hi:
+            return
+        take = access.start_lo + APB_PERIOD_NS
+        for reset in self.apb_resets:
+            if take - (BRIDGE_FIRST_EDGE + 1) * APB_PERIOD_NS <= reset.release_ns < take:
+                first = apb_edge_after(reset.release_ns) + (BRIDGE_FIRST_EDGE - 1) * APB_PERIOD_NS
+                take = max(take, first)
+        end = take + APB_PERIOD_NS
+        if take - 2 * APB_PERIOD_NS < holding.assert_ns + EDGE_MARGIN_NS or end > holding.release_ns:
+            return
+        access.cycles = round((end - access.start_lo) / APB_PERIOD_NS)
+        access.end_lo = access.end_hi = end
 
     def apply_write(self, access, staging):
         s, target = access.stim, access.target
@@ -1161,6 +1196,7 @@ class Instance:
             previous = access
             s.slverr = int(access.error)
             s.either = int(access.either)
+            s.cycles = access.cycles
             if s.kind == APB_WRITE:
                 continue
             lo, hi = access.perform_lo, access.perform_hi

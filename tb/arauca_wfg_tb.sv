@@ -897,6 +897,11 @@ module arauca_wfg_tb;
           (apb_rdata & payload[79:48]) !== (payload[47:16] & payload[79:48]))
         mismatch($sformatf("cycle %0d: APB read of 0x%h from record %0d gave %h, expected %h under mask %h",
                            core_cycle_at(now_ps()), payload[15:0], index, apb_rdata, payload[47:16], payload[79:48]));
+      // exact length, where the vectors give one
+      if (payload[87:84] != 4'h0 && now_ps() - start_ps != longint'(payload[87:84]) * 2 * APB_HALF_PS)
+        mismatch($sformatf("cycle %0d: APB %s of 0x%h from record %0d took %0d clk_apb cycles, expected %0d",
+                           core_cycle_at(now_ps()), what, payload[15:0], index,
+                           (now_ps() - start_ps) / (2 * APB_HALF_PS), payload[87:84]));
       check_access_length(index, payload[15:12] != 4'h0, start_ps, now_ps());
       last_edge_ps = now_ps();
     end

@@ -9,8 +9,10 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import gen_tile_vectors  # noqa: E402
 import gen_vectors  # noqa: E402
 import wfg_model as m  # noqa: E402
+import scenarios  # noqa: E402
 from scenarios import Builder, q14  # noqa: E402
 
 
@@ -152,3 +154,36 @@ def test_generator_is_deterministic(tmp_path):
         assert (first / name).read_bytes() == (second / name).read_bytes()
     lines = (first / "reset_cdc.stim").read_text().split()
     assert all(len(line) == 32 for line in lines) and lines[-1][8:10] == "0f"
+
+
+def test_bridge_takes_its_first_access_at_the_fifth_edge_after_an_apb_reset():
+    b = Builder("unit", "unit", seed=5)
+    reads = scenarios.apb_resets_in_core_reset(b)
+    b.settle(8)
+    b.end()
+    m.Instance(b.stims).run()
+    assert [read.cycles for read in reads] == [5, 4, 3, 2, 2]
+    assert all(read.slverr for read in reads)
+
+
+def test_apb_reset_next_to_a_clock_edge_is_refused():
+    with pytest.raises(m.ScenarioError):
+        m.apb_edge_after(m.APB_PHASE_NS + 3 * m.APB_PERIOD_NS - 0.5)
+    assert m.apb_edge_after(m.APB_PHASE_NS + 3 * m.APB_PERIOD_NS - 5.0) == m.APB_PHASE_NS + 3 * m.APB_PERIOD_NS
+
+
+def test_tile_sends_cleared_words_until_the_first_valid_sample_after_a_reset():
+    tile = gen_tile_vectors.Tile(18)
+    case = gen_tile_vectors.Case("unit", "unit", 3)
+    case.add(20000)
+    case.reset(3)
+    case.idle(10)
+    case.add(20000)
+    case.pad(30)
+    lines, figures = tile.expected(case)
+    entry = len(case.samples) - 31
+    for cycle in range(11, entry + tile.sample_lag):
+        flags, valid, tag = int(lines[cycle][0], 16), lines[cycle][1], lines[cycle][2]
+        assert flags & gen_tile_vectors.CHECK_TAG and valid == "0" and tag == "0"
+    assert lines[entry + tile.sample_lag][1] == "1"
+    assert figures["cleared_words"] == entry + tile.sample_lag - 11
