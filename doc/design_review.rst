@@ -99,6 +99,15 @@ or run exists only in the test plan so far.
        specification gives the earliest command after reset release, measured at instance 0's port.
      - array test (``make test-array``, case ``array_reset``): ARM at -12 to +4 cycles around the rise of
        the shared ``rst_core_n``, every instance alike
+   * - R2-2
+     - The tile's port description held ``ref_*`` for the 16 cycles after a valid sample with the slot's
+       tag. An invalid sample with that tag 1 to 5 cycles later overwrote them with zero in a short bench
+       run of the tile alone.
+     - low
+     - The specification now states the behaviour as built (the later sample's window wins, valid or
+       not). The top sends each tag once in 16 cycles, so no instance can meet the case, and the frozen
+       RTL is kept.
+     - none: the top cannot drive the case, and the tile's bench does not check it
 
 The block-LMS update with the conjugate reference converges only while the loopback path's phase lies within
 90 degrees. This is not a fault of the plan, and the specification states the condition.

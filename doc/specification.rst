@@ -224,10 +224,12 @@ The tile is hardened alone, so its own ports are specified too. With M = ceil(N 
   stands there in cycle F + 1 + M.
 - The corrected sample leaves on ``smp_i``, ``smp_q``, ``smp_tag`` and ``smp_valid`` in cycle F + 7 + M,
   with the tag and valid bit that came with it.
-- ``fd_ref_slot`` is read in cycle F + 1 + M. When the sample is valid and its tag equals that slot,
-  ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M. Where two
-  such windows overlap, the later sample shows from its own F + 3 + M on. ``ref_*`` are not defined in
-  other cycles.
+- ``fd_ref_slot`` is read in cycle F + 1 + M. When the sample's tag equals that slot, valid or not,
+  ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M, which is
+  zero for an invalid sample (its ``fd_env`` is 0). Where two such windows overlap, the later sample shows
+  from its own F + 3 + M on, so an invalid sample with the slot's tag 1 to 15 cycles after a valid one cuts
+  the valid one's window short. The top sends each tag once in 16 cycles, so its windows never overlap.
+  ``ref_*`` are not defined in other cycles.
 - A sample whose ``fd_env`` is 0 leaves as zero. The top sends ``fd_env`` = 0 with every invalid sample,
   and ``smp_*`` and ``ref_*`` are not defined for an invalid sample with another envelope. ``smp_tag`` is
   defined only while ``smp_valid`` is 1.
