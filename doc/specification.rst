@@ -227,7 +227,7 @@ The tile is hardened alone, so its own ports are specified too. With M = ceil(N 
 - ``fd_ref_slot`` is read in cycle F + 1 + M. When the sample's tag equals that slot, valid or not,
   ``ref_i`` and ``ref_q`` show its CORDIC output in the 16 cycles from F + 3 + M to F + 18 + M, which is
   zero for an invalid sample (its ``fd_env`` is 0). Where two such windows overlap, the later sample shows
-  from its own F + 3 + M on, so an invalid sample with the slot's tag 1 to 15 cycles after a valid one cuts
+  from its own F + 3 + M on, so an invalid sample with the slot's tag inside a valid one's window cuts
   the valid one's window short. The top sends each tag once in 16 cycles, so its windows never overlap.
   ``ref_*`` are not defined in other cycles.
 - A sample whose ``fd_env`` is 0 leaves as zero. The top sends ``fd_env`` = 0 with every invalid sample,
