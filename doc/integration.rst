@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run signoff-01 (``make signoff`` from an empty build folder, recorded in
+in :doc:`plan`. Figures come from run signoff-02 (``make signoff`` from an empty build folder at release 1.0, recorded in
 ``runs/``) unless another run is named.
 
 Outline and pins
@@ -134,7 +134,7 @@ and 60 for VSS). ``make power-sources`` writes both lists from the top's routed 
 sign-off configurations include.
 
 =====  =====================================
-level  worst static drop, run signoff-01
+level  worst static drop, run signoff-02
 =====  =====================================
 top    0.091% (1.09 mV)
 tile   0.091% (1.10 mV)
@@ -165,7 +165,7 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-01: 0 bits wrong in every chain). Capture
+pattern through every chain of the routed netlist (run signoff-02: 0 bits wrong in every chain). Capture
 is not a timed mode of the hand-off.
 
 Fill
@@ -249,7 +249,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run signoff-01: 0.951 ns of setup at slow and 0.071 ns of hold at fast).
+(functional mode, run signoff-02: 0.951 ns of setup at slow and 0.071 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

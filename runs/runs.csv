@@ -28,3 +28,5 @@ arauca_wfg-07,arauca_wfg,groute,-,-,-,5,-,-,-,-,arauca_wfg-07-tracks-and-hold.rs
 arauca_wfg-07,arauca_wfg,signoff,0.923,0.000,0.087,5,0,25506,431130,-,arauca_wfg-07-tracks-and-hold.rst
 signoff-01,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,signoff-01.rst
 signoff-01,arauca_wfg,signoff,0.951,0.000,0.071,3,0,25280,426792,-,signoff-01.rst
+signoff-02,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,signoff-02.rst
+signoff-02,arauca_wfg,signoff,0.951,0.000,0.071,3,0,25280,426792,-,signoff-02.rst

@@ -15,11 +15,10 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-The figures below come from run signoff-01 (`make signoff` from an empty build folder at commit 790af6c,
-recorded in `runs/`), and from the whole sign-off run with `--record` on the same layout. Both levels
-end their whole sign-off runs in SIGNOFF PASS, and every one of the project's own checks passes on
-that layout, with the three mends that the run's record describes. The RTL is the one frozen at commit
-763b4d8.
+Release 1.0 is commit 9f70dc0. `make signoff` from an empty build folder at that commit (run signoff-02,
+recorded in `runs/`) builds both levels from their RTL, ends both whole sign-off runs in SIGNOFF PASS and
+passes every one of the project's own checks; `signoff run --release` on the same build gives SIGNOFF
+PASS at both levels. The figures below come from that run. The RTL is the one frozen at commit 763b4d8.
 
 | target | limit | tile | instance |
 |---|---|---|---|
@@ -34,7 +33,7 @@ that layout, with the three mends that the run's record describes. The RTL is th
 | tile utilization | 58% | 56.1% | |
 | outline | 2.5:1, channels at most 25 um | 589.92 x 589.68 um | 2,872.80 x 1,149.12 um, channels 20.16 um |
 | static IR drop, fed where the level above crosses | 1.5% a level | 0.091% | 0.091% |
-| global route overflow | none | 0 | 3 tracks after the tree, 4 before it, at SRAM corners (open) |
+| global route overflow | none | 0 | 3 tracks after the tree, 4 before it (`make arauca_wfg-congestion` on the same layout), at SRAM corners (open) |
 | router DRC, DRC and LVS decks | clean | clean | clean |
 | stricter antenna deck | no gate over the kit's ratio | | none (tiles included) |
 | Liberty views against the layout | within 5% at every port and corner | pass | pass |
@@ -43,7 +42,7 @@ that layout, with the three mends that the run's record describes. The RTL is th
 | power at the workload | | 18.4 mW | 89.0 mW |
 
 The project's own checks in that run (`make checks`, `make xreset xreset-netlist`, `make scan-shift`,
-`make test-array`, `make checks-broken`, `make handoff`):
+`make test-array`, `make handoff`, `make checks-broken`):
 
 | check | result |
 |---|---|
@@ -59,8 +58,10 @@ The project's own checks in that run (`make checks`, `make xreset xreset-netlist
 | each check on its bad input | fails, as it must |
 
 Open: the top's global route still ends a few tracks over at the SRAMs' corners (3 after the clock tree,
-4 before it), where the detailed route is clean. The locked cell limits (28,000 a tile and 32,000 at
-the top) are twice the requirements' estimates, and bound the netlists from above only.
+4 before it), where the detailed route is clean. Three of the top's mutant survivors have no equivalence
+proof (the checker gave no answer) and no test that sees them (`tb/README.rst`). The locked cell limits
+(28,000 a tile and 32,000 at the top) are twice the requirements' estimates and bound the netlists from
+above only.
 
 ## Documents
 
