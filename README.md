@@ -97,6 +97,7 @@ synthesized netlist with the RTL, the early sign-off of both levels, and the fou
 | `make xreset`, `make xreset-netlist` | four-state reset check on RTL and netlists |
 | `make scan-shift LEVEL=...` | a pattern through every scan chain |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/`, checked |
+| `make mutant-equiv` | equivalence proofs of the mutants that no test at the ports sees |
 | `make checks-broken` | each of the project's checks on a bad input, on which it must fail |
 
 `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/` from the reference model.
