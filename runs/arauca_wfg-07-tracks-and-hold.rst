@@ -42,7 +42,7 @@ global route overflowed by 10,970 tracks, so that region was dropped. The supply
 * The global route keeps 5% of Metal5 and 30% of Metal3 (15% and 35% before).
 * The Metal5 row straps are 2 um wide instead of 5, at the same centres. At first their
   centres moved with the width, and a strap then ran along the tile row's top edge and shut
-  19 of the tiles' Metal4 pins in (DRT-0073 in the detailed route). With the old centres that
+  19 of the tiles' Metal4 pins in, and the detailed route stopped. With the old centres that
   strap falls on the tiles and is left out, as before.
 
 ============================================ ====================== =====================
@@ -77,14 +77,10 @@ diodes from antenna repair          9            12
 total                               27,535       25,506
 =================================== ============ ==========
 
-The router's repair on the routed wires added 1,657 of the 2,874 hold buffers. Its log gave the
-cause:
-
-.. code-block:: text
-
-   [INFO RSZ-9967] 158 of them meet hold and miss the margin alone. Under set_signoff_aim
-   slacks hold what switching neighbours take, so a margin that was set for that is paid twice
-   [INFO RCX-0996] 1657 cells brought the worst end next to no nearer to -hold_margin.
+The router's repair on the routed wires added 1,657 of the 2,874 hold buffers. Its log (excerpt
+in ``tools/logs/arauca_wfg-07-routed-repair.txt``) gave the cause: all 158 endpoints that it repaired
+met hold and missed only the margin, and the buffers brought the worst endpoint next to no nearer to
+it.
 
 The repair already reads hold as sign-off does, with the early edges that neighbours bring,
 and run 06 read +0.051 ns in the flow against +0.108 ns in sign-off. Hold is now repaired with
