@@ -30,7 +30,35 @@ close $lef
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+
+# parasitics of each corner
+# The kit's extraction rules are nominal. Sign-off times the slow corner at max RC and the fast
+# one at min RC, which it takes as the nominal capacitance times 1.12 and 0.88, so each corner's
+# copy differs from final.spef in its capacitance unit alone.
+set file [open $build_dir/final.spef]
+set nominal [read $file]
+close $file
+if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $nominal -> unit_value unit]} {
+    error "no capacitance unit in $build_dir/final.spef"
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    regsub -line {^\*C_UNIT\s.*$} $nominal "*C_UNIT [expr {$scale * $unit_value}] $unit" spef
+    set file [open $build_dir/final.$corner.spef w]
+    puts -nonewline $file $spef
+    close $file
+    read_spef -corner $corner $build_dir/final.$corner.spef
+}
+unset nominal spef
+
+# Port budgets count from the mean clock arrival at the registers, which the extracted wires
+# move, so the constraints are read again.
+read_constraints
+
+# The report times the extracted layout plainly, as sign-off does, without the margins that
+# the earlier stages aim with. The layout tool's hook for the timing views sets this up. It
+# runs after the database is written, so the stage's output does not depend on it.
+hook views
+
 check_stage final
 report_stage final none
 report_clock_skew >> $build_dir/final.rpt

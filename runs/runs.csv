@@ -30,3 +30,5 @@ signoff-01,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,signoff-01.r
 signoff-01,arauca_wfg,signoff,0.951,0.000,0.071,3,0,25280,426792,-,signoff-01.rst
 signoff-02,wfg_tile,signoff,0.733,0.000,0.077,0,0,12960,185221,56.1,signoff-02.rst
 signoff-02,arauca_wfg,signoff,0.951,0.000,0.071,3,0,25280,426792,-,signoff-02.rst
+flow-signoff-agreement,wfg_tile,final,0.705,0.000,0.078,-,-,-,-,-,flow-signoff-agreement.rst
+flow-signoff-agreement,arauca_wfg,final,0.925,0.000,0.073,-,-,-,-,-,flow-signoff-agreement.rst
