@@ -134,3 +134,5 @@ reason = "the chains are stitched through the top's flops and the tiles' own cha
 # signoff/arauca_wfg.sources.toml (make power-sources).
 [power]
 mode = "func"
+# Every target holds at the slow corner, the drop too.
+corner = "slow_1p08V_125C"

@@ -61,3 +61,5 @@ reason = "the scan mode reaches only the top's reset synchronizers"
 # signoff/wfg_tile.sources.toml (make power-sources).
 [power]
 mode = "func"
+# Every target holds at the slow corner, the drop too.
+corner = "slow_1p08V_125C"
