@@ -110,10 +110,9 @@ check-clock-insertion:
 	    $(call verdict,CLOCK INSERTION,$(CLOCK_DIR)/insertion.log,^CLOCK INSERTION,$(check_note))
 
 # tile utilization, channels and outline
-# The tile's core is sized for 58% from its synthesized area with an allowance for the tree and
-# repair. The band takes 3 points below that, where the core is about a twentieth larger than it
-# needs to be, and 4 above, which keeps Metal2 to Metal4 routable with the grid's straps.
-UTILIZATION_BAND = 55 62
+# The tile's core is sized for 58% from its synthesized area with the growth that the tree and
+# repair brought at release 1.0, so the routed tile must read 58% to the whole percent.
+UTILIZATION_BAND = 57.5 58.49
 TILE_CHANNEL_MAX = 25
 OUTLINE_RATIO = 2.5
 floorplan_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(arauca_wfg_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \

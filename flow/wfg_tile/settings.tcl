@@ -7,10 +7,12 @@ set mode layout
 
 # floorplan
 # The core holds the synthesized cells with their flops at scan size, and the growth that
-# placement, the clock tree and repair bring, at the planned utilization.
+# placement, the clock tree and repair bring, at the planned utilization. The growth is the
+# one measured at release 1.0: 185,221 um2 of routed cells from 167,989 um2 at scan size
+# (run signoff-02). The first estimate of 14% left the routed tile at 56.1%.
 set utilization 0.58
 set utilization_tolerance 0.05
-set repair_growth 0.14
+set repair_growth 0.1026
 set aspect_ratio 1.0
 set site_name CoreSite
 set core_margin {7.68 7.56}
@@ -55,7 +57,10 @@ set strap5_pitch 50.0
 set strap5_offset 15.0
 
 # global placement
-set place_density 0.65
+# The target density is the cells' share of the core at placement (52%) with a small allowance.
+# At 0.65 the placer spread the first, clustered placement outward from a point west of the
+# centre and left a hole about 100 um across there, which the routed tile kept.
+set place_density 0.56
 
 # resize
 set setup_margin 0.05
