@@ -61,10 +61,12 @@ Tile floorplan
 --------------
 
 The tile's core is sized from its measured cell area. The floorplan script takes the synthesized cell
-area, adds the growth of the scan flop swap, allows 14% for the clock tree and repair, and divides by the
-utilization target of 58%. At 18 iterations synthesis gave 151,807 um2 of cells, which gives a square core of
-574.56 um and a die of 589.92 x 589.68 um. The routed tile holds 12,960 cells in 185,221 um2, 56.1% of the
-core (run wfg_tile-08).
+area, adds the growth of the scan flop swap, adds the 10.3% that the clock tree and repair brought at
+release 1.0, and divides by the utilization target of 58%. At 18 iterations synthesis gives 151,834 um2 of
+cells, so the core is 564.96 x 567.00 um (150 rows) and the die 580.32 x 582.12 um. The routed tile holds
+12,965 cells in 186,257 um2, 58.1% of its rows (run wfg_tile-10). Global placement aims at a density of
+0.56, the cells' share of the core at placement with a small allowance, so that they fill the core
+evenly. At 0.65 the placer left a hole about 100 um across west of the centre.
 
 The feeder inputs ``fd_*`` and the reference taps ``ref_*`` enter on the north edge, west and east of the
 clock pin at its centre, and the sample stream ``smp_*`` leaves on the south edge. Signals use Metal1 to
@@ -77,33 +79,38 @@ Top floorplan
 
 The die is exactly 2.5 times as wide as it is tall. The height is the sum of the bands below, from south
 to north, each rounded up to whole rows. The halos of the SRAM rows (40 um on the pin side and 20 um
-elsewhere) count in the bands.
+elsewhere) count in the bands. The tile row's top edge and both SRAM rows' pin edges lie on edges of the
+global router's gcells (7.2 um from the die's origin), so the band heights are rounded to those too.
 
 ================  ==========  ======================================================================
 band              height      contents
 ================  ==========  ======================================================================
-output strip      22.68 um    port buffers of the four sample streams
-tiles             589.68 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
-feeder band       94.50 um    the south row's 40 um halo and 50 um of rows: SRAM output registers,
+output strip      15.12 um    port buffers of the four sample streams
+tiles             582.12 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
+feeder band       93.60 um    the south row's 40 um halo and 50 um of rows: SRAM output registers,
                               the south row's arbiters, write formatting and read-back, the feeder
 south SRAM row    118.78 um   ``u_coef_ram0``, ``u_steer_ram``, ``u_coef_ram1``, pins facing south
-control band      176.06 um   both rows' halos and the sequencer, NCOs, envelope, sync registers, APB
+control band      154.82 um   both rows' halos and the sequencer, NCOs, envelope, sync registers, APB
                               bridge and learner
 north SRAM row    118.78 um   ``u_desc_ram``, ``u_code_ram``, a 200 um pin corridor,
                               ``u_refdly_ram``, ``u_capture_ram``, pins facing south
-north margin      21.08 um    the north row's own halo
+north margin      1.64 um     up to the core's edge, which is 7.56 um inside the die
 ================  ==========  ======================================================================
 
-The stack adds up to 1,149.12 um with the core margins, so the die is 2,872.80 x 1,149.12 um. The four
-tiles and their channels take 2,420 um of that width, centred, with about 226 um of rows at each end.
-Solving instead from the tile row (2,460 um wide, so 984 um tall) would leave about 10 um for the control
-band. The feeder band has 50 um of rows rather than the first estimate's 30 um, because the broadcast to
-the tiles runs east-west in it and overflowed Metal3 by 700 tracks in a global route at 30 um. The gaps of
-the south row are 120 um wide and covered by soft blockages, since the about 400 nets between the
-control band and the feeder band overflowed an 80 um gap (run arauca_wfg-03). Where nets turn out of the
-east gap under ``u_steer_ram``, about 300 nets run east-west in the feeder band on Metal3 and Metal5 alone,
-so the top's Metal5 row straps are 2 um wide and the global route keeps only 5% of Metal5 in reserve
-(run arauca_wfg-07).
+The stack adds up to 1,099.98 um with the core margins, so the die is 2,749.95 x 1,099.98 um (run
+arauca_wfg-08). The four tiles and their channels take 2,382 um of that width, centred, with about 184 um
+of rows at each end. Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
+for a die of 2,872.80 x 1,149.12 um. The strip holds only port buffers, and nothing is placed or reached
+north of the north row, so both went. The control band is then as low as the north row allows, since its
+west group and half the corridor need 1,369 um from the die's centre. Its logic fills about three quarters
+of its rows, and the top closes with about 1 ns of setup slack (run arauca_wfg-08).
+
+The feeder band has 50 um of rows rather than the first estimate's 30 um, because the broadcast to the
+tiles runs east-west in it and overflowed Metal3 by 700 tracks in a global route at 30 um. The gaps of the
+south row are 120 um wide and covered by soft blockages, since the about 400 nets between the control band
+and the feeder band overflowed an 80 um gap (run arauca_wfg-03). The top's Metal5 row straps are 2 um wide,
+and the global route keeps 5% of Metal4 and Metal5 and 20% of Metal3 in reserve (runs arauca_wfg-07 and
+arauca_wfg-08).
 
 The sync bus enters on the west edge and leaves on the east edge at identical offsets on the same layer, at
 the height of the control band. Its pass-through registers are held in a region at the die's centre, so

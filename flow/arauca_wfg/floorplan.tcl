@@ -43,20 +43,26 @@ foreach inst [$block getInsts] {
 
 # outline
 # The stack of bands sets the die's height, unless the tile row, with its least margins at
-# both ends, is wider than 2.5 times that. With tiles of 590 um the stack is 1,149 um high
-# and the die 2,873 um wide, against a tile row of 2,420 um, so the stack binds and the tile
-# row is centred with 226 um of rows at each end. Sizing the die from the tile row instead
-# (2,460 / 2.5 = 984 um high) would leave about 10 um for the control band, less than its
-# own halos. Rows that touch a tile are cut below, so the feeder band gets one row more.
-set strip [rows_up $output_strip]
+# both ends, is wider than 2.5 times that. With tiles of 580 um the stack is 1,100 um high and
+# the die 2,750 um wide, against a tile row of 2,382 um, so the stack binds and the tile row
+# is centred with 184 um of rows at each end. Rows that touch a tile are
+# cut below, so the feeder band gets one row more. The north SRAM row stands against the
+# core's north edge, since nothing is placed or reached beyond it.
+#
+# The tiles' and SRAMs' pin edges lie on edges of the global router's gcells. An edge inside a
+# gcell leaves that gcell part of its tracks while every pin along the edge is reached through
+# it, and the global route overflowed at each tile's corners (run arauca_wfg-08).
+set tile_y [expr {[gcells_up [expr {$margin_y + [rows_up $output_strip] + $tile_height}]] - $tile_height}]
+set strip [expr {$tile_y - $margin_y}]
 set feeder [expr {[rows_up $feeder_band] + $row_height}]
+set south_y [on_gcells [expr {$tile_y + $tile_height + $feeder}]]
+set north_y [on_gcells [expr {$south_y + $south_height + $control_band}]]
 set channel [expr {$site_width * round($tile_channel / $site_width)}]
 if {$channel > $tile_channel_max} {
     error "tile channel $channel um over $tile_channel_max um"
 }
 set tile_row [expr {[llength $tiles] * $tile_width + ([llength $tiles] - 1) * $channel}]
-set stack [expr {$margin_y + $strip + $tile_height + $feeder + $south_height + $control_band
-    + $north_height + $north_margin}]
+set stack [expr {$north_y + $north_height + $margin_y}]
 set die_height [rows_up [expr {max($stack, ($tile_row + 2 * $tile_edge_min) / $die_ratio)}]]
 set die_width [expr {$die_ratio * $die_height}]
 set centre [expr {$die_width / 2}]
@@ -76,7 +82,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # tiles
 # The row stands on the output strip. Tile origins lie on the site grid, so that the tiles'
 # pins lie on the top's tracks.
-set tile_y [expr {$margin_y + $strip}]
 set x [on_sites [expr {$centre - $tile_row / 2}]]
 foreach name $tiles {
     place_block $name $x $tile_y
@@ -86,30 +91,28 @@ foreach name $tiles {
 # south SRAM row
 # It stands on the feeder band, with u_steer_ram at the centre and the coefficient SRAMs
 # towards their tile pairs, as far as the gaps allow. Their pins all face the feeder band.
-set south_y [expr {$tile_y + $tile_height + $feeder}]
 lassign $south_row west_name middle_name east_name
 set middle_width [um [[[macro_inst $middle_name] getMaster] getWidth]]
-set middle_x [on_sites [expr {$centre - $middle_width / 2}]]
-set west_x [on_sites [expr {$middle_x - $south_gap - [um [[[macro_inst $west_name] getMaster] getWidth]]}]]
-set east_x [on_sites [expr {$middle_x + $middle_width + $south_gap}]]
+set middle_x [on_gcells [expr {$centre - $middle_width / 2}]]
+set west_x [on_gcells [expr {$middle_x - $south_gap - [um [[[macro_inst $west_name] getMaster] getWidth]]}]]
+set east_x [on_gcells [expr {$middle_x + $middle_width + $south_gap}]]
 place_block $west_name $west_x $south_y
 place_block $middle_name $middle_x $south_y
 place_block $east_name $east_x $south_y
 
 # north SRAM row
-# It hangs from the north margin, with its pins facing the control band. The corridor
-# between its two groups is centred and keeps the north pins.
-set north_y [rows_down [expr {$die_height - $north_margin - $north_height}]]
-set x [on_sites [expr {$centre + $corridor / 2}]]
+# It stands on the control band, with its pins facing the band. The corridor between its two
+# groups is centred and keeps the north pins.
+set x [on_gcells [expr {$centre + $corridor / 2}]]
 set corridor_east $x
 foreach name $north_east_row {
     place_block $name $x $north_y
-    set x [expr {$x + [um [[[macro_inst $name] getMaster] getWidth]] + 2 * $halo_other}]
+    set x [on_gcells [expr {$x + [um [[[macro_inst $name] getMaster] getWidth]] + 2 * $halo_other}]]
 }
-set x [on_sites [expr {$centre - $corridor / 2}]]
+set x [on_gcells [expr {$centre - $corridor / 2}]]
 set corridor_west $x
 foreach name [lreverse $north_west_row] {
-    set x [on_sites [expr {$x - [um [[[macro_inst $name] getMaster] getWidth]]}]]
+    set x [on_gcells [expr {$x - [um [[[macro_inst $name] getMaster] getWidth]]}]]
     place_block $name $x $north_y
     set x [expr {$x - 2 * $halo_other}]
 }
@@ -119,8 +122,8 @@ if {$x + $halo_other < $margin_x} {
 
 set control [expr {$north_y - $south_y - $south_height}]
 puts [format "outline: die %.2f x %.2f um, tiles %.2f x %.2f um, channel %.2f um, strip %.2f um, feeder %.2f um, control %.2f um, north margin %.2f um" \
-    $die_width $die_height $tile_width $tile_height $channel $strip $feeder $control \
-    [expr {$die_height - $north_y - $north_height}]]
+    $die_width $die_height $tile_width $tile_height $channel $strip [expr {$south_y - $tile_y - $tile_height}] \
+    $control [expr {$die_height - $north_y - $north_height}]]
 
 # halos and keep-outs
 # Each SRAM keeps its halo clear of rows, and of cells by a hard blockage for the placer.

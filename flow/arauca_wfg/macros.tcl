@@ -17,6 +17,14 @@ proc rows_down {y} {
     expr {$margin + $::row_height * floor(($y - $margin) / $::row_height + 1e-6)}
 }
 
+proc gcells_up {length} {
+    expr {$::gcell_size * ceil($length / $::gcell_size - 1e-6)}
+}
+
+proc on_gcells {x} {
+    expr {$::gcell_size * round($x / $::gcell_size)}
+}
+
 proc on_sites {x} {
     set margin [lindex $::core_margin 0]
     expr {$margin + $::site_width * round(($x - $margin) / $::site_width)}
@@ -85,10 +93,12 @@ proc block_box {name} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# A halo ends at the core's edge.
 proc halo_box {name} {
     lassign [block_box $name] left bottom right top
-    list [expr {$left - $::halo_other}] [expr {$bottom - $::halo_pin_side}] \
-        [expr {$right + $::halo_other}] [expr {$top + $::halo_other}]
+    set core [[ord::get_db_block] getCoreArea]
+    list [expr {max($left - $::halo_other, [um [$core xMin]])}] [expr {max($bottom - $::halo_pin_side, [um [$core yMin]])}] \
+        [expr {min($right + $::halo_other, [um [$core xMax]])}] [expr {min($top + $::halo_other, [um [$core yMax]])}]
 }
 
 # Rows under a box go, but for the whole sites left and right of it.

@@ -18,14 +18,17 @@ set die_ratio 2.5
 
 # Bands from south to north, in um, each rounded up to whole rows. The halos of the SRAM rows
 # count in the bands: the feeder band holds the south row's pin-side halo, the control band the
-# south row's north halo and the north row's pin-side halo, and the north margin the north
-# row's own north halo. The feeder band has 50 um of rows over its halo, not 30: the broadcast
-# to the tiles runs east-west in it, and with 30 um the global route overflowed there by 700
-# tracks on Metal3.
-set output_strip 20.0
+# south row's north halo and the north row's pin-side halo. The feeder band has 50 um of rows
+# over its halo, not 30: the broadcast to the tiles runs east-west in it, and with 30 um the
+# global route overflowed there by 700 tracks on Metal3. The output strip holds only the
+# sample streams' port buffers. The control band is as low as the north row allows: below about
+# 152 um the die gets narrower than the row's west group and half the corridor. Its logic then
+# fills about three quarters of its rows (run arauca_wfg-08).
+set output_strip 10.0
 set feeder_band 90.0
-set control_band 175.0
-set north_margin 20.0
+set control_band 155.0
+# The global router's gcells are 15 Metal2 tracks square, counted from the die's origin.
+set gcell_size 7.2
 
 # tiles, west to east
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
@@ -161,14 +164,13 @@ set cts_cluster_diameter 100
 set hold_margin 0.05
 
 # global route
-# Metal2 and Metal3 carry the cells' pin access, so the router keeps more of their tracks in
-# reserve there than above. Metal5 holds no pins and its straps are blockages already, so it
-# keeps 5%. The feeder band under u_steer_ram carries about 300 nets east-west at the mouth of
-# the east gap, where Metal3 and Metal5 are its only horizontal layers. With 35% on Metal3
-# and 15% on Metal5 the global route ended 21 tracks over there (run arauca_wfg-05), and with
-# 30% and 5% none. TopMetal1 keeps both of its tracks a gcell, which any adjustment would cut
-# to one.
-set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.05 TopMetal1 0.0}
+# Metal2 carries the cells' pin access, so the router keeps most of its tracks in reserve.
+# Metal4 and Metal5 hold no pins and their straps are blockages already, so they keep 5%.
+# Metal3 keeps 20%: the broadcast to the tiles runs east-west in the feeder band, where Metal3
+# and Metal5 are the only horizontal layers, and at 30% the last edges over the reserve were
+# Metal3's (run arauca_wfg-08). TopMetal1 keeps both of its tracks a gcell, which any
+# adjustment would cut to one.
+set layer_adjustments {Metal2 0.65 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 
 # detailed route
 # Where the south SRAM row's TopMetal1 tracks run out, the router takes nets through the row's
