@@ -385,7 +385,7 @@ The outline follows from the measured areas at 58% tile utilization, as :doc:`pl
 ================  =======================================================
 item              size
 ================  =======================================================
-instance die      2,872.80 x 1,149.12 um, exactly 2.5:1, long side east-west
-tile die          589.92 x 589.68 um (core 574.56 um square)
+instance die      2,749.95 x 1,099.98 um, exactly 2.5:1, long side east-west
+tile die          580.32 x 582.12 um (core 564.96 x 567.00 um)
 tile channels     20.16 um between neighbouring tiles
 ================  =======================================================

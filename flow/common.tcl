@@ -41,6 +41,16 @@ proc read_constraints {} {
     hook constraints
 }
 
+# Design rule repair, with the share of each slew limit that the settings keep in hand
+# (slew_margin, in percent)
+proc repair_design_rules {} {
+    if {[info exists ::slew_margin]} {
+        repair_design -slew_margin $::slew_margin
+    } else {
+        repair_design
+    }
+}
+
 # Setup in other modes
 # The layout mode joins the constraints of the sign-off modes but for their case settings, so
 # a path that one mode alone opens, such as the reset ports past their synchronizers in shift

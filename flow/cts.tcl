@@ -22,7 +22,7 @@ read_constraints
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 repair_setup_modes -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 
 # repair on the routes
 # Each repair moves some cells, whose nets are routed again before the next one.
-repair_design
+repair_design_rules
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

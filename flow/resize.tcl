@@ -6,7 +6,7 @@ read_stage stitch
 estimate_parasitics -placement
 
 buffer_ports
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

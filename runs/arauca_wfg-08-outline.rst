@@ -22,13 +22,15 @@ C    B with a control band of 155 um                              2,721.60 x 1,0
 D    B with pin edges on gcells, north row in the core, reserves  2,806.65 x 1,122.66  3.151       1 / 1                         -0.299        +0.841 / +0.074
 E    D with a control band of 160 um                              2,768.85 x 1,107.54  3.067       1 / 1                         -0.384        +0.993 / +0.067
 F    D with a control band of 155 um                              2,749.95 x 1,099.98  3.025       2 / 1                         +0.129        +0.981 / +0.068
+F'   F, repair keeping a fifth of each slew limit (kept)          2,749.95 x 1,099.98  3.025       1 / 4                         -0.326        +0.961 / +0.068
 G    D with a control band of 150 um                              about 2,731 x 1,092  2.98        fails
 ===  ===========================================================  ===================  ==========  ============================  ============  ========================
 
 In D and after it the reserves are Metal3 20% and Metal4 5% (below). C and G stop in the floorplan
 script, because the north SRAM row's west group runs off the die.
 
-We kept F, the smallest die that places and closes: 8.4% less area than release 1.0. Its control band
+We kept F, the smallest die that places and closes, 8.4% less area than release 1.0, with the slew
+margin of F' (see Sign-off below). Its control band
 is 154.82 um, and below about 152 um the die is narrower than the north row's west group and half of
 the pin corridor (1,369 um from the centre), as C and G show. A lower control band did not cost
 timing. Its rows are fuller, 77.6% taken by cells in F against 65.5% at release 1.0, and F and E
@@ -78,5 +80,23 @@ global route without timing weights                                      4 / 6, 
 None reached zero, and the figures move by a few edges with any change, so we kept the reserves
 whose reasons stand on their own: Metal4 and Metal5 hold no pins and their straps are already
 blockages, and Metal3 carries the broadcast east-west in the feeder band. The routing blockages,
-the long-net layers and the wider gaps were dropped. F ends 2 tracks over before the tree and 1
+the long-net layers and the wider gaps were dropped. F' ends 1 track over before the tree and 4
 after it. The detailed route is clean (``Number of violations = 0``).
+
+Sign-off
+--------
+
+The first whole sign-off run of F failed ``electrical`` on one pin at the typical and fast corners:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 1 pins over; worst u_steer_ram.u_macro/A_DIN[51] 0.479 ns (at most 0.476)
+   fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_steer_ram.u_macro/A_DIN[51] 0.4169 ns (at most 0.38)
+
+The SRAMs' Liberty limits their input slew to 0.595 ns at the slow corner but to 0.476 ns at the
+typical and 0.38 ns at the fast one. ``tbl_wdata[3]`` reaches four write data pins spread over the
+784 um of ``u_steer_ram``, and its last inverter drove 0.19 pF of routed wire, which read 0.61 ns at
+the slow corner too. Design rule repair now keeps a fifth of each slew limit in hand at the top
+(``slew_margin``), which gives F'. The pin then reads 0.26 ns at the slow corner, and the whole
+sign-off run of F' ends in SIGNOFF PASS: setup +0.993 ns at slow, hold +0.067 ns at fast, 25,783
+cells, static drop 0.099% at the slow corner.

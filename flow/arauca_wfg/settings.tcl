@@ -139,6 +139,11 @@ set place_by_route_adjustments 1
 
 # resize
 set setup_margin 0.05
+# The SRAMs' input slew limit falls from 0.595 ns at the slow corner to 0.476 ns at the typical
+# and 0.38 ns at the fast one, and a write data net runs to four pins across the width of an
+# SRAM, so its routed wire slowed the edge past those limits (run arauca_wfg-08). Design rule
+# repair keeps a fifth of each limit in hand.
+set slew_margin 20
 
 # Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
 # core period, which the layout mode does not time.
