@@ -124,11 +124,21 @@ build/%/stitch.func.rpt: build/%/stitch.odb flow/report.tcl
 build/%/stitch.shift.rpt: build/%/stitch.odb flow/report.tcl
 	STAGE=stitch REPORT_MODE=shift $(call layout,flow/report.tcl,build/$*/report.shift.log)
 
-build/%/final.func.rpt: build/%/final.odb flow/report.tcl
-	STAGE=final REPORT_MODE=func $(call layout,flow/report.tcl,build/$*/final.func.log)
+# The final reports load one corner each, with the sign-off command's extraction of it, as
+# sign-off does, and join for each mode.
+define final_report_rule
+build/%/final.$(1).$(2).rpt: build/%/final.odb build/signoff/%.views/parasitics/$(3).spef flow/report.tcl
+	STAGE=final REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SPEF=$$(filter %.spef,$$^) \
+	    $$(call layout,flow/report.tcl,build/$$*/final.$(1).$(2).log)
+endef
+$(foreach mode,func shift,$(foreach corner,slow:slow_1p08V_125C fast:fast_1p32V_m40C, \
+    $(eval $(call final_report_rule,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
 
-build/%/final.shift.rpt: build/%/final.odb flow/report.tcl
-	STAGE=final REPORT_MODE=shift $(call layout,flow/report.tcl,build/$*/final.shift.log)
+build/%/final.func.rpt: build/%/final.func.slow.rpt build/%/final.func.fast.rpt
+	cat $^ > $@
+
+build/%/final.shift.rpt: build/%/final.shift.slow.rpt build/%/final.shift.fast.rpt
+	cat $^ > $@
 
 doc/images/%_placed.png: build/%/stitch.def flow/image.tcl
 	@mkdir -p $(@D)

@@ -7,18 +7,23 @@ source flow/$level/settings.tcl
 # The constraints take their mode from here.
 set ::env(SIGNOFF_MODE) $mode
 
+# A report can load one corner alone (REPORT_CORNER), as sign-off does: with both loaded, the
+# constraints measure the port budgets from one register for both corners.
 proc read_views {} {
-    define_corners slow fast
+    set ::corners {slow fast}
+    if {[info exists ::env(REPORT_CORNER)]} {
+        set ::corners $::env(REPORT_CORNER)
+    }
+    define_corners {*}$::corners
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(FAST_LIBS) {
-        read_liberty -corner fast $lib
+    foreach corner $::corners {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 

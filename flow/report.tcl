@@ -8,10 +8,17 @@ set mode $::env(REPORT_MODE)
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {$stage ni {floorplan scan grid place stitch resize}}]
 read_stage $stage
-if {[file exists $build_dir/$stage.slow.spef]} {
+if {[info exists ::env(REPORT_SPEF)]} {
+    # The final reports read the sign-off command's own extraction of the corner, since the
+    # layout tool's extraction put up to 9% more capacitance on long nets. Port budgets are
+    # measured again on the extracted wires, and the timing is plain, as sign-off's is.
+    read_spef -corner $::corners $::env(REPORT_SPEF)
+    read_constraints
+    hook views
+} elseif {[file exists $build_dir/$stage.slow.spef]} {
     # The final stage has parasitics for each corner. Its port budgets are measured again on
     # the extracted wires, and it is timed plainly, as sign-off times it (see final.tcl).
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         read_spef -corner $corner $build_dir/$stage.$corner.spef
     }
     read_constraints
@@ -24,6 +31,9 @@ if {[file exists $build_dir/$stage.slow.spef]} {
 check_stage $stage.$mode
 
 set report $build_dir/$stage.$mode.rpt
+if {[info exists ::env(REPORT_CORNER)]} {
+    set report $build_dir/$stage.$mode.$::env(REPORT_CORNER).rpt
+}
 set cells 0
 set flops 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -42,17 +52,21 @@ puts $out "scan flops $flops"
 puts $out "setup wns [format %.3f [sta::worst_slack -max]]"
 puts $out "setup tns [format %.3f [sta::total_negative_slack -max]]"
 puts $out "hold wns [format %.3f [sta::worst_slack -min]]"
-foreach corner {slow fast} {
+foreach corner $::corners {
     puts $out [format "corner %s: setup %.3f, hold %.3f" $corner \
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
-# worst slack by group, setup at slow and hold at fast
+# worst slack by group, setup at slow and hold at fast, or both at the one corner loaded
 # Each endpoint counts with its worst path in each path group. Recovery and removal go under
 # their clock's resets, paths bounded by set_max_delay under bounds, and paths that start at an
 # input or end at an output under that clock's inputs or outputs.
+set sides {max slow min fast}
+if {[llength $::corners] == 1} {
+    set sides [list max $::corners min $::corners]
+}
 set worst {}
-foreach {side corner} {max slow min fast} {
+foreach {side corner} $sides {
     foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
             -endpoint_path_count 1] {
         set role [$end check_role]
@@ -80,7 +94,7 @@ foreach {side corner} {max slow min fast} {
     }
 }
 puts $out ""
-puts $out [format "%-20s %10s %10s" group "setup slow" "hold fast"]
+puts $out [format "%-20s %10s %10s" group "setup [lindex $sides 1]" "hold [lindex $sides 3]"]
 foreach group [lsort [dict keys $worst]] {
     set row [list $group]
     foreach side {max min} {

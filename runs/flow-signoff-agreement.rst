@@ -148,11 +148,57 @@ hold at the tile, and +0.445 ns and +0.073 ns at the top (before 0.163 and 0.060
 -0.006). Its setup figure at the top is the free scan enable's path into ``u_tile1`` timed at
 the functional period, which is a path of that mode alone.
 
+Release 1.1: one corner a session, on sign-off's extraction
+------------------------------------------------------------
+
+On the layouts of release 1.1 (runs wfg_tile-10 and arauca_wfg-08) the reports above still read
+the top's functional outputs 2.3% of the period low (1.873 ns against 2.042 ns on
+``u_sync.delay[2][47]`` to ``scan_out[4]``), over the 2% that the flow must keep to. Loading one
+corner a session alone, as sign-off does, moved that figure by less than 0.01 ns, so the reference
+register was not the cause there. The path's last buffer drives a long net to the north edge,
+whose capacitance the layout tool's extraction reads 8.5% above sign-off's (0.130 against 0.120
+pF at the slow corner). The final reports now run one session for each mode and corner
+(``build/LEVEL/final.MODE.CORNER.rpt``, joined into ``final.MODE.rpt``) and read the sign-off
+command's own extraction of that corner, which its parasitics check writes for the views
+already. The final stage's own extraction stays for ``final.rpt`` and the hand-off.
+
+Against the whole sign-off runs of both levels, by the kinds of check that sign-off reports
+(flow minus sign-off, in % of the period):
+
+========== ====== ============== ======= ======= ==========
+level      mode   check          flow    signoff diff (%)
+========== ====== ============== ======= ======= ==========
+wfg_tile   func   setup, slow    1.352   1.352   -0.00
+wfg_tile   func   recovery       0.793   0.794   -0.01
+wfg_tile   func   output setup   2.064   2.154   -1.23
+wfg_tile   func   hold, fast     0.083   0.083   +0.00
+wfg_tile   func   removal        0.094   0.094   -0.00
+wfg_tile   func   output hold    0.122   0.143   -0.30
+wfg_tile   shift  setup, slow    28.070  28.070  +0.00
+wfg_tile   shift  output setup   27.809  27.899  -0.22
+wfg_tile   shift  hold, fast     0.083   0.083   +0.00
+arauca_wfg func   setup, slow    0.992   0.993   -0.02
+arauca_wfg func   recovery       2.293   2.294   -0.01
+arauca_wfg func   output setup   1.932   2.042   -1.52
+arauca_wfg func   hold, fast     0.067   0.067   -0.00
+arauca_wfg func   removal        0.277   0.277   +0.01
+arauca_wfg func   output hold    0.110   0.144   -0.47
+arauca_wfg shift  setup, slow    26.558  26.557  +0.00
+arauca_wfg shift  recovery       33.587  33.587  +0.00
+arauca_wfg shift  output setup   27.026  27.180  -0.38
+arauca_wfg shift  hold, fast     0.067   0.067   -0.00
+========== ====== ============== ======= ======= ==========
+
+The flow's figures are the worst of its groups that sign-off's check covers: setup over the
+clocks, their inputs and the bounds, recovery and removal over the resets, and the output checks
+over the outputs. Every group agrees within 1.6% of the period, and the register paths within
+0.02%. The outputs keep a difference of up to 1.5%, which this run did not trace further. The
+percentages of shift mode are of its 40 ns period.
+
 Not run
 -------
 
-The whole sign-off was not run again, only its timing group on both levels. The GDS was not
-streamed again, and the views of the tile were rebuilt by make from the unchanged DEF and came
-out identical. One session for each corner was not tried in the flow, since it needs report
-targets by corner, and the earlier stages' reports (placement, clock tree, routes) still read
-with the aim, as they did.
+For release 1.0's layouts, the whole sign-off was not run again, only its timing group on both
+levels, and the GDS was not streamed again. The earlier stages' reports (placement, clock tree,
+routes) still read with the aim, as they did. For release 1.1 the comparison is with the whole
+sign-off runs of both levels on the same layouts.
