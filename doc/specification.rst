@@ -38,17 +38,17 @@ Commands
 
 A command acts in the cycle whose local time equals the time field of its word, in every instance.
 
-========  ======  ==============================================================================
-code      name    action at local time T
-========  ======  ==============================================================================
-0         NOP     none
-1         ARM     NCO load as for NCO_LOAD, LFSR seeded, sequence armed for the start time in
-                  ``START_TIME``; a sequence that runs stops at T first
-2         HALT    no further pulse starts; a pulse in progress at T is completed
-3         ABORT   the sequence stops at T and a pulse in progress is cut
+========  ========  ==============================================================================
+code      name      action at local time T
+========  ========  ==============================================================================
+0         NOP       none
+1         ARM       NCO load as for NCO_LOAD, LFSR seeded, sequence armed for the start time in
+                    ``START_TIME``; a sequence that runs stops at T first
+2         HALT      no further pulse starts; a pulse in progress at T is completed
+3         ABORT     the sequence stops at T and a pulse in progress is cut
 4         NCO_LOAD  all four NCO accumulators cleared and loaded with the shadowed frequency words
-5 to 15   --      reserved, ignored
-========  ======  ==============================================================================
+5 to 15   --        reserved, ignored
+========  ========  ==============================================================================
 
 While the core is in reset, commands are ignored. All instances share ``rst_core_n``. Every instance acts
 on a command whose word stands at instance 0's port in the cycle in which ``rst_core_n`` rises, or later,
@@ -90,19 +90,19 @@ for every element, every tile and every instance. The cycle of local time t is t
 match when t is the first of the element's slots at or after the pulse's start time, so L is the latency
 from the start-time match to each element's first sample (limit 22).
 
-============================  ======  ================================================
-stage                         cycles  work
-============================  ======  ================================================
-match                         1       pulse membership, offset in pulse, baud and code
-envelope                      2       ramp product (two stages), NCO and code registered
-feeder                        1       broadcast values at the tiles' edge
-tile input                    1       port registers
-phase                         1       carrier + steering + code, quadrant fold
+============================  =========  ================================================
+stage                         cycles     work
+============================  =========  ================================================
+match                         1          pulse membership, offset in pulse, baud and code
+envelope                      2          ramp product (two stages), NCO and code registered
+feeder                        1          broadcast values at the tiles' edge
+tile input                    1          port registers
+phase                         1          carrier + steering + code, quadrant fold
 CORDIC                        ceil(N/2)  two iterations a stage, round and saturate
-complex multiply              3       partial products, product sums, real and imaginary sums
-round                         1       round half away from zero, saturate
-tile output                   1       port registers
-============================  ======  ================================================
+complex multiply              3          partial products, product sums, real and imaginary sums
+round                         1          round half away from zero, saturate
+tile output                   1          port registers
+============================  =========  ================================================
 
 ``smpN_valid`` is 1 for the sample of time t when the sequence runs at t. ``smpN_tag`` is t mod 16.
 ``smpN_i`` and ``smpN_q`` are zero whenever ``smpN_valid`` is 0 and between pulses. ``smpN_tag`` is only
@@ -292,7 +292,7 @@ events.
 
 The corrected output is saturated, so the learner also needs amplitude headroom: with a full-scale envelope
 and a loopback gain below 1, the coefficient that the update seeks (1/g) drives the output into saturation
-and keeps climbing to the rail. Learn with ``ENV_LEVEL`` at most |g| times its full-scale value.
+and keeps climbing to the rail. Learn with ``ENV_LEVEL`` at most ``|g|`` times its full-scale value.
 
 Capture
 ~~~~~~~

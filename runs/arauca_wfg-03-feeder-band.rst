@@ -1,5 +1,5 @@
 arauca_wfg-03: Metal5 over the tiles, wider gaps and feeder band, sync registers at the centre
-============================================================================================
+==============================================================================================
 
 Run arauca_wfg-02 overflowed the global route by 806 tracks, most of them on Metal3 in the
 feeder band. We changed the floorplan in the following steps and judged each by a global

@@ -1,5 +1,5 @@
 arauca_wfg-07: horizontal tracks in the bands, hold margins and cell growth
-==========================================================================
+===========================================================================
 
 Run arauca_wfg-06 signed off with its global route 21 tracks over after the clock tree and 20
 over on the repaired placement, and with 27,535 cells placed for 14,665 cells of logic. This
