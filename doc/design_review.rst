@@ -63,14 +63,14 @@ or run exists only in the test plan so far.
      - The top band did not close once SRAM halos were counted, and the outline was 2.48:1.
      - high
      - Halos counted in the band heights, outline solved at exactly 2.5:1.
-     - floorplan check in CI (outline 2.5000:1); runs arauca_wfg-03 to -07: overflow fell from 806 to 3
-       tracks after the tree and 4 before it (run signoff-01), at SRAM corners, with a clean detailed route
+     - floorplan check in CI (outline 2.5000:1); runs arauca_wfg-03 to -08: overflow fell from 806 to 4
+       tracks after the tree and 1 before it (run signoff-03), with a clean detailed route
    * - DR-9
      - Metal1 and Metal5 both run horizontally, so a Metal5-only tile grid reached only the rails beneath it.
      - high
      - Vertical Metal4 straps between the Metal1 rails and the Metal5 pin straps.
      - grid and IR checks of the sign-off runs, each level fed where the level above crosses its pins:
-       tile 0.091%, top 0.091% (run signoff-01)
+       tile 0.087%, top 0.099% at the slow corner (run signoff-03)
    * - DR-10
      - About 850 wires had to cross the south SRAM row through gaps of 466 to 667 tracks.
      - high
@@ -78,7 +78,8 @@ or run exists only in the test plan so far.
        through the gaps, soft blockages over them.
      - top global route, runs arauca_wfg-03 to -07, with ``doc/images/arauca_wfg_congestion.png``: 2 um
        Metal5 row straps and a 5% Metal5 reserve took the feeder band's overflow from 21 tracks to none;
-       3 to 4 tracks remain at SRAM corners (run signoff-01)
+       pin edges on the router's gcell edges took it off the blocks' corners, and 1 to 4 tracks remain at
+       the east gap's corners and in the south row's pin halo (runs arauca_wfg-08 and signoff-03)
    * - DR-11
      - 2,333 scan flops already filled 60% of the planned tile cell area.
      - medium

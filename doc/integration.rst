@@ -3,13 +3,15 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run signoff-02 (``make signoff`` from an empty build folder at release 1.0, recorded in
+in :doc:`plan`. Figures come from run signoff-03 (``make signoff`` from an empty build folder at release 1.1, recorded in
 ``runs/``) unless another run is named.
 
 Outline and pins
 ----------------
 
-The instance is 2,872.80 x 1,149.12 um (2.5:1, long side east-west). Its origin is the south-west corner.
+The instance is 2,749.95 x 1,099.98 um (2.5:1, long side east-west). Its origin is the south-west corner.
+The outline and every pin offset changed at release 1.1, when the tiles were sized to 58% utilization and
+the bands above them were lowered: a floorplan made for release 1.0 must be redone.
 Every signal pin is a 0.2 x 1.0 um rectangle on the die's edge: Metal4 on the north and south edges,
 Metal3 on the east and west edges. Offsets below are pin centres, along x from the west edge or along y
 from the south edge, and the pins of a bus stand in order from bit 0 at the lower offset.
@@ -17,20 +19,20 @@ from the south edge, and the pins of a bus stand in order from bit 0 at the lowe
 =================================  =====  =======  ===============================================
 pins                               edge   layer    offsets (um)
 =================================  =====  =======  ===============================================
-rst_apb_n, clk_apb                 north  Metal4   1,339.20, 1,340.16
-apb_addr[15:0]                     north  Metal4   1,341.12 to 1,357.44
-apb_sel, apb_enable, apb_write     north  Metal4   1,358.88 to 1,360.80
-apb_wdata[31:0]                    north  Metal4   1,361.76 to 1,395.84
-apb_rdata[31:0]                    north  Metal4   1,396.80 to 1,430.88
-apb_ready, apb_slverr, rst_core_n  north  Metal4   1,431.84 to 1,433.76
-clk_core                           north  Metal4   1,436.64
-lb_valid, lb_i[15:0], lb_q[15:0]   north  Metal4   1,439.52 to 1,495.20
-pos_strap[1:0]                     north  Metal4   1,497.12, 1,498.56
-scan_en, scan_mode                 north  Metal4   1,500.48, 1,502.40
-scan_in[8:0], scan_out[8:0]        north  Metal4   1,503.84 to 1,533.60
-smpN_valid, smpN_tag[3:0],         south  Metal4   250.08 to 792.00 for N = 0, and 610.08 um
+rst_apb_n, clk_apb                 north  Metal4   1,277.28, 1,278.24
+apb_addr[15:0]                     north  Metal4   1,279.20 to 1,295.52
+apb_sel, apb_enable, apb_write     north  Metal4   1,296.96 to 1,298.88
+apb_wdata[31:0]                    north  Metal4   1,300.32 to 1,333.92
+apb_rdata[31:0]                    north  Metal4   1,335.36 to 1,369.44
+apb_ready, apb_slverr, rst_core_n  north  Metal4   1,370.40 to 1,372.32
+clk_core                           north  Metal4   1,375.20
+lb_valid, lb_i[15:0], lb_q[15:0]   north  Metal4   1,378.08 to 1,434.24
+pos_strap[1:0]                     north  Metal4   1,436.16, 1,438.08
+scan_en, scan_mode                 north  Metal4   1,439.52, 1,441.44
+scan_in[8:0], scan_out[8:0]        north  Metal4   1,443.36 to 1,473.12
+smpN_valid, smpN_tag[3:0],         south  Metal4   208.32 to 740.64 for N = 0, and 600.48 um
 smpN_i[15:0], smpN_q[15:0]                         further east for each next N (above tile N)
-sync_in_strobe, sync_in_cmd[3:0],  west   Metal3   854.28 to 968.10
+sync_in_strobe, sync_in_cmd[3:0],  west   Metal3   838.32 to 931.14
 sync_in_time[47:0]
 sync_out_* (same bits)             east   Metal3   the same offsets as sync_in_*
 =================================  =====  =======  ===============================================
@@ -58,14 +60,14 @@ for one, so the skew that a pair tolerates is the allowance plus the smaller sla
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     3.126             1.129            1.629 ns
-typical  4.454             0.520            1.020 ns
-fast     5.225             0.163            0.663 ns
+slow     3.309             1.219            1.719 ns
+typical  4.528             0.570            1.070 ns
+fast     5.234             0.181            0.681 ns
 =======  ================  ===============  =============================
 
-All 53 bits meet at every corner. The worst setup path is ``sync_out_time[17]`` to ``sync_in_time[17]``
-and the worst hold path ``sync_out_time[23]`` to ``sync_in_time[23]``. The margin left at the 0.5 ns
-allowance is 0.163 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
+All 53 bits meet at every corner. The worst setup path is ``sync_out_time[1]`` to ``sync_in_time[1]``
+and the worst hold path ``sync_out_time[23]`` to ``sync_in_time[23]`` (``sync_out_cmd[3]`` at the slow
+corner). The margin left at the 0.5 ns allowance is 0.181 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
 the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
 limit. The check fails on both.
 
@@ -81,12 +83,12 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.566 ns   0.988 ns    0.663 ns
+clk_core    1.659 ns   1.042 ns    0.693 ns
 ==========  =========  ==========  =========
 
 Inside the instance, flat through the tiles at the slow corner, the 7,637 ``clk_core`` registers see
-1.512 to 1.706 ns, a skew of 0.194 ns, against the specification's 4.6 ns and 0.7 ns. The seven SRAMs'
-clock pins see 1.460 to 1.506 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
+1.645 to 1.926 ns, a skew of 0.281 ns, against the specification's 4.6 ns and 0.7 ns. The seven SRAMs'
+clock pins see 1.512 to 1.578 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
 crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
 
 Resets
@@ -125,24 +127,25 @@ TopMetal2 lines wider than 5 um that run side by side for over 50 um must be 5 u
 TM2.bR), in the chip's straps and rings over the instance too. These straps are 40 um apart. A VDD strap
 carries about 7 mA, well below TopMetal2's current limit of 16 mA per um of width.
 
-The static drop of each level is computed with ideal supplies at its feed points alone, at the typical
+The static drop of each level is computed with ideal supplies at its feed points alone, at the slow
 corner with the functional workload. The specification's 3% per rail is split into 1.5% for each level,
-since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (316 for
-VDD and 352 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
-which differ between tile positions, so it is analysed at ``u_tile0``, which has the fewest (66 for VDD
-and 60 for VSS). ``make power-sources`` writes both lists from the top's routed DEF into files that the
+since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (301 for
+VDD and 308 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
+which differ between tile positions, so it is analysed at ``u_tile0``, which has the fewest (55 for VDD
+and 72 for VSS). ``make power-sources`` writes both lists from the top's routed DEF into files that the
 sign-off configurations include.
 
-=====  =====================================
-level  worst static drop, run signoff-02
-=====  =====================================
-top    0.091% (1.09 mV)
-tile   0.091% (1.10 mV)
-=====  =====================================
+=====  ========================================  ====================================
+level  worst static drop, slow, run signoff-03    release 1.0, typical, run signoff-02
+=====  ========================================  ====================================
+top    0.099% (1.07 mV)                          0.091% (1.09 mV)
+tile   0.087% (0.94 mV)                          0.091% (1.10 mV)
+=====  ========================================  ====================================
 
-The drop in the chip's own TopMetal2 grid and pads is not included, and neither the slow corner nor
-dynamic drop was analysed. The instance draws 89.0 mW at the functional workload (typical corner, four
-tiles at 18.4 mW each included), from one supply of 1.2 V.
+The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
+The instance draws 74.4 mW at the functional workload at the slow corner (four tiles at 15.5 mW each
+included), from one supply of 1.08 V there and 1.2 V nominal. Release 1.0 drew 89.0 mW at the typical
+corner.
 
 Scan
 ----
@@ -165,7 +168,7 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-02: 0 bits wrong in every chain). Capture
+pattern through every chain of the routed netlist (run signoff-03: 0 bits wrong in every chain). Capture
 is not a timed mode of the hand-off.
 
 Fill
@@ -249,7 +252,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run signoff-02: 0.951 ns of setup at slow and 0.071 ns of hold at fast).
+(functional mode, run signoff-03: 0.993 ns of setup at slow and 0.067 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

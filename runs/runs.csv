@@ -33,4 +33,6 @@ signoff-02,arauca_wfg,signoff,0.951,0.000,0.071,3,0,25280,426792,-,signoff-02.rs
 flow-signoff-agreement,wfg_tile,final,0.705,0.000,0.078,-,-,-,-,-,flow-signoff-agreement.rst
 flow-signoff-agreement,arauca_wfg,final,0.925,0.000,0.073,-,-,-,-,-,flow-signoff-agreement.rst
 wfg_tile-10,wfg_tile,signoff,0.794,0.000,0.083,1,0,12965,186257,58.1,wfg_tile-10-utilization.rst
-arauca_wfg-08,arauca_wfg,final,0.981,0.000,0.068,1,0,-,-,-,arauca_wfg-08-outline.rst
+arauca_wfg-08,arauca_wfg,signoff,0.993,0.000,0.067,4,0,25783,424981,-,arauca_wfg-08-outline.rst
+signoff-03,wfg_tile,signoff,0.794,0.000,0.083,1,0,12978,186257,58.1,signoff-03.rst
+signoff-03,arauca_wfg,signoff,0.993,0.000,0.067,4,0,25783,424981,-,signoff-03.rst
