@@ -5,7 +5,10 @@ source flow/common.tcl
 read_stage stitch
 estimate_parasitics -placement
 
-buffer_ports
+# Both flags, so that every port gets its buffer. Without them the ports whose outside the
+# constraints describe are left out, and a tile input then reached its flop directly wherever
+# hold repair had put no buffer on it.
+buffer_ports -inputs -outputs
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
