@@ -108,6 +108,7 @@ $(eval $(call stage_rules,floorplan,flow/%/floorplan.tcl,build/%/synth.v))
 $(eval $(call stage_rules,scan,flow/scan_swap.tcl,build/%/floorplan.odb))
 $(eval $(call stage_rules,grid,flow/%/grid.tcl,build/%/scan.odb))
 $(eval $(call stage_rules,place,flow/place.tcl,build/%/grid.odb))
+build/%/place.stamp: private stamp_extra = flow/spares.tcl
 $(eval $(call stage_rules,stitch,flow/scan_stitch.tcl,build/%/place.odb))
 $(eval $(call stage_rules,resize,flow/resize.tcl,build/%/stitch.odb))
 $(eval $(call stage_rules,cts,flow/cts.tcl,build/%/resize.odb))

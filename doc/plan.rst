@@ -62,9 +62,10 @@ Tile floorplan
 
 The tile's core is sized from its measured cell area. The floorplan script takes the synthesized cell
 area, adds the growth of the scan flop swap, adds the 10.3% that the clock tree and repair brought at
-release 1.0, and divides by the utilization target of 58%. At 18 iterations synthesis gives 151,834 um2 of
-cells, so the core is 564.96 x 567.00 um (150 rows) and the die 580.32 x 582.12 um. The routed tile holds
-12,965 cells in 186,257 um2, 58.1% of its rows (run wfg_tile-10). Global placement aims at a density of
+release 1.0, adds the spare cells (see Spare cells), which no repair grows, and divides by the utilization
+target of 58%. At 18 iterations synthesis gives 151,834 um2 of cells, so the core is 569.76 x 570.78 um
+(151 rows) and the die 585.12 x 585.90 um. The routed tile holds 189,066 um2 of cells, spares included,
+58.1% of its rows (run wfg_tile-11). Release 1.1, without spares, had a core of 564.96 x 567.00 um. Global placement aims at a density of
 0.56, the cells' share of the core at placement with a small allowance, so that they fill the core
 evenly. At 0.65 the placer left a hole about 100 um across west of the centre.
 
@@ -85,8 +86,8 @@ global router's gcells (7.2 um from the die's origin), so the band heights are r
 ================  ==========  ======================================================================
 band              height      contents
 ================  ==========  ======================================================================
-output strip      15.12 um    port buffers of the four sample streams
-tiles             582.12 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
+output strip      11.34 um    port buffers of the four sample streams, spare clusters
+tiles             585.90 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
 feeder band       93.60 um    the south row's 40 um halo and 50 um of rows: SRAM output registers,
                               the south row's arbiters, write formatting and read-back, the feeder
 south SRAM row    118.78 um   ``u_coef_ram0``, ``u_steer_ram``, ``u_coef_ram1``, pins facing south
@@ -97,9 +98,10 @@ north SRAM row    118.78 um   ``u_desc_ram``, ``u_code_ram``, a 200 um pin corri
 north margin      1.64 um     up to the core's edge, which is 7.56 um inside the die
 ================  ==========  ======================================================================
 
-The stack adds up to 1,099.98 um with the core margins, so the die is 2,749.95 x 1,099.98 um (run
-arauca_wfg-08). The four tiles and their channels take 2,382 um of that width, centred, with about 184 um
-of rows at each end. Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
+The stack adds up to 1,099.98 um with the core margins, so the die is 2,749.95 x 1,099.98 um (runs
+arauca_wfg-08 and arauca_wfg-09). The four tiles and their channels take 2,401 um of that width, centred,
+with about 174 um of rows at each end. The tile's pin edge lies on a gcell edge, so the taller tile of
+release 1.2 took the output strip from 15.12 um to 11.34 um and left the die as it was. Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
 for a die of 2,872.80 x 1,149.12 um. The strip holds only port buffers, and nothing is placed or reached
 north of the north row, so both went. The control band is then as low as the north row allows, since its
 west group and half the corridor need 1,369 um from the die's centre. Its logic fills about three quarters
@@ -132,3 +134,67 @@ Flops are swapped for scan flops after the floorplan and stitched by location af
 tile has two chains (556 and 557 flops). At the top, chains 0 to 7 each carry one tile chain and an eighth
 of the top's ``clk_core`` flops, and chain 8 carries the 94 ``clk_apb`` flops, so the longest chain has 956
 flops. No chain ends on the first stage of a synchronizer.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found late can be mended in the metal layers alone. They
+stand in clusters of one mix, which covers the usual fixes:
+
+=====================  =====  ================================================================
+cell                   count  use
+=====================  =====  ================================================================
+``sg13g2_inv_2``       2      inversions, small repeaters
+``sg13g2_buf_2``       2      repeaters, delay on a hold path
+``sg13g2_nand2_1``     2      gating, added terms
+``sg13g2_nor2_1``      2      gating, added terms
+``sg13g2_a21o_1``      1      AND-OR, a qualified term on an existing condition
+``sg13g2_o21ai_1``     1      OR-AND with inverted output, the kit's only OR-AND
+``sg13g2_mux2_1``      1      a select or a bypass
+``sg13g2_xor2_1``      1      a polarity or a compare
+``sg13g2_sdfrbp_1``    1      a scan flop with reset, for an added register or pipeline stage
+``sg13g2_tielo``       1      ties every input low
+``sg13g2_tiehi``       1      ties the flop's reset high
+=====================  =====  ================================================================
+
+A cluster is 15 cells and 199.6 um2, in three rows 26.4 um wide. Its cells are named ``spare_NN_KIND``
+(``spare_07_nand21`` is the second NAND of cluster 7), and its tie nets ``spare_NN_low`` and
+``spare_NN_high``. Every output is left open. The flop's data, scan data and scan enable are tied low and
+its reset high, so it loads 0 at every edge.
+
+The clusters are placed and fixed on a grid before global placement, and the logic is placed around them.
+The gates, the tie cells and the tie nets are marked dont_touch, so repair, resizing and buffer removal
+leave them alone, and scan stitching skips them by name. The spare flops are clocked by ``clk_core``.
+The tree builder then balances them with the logic, and a fix that takes one in needs no change to the
+clock tree. They are not marked dont_touch, because the tree builder stops on a dont_touch sink, and no
+repair reaches them since nothing reads them. A fix in the ``clk_apb`` domain must move a spare flop's
+clock pin to a ``clk_apb`` net.
+
+The amount follows each level's logic. We aim at about 1.5% of the cell area, doubled where a fix is
+likeliest, and set the grid's pitch from that:
+
+=========  ==================  ====================================  ===========  ================
+level      cells at scan size  clusters                              spare area   share
+=========  ==================  ====================================  ===========  ================
+tile       167,989 um2         16, a 4 x 4 grid (142 x 143 um)       3,193 um2    1.9%, 1.7% routed
+top        319,033 um2         36: 16 in the control band, 5 round   7,185 um2    2.3%, 2.0% routed
+                               the north SRAM row, 8 in the feeder
+                               band, 7 in the output strip
+=========  ==================  ====================================  ===========  ================
+
+At the top the grid's pitch is about 340 x 155 um, halved in x above the south SRAM row, where the
+sequencer, the learner, the registers and the APB bridge stand. A grid point whose cluster would cover a
+macro, a halo or a blockage moves to the nearest free place within half a pitch, or is dropped. The
+output strip holds only port buffers and gets its own row of two-row clusters below the tiles.
+
+``make check-spares`` holds both routed levels to this: the planned count, one mix a cluster, every input
+tied within its cluster, every output open, and the largest distance from a logic cell to the nearest
+spare of each kind, centre to centre along x and y. The clock tree's own buffers are left out, since no
+fix takes a spare into the tree.
+
+=========  ===================================  =======
+level      largest distance, over the kinds     bound
+=========  ===================================  =======
+tile       144 to 150 um                        160 um
+top        208 to 216 um                        240 um
+=========  ===================================  =======

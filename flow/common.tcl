@@ -27,6 +27,11 @@ proc read_views {} {
     }
 }
 
+# Spare cells go by the prefix of their names (spare_prefix in the settings).
+proc is_spare {inst} {
+    expr {[info exists ::spare_prefix] && [string match "${::spare_prefix}*" [$inst getName]]}
+}
+
 # Steps of the layout tool's own go in its hooks, by event.
 proc hook {event} {
     if {[info exists ::env(HOOKS)] && [file exists $::env(HOOKS)/$event.tcl]} {

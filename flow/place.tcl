@@ -13,6 +13,11 @@ if {[info exists place_by_route_adjustments] && $place_by_route_adjustments} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+# spare cells, fixed on their grid before the logic is placed
+if {[info exists spare_mix]} {
+    source flow/spares.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 write_stage place

@@ -81,7 +81,7 @@ proc settle_tail {order} {
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![is_spare $inst]} {
         lappend flops [list [lindex [centre $inst] 0] $inst]
     }
 }

@@ -34,15 +34,26 @@ def read_settings(path):
 
 
 def read_lef_sizes(paths):
-    """Size and class of each macro and site in the LEF files, in microns."""
+    """Size, class and signal pins with their directions of each macro and site in the LEF
+    files, in microns."""
     masters = {}
     for path in paths:
         name = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:
                 name = words[1]
-                masters[name] = {"class": "SITE" if words[0] == "SITE" else None, "size": (0.0, 0.0)}
+                masters[name] = {"class": "SITE" if words[0] == "SITE" else None, "size": (0.0, 0.0), "pins": {}}
+            elif name and words[:1] == ["PIN"] and len(words) == 2:
+                pin = words[1]
+                masters[name]["pins"][pin] = None
+            elif name and pin and words[:1] == ["DIRECTION"]:
+                masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                masters[name]["pins"].pop(pin, None)
+            elif name and pin and words[:2] == ["END", pin]:
+                pin = None
             elif name and words[:1] == ["CLASS"] and masters[name]["class"] != "SITE":
                 masters[name]["class"] = words[1]
             elif name and words[:1] == ["SIZE"]:
@@ -399,7 +410,9 @@ class Checker:
 
     def scan(self):
         masters = set(self.words("scan_swap")[1::2])
-        flops = {n for n, e in self.design.components.items() if e["master"] in masters}
+        spare = self.value_word("spare_prefix", None)
+        flops = {n for n, e in self.design.components.items()
+                 if e["master"] in masters and not (spare and n.startswith(spare))}
         pin_nets = {}
         for net, members in self.design.nets.items():
             for member in members:
@@ -467,7 +480,88 @@ class Checker:
             lengths = [len(c) for c in chains[:balanced]]
             self.expect(max(lengths) - min(lengths) <= 1 + 0.02 * max(lengths), f"scan: chain lengths {lengths}")
 
-    def run(self):
+    def spares(self):
+        """Spare clusters: the planned count, one mix each, fixed, every input tied in its own
+        cluster, every output open, and the reach from any logic cell to the nearest spare of each kind."""
+        prefix = self.value_word("spare_prefix", None)
+        mix = self.words("spare_mix")
+        self.expect(bool(prefix and mix), "spares: a prefix and a mix in the settings")
+        if not (prefix and mix):
+            return
+        expected_mix = {}
+        for master, count in zip(mix[0::2], mix[1::2]):
+            expected_mix[master] = expected_mix.get(master, 0) + int(count)
+        for tie in ("sg13g2_tielo", "sg13g2_tiehi"):
+            expected_mix[tie] = expected_mix.get(tie, 0) + 1
+        clusters = {}
+        for name, entry in self.design.components.items():
+            match = re.match(re.escape(prefix) + r"(\d+)_", name)
+            if name.startswith(prefix):
+                clusters.setdefault(match.group(1) if match else name, []).append(name)
+        grid = [int(v) for v in self.words("spare_grid")]
+        planned = grid[0] * grid[1] if grid else int(self.value("spare_clusters", 0))
+        self.expect(len(clusters) == planned, f"spares: {len(clusters)} clusters, {planned} planned")
+
+        pin_nets = {}
+        for net, members in self.design.nets.items():
+            for member in members:
+                pin_nets[member] = net
+        wrong = []
+        for tag, names in sorted(clusters.items()):
+            found = {}
+            for name in names:
+                entry = self.design.components[name]
+                found[entry["master"]] = found.get(entry["master"], 0) + 1
+                if entry["status"] != "FIXED":
+                    wrong.append(f"{name} is {entry['status'] or 'unplaced'}")
+            if found != expected_mix:
+                wrong.append(f"cluster {tag} holds {found}")
+            ties = {f"{prefix}{tag}_low", f"{prefix}{tag}_high"}
+            for tie in ties:
+                outside = [i for i, _ in self.design.nets.get(tie, []) if i not in names]
+                if tie not in self.design.nets or outside:
+                    wrong.append(f"tie net {tie} {'reaches ' + outside[0] if outside else 'is missing'}")
+            for name in names:
+                master = self.design.components[name]["master"]
+                for pin, direction in self.masters.get(master, {}).get("pins", {}).items():
+                    net = pin_nets.get((name, pin))
+                    if master.startswith("sg13g2_tie") or (direction == "INPUT" and pin == "CLK"):
+                        tied = net is not None
+                    elif direction == "INPUT":
+                        tied = net in ties
+                    else:
+                        tied = net is None
+                    if not tied:
+                        wrong.append(f"{name}/{pin} on {net or 'no net'}")
+        self.expect(not wrong, "spares: one mix a cluster, fixed, inputs tied within the cluster, outputs open" +
+                    (f" ({len(wrong)} faults, such as {wrong[0]})" if wrong else ""))
+
+        # reach, from the centre of each logic cell to the centre of the nearest spare of a kind
+        # The clock tree's own buffers are left out, since no fix takes a spare into the tree.
+        def centre(entry):
+            width, height = self.masters.get(entry["master"], {}).get("size", (0.0, 0.0))
+            return entry["place"][0] + width / 2, entry["place"][1] + height / 2
+        kinds = {}
+        for names in clusters.values():
+            for name in names:
+                entry = self.design.components[name]
+                if entry["place"] and not entry["master"].startswith("sg13g2_tie"):
+                    kinds.setdefault(entry["master"], []).append(centre(entry))
+        logic = [(n, centre(e)) for n, e in self.design.components.items()
+                 if not n.startswith(prefix) and e["place"] and self.masters.get(e["master"], {}).get("class") == "CORE"
+                 and not re.match(r"sg13g2_(fill|decap|antenna)", e["master"]) and not re.match(r"clk(buf|load|inv)_", n)]
+        reach_max = float(self.value("spare_reach", 0))
+        for master, spots in sorted(kinds.items()):
+            reach, farthest = max((min(abs(x - sx) + abs(y - sy) for sx, sy in spots), name)
+                                  for name, (x, y) in logic) if logic else (0.0, "none")
+            self.expect(0 < reach <= reach_max,
+                        f"spares: every logic cell within {reach:.0f} um of a {master}, at most {reach_max:.0f} um"
+                        f" (farthest {farthest})")
+
+    def run(self, only=None):
+        if only:
+            getattr(self, only)()
+            return not self.failures
         self.outline()
         self.utilization()
         self.pins()
@@ -478,6 +572,7 @@ class Checker:
         self.keepouts()
         self.layers()
         self.scan()
+        self.spares()
         return not self.failures
 
 
@@ -488,13 +583,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--settings", help="settings file; default flow/LEVEL/settings.tcl")
     parser.add_argument("--limits", help="limits file; default signoff/LEVEL.limits.toml")
+    parser.add_argument("--only", choices=["spares"], help="one check alone, such as the spares on a routed DEF")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings or f"flow/{arguments.level}/settings.tcl")
     limits = tomllib.loads(Path(arguments.limits or f"signoff/{arguments.level}.limits.toml").read_text())
     design = Def(arguments.def_file)
     checker = Checker(arguments.level, design, settings, limits, read_lef_sizes(arguments.lef))
-    passed = checker.run()
+    passed = checker.run(arguments.only)
     print(f"{arguments.level}: floorplan check {'passed' if passed else 'FAILED'}, {len(checker.failures)} failures")
     return 0 if passed else 1
 

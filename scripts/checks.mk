@@ -5,6 +5,7 @@
 #   make check-clock-insertion     insertion delay and skew of clk_core at every flop, flat, at slow
 #   make check-floorplan-figures   tile utilization, channels between the tiles, outline of the top
 #   make check-topmetal2           TopMetal2 shapes and the rule TM2.bR in the GDS
+#   make check-spares              spare clusters of both levels, and the reach from any logic cell
 #   make check-views               the Liberty views against the routed level, at every port and corner
 #   make check-abutment            two abutted instances timed by the views alone, at every corner
 #   make check-antenna-strict      the stricter antenna deck on the top's GDS (scripts/antenna.mk)
@@ -72,9 +73,10 @@ endef
 
 .PHONY: checks checks-broken
 .PHONY: check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
+.PHONY: check-spares
 
-CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment \
-    check-antenna-strict
+CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-spares check-views \
+    check-abutment check-antenna-strict
 
 checks:
 	@failed=; for check in $(CHECKS); do \
@@ -125,6 +127,14 @@ check-floorplan-figures:
 	    $(if $(filter arauca_wfg,$(CHECK_LEVEL)),--top-def build/arauca_wfg/$(CHECK_STAGE).def) \
 	    || { echo "the check failed$(check_note)"; exit 1; }
 
+# spare cells
+# The clusters of each level at its stage, one mix each with every input tied and every output
+# open, and the largest distance from a logic cell to the nearest spare of each kind.
+check-spares:
+	@python3 scripts/check_floorplan.py wfg_tile build/wfg_tile/final.def --only spares --lef $(TECH_LEF) $(CELL_LEF)
+	$(if $(filter arauca_wfg,$(CHECK_LEVEL)),@python3 scripts/check_floorplan.py arauca_wfg build/arauca_wfg/$(CHECK_STAGE).def \
+	    --only spares --lef $(floorplan_lefs))
+
 # TopMetal2
 # TopMetal2 is left to the chip, so the GDS must hold none. The top's GDS holds the tiles'.
 check-topmetal2:
@@ -145,6 +155,10 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@sed 's/^\*C_UNIT .*/*C_UNIT 3 PF/' build/wfg_tile/final.spef > $(BROKEN_DIR)/heavy.spef
 	@$(call must_fail,$(MAKE) --no-print-directory check-flat-timing CHECK_LEVEL=wfg_tile FLAT_SESSIONS=func_slow \
 	    FLAT_DIR=$(BROKEN_DIR)/flat level_spef=$(BROKEN_DIR)/heavy.spef,flat-timing)
+
+	@# the placed tile with one input of a spare gate cut off its tie cell
+	@sed 's/( spare_03_nand21 B )//' build/wfg_tile/stitch.def > $(BROKEN_DIR)/loose_spare.def
+	@$(call must_fail,python3 scripts/check_floorplan.py wfg_tile $(BROKEN_DIR)/loose_spare.def --lef $(TECH_LEF) $(CELL_LEF),floorplan)
 
 	@# the placed top, whose clock reaches every flop without a tree
 	@$(call must_fail,$(MAKE) --no-print-directory check-clock-insertion CHECK_LEVEL=arauca_wfg CHECK_STAGE=$(BROKEN_TOP_STAGE) \

@@ -60,7 +60,9 @@ proc clock_domain {port} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {$master in $::scan_masters} {
-                lappend flops $inst
+                if {![is_spare $inst]} {
+                    lappend flops $inst
+                }
             } elseif {[regexp {^sg13g2_(slgcp|lgcp|buf|inv|clkbuf)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -216,7 +218,7 @@ proc stitch {chain elements} {
 set apb_flops [clock_domain $scan_apb_clock]
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters && $inst ni $apb_flops} {
+    if {[[$inst getMaster] getName] in $scan_masters && $inst ni $apb_flops && ![is_spare $inst]} {
         lappend core_flops $inst
     }
 }

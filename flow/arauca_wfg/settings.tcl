@@ -131,6 +131,35 @@ set top_strap_width 6.0
 set top_strap_pitch 100.0
 set top_strap_offset 25.0
 
+# spare cells
+# The tile's mix, on a grid of about 340 x 150 um over the rows that the floorplan leaves free,
+# at half the pitch in x above the south SRAM row, in the control band and round the north row,
+# where the sequencer, the learner, the registers and the APB bridge stand and a fix is
+# likeliest. A row of two-row clusters in the output strip serves the sample streams' port
+# buffers. Thirty-six clusters give 7,185 um2, 2.3% of the cells at scan size (the plan,
+# section Spare cells).
+set spare_prefix spare_
+set spare_mix {
+    sg13g2_inv_2 2
+    sg13g2_buf_2 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_a21o_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_sdfrbp_1 1
+}
+set spare_cluster_rows 3
+set spare_pitch {340.0 150.0}
+set spare_dense_band {u_steer_ram {}}
+set spare_below {u_tile0 u_tile3 2}
+set spare_clock clk_core
+set spare_clusters 36
+# largest distance, centre to centre and along x and y, from a placed logic cell to a spare of
+# each kind
+set spare_reach 240
+
 # global placement
 set place_density 0.60
 # The placer's own estimate of congestion takes the global route's layer adjustments below, so

@@ -21,7 +21,18 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + [$twin getWidth] * [$twin getHeight] / 1e6 - $area}]
     }
 }
-set core_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth) / $utilization}]
+# The spare cells take their own area, which no repair grows.
+set spare_area 0.0
+foreach {name count} $spare_mix {
+    set master [$db findMaster $name]
+    set spare_area [expr {$spare_area + $count * [$master getWidth] * [$master getHeight] / 1e6}]
+}
+foreach name {sg13g2_tielo sg13g2_tiehi} {
+    set master [$db findMaster $name]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set spare_area [expr {$spare_area * [lindex $spare_grid 0] * [lindex $spare_grid 1]}]
+set core_area [expr {(($cell_area + $scan_growth) * (1 + $repair_growth) + $spare_area) / $utilization}]
 
 # outline on the site and row grid
 foreach lib [$db getLibs] {
@@ -34,8 +45,8 @@ set core_height [expr {$row_height * round($core_area / $core_width / $row_heigh
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, scan %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $scan_growth $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, scan %.0f um2, spares %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $scan_growth $spare_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

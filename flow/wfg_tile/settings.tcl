@@ -56,6 +56,28 @@ set strap5_width 5.0
 set strap5_pitch 50.0
 set strap5_offset 15.0
 
+# spare cells
+# Each cluster holds the cells that the usual metal fixes need, with its own tie cells. Sixteen
+# clusters on a 4 x 4 grid give 3,194 um2, 1.7% of the routed cells, and leave no cell more than
+# about 140 um from a spare of each kind (the plan, section Spare cells).
+set spare_prefix spare_
+set spare_mix {
+    sg13g2_inv_2 2
+    sg13g2_buf_2 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_a21o_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_sdfrbp_1 1
+}
+set spare_cluster_rows 3
+set spare_grid {4 4}
+set spare_clock clk_core
+# largest distance, centre to centre and along x and y, from a logic cell to a spare of each kind
+set spare_reach 160
+
 # global placement
 # The target density is the cells' share of the core at placement (52%) with a small allowance.
 # At 0.65 the placer spread the first, clustered placement outward from a point west of the
