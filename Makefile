@@ -11,6 +11,7 @@
 #   make wfg_tile-views       LEF abstract and Liberty at each corner in build/LEVEL/views
 #   make wfg_tile-signoff     the sign-off command on the level's GDS
 #   make wfg_tile-image       picture of the routed level in doc/images
+#   make wfg_tile-eco         metal-only ECO round on the routed level (flow/eco.mk)
 #
 # Each stage writes build/LEVEL/STAGE.odb, .def and .v. A stage runs again only when the content
 # of one of its inputs has changed, as recorded in its .stamp file.
@@ -73,9 +74,10 @@ export TYP_LIBS = $(CELL_TYP) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(mac
 # A stamp holds the hashes of every file that its stage reads: its prerequisites, the level's
 # scripts, the layout tool's hooks, and the LEF and Liberty of the cells, SRAMs and blocks. It
 # is rewritten only when one of them changes, so that make sees a stage's inputs as new only
-# when their content is.
+# when their content is. The hooks of the views and of the ECO round are read by those alone.
+stage_hooks = $(filter-out $(HOOKS)/views.tcl $(HOOKS)/eco_%.tcl,$(wildcard $(HOOKS)/*))
 stamp_reads = $(sort $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) \
-    $(filter-out $(HOOKS)/views.tcl,$(wildcard $(HOOKS)/*)) $(wildcard flow/$*/*.tcl) $(stamp_extra))
+    $(stage_hooks) $(wildcard flow/$*/*.tcl) $(stamp_extra))
 
 define stamp
 @mkdir -p $(@D)
@@ -227,6 +229,9 @@ clean-%:
 	rm -rf build/$*
 
 include flow/arauca_wfg/level.mk
+
+# metal-only ECO rounds on the routed levels
+include flow/eco.mk
 
 # project checks outside the sign-off command
 include tests/xreset/xreset.mk

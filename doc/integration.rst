@@ -171,6 +171,23 @@ may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_
 pattern through every chain of the routed netlist (run signoff-03: 0 bits wrong in every chain). Capture
 is not a timed mode of the hand-off.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Each tile holds 16 clusters of spare cells on a 4 x 4 grid, and the top 36 more: 16 in the control band,
+5 round the north SRAM row, 8 in the feeder band and 7 in the output strip under the tiles. A cluster has
+two inverters, two buffers, two NAND2, two NOR2, an AND-OR (``sg13g2_a21o_1``), an OR-AND-invert
+(``sg13g2_o21ai_1``), a 2:1 mux, an XOR and a scan flop with reset, with its own tie-low and tie-high cells.
+Every input is tied and every output open, and the flops are clocked by ``clk_core`` and balanced with the
+logic. The cells are named ``spare_NN_KIND`` (``get_cells spare_*``), and no logic cell is more than 150 um
+from a spare of each kind in a tile and 216 um at the top (see the plan, section Spare cells).
+
+A fault that the chip's verification finds late is mended in the metal layers alone: the fix is written
+as an edit list, ``eco/LEVEL.edits`` (``connect spare_03_nand20 A NET`` moves a spare input off its tie
+net), ``make wfg_tile-eco arauca_wfg-eco`` reroutes only the touched nets and streams a new GDS, and
+``make eco-signoff`` signs the round off against the release with the same limits, holding cells, fill,
+pins and outline unchanged. The plan, section Metal-only fixes, gives the details.
+
 Fill
 ----
 

@@ -198,3 +198,64 @@ level      largest distance, over the kinds     bound
 tile       144 to 150 um                        160 um
 top        208 to 216 um                        240 um
 =========  ===================================  =======
+
+Metal-only fixes
+----------------
+
+A fault that is found after a level is released is mended on the released layout, in the metal layers
+alone, with the spare cells above. The RTL and the flow scripts stay frozen, so ``make`` still rebuilds the
+released database from them. The ECO round (``flow/eco.tcl``) reads ``build/LEVEL/final.odb``, applies the
+edit list ``eco/LEVEL.edits``, takes the wires off every net that an edit touched, updates the global route
+incrementally and runs the detailed router. No cell is added, moved or resized, and the fill stays. The
+round writes ``eco.odb``, ``.def``, ``.v`` and ``.gds`` beside the release's files.
+
+The edit list holds one edit a line, with names as the routed DEF gives them:
+
+============================== ===================================================================
+edit                           effect
+============================== ===================================================================
+``net NAME``                   a new signal net, with no pins yet
+``connect INSTANCE PIN NET``   the pin moves onto NET, off the net that it was on
+``disconnect INSTANCE PIN``    the pin is left open
+============================== ===================================================================
+
+A spare input comes off its tie net by a ``connect`` to its new net. For example, a NAND of cluster 3 is
+put in front of a register's D input like this (the net and register names are made up):
+
+.. code-block:: text
+
+   net fix_d
+   connect spare_03_nand20 A u_ctrl.enable
+   connect spare_03_nand20 B u_ctrl.armed_n
+   connect spare_03_nand20 Y fix_d
+   connect u_ctrl.state_reg\[2\]$_DFF_PN0_ D fix_d
+
+The spares and their tie nets are dont_touch, so the round lifts the flag for each edit and sets it again
+afterwards. The router is told to cure antenna faults with metal alone, since its own cure adds cells. A
+round touching three nets of the tile rerouted them in under a second (run eco-01).
+
+The rounds are built and signed off with these targets:
+
+.. code-block:: text
+
+   make wfg_tile-eco           # the tile's round, and its views in build/wfg_tile/eco_views
+   make arauca_wfg-eco         # the top's round, with the tiles as the tile's round left them
+   make eco-signoff            # signoff/wfg_tile_eco.toml, then signoff/arauca_wfg_eco.toml
+
+The top's round always reads the tile's round (its GDS and its views), which equals the release while
+the tile's edit list is empty. Each ECO configuration includes the locked limits of its level. Its
+``[frozen]`` table compares the round's DEF with the release's and holds the ports, the base layers (cells
+and fill in their places), the clock tree, the pin shapes and order, and the outline. The figure
+``nets_rerouted`` gives the number of nets that the router laid anew. While an edit list is empty, the
+round's DEF equals the release's byte for byte, and the sign-off command stops with "frozen.start is the
+final layout itself" instead of comparing them. ``signoff/pending`` lists that as a fault of the command
+for both ECO configurations, and ``make eco-unchanged`` stands in: it holds each round's DEF, netlist and
+GDS to the release's, byte for byte, and fails once a list has edits, when the rows must go.
+
+A functional fix also changes the RTL, and often the testbench. That change comes as a patch in ``eco/``,
+applied to a copy so that the frozen tree stays as it is. The RTL is copied to ``build/eco/rtl`` and
+patched with ``patch -p1``, and the copy is synthesized with the release's settings (``tools/synth.tcl``
+with ``RTL`` and ``OUT_DIR`` pointing into ``build/eco``). The ECO configuration then names that netlist as
+``files.synth``, and a design JSON that lists the patched RTL and testbench, so that the equivalence and RTL
+checks hold the round's netlist to the new function. No tool derives the edit list. It is written by hand
+from the difference between the two synthesized netlists.

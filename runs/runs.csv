@@ -36,3 +36,5 @@ wfg_tile-10,wfg_tile,signoff,0.794,0.000,0.083,1,0,12965,186257,58.1,wfg_tile-10
 arauca_wfg-08,arauca_wfg,signoff,0.993,0.000,0.067,4,0,25783,424981,-,arauca_wfg-08-outline.rst
 signoff-03,wfg_tile,signoff,0.794,0.000,0.083,1,0,12978,186257,58.1,signoff-03.rst
 signoff-03,arauca_wfg,signoff,0.993,0.000,0.067,4,0,25783,424981,-,signoff-03.rst
+eco-01,wfg_tile,eco,0.794,0.000,0.083,-,0,12978,186257,58.1,eco-01-null-round.rst
+eco-01,arauca_wfg,eco,0.993,0.000,0.067,-,-,-,-,-,eco-01-null-round.rst

@@ -160,6 +160,11 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@sed 's/( spare_03_nand21 B )//' build/wfg_tile/stitch.def > $(BROKEN_DIR)/loose_spare.def
 	@$(call must_fail,python3 scripts/check_floorplan.py wfg_tile $(BROKEN_DIR)/loose_spare.def --lef $(TECH_LEF) $(CELL_LEF),floorplan)
 
+	@# the rounds with one cell of the tile one site further east in its DEF
+	@for level in $(LEVELS); do for kind in def v gds; do cp build/$$level/eco.$$kind build/$$level/eco_moved.$$kind; done; done
+	@awk '!done && $$1 == "-" && $$2 ~ /^spare_00_/ { $$7 += 480; done = 1 } { print }' build/wfg_tile/eco.def > build/wfg_tile/eco_moved.def
+	@$(call must_fail,$(MAKE) --no-print-directory eco-unchanged ECO_ROUND_NAME=eco_moved,eco-unchanged)
+
 	@# the placed top, whose clock reaches every flop without a tree
 	@$(call must_fail,$(MAKE) --no-print-directory check-clock-insertion CHECK_LEVEL=arauca_wfg CHECK_STAGE=$(BROKEN_TOP_STAGE) \
 	    CHECK_CLOCKS=propagated CLOCK_DIR=$(BROKEN_DIR)/clock,clock-insertion)
@@ -176,7 +181,7 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 
 # the whole sign-off
 # Every level is rebuilt to GDS from its RTL by the prerequisites of its sign-off run, the tile
-# first, and then the project's own checks run. Each step runs to its end, so that one miss does
+# first, then each level's ECO round and its sign-off, and then the project's own checks run. Each step runs to its end, so that one miss does
 # not hide the next, and the target fails if any did.
 .PHONY: signoff
 signoff:
@@ -184,6 +189,7 @@ signoff:
 	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
 	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
 	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
