@@ -22,7 +22,7 @@ VIEW_SIGNOFF_arauca_wfg ?= build/signoff/arauca_wfg.views
 # its case analysis and hold exceptions. The sign-off modes tell which inputs are static.
 VIEW_MODE = $(shell sed -n 's/^set mode \([a-z]*\).*/\1/p' flow/$(CHECK_LEVEL)/settings.tcl)
 VIEW_SIGNOFF_MODES = $(shell python3 -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
-    signoff/$(CHECK_LEVEL).toml)
+    signoff/$(CHECK_LEVEL).common.toml)
 view_constraints = $(VIEWS_DIR)/$(1)_constraints.tsv
 view_first = $(firstword $(CHECK_CORNERS))
 
