@@ -237,5 +237,6 @@ include flow/eco.mk
 include tests/xreset/xreset.mk
 include tests/scan/scan.mk
 include tests/array/array.mk
+include tb/mutants/mutants.mk
 include ci.mk
 include scripts/checks.mk

@@ -7,7 +7,7 @@
 
 CI_DIR = build/ci
 
-CI_STEPS = model signoff-top signoff-tile tile-place tile-floorplan tile-equiv early-tile early-top \
+CI_STEPS = model signoff-top signoff-tile mutant-proofs tile-place tile-floorplan tile-equiv early-tile early-top \
     $(if $(wildcard tests/array/array.mk),array)
 
 # The mutants run takes every core. The other runs take THREADS.
@@ -39,7 +39,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-tools:
-	@echo signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad klayout python3 make tclsh
+	@echo signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad klayout python3 make tclsh sby yosys z3
 
 # reference model
 ci-model:
@@ -51,6 +51,11 @@ ci-signoff-top:
 
 ci-signoff-tile:
 	$(call signoff_run,signoff_tile,wfg_tile,-j $(THREADS) --only $(CI_TILE_CHECKS))
+
+# proofs of the mutants that no port sees, and each proof's miter failing with the reset taken
+# straight from the port
+ci-mutant-proofs:
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-seen
 
 # tile through global placement and scan stitching
 # The stages stop on gaps in the constraints and on cells without supply.

@@ -13,12 +13,50 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scenarios import ARRAY_SCENARIOS, SCENARIOS, configure  # noqa: E402
 from wfg_model import (  # noqa: E402
-    APB_READ, APB_WRITE, END, Instance, ScenarioError, unpack_iq,
+    APB_READ, APB_WRITE, END, SET_TIME, TIME_MASK, Instance, ScenarioError, unpack_iq,
 )
 
 STIM_LIMIT = 8192
 EXPECT_LIMIT = 65536
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+class JumpingInstance(Instance):
+    """The model with SET_TIME records after cycle 0, where the master jumps the bus time.
+
+    The instance decodes the new time 8 - 2p cycles after it stands at the port. A jump is allowed
+    only while the sequence is neither armed nor running, and the carrier of a pulse is left open
+    when the NCO was last loaded before a jump, since its accumulators count cycles, not time.
+    """
+
+    def __init__(self, stims, iterations=18):
+        later = [s for s in stims if s.kind == SET_TIME and s.cycle > 0]
+        super().__init__([s for s in stims if s not in later], iterations)
+        self.jumps = sorted((s.cycle, s.payload & TIME_MASK) for s in later)
+        self.jump_cycles = [cycle + 8 - 2 * self.strap for cycle, _ in self.jumps]
+        self.nco_cycle = None
+
+    def local(self, cycle):
+        port = cycle - 8 + 2 * self.strap
+        for at, time in reversed(self.jumps):
+            if port >= at:
+                return (time + port - at) & TIME_MASK
+        return super().local(cycle)
+
+    def sequence(self, time, cycle):
+        if cycle in self.jump_cycles and self.state != "idle":
+            raise ScenarioError("local time jumps at cycle %d while the sequence is %s" % (cycle, self.state))
+        super().sequence(time, cycle)
+
+    def nco_load(self, time, cycle):
+        super().nco_load(time, cycle)
+        self.nco_cycle = cycle
+
+    def sample(self, time, cycle):
+        if self.state == "run" and self.nco_cycle is not None and \
+                any(self.nco_cycle < jump <= cycle for jump in self.jump_cycles):
+            raise ScenarioError("pulse at cycle %d with the NCO loaded before a time jump" % cycle)
+        super().sample(time, cycle)
 
 
 def learner_report(instance, target):
@@ -51,7 +89,8 @@ def generate(name, directory, iterations, quiet=False):
 
 
 def write_case(name, builder, directory, iterations, quiet):
-    instance = Instance(builder.stims, iterations).run()
+    model = JumpingInstance if any(s.kind == SET_TIME and s.cycle > 0 for s in builder.stims) else Instance
+    instance = model(builder.stims, iterations).run()
     records = builder.stims + instance.check_records()
     end = [s for s in records if s.kind == END]
     records = sorted((s for s in records if s.kind != END), key=lambda s: s.cycle) + end

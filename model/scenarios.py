@@ -149,6 +149,17 @@ class Builder:
         self.time0 = time0 & TIME_MASK
         self.stims[0].payload = self.time0
 
+    def jump(self, act_cycle, time):
+        """Let the master jump the bus time so that the instance decodes local time `time` in act_cycle.
+
+        The builder's own local time follows the jump, so it holds for act_cycle and later only.
+        """
+        cycle = act_cycle - 8 + 2 * self.strap
+        self.stims.append(Stim(cycle, SET_TIME, time & TIME_MASK, "time jump"))
+        self.note("local time jumps from %d to %d" % (self.local(act_cycle), time & TIME_MASK), act_cycle)
+        self.time0 = (time - act_cycle - 2 * self.strap + 8) & TIME_MASK
+        return time & TIME_MASK
+
     def mark(self, start):
         self.stims.append(Stim(self.now, MARK_START, start & TIME_MASK, "pulse start"))
 
@@ -719,6 +730,102 @@ def learn():
     return b
 
 
+# local time jumps while an update is pending
+
+def learn_jump():
+    b = Builder("learn_jump", "Local time jumps after HALT while a learned update is pending, back in one pulse and "
+                "ahead in the next, one and two cycles after the last pair's loopback sample, so that the delay "
+                "line is read again while that pair's products are formed.", strap=1,
+                time0=0x0000_2718_2818_2845, seed=111)
+    channel, beam = 0, 5
+    gain = cmath.rect(0.8, math.radians(30))
+    # element, loopback delay, cycles from the last pair's loopback sample to the jump, direction
+    jumps = ((37, 40, 1, -1), (10, 27, 2, 1))
+
+    b.reg("ENV_STEP", 4000)
+    b.reg("ENV_LEVEL", 12000)
+    b.reg("FREQ0", frequency(1.2))
+    desc = Descriptor(interval=2000, bauds=8, baud_len=16, channel=channel, beam=beam, learn=True, last=True)
+    b.descriptor(0, desc)
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    for element, _, _, _ in jumps:
+        words[element] = q14(1.0)
+    b.coefficients(channel, words)
+
+    for element, delay, after, direction in jumps:
+        b.reg("LEARN_CTRL", element | 18 << 8)
+        b.reg("LB_DELAY", delay)
+        b.settle(4)
+        b.loopback(element, delay, gain)
+        start = b.arm(64, "ARM for a learned pulse of element %d" % element)
+        b.at(b.cycle_of(start) + 40)
+        b.command(HALT, b.now, "HALT in the learned pulse")
+
+        # The last pair's delay-line read is made in the cycle before its loopback sample. The
+        # jump lands on a local time 16 away from that read's, so the element's slot comes round
+        # again and the line is read once more, with no loopback sample to pair.
+        end = (start + desc.length - 1) & TIME_MASK
+        last = (end - ((end - element) & 15)) & TIME_MASK
+        loop = b.cycle_of(last + LATENCY + delay)
+        read = (last + LATENCY + delay - 1) & TIME_MASK
+        b.at(loop + 1)
+        b.loopback(element, delay, gain, enable=False)
+        b.jump(loop + after, read + 16 * direction)
+        update = (start + desc.length + LATENCY + delay + 12) & TIME_MASK
+        b.at(b.cycle_of(update) + 40)
+        b.read_reg("EVENTS", "LEARN_DONE after the jump")
+        b.read_reg("STATUS", "idle, nothing pending")
+        b.read(coef_address(channel, element), "learned coefficient")
+        b.read_reg("TIME_LO", "after the jump")
+        b.read_reg("TIME_HI", "after the jump")
+        b.reg("EVENTS", 0x1F, "clear")
+    b.end()
+    b.learn_target = 1 / gain
+    return b
+
+
+def learn_jump_pair():
+    b = Builder("learn_jump_pair", "Local time jumps ahead by one frame after HALT, in the cycle of a loopback "
+                "sample inside the window, so that the sample pairs with the element's next reference.", strap=1,
+                time0=0x0000_2718_2818_2845, seed=113)
+    channel, beam, element, delay = 0, 5, 37, 40
+    gain = cmath.rect(0.8, math.radians(30))
+
+    b.reg("ENV_STEP", 4000)
+    b.reg("ENV_LEVEL", 12000)
+    b.reg("FREQ0", frequency(1.2))
+    desc = Descriptor(interval=2000, bauds=8, baud_len=16, channel=channel, beam=beam, learn=True, last=True)
+    b.descriptor(0, desc)
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    words[element] = q14(1.0)
+    b.coefficients(channel, words)
+    b.reg("LEARN_CTRL", element | 18 << 8)
+    b.reg("LB_DELAY", delay)
+    b.settle(4)
+    b.loopback(element, delay, gain)
+    start = b.arm(64, "ARM for a learned pulse")
+    b.at(b.cycle_of(start) + 40)
+    b.command(HALT, b.now, "HALT in the learned pulse")
+
+    # the pair two frames before the last, after the sequence has stopped
+    end = (start + desc.length - 1) & TIME_MASK
+    sample = (end - ((end - element) & 15) - 32) & TIME_MASK
+    loop = b.cycle_of(sample + LATENCY + delay)
+    b.at(loop)
+    b.jump(loop, sample + 16 + LATENCY + delay)
+    b.at(loop + 1)
+    b.loopback(element, delay, gain, enable=False)
+    update = (start + desc.length + LATENCY + delay + 12) & TIME_MASK
+    b.at(b.cycle_of(update) + 40)
+    b.read_reg("EVENTS", "LEARN_DONE after the jump")
+    b.read(coef_address(channel, element), "learned coefficient")
+    b.end()
+    b.learn_target = 1 / gain
+    return b
+
+
 # full scale
 
 def fullscale():
@@ -1174,6 +1281,8 @@ SCENARIOS = {
     "reset_apb": reset_apb,
     "reset_cdc": reset_cdc,
     "learn": learn,
+    "learn_jump": learn_jump,
+    "learn_jump_pair": learn_jump_pair,
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,

@@ -165,6 +165,12 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@awk '!done && $$1 == "-" && $$2 ~ /^spare_00_/ { $$7 += 480; done = 1 } { print }' build/wfg_tile/eco.def > build/wfg_tile/eco_moved.def
 	@$(call must_fail,$(MAKE) --no-print-directory eco-unchanged ECO_ROUND_NAME=eco_moved,eco-unchanged)
 
+	@# the mutant proofs with the reset straight from the port, and learn_jump on its mutant
+	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant
+
+	@# a listed miss that passes
+	@$(call must_fail,$(MAKE) --no-print-directory listed-misses LISTED_MISSES=bench-learn_jump,listed-misses)
+
 	@# the placed top, whose clock reaches every flop without a tree
 	@$(call must_fail,$(MAKE) --no-print-directory check-clock-insertion CHECK_LEVEL=arauca_wfg CHECK_STAGE=$(BROKEN_TOP_STAGE) \
 	    CHECK_CLOCKS=propagated CLOCK_DIR=$(BROKEN_DIR)/clock,clock-insertion)
@@ -196,6 +202,21 @@ signoff:
 	$(MAKE) --no-print-directory checks-broken || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs bench-learn_jump || status=1; \
+	$(MAKE) --no-print-directory listed-misses || status=1; \
 	exit $$status
+
+# listed misses
+# Each own row of signoff/pending that names a target is a test that fails on the frozen RTL. It
+# runs here, and reads OPEN while it fails, as the sign-off command reads a listed item. One that
+# passes fails this, since its row must then go.
+LISTED_MISSES = $(shell sed -n 's/^\(bench-[^ :]*\) .*/\1/p' signoff/pending)
+
+.PHONY: listed-misses
+listed-misses:
+	@status=0; for miss in $(LISTED_MISSES); do \
+	    if $(MAKE) --no-print-directory $$miss > /dev/null 2>&1; then echo "FAIL  $$miss passes: its row in signoff/pending must go"; status=1; \
+	    else echo "OPEN  $$miss fails, as listed in signoff/pending"; fi; \
+	done; exit $$status
 
 include scripts/views.mk scripts/abutment.mk scripts/handoff.mk scripts/antenna.mk scripts/power.mk

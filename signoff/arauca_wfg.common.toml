@@ -9,6 +9,14 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench takes twelve runs at most, and all twelve are in design.json. The time jump after
+# HALT that catches the inverted pair_ready load of u_learner.error_re_negated runs here; the
+# sign-off command does not count such a bench at a release (tb/README.rst, Time jumps after HALT).
+[[extra_bench]]
+top = "arauca_wfg_tb"
+files = ["tb/arauca_wfg_tb.sv"]
+plusargs = ["+test=learn_jump"]
+
 # modes, both from the one SDC, which reads SIGNOFF_MODE
 [[mode]]
 name = "func"

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 # Each mutant is a list of edits (file, old text, new text). A lost reset moves the register
@@ -111,6 +112,7 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("files", nargs="+", help="RTL files, copied in this order")
     parser.add_argument("--out", required=True, help="folder of the copy")
+    parser.add_argument("--suffix", default="", help="appended to the name of each changed module")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -126,6 +128,11 @@ def main():
             print("%s: the text to change is not found once in %s" % (arguments.mutant, path), file=sys.stderr)
             return 1
         texts[path] = texts[path].replace(old, new)
+
+    # A suffix lets the mutant stand beside the original in one design.
+    if arguments.suffix:
+        for path in {edit[0] for edit in MUTANTS[arguments.mutant]}:
+            texts[path] = re.sub(r"^module (\w+)", r"module \1" + arguments.suffix, texts[path], count=1, flags=re.M)
     for path, text in texts.items():
         with open(os.path.join(arguments.out, os.path.basename(path)), "w") as handle:
             handle.write(text)

@@ -1,0 +1,96 @@
+# Answers to sign-off mutants outside the sign-off run: SBY proofs, and vector sets of the top
+# bench that are not runs of design.json
+#
+#   make mutant-proofs           every proof below, one after the other
+#   make mutant-proof-NAME       one proof, in build/mutant_proofs/NAME
+#   make mutant-proofs-seen      each miter with the reset straight from the port, which must fail
+#   make mutant-proof-seen-NAME  one of them
+#   make bench-NAME              the top bench on tests/cases/NAME in the simulator
+#   make bench-learn_jump-mutant learn_jump on the mutant that it kills, which must fail
+#
+# tb/mutants/mutate.py writes the mutated module under its own name, and the miter beside it holds
+# the mutant and the original. What each miter asserts and assumes is in tb/README.rst.
+
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_TIMEOUT_S ?= 1800
+
+MUTANT_PROOF_NAMES = learner_write_pending_reset sequencer_want_first_reset
+
+# miter, mutated module, other sources
+learner_write_pending_reset_MITER = miter_learner_reset
+learner_write_pending_reset_MUTATED = rtl/wfg_learner.sv
+learner_write_pending_reset_SBY_FILES = rtl/wfg_pkg.sv tests/models/clock_gate.sv rtl/wfg_clock_gate.sv \
+    rtl/wfg_reset_sync.sv rtl/wfg_table_port.sv
+
+sequencer_want_first_reset_MITER = miter_sequencer_reset
+sequencer_want_first_reset_MUTATED = rtl/wfg_sequencer.sv
+sequencer_want_first_reset_SBY_FILES = $(learner_write_pending_reset_SBY_FILES)
+
+mutant_copy = $(basename $(notdir $($(1)_MUTATED)))_mutant.sv
+mutant_sources = $(notdir $($(1)_SBY_FILES) $($(1)_MUTATED)) $(call mutant_copy,$(1)) $($(1)_MITER).sv
+
+# mutant_sby: name, folder
+# The proof task is a k-induction on z3. The seen task must find its counterexample by
+# bounded search, so it gets the greater depth.
+define mutant_sby
+rm -rf $(2)
+mkdir -p $(2)
+python3 tb/mutants/mutate.py $(1) $($(1)_MUTATED) --out $(2)/mutated --suffix _mutant
+@printf '%s\n' \
+    '[tasks]' 'proof' 'seen' '' \
+    '[options]' 'mode prove' 'multiclock on' 'proof: depth 4' 'seen: depth 40' \
+    'timeout $(MUTANT_PROOF_TIMEOUT_S)' 'seen: expect fail' '' \
+    '[engines]' 'smtbmc z3' '' \
+    '[script]' \
+    'proof: read_slang $(call mutant_sources,$(1)) --top $($(1)_MITER)' \
+    'seen: read_slang $(call mutant_sources,$(1)) --top $($(1)_MITER) -G SCAN_MODE=1' \
+    'prep -top $($(1)_MITER)' '' \
+    '[files]' \
+    $(foreach file,$($(1)_SBY_FILES) $($(1)_MUTATED) tb/mutants/$($(1)_MITER).sv,'$(abspath $(file))') \
+    '$(call mutant_copy,$(1)) $(abspath $(2))/mutated/$(notdir $($(1)_MUTATED))' \
+    > $(2)/proof.sby
+endef
+
+# mutant_sby_run: name, folder, task, verdict that it must reach
+mutant_sby_run = cd $(2) && { sby -f proof.sby $(3) > $(3).log 2>&1; status=$$?; \
+    grep -h "summary: *\(engine\|successful\|failed\)\|DONE" $(3).log | cut -c 1-200; \
+    echo "$(1) $(3): exit $$status"; test $$status -eq 0 && grep -q "DONE ($(4)" $(3).log; }
+
+.PHONY: mutant-proofs mutant-proofs-seen $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES))
+.PHONY: $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES))
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES))
+
+$(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES)): mutant-proof-%:
+	$(call mutant_sby,$*,$(MUTANT_PROOF_DIR)/$*)
+	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/$*,proof,PASS)
+
+# Without the synchronizer, a reset shorter than a clock period leaves the mutated register set
+# after it, and the mutant then differs from the original.
+mutant-proofs-seen: $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES))
+
+$(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
+	$(call mutant_sby,$*,$(MUTANT_PROOF_DIR)/seen/$*)
+	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/seen/$*,seen,FAIL)
+
+# top bench runs beyond the twelve of design.json; learn_jump_pair is a listed miss
+MUTANT_BENCH_CASES = learn_jump learn_jump_pair
+
+.PHONY: $(addprefix bench-,$(MUTANT_BENCH_CASES)) bench-learn_jump-mutant
+
+$(addprefix bench-,$(MUTANT_BENCH_CASES)): bench-%: tests/cases/%.stim tests/cases/%.exp
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
+	    $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv) +test=$* > $(MUTANT_PROOF_DIR)/bench-$*.log 2>&1
+	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-$*.log | head -12
+	@grep -q "^BENCH PASS" $(MUTANT_PROOF_DIR)/bench-$*.log
+
+# pair_ready inverted as the load condition of error_re_negated
+bench-learn_jump-mutant: tests/cases/learn_jump.stim tests/cases/learn_jump.exp
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	python3 tb/mutants/mutate.py learner_negated_error_load rtl/wfg_learner.sv --out $(MUTANT_PROOF_DIR)/learn_jump_mutant
+	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
+	    $(filter-out rtl/wfg_learner.sv,$(arauca_wfg_RTL)) $(MUTANT_PROOF_DIR)/learn_jump_mutant/wfg_learner.sv \
+	    tb/arauca_wfg_tb.sv) +test=learn_jump > $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log 2>&1
+	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log | head -12
+	@grep -q "^BENCH FAIL" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log
