@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run signoff-03 (``make signoff`` from an empty build folder at release 1.1, recorded in
+in :doc:`plan`. Figures come from run signoff-04 (``make signoff`` from an empty build folder at release 1.2, recorded in
 ``runs/``) unless another run is named.
 
 Outline and pins
@@ -11,7 +11,8 @@ Outline and pins
 
 The instance is 2,749.95 x 1,099.98 um (2.5:1, long side east-west). Its origin is the south-west corner.
 The outline and every pin offset changed at release 1.1, when the tiles were sized to 58% utilization and
-the bands above them were lowered: a floorplan made for release 1.0 must be redone.
+the bands above them were lowered: a floorplan made for release 1.0 must be redone. Release 1.2 keeps the
+outline and the pins of the north, east and west edges, and moves the sample streams with its wider tiles.
 Every signal pin is a 0.2 x 1.0 um rectangle on the die's edge: Metal4 on the north and south edges,
 Metal3 on the east and west edges. Offsets below are pin centres, along x from the west edge or along y
 from the south edge, and the pins of a bus stand in order from bit 0 at the lower offset.
@@ -30,7 +31,7 @@ lb_valid, lb_i[15:0], lb_q[15:0]   north  Metal4   1,378.08 to 1,434.24
 pos_strap[1:0]                     north  Metal4   1,436.16, 1,438.08
 scan_en, scan_mode                 north  Metal4   1,439.52, 1,441.44
 scan_in[8:0], scan_out[8:0]        north  Metal4   1,443.36 to 1,473.12
-smpN_valid, smpN_tag[3:0],         south  Metal4   208.32 to 740.64 for N = 0, and 600.48 um
+smpN_valid, smpN_tag[3:0],         south  Metal4   198.72 to 735.84 for N = 0, and 605.28 um
 smpN_i[15:0], smpN_q[15:0]                         further east for each next N (above tile N)
 sync_in_strobe, sync_in_cmd[3:0],  west   Metal3   838.32 to 931.14
 sync_in_time[47:0]
@@ -60,14 +61,14 @@ for one, so the skew that a pair tolerates is the allowance plus the smaller sla
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     3.309             1.219            1.719 ns
-typical  4.528             0.570            1.070 ns
-fast     5.234             0.181            0.681 ns
+slow     2.337             1.359            1.859 ns
+typical  4.011             0.658            1.158 ns
+fast     4.947             0.227            0.727 ns
 =======  ================  ===============  =============================
 
 All 53 bits meet at every corner. The worst setup path is ``sync_out_time[1]`` to ``sync_in_time[1]``
-and the worst hold path ``sync_out_time[23]`` to ``sync_in_time[23]`` (``sync_out_cmd[3]`` at the slow
-corner). The margin left at the 0.5 ns allowance is 0.181 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
+and the worst hold path ``sync_out_time[40]`` to ``sync_in_time[40]`` (``sync_out_time[43]`` at the fast
+corner). The margin left at the 0.5 ns allowance is 0.227 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
 the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
 limit. The check fails on both.
 
@@ -83,12 +84,12 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.659 ns   1.042 ns    0.693 ns
+clk_core    1.597 ns   1.011 ns    0.677 ns
 ==========  =========  ==========  =========
 
-Inside the instance, flat through the tiles at the slow corner, the 7,637 ``clk_core`` registers see
-1.645 to 1.926 ns, a skew of 0.281 ns, against the specification's 4.6 ns and 0.7 ns. The seven SRAMs'
-clock pins see 1.512 to 1.578 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
+Inside the instance, flat through the tiles at the slow corner, the 7,737 ``clk_core`` registers (the
+100 spare flops among them) see 1.565 to 1.855 ns, a skew of 0.289 ns, against the specification's
+4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.443 to 1.530 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
 crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
 
 Resets
@@ -131,19 +132,19 @@ The static drop of each level is computed with ideal supplies at its feed points
 corner with the functional workload. The specification's 3% per rail is split into 1.5% for each level,
 since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (301 for
 VDD and 308 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
-which differ between tile positions, so it is analysed at ``u_tile0``, which has the fewest (55 for VDD
+which differ between tile positions, so it is analysed at ``u_tile1``, which has the fewest (55 for VDD
 and 72 for VSS). ``make power-sources`` writes both lists from the top's routed DEF into files that the
 sign-off configurations include.
 
 =====  ========================================  ====================================
-level  worst static drop, slow, run signoff-03    release 1.0, typical, run signoff-02
+level  worst static drop, slow, run signoff-04    release 1.0, typical, run signoff-02
 =====  ========================================  ====================================
-top    0.099% (1.07 mV)                          0.091% (1.09 mV)
-tile   0.087% (0.94 mV)                          0.091% (1.10 mV)
+top    0.094% (1.01 mV)                          0.091% (1.09 mV)
+tile   0.091% (0.98 mV)                          0.091% (1.10 mV)
 =====  ========================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-The instance draws 74.4 mW at the functional workload at the slow corner (four tiles at 15.5 mW each
+The instance draws 75.9 mW at the functional workload at the slow corner (four tiles at 15.8 mW each
 included), from one supply of 1.08 V there and 1.2 V nominal. Release 1.0 drew 89.0 mW at the typical
 corner.
 
@@ -168,7 +169,8 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-03: 0 bits wrong in every chain). Capture
+pattern through every chain of the routed netlist (run signoff-04: 0 bits wrong in every chain). The spare
+flops are on no chain. Capture
 is not a timed mode of the hand-off.
 
 Spare cells and metal-only fixes
@@ -269,7 +271,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run signoff-03: 0.993 ns of setup at slow and 0.067 ns of hold at fast).
+(functional mode, run signoff-04: 1.094 ns of setup at slow and 0.069 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

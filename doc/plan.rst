@@ -48,14 +48,14 @@ Clock tree
 ----------
 
 The insertion limit of 4.6 ns at every flop is shared between the two levels. The tile's tree runs from its
-clock pin at the centre of its north edge, and its flops sit 1.02 to 1.08 ns behind the pin, 0.060 ns of
-skew at the slow corner (run signoff-03). The top's trunk reaches the four tile pins, the seven SRAMs and its own
+clock pin at the centre of its north edge, and its flops, the spare flops among them, sit 0.98 to 1.03 ns
+behind the pin, 0.047 ns of skew at the slow corner (run signoff-04). The top's trunk reaches the four tile pins, the seven SRAMs and its own
 registers, and its own registers are balanced to the tiles' flops, so the skew limit of 0.7 ns holds across
 the instance. With the tile at 1.0 ns, the trunk to a tile pin may take up to 3.6 ns less the skew
 allowance. Clock gates are ``sg13g2_slgcp_1`` behind ``wfg_clock_gate``, with the test enable on
 ``scan_en``. The constraints set no transition limit on clock paths, so the clock-pin slew is held by the
 sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner (the routed
-tile measures 57 ps, run signoff-03).
+tile measures 57 ps, run signoff-04).
 
 Tile floorplan
 --------------

@@ -38,3 +38,5 @@ signoff-03,wfg_tile,signoff,0.794,0.000,0.083,1,0,12978,186257,58.1,signoff-03.r
 signoff-03,arauca_wfg,signoff,0.993,0.000,0.067,4,0,25783,424981,-,signoff-03.rst
 eco-01,wfg_tile,eco,0.794,0.000,0.083,-,0,12978,186257,58.1,eco-01-null-round.rst
 eco-01,arauca_wfg,eco,0.993,0.000,0.067,-,-,-,-,-,eco-01-null-round.rst
+wfg_tile-11,wfg_tile,signoff,0.782,0.000,0.070,0,0,13252,189066,58.1,wfg_tile-11-spares.rst
+arauca_wfg-09,arauca_wfg,signoff,1.094,0.000,0.069,2,0,26507,433460,-,arauca_wfg-09-spares.rst
