@@ -20,8 +20,12 @@ with the release's figures. Two did not pass:
    ERROR record  error run: runs/signoff.csv has no row for wfg_tile_eco: run once with --record, and commit it
 
 The command refuses to compare a layout with a byte-identical start, so ``[frozen]`` can't run on an empty
-list. It is listed in ``signoff/pending`` for both ECO configurations until the first real edit, when the
-rows must go. The record needs a row for each ECO configuration, recorded once with ``--record``.
+list. A null round that changes nothing is what the stage must give, so this is listed in
+``signoff/pending`` as a fault of the command (a ``tool:`` row) for both ECO configurations, until the
+first real edit, when the rows must go. ``make eco-unchanged`` stands in: it compares each round's DEF,
+netlist and GDS with the release's byte for byte, fails once a list has edits, and fails on a round whose
+DEF has one spare cell moved by a site (``make checks-broken``). The record needs a row for each ECO
+configuration, recorded once with ``--record``.
 
 At the top, ``frozen``, ``parasitics``, ``slack``, ``routing`` and ``lvs`` were run, and then ``lock``,
 ``design``, ``macros``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``levels``,
@@ -63,3 +67,10 @@ Not run: the top's whole sign-off run (another whole top run shared the machine'
 top's DRC, power, drop, placement, grid, antenna and the checks of the testbench and the netlist. The
 timing, DRC and LVS of the edited copy were not run, and no round has used spare cells yet, since the
 release has none.
+
+On the layouts with spare cells (runs wfg_tile-11 and arauca_wfg-09) the rounds again equal the release
+byte for byte (``make eco-unchanged``), and the whole runs ``signoff run signoff/wfg_tile_eco.toml -j 6
+--record`` and ``signoff run signoff/arauca_wfg_eco.toml -j 6 --record`` ended in SIGNOFF OPEN with 28
+and 29 checks passed and the release's slacks (+0.782 / +0.070 ns and +1.094 / +0.069 ns). Open were
+``frozen`` at both levels, as listed, and at the top ``levels``, since the tile's ECO run that it rests on
+is itself open. Those runs wrote the record rows of both ECO configurations.
