@@ -40,3 +40,7 @@ eco-01,wfg_tile,eco,0.794,0.000,0.083,-,0,12978,186257,58.1,eco-01-null-round.rs
 eco-01,arauca_wfg,eco,0.993,0.000,0.067,-,-,-,-,-,eco-01-null-round.rst
 wfg_tile-11,wfg_tile,signoff,0.782,0.000,0.070,0,0,13252,189066,58.1,wfg_tile-11-spares.rst
 arauca_wfg-09,arauca_wfg,signoff,1.094,0.000,0.069,2,0,26507,433460,-,arauca_wfg-09-spares.rst
+signoff-04,wfg_tile,signoff,0.782,0.000,0.070,0,0,13252,189066,58.1,signoff-04.rst
+signoff-04,arauca_wfg,signoff,1.094,0.000,0.069,2,0,26507,433460,-,signoff-04.rst
+signoff-04,wfg_tile,eco,0.782,0.000,0.070,-,0,13252,189066,58.1,signoff-04.rst
+signoff-04,arauca_wfg,eco,1.094,0.000,0.069,-,0,26507,433460,-,signoff-04.rst
