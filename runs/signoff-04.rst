@@ -39,6 +39,19 @@ listed misses                                  OPEN: ``learn_jump_pair`` fails, 
                                                ``signoff/pending``
 =============================================  =========================================================
 
+The verdict lines of the run, in order:
+
+.. code-block:: text
+
+   SIGNOFF PASS wfg_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS arauca_wfg: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN wfg_tile_eco (not signed off): 29 passed; open: frozen; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF OPEN arauca_wfg_eco (not signed off): 30 passed; open: frozen, levels; not applicable: rebuilt, faults
+   ECO UNCHANGED PASS
+   CHECKS PASS
+   SCAN SHIFT PASS
+   OPEN  bench-learn_jump_pair fails, as listed in signoff/pending
+
 Then, on the same build, ``signoff run signoff/wfg_tile.toml --release`` and ``signoff run
 signoff/arauca_wfg.toml --release`` ended in SIGNOFF PASS (29 and 31 passed). At a release the top's
 mutant check counts the design's own bench alone: 28 of 30 and 18 of 20, above the bars.
