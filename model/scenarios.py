@@ -7,8 +7,8 @@ import random
 from wfg_model import (
     ABORT, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, CORE_PERIOD_NS, END, HALT,
     LB_MODEL, LFSR_CODE, MARK_START, NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE,
-    SET_TIME, STORED_CODE, STRAP, SYNC_CMD, TIME_MASK, Cordic, Descriptor, Stim, apb_edge, capture_address,
-    code_address, coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
+    SET_TIME, STORED_CODE, STRAP, SYNC_CMD, TIME_MASK, Cordic, Descriptor, ScenarioError, Stim, apb_edge,
+    capture_address, code_address, coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
 )
 
 LATENCY = Cordic(16).latency
@@ -826,6 +826,257 @@ def learn_jump_pair():
     return b
 
 
+# local time jumps after HALT with the loopback left on
+
+class JumpPulse:
+    """One learned pulse, HALTed inside, then one jump of the local time by whole frames.
+
+    The jump is placed `offset` cycles after the cycle of the loopback sample of window pair `pair`
+    (counted from the end when negative), or after the cycle of U when `pair` is None.
+    """
+
+    def __init__(self, element, delay, length, frames, offset, pair=None, capture=()):
+        self.element = element
+        self.delay = delay
+        self.length = length
+        self.frames = frames
+        self.offset = offset
+        self.pair = pair
+        self.capture = capture
+
+
+def arm_on_frame(b, lead, note):
+    """ARM for the first frame boundary at least `lead` cycles ahead, so the slot is the offset in the frame."""
+    b.settle(4)
+    low = b.reg("START_TIME_LO", 0)
+    high = b.reg("START_TIME_HI", 0)
+    act = b.settle(4) + 8
+    start = (b.local(act) + lead + 15) & ~15 & TIME_MASK
+    low.data, high.data = start & 0xFFFFFFFF, start >> 32
+    b.command(ARM, act, "%s, lead %d" % (note, (start - b.local(act)) & TIME_MASK))
+    b.now = act
+    return start
+
+
+def learn_jump_series(name, summary, strap, time0, seed, pulses):
+    b = Builder(name, summary, strap=strap, time0=time0, seed=seed)
+    channel, beam, shift = 0, 5, 18
+    gain = cmath.rect(0.8, math.radians(30))
+
+    b.reg("ENV_STEP", 4000)
+    b.reg("ENV_LEVEL", 12000)
+    b.reg("FREQ0", frequency(1.2))
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    for pulse in pulses:
+        words[pulse.element] = q14(1.0)
+    b.coefficients(channel, words)
+
+    length = element = delay = None
+    for number, pulse in enumerate(pulses):
+        if pulse.length != length:
+            length = pulse.length
+            b.descriptor(0, Descriptor(interval=2000, bauds=length // 16, baud_len=16, channel=channel, beam=beam,
+                                       learn=True, last=True))
+        if pulse.element != element:
+            b.reg("LEARN_CTRL", pulse.element | shift << 8)
+        if pulse.delay != delay:
+            b.reg("LB_DELAY", pulse.delay)
+        if (pulse.element, pulse.delay) != (element, delay):
+            element, delay = pulse.element, pulse.delay
+            b.settle(4)
+            b.loopback(element, delay, gain)
+        start = arm_on_frame(b, 32, "ARM for learned pulse %d (element %d, X %d)" % (number, element, delay))
+        halt = b.cycle_of(start) + length // 2
+        stop = b.cycle_of(start + length)
+        b.command(HALT, halt, "HALT in learned pulse %d" % number)
+
+        # jump by whole frames, placed against a pair's loopback sample or against U
+        first = (start + ((element - start) & 15)) & TIME_MASK
+        count = (start + length - first + 15) // 16
+        update = (start + length + LATENCY + delay + 12) & TIME_MASK
+        if pulse.pair is None:
+            anchor = b.cycle_of(update)
+            where = "U"
+        else:
+            index = pulse.pair if pulse.pair >= 0 else count + pulse.pair
+            if not 0 <= index < count:
+                raise ScenarioError("%s: pulse %d has no pair %d" % (name, number, pulse.pair))
+            anchor = b.cycle_of(first + 16 * index + LATENCY + delay)
+            where = "pair %d of %d" % (index, count)
+        act = anchor + pulse.offset
+        nominal = b.cycle_of(update)
+        if act <= max(stop, halt):
+            raise ScenarioError("%s: pulse %d jumps at cycle %d, before the stop at %d" % (name, number, act, stop))
+        b.at(act)
+        b.note("pulse %d: jump %+d frames at %+d cycles from %s" % (number, pulse.frames, pulse.offset, where), act)
+        b.jump(act, b.local(act) + 16 * pulse.frames)
+        left = (update - b.local(act)) & TIME_MASK
+        skipped = left > TIME_MASK >> 1
+        ready = act if skipped else act + left + 8
+        # The model leaves STATUS open next to the cycle that U had before the jump, so we read later.
+        if skipped or pulse.pair is None:
+            ready = max(ready, nominal + 24)
+        b.at(ready)
+
+        b.read_reg("EVENTS", "events of learned pulse %d" % number)
+        b.read_reg("STATUS", "idle after learned pulse %d" % number)
+        b.read(coef_address(channel, element), "learned coefficient of pulse %d" % number)
+        b.read_reg("TIME_LO", "after the jump")
+        b.read_reg("TIME_HI", "after the jump")
+        for entry in pulse.capture:
+            b.read(capture_address(entry), "capture entry %d of pulse %d" % (entry, number))
+        b.reg("EVENTS", 0x1F, "clear")
+    b.end()
+    b.learn_target = 1 / gain
+    return b
+
+
+def offset_sweep(frames, elements, delay, length, pair, capture=()):
+    """One pulse for each offset -8 to 7 from the pair's loopback sample, elements taken in turn."""
+    return [JumpPulse(elements[number % len(elements)], delay, length, frames, offset, pair, capture)
+            for number, offset in enumerate(range(-8, 8))]
+
+
+def learn_jump_one():
+    elements = [(7 * number + 5) % 64 for number in range(32)]
+    pulses = offset_sweep(1, elements[:16], 24, 64, 2) + offset_sweep(-1, elements[16:], 24, 64, 2)
+    return learn_jump_series(
+        "learn_jump_one", "Local time jumps one frame ahead, then one frame back, after HALT with the loopback left "
+        "on, at every cycle offset from -8 to 7 around the loopback sample of the third of four pairs.",
+        strap=1, time0=0x0000_3141_5926_5358, seed=121, pulses=pulses)
+
+
+def learn_jump_ahead3():
+    elements = [(11 * number + 3) % 64 for number in range(16)]
+    return learn_jump_series(
+        "learn_jump_ahead3", "Local time jumps three frames ahead after HALT with the loopback left on, at every "
+        "cycle offset from -8 to 7 around the loopback sample of the third of six pairs.",
+        strap=2, time0=0x0000_2718_2818_2845, seed=122, pulses=offset_sweep(3, elements, 56, 96, 2))
+
+
+def learn_jump_back3():
+    elements = [(13 * number + 6) % 64 for number in range(16)]
+    return learn_jump_series(
+        "learn_jump_back3", "Local time jumps three frames back after HALT with the loopback left on, at every "
+        "cycle offset from -8 to 7 around the loopback sample of the fifth of six pairs, so that it and the "
+        "sample after it pair again with references that have paired before.",
+        strap=3, time0=0x0000_1618_0339_8874, seed=123, pulses=offset_sweep(-3, elements, 56, 96, 4))
+
+
+def learn_jump_ahead5():
+    elements = [(19 * number + 1) % 64 for number in range(16)]
+    return learn_jump_series(
+        "learn_jump_ahead5", "Local time jumps five frames ahead after HALT with the loopback left on, at every "
+        "cycle offset from -8 to 7 around the loopback sample of the second of seven pairs.",
+        strap=0, time0=0x0000_1414_2135_6237, seed=124, pulses=offset_sweep(5, elements, 88, 112, 1))
+
+
+def learn_jump_back5():
+    elements = [(21 * number + 8) % 64 for number in range(16)]
+    return learn_jump_series(
+        "learn_jump_back5", "Local time jumps five frames back after HALT with the loopback left on, at every "
+        "cycle offset from -8 to 7 around the loopback sample of the sixth of seven pairs, so that it and the "
+        "sample after it pair again with the first two references, and the capture table is read after each "
+        "update.",
+        strap=1, time0=0x0000_1732_0508_0756, seed=125,
+        pulses=offset_sweep(-5, elements, 88, 112, 5, capture=(0, 3, 6)))
+
+
+def learn_jump_first():
+    pulses = []
+    # windows of two pairs at the least delay, elements in slots 0 and 1, then 14 and 15
+    for elements in ((0, 16, 32, 48, 1, 17), (15, 31, 47, 63, 14, 30)):
+        for number, offset in enumerate((-1, 0, 1, -1, 0, 1)):
+            pulses.append(JumpPulse(elements[number], 16, 32, 1 if number < 3 else -1, offset, 0))
+
+    # windows of one pair
+    pulses += [JumpPulse(33, 16, 16, 1, 0, 0), JumpPulse(49, 16, 16, -1, 0, 0),
+               JumpPulse(46, 16, 16, -1, -8, 0), JumpPulse(62, 16, 16, 1, -8, 0)]
+
+    # long delay, elements in slots 2 and 13
+    for elements in ((2, 18, 34, 50), (13, 29, 45, 61)):
+        for number, (frames, offset) in enumerate(((1, -8), (1, 0), (-1, -8), (-1, 0))):
+            pulses.append(JumpPulse(elements[number], 300, 32, frames, offset, 0))
+    return learn_jump_series(
+        "learn_jump_first", "Local time jumps one frame ahead or back after HALT with the loopback left on, around "
+        "the loopback sample of the first pair of windows of one and two pairs, at loopback delays of 16 and 300 "
+        "cycles, for elements early and late in the frame.",
+        strap=2, time0=0x0000_0577_2156_6490, seed=126, pulses=pulses)
+
+
+def learn_jump_last():
+    pulses = []
+    # last pair of the window
+    ahead, back = (2, 17, 35, 48, 4, 19, 33), (13, 29, 45, 61, 14, 30, 46)
+    for number, offset in enumerate((-8, -2, -1, 0, 1, 2, 7)):
+        pulses.append(JumpPulse(ahead[number], 40, 64, 1, offset, -1))
+        pulses.append(JumpPulse(back[number], 40, 64, -1, offset, -1))
+    pulses.append(JumpPulse(62, 40, 64, -3, 0, -1))
+
+    # against U
+    pulses += [JumpPulse(element, 40, 64, -1, offset) for element, offset in ((9, -2), (25, -1), (41, 0))]
+    pulses += [JumpPulse(element, 40, 64, -3, offset) for element, offset in ((57, -1), (10, 0))]
+    pulses += [JumpPulse(element, 40, 64, 1, offset) for element, offset in ((26, -17), (42, -16))]
+
+    # A jump ahead past U leaves the update undone, so a normal pulse follows each.
+    pulses += [JumpPulse(58, 40, 64, 1, -1), JumpPulse(11, 40, 64, -1, 0, -1),
+               JumpPulse(27, 40, 64, 3, 0), JumpPulse(47, 40, 64, 1, 0, -1),
+               JumpPulse(59, 40, 64, -1, 1, -1)]
+    return learn_jump_series(
+        "learn_jump_last", "Local time jumps after HALT with the loopback left on, around the loopback sample of the "
+        "last pair of the window, and just before or in the cycle of U, including jumps ahead past U, after which "
+        "no update is written.",
+        strap=3, time0=0x0000_0693_1471_8055, seed=127, pulses=pulses)
+
+
+def learn_jump_reread():
+    pulses = []
+    # middle of the window: third of four pairs, two frames back, slots 5 to 12
+    elements = (5, 22, 39, 56, 9, 26, 43, 60)
+    for number, offset in enumerate(range(-8, 8, 2)):
+        pulses.append(JumpPulse(elements[number], 16, 64, -2, offset, 2))
+
+    # middle of the window: third of five pairs, three frames back, slots 13 to 15
+    elements = (13, 30, 47, 61, 14, 31, 45, 62)
+    for number, offset in enumerate(range(-7, 8, 2)):
+        pulses.append(JumpPulse(elements[number], 24, 80, -3, offset, 2))
+
+    # last pair of eight, four frames back, then the second to last of seven, three frames back
+    for element, offset in zip((2, 19, 36, 53, 0), (-8, -4, -1, 2, 6)):
+        pulses.append(JumpPulse(element, 17, 128, -4, offset, -1))
+    for element, offset in zip((11, 28, 41, 58, 4), (-6, -2, 0, 4, 7)):
+        pulses.append(JumpPulse(element, 20, 112, -3, offset, -2))
+    return learn_jump_series(
+        "learn_jump_reread", "Local time jumps two, three and four frames back after HALT with the loopback left on "
+        "and loopback delays of 16 to 24 cycles, at offsets from -8 to 7 around the loopback sample of a pair in "
+        "the middle of the window and of its last two pairs, so that the time passes again through the cycles "
+        "in which the window's references were sent before their loopback samples come round again.",
+        strap=2, time0=0x0000_2236_0679_7749, seed=128, pulses=pulses)
+
+
+def early_jump(element, delay, length, frames, after):
+    """Jump placed `after` cycles after the stop, counted from the loopback sample of the first pair."""
+    return JumpPulse(element, delay, length, frames, length + after - (element & 15) - LATENCY - delay, 0)
+
+
+def learn_jump_early():
+    pulses = []
+    # one pulse for each cycle 1 to 20 after the stop, elements of one slot in every tile
+    for after in range(1, 21):
+        pulses.append(early_jump(13 + 16 * (after % 4), 18, 32, (1, -1)[after % 2], after))
+    for after in range(1, 21):
+        pulses.append(early_jump(9 + 16 * (after % 4), 16, 48, (-2, 2, -1, 1)[after % 4], after))
+
+    # windows of one pair
+    pulses += [early_jump(38, 20, 16, -1, 6), early_jump(62, 20, 16, 2, 19)]
+    return learn_jump_series(
+        "learn_jump_early", "Local time jumps one and two frames ahead and back after HALT with the loopback left "
+        "on, in each of the 20 cycles after the sequence stops, while the element's last references are still "
+        "on their way to the delay line, for windows of one to three pairs and elements late in the frame.",
+        strap=1, time0=0x0000_1123_5813_2134, seed=129, pulses=pulses)
+
+
 # full scale
 
 def fullscale():
@@ -1283,6 +1534,15 @@ SCENARIOS = {
     "learn": learn,
     "learn_jump": learn_jump,
     "learn_jump_pair": learn_jump_pair,
+    "learn_jump_one": learn_jump_one,
+    "learn_jump_ahead3": learn_jump_ahead3,
+    "learn_jump_back3": learn_jump_back3,
+    "learn_jump_ahead5": learn_jump_ahead5,
+    "learn_jump_back5": learn_jump_back5,
+    "learn_jump_first": learn_jump_first,
+    "learn_jump_last": learn_jump_last,
+    "learn_jump_reread": learn_jump_reread,
+    "learn_jump_early": learn_jump_early,
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,
