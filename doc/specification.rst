@@ -271,6 +271,12 @@ where sat40 saturates to [-2^39, 2^39 - 1]. The sum is the gradient of the error
 coefficient, with the loopback path's gain left out. The update therefore converges only while that path's
 phase lies within 90 degrees of zero. The loopback path must be calibrated to that before learning.
 
+The master may jump the time after HALT while a learned update is pending, within two bounds that come
+from pairing by local time. A loopback sample must not pair with a reference whose reference cycle is
+still to come, which a jump ahead by more than X cycles soon after the stop would cause. The learner
+keeps a reference for 4,092 cycles after its reference cycle, so a jump back must not make a sample pair
+with an older one, which bounds a jump back to 4,092 - X cycles.
+
 Update
 ~~~~~~
 

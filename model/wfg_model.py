@@ -8,6 +8,8 @@ HALF_TIME = 1 << 47
 FRAME = 16
 LEAST_LEAD = 32
 MIN_INTERVAL = 32
+# cycles after its reference cycle for which the learner keeps a reference
+REFERENCE_KEPT = 4092
 TABLE_TIMEOUT = 1024
 ID_VALUE = 0x57460001
 
@@ -458,6 +460,7 @@ class Learn:
     update_time: int
     update_cycle: int
     refs: dict = field(default_factory=dict)
+    ref_cycles: dict = field(default_factory=dict)
     coef: int = None
     capture_cycle: int = None
     g_re: int = 0
@@ -1061,6 +1064,7 @@ class Instance:
             samples += (i, q)
             if learn is not None and element == learn.element:
                 learn.refs[time] = (x, y)
+                learn.ref_cycles[time] = out_cycle
                 if learn.coef is None:
                     learn.coef = coef
                     learn.capture_cycle = cycle
@@ -1085,6 +1089,10 @@ class Instance:
             if ((reference - learn.start) & TIME_MASK) < learn.length and (reference & 15) == (learn.element & 15):
                 pair = learn.refs.get(reference)
                 if pair is not None:
+                    age = cycle - learn.ref_cycles[reference]
+                    if not 0 <= age <= REFERENCE_KEPT:
+                        raise ScenarioError("loopback sample at cycle %d pairs with a reference %d cycles after its "
+                                            "reference cycle, outside 0 to %d" % (cycle, age, REFERENCE_KEPT))
                     r_re, r_im = pair
                     d_re, d_im = r_re - lb[0], r_im - lb[1]
                     learn.g_re = sat40(learn.g_re + d_re * r_re)

@@ -187,3 +187,19 @@ def test_tile_sends_cleared_words_until_the_first_valid_sample_after_a_reset():
         assert flags & gen_tile_vectors.CHECK_TAG and valid == "0" and tag == "0"
     assert lines[entry + tile.sample_lag][1] == "1"
     assert figures["cleared_words"] == entry + tile.sample_lag - 11
+
+
+def jump_after_halt(frames, delay, length, element, pair, offset):
+    pulse = scenarios.JumpPulse(element, delay, length, frames, offset, pair)
+    b = scenarios.learn_jump_series("unit", "unit", strap=1, time0=0x0000_2718_2818_2845, seed=7, pulses=[pulse])
+    gen_vectors.JumpingInstance(b.stims).run()
+
+
+def test_jumps_after_halt_that_no_learner_can_follow_are_refused():
+    # ahead by two frames with X = 16: a sample then pairs with a reference still in the tiles
+    with pytest.raises(m.ScenarioError, match="reference"):
+        jump_after_halt(2, 16, 48, 15, 0, 0)
+    # back by two frames with X = 4064: a pair then needs a reference older than the line keeps
+    with pytest.raises(m.ScenarioError, match="reference"):
+        jump_after_halt(-2, 4064, 96, 0, 1, 1)
+    jump_after_halt(1, 40, 64, 4, 1, 0)
