@@ -112,3 +112,67 @@ or run exists only in the test plan so far.
 
 The block-LMS update with the conjugate reference converges only while the loopback path's phase lies within
 90 degrees. This is not a fault of the plan, and the specification states the condition.
+
+ECO of release 1.3
+------------------
+
+The patch of release 1.3 (``eco/arauca_wfg.patch``) and its jump cases were read by a reviewer who had
+no part in them and got only the specification's sections on local time, the commands, the learner and
+the resets, the patch with the three patched files, and the cases. The reviewer worked the cases through
+the patched registers cycle by cycle, with a small cycle model of the learner's control path (144,720
+single jumps and 122,400 pairs of jumps), and stopped at the four faults below. A listed miss is a case
+that fails and stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E-1
+     - A jump ahead by one frame 1 to 7 cycles after the last pair's loopback sample brings U while that
+       pair's products are in flight. The decision waits for them and comes up to 9 cycles after U, so an
+       ARM or ABORT acting, or a coefficient write performed, in those cycles drops or cancels an update
+       that the specification writes at U + 1.
+     - serious
+     - None in the layout: closing the decision at U and holding only the write needs about ten more
+       gates and a flop beside the spares already used. Erratum of release 1.3 in the integration notes:
+       after such a jump, no ARM, ABORT or write of the learned coefficient in the 10 cycles after U.
+     - ``learn_jump_late`` (listed miss); the same jumps with no traffic after U pass in
+       ``learn_jump_last``
+   * - E-2
+     - With X = 16, a jump ahead by two frames in the first cycles after the stop makes a loopback sample
+       pair with a reference that is still in the tiles, which no learner can read.
+     - serious
+     - Specification: a sample must not pair with a reference whose reference cycle is still to come,
+       which bounds a jump ahead soon after the stop to X cycles. The model refuses such scenarios.
+     - ``tests/test_model.py`` (the model refuses the case); every vector set regenerates unchanged
+   * - E-3
+     - With X = 4064, a jump back by two frames makes the window's samples pair again 4,117 cycles after
+       their references were written, after the delay line has written zeros over them.
+     - minor
+     - Specification: the learner keeps a reference for 4,092 cycles after its reference cycle, which
+       bounds a jump back to 4,092 - X cycles. The model refuses such scenarios.
+     - ``tests/test_model.py`` (the model refuses the case)
+   * - E-4
+     - A jump ahead that skips the local time U - 2 (from U - 10 to U + 6, or onto U - 1 or U) leaves the
+       update undecided: the learner stays active, STATUS keeps the pending bit, and the next ARM or pulse
+       start sets LEARN_SKIPPED. A jump from U - 2 or U - 1 past U still writes the update.
+     - serious
+     - None in the layout: deciding by the local time of the current cycle needs a second comparison of
+       the 48-bit time with U, far beyond the spares. Erratum of release 1.3: the master does not jump
+       from, onto or over the local times U - 2 to U of a pending update.
+     - ``learn_jump_last`` pulses 20 to 24, ``learn_jump_early`` pulses 36, 37 and 41 and
+       ``learn_jump_skip`` (listed misses)
+
+The reviewer found the pairing correct for whole-frame jumps at every cycle around a pair, single and in
+pairs back and ahead, the counted write frame (also for a pulse that starts in the last slot of a frame),
+``next_time`` at every strap, the window's opening, the capture table across jumps, the update at U
+without a jump (zero slack when the element's last sample is the window's last), short pulses, resets of
+either domain and scan shift. The cases do what their summaries claim, except that ``learn_jump_last``
+calls two of its pulses "no update" where the patched learner writes one (E-4). Cases that the review
+found missing and that no set holds yet: a reset during a jump or a wait, two jumps in a row, a short
+pulse with a jump, and ``lb_valid`` high between pulses.

@@ -832,10 +832,11 @@ class JumpPulse:
     """One learned pulse, HALTed inside, then one jump of the local time by whole frames.
 
     The jump is placed `offset` cycles after the cycle of the loopback sample of window pair `pair`
-    (counted from the end when negative), or after the cycle of U when `pair` is None.
+    (counted from the end when negative), or after the cycle of U when `pair` is None. `traffic` is
+    called right after the jump and `follow` after the pulse's reads, both with the pulse's timing.
     """
 
-    def __init__(self, element, delay, length, frames, offset, pair=None, capture=()):
+    def __init__(self, element, delay, length, frames, offset, pair=None, capture=(), traffic=None, follow=None):
         self.element = element
         self.delay = delay
         self.length = length
@@ -843,6 +844,8 @@ class JumpPulse:
         self.offset = offset
         self.pair = pair
         self.capture = capture
+        self.traffic = traffic
+        self.follow = follow
 
 
 def arm_on_frame(b, lead, note):
@@ -917,6 +920,11 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
         # The model leaves STATUS open next to the cycle that U had before the jump, so we read later.
         if skipped or pulse.pair is None:
             ready = max(ready, nominal + 24)
+        timing = dict(number=number, channel=channel, element=element, delay=delay, length=length, shift=shift,
+                      gain=gain, start=start, halt=halt, jump=act, update=update, nominal=nominal,
+                      skipped=skipped, update_cycle=None if skipped else act + left)
+        if pulse.traffic is not None:
+            pulse.traffic(b, timing)
         b.at(ready)
 
         b.read_reg("EVENTS", "events of learned pulse %d" % number)
@@ -927,6 +935,8 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
         for entry in pulse.capture:
             b.read(capture_address(entry), "capture entry %d of pulse %d" % (entry, number))
         b.reg("EVENTS", 0x1F, "clear")
+        if pulse.follow is not None:
+            pulse.follow(b, timing)
     b.end()
     b.learn_target = 1 / gain
     return b
@@ -1075,6 +1085,128 @@ def learn_jump_early():
         "on, in each of the 20 cycles after the sequence stops, while the element's last references are still "
         "on their way to the delay line, for windows of one to three pairs and elements late in the frame.",
         strap=1, time0=0x0000_1123_5813_2134, seed=129, pulses=pulses)
+
+
+# requests just after U, with U after a jump ahead
+
+def after_update(kind=None, after=0, lead=None, value=None):
+    """Traffic of one learned pulse that acts `after` cycles after U, which follows the jump.
+
+    With no kind, nothing comes, and the pulse is only read as late as the others. An ARM with a
+    lead arms a sequence that a HALT returns to idle before its start, and one without finds the
+    start time of the learned pulse in START_TIME and comes too late. A write to the learned
+    coefficient is placed so that the model's earliest cycle for it is nearest to U + after.
+    """
+    def traffic(b, pulse):
+        update_cycle = pulse["update_cycle"]
+        if update_cycle is None or update_cycle <= pulse["jump"]:
+            raise ScenarioError("pulse %d: U does not come after the jump" % pulse["number"])
+        act = update_cycle + after
+        if kind == "ARM":
+            if lead is not None:
+                armed = (pulse["update"] + after + lead) & TIME_MASK
+                b.write(REGISTER_ADDRESS["START_TIME_LO"], armed & 0xFFFFFFFF, "START_TIME_LO",
+                        at=pulse["halt"] + 1)
+                b.write(REGISTER_ADDRESS["START_TIME_HI"], armed >> 32, "START_TIME_HI", at=pulse["halt"] + 1)
+                if b.settle(4) > act - 8 + 2 * b.strap:
+                    raise ScenarioError("pulse %d: START_TIME is written too late" % pulse["number"])
+                b.command(ARM, act, "ARM at U + %d, lead %d" % (after, lead))
+                b.command(HALT, b.cycle_of(armed) - 8, "HALT before the armed start")
+                b.at(b.cycle_of(armed))
+            else:
+                b.command(ARM, act, "ARM at U + %d, too late for the start time left in START_TIME" % after)
+        elif kind == "ABORT":
+            b.command(ABORT, act, "ABORT at U + %d" % after)
+        elif kind == "write":
+            def earliest(cycle):
+                return int(math.floor((apb_edge(cycle * CORE_PERIOD_NS) + APB_PERIOD_NS) / CORE_PERIOD_NS)) - 1
+
+            requests = [c for c in range(b.now, act + 8)
+                        if earliest(c) > update_cycle and c * CORE_PERIOD_NS >= b.apb_hi]
+            request = min(requests, key=lambda c: (abs(earliest(c) - act), c))
+            b.at(request)
+            b.note("coefficient write performed from U + %d on" % (earliest(request) - update_cycle), request)
+            b.write(coef_address(pulse["channel"], pulse["element"]), value,
+                    "coefficient write just after U of pulse %d" % pulse["number"])
+        b.at(pulse["nominal"] + 40)
+    return traffic
+
+
+def learn_jump_late():
+    writes = (q14(0.75 - 0.25j), q14(-0.5 + 0.625j))
+    # element, length, offset from the last pair's loopback sample, traffic after U
+    # U comes 8 cycles after the jump in slot 3, 3 cycles after it in slot 4 and 7 cycles after it in slot 1
+    plan = ((3, 64, 1, after_update("ARM", 1, lead=32)),
+            (4, 80, 5, after_update("ARM", 3)),
+            (33, 64, 4, after_update("ARM", 6, lead=48)),
+            (19, 64, 1, after_update("ABORT", 2)),
+            (20, 80, 5, after_update("ABORT", 5)),
+            (35, 64, 1, after_update("write", 2, value=writes[0])),
+            (36, 80, 5, after_update("write", 5, value=writes[1])),
+            (51, 64, 1, after_update()),
+            (52, 80, 5, after_update()))
+    pulses = [JumpPulse(element, 40, length, 1, offset, -1, traffic=traffic)
+              for element, length, offset, traffic in plan]
+    return learn_jump_series(
+        "learn_jump_late", "Local time jumps one frame ahead after HALT, 1 to 7 cycles after the loopback sample of "
+        "the last pair of the window and before U, then ARM, ABORT or an APB write of the learned coefficient "
+        "comes 1 to 6 cycles after U, and two pulses take the same jump with nothing after U.",
+        strap=2, time0=0x0000_0271_8281_8284, seed=130, pulses=pulses)
+
+
+# a jump ahead that passes over U
+
+def after_skip(second, placement, value):
+    """A following learned pulse of element `second`, and an APB write of the first pulse's coefficient.
+
+    The write is made while the following pulse is armed, or after that pulse's feeder reads and
+    before its U.
+    """
+    def follow(b, pulse):
+        channel, element, delay, length = pulse["channel"], pulse["element"], pulse["delay"], pulse["length"]
+        if second != element:
+            b.reg("LEARN_CTRL", second | pulse["shift"] << 8, "element of the following learned pulse")
+            b.settle(4)
+            b.loopback(second, delay, pulse["gain"])
+        start = arm_on_frame(b, 96, "ARM for the learned pulse after pulse %d (element %d)"
+                             % (pulse["number"], second))
+        b.command(HALT, b.cycle_of(start) + length // 2, "HALT in the following learned pulse")
+        note = "coefficient of pulse %d" % pulse["number"]
+        if placement == "armed":
+            b.write(coef_address(channel, element), value, note + " while the following pulse is armed")
+            if b.settle(2) > b.cycle_of(start) - 16:
+                raise ScenarioError("pulse %d: the write runs into the following pulse" % pulse["number"])
+        else:
+            b.at(b.cycle_of(start) + length + 32)
+            b.write(coef_address(channel, element), value, note + " before U of the following pulse")
+        update = (start + length + LATENCY + delay + 12) & TIME_MASK
+        b.at(b.cycle_of(update) + 24)
+        b.read_reg("EVENTS", "events of the following learned pulse")
+        b.read_reg("STATUS", "idle after the following learned pulse")
+        b.read(coef_address(channel, element), "coefficient of pulse %d" % pulse["number"])
+        if second != element:
+            b.read(coef_address(channel, second), "learned coefficient of the following pulse")
+        b.reg("EVENTS", 0x1F, "clear")
+    return follow
+
+
+def learn_jump_skip():
+    writes = [q14(complex(0.7, 0.1 * number - 0.3)) for number in range(6)]
+    # element, length, offset from U, element of the following pulse, write placement
+    plan = ((5, 64, -10, 37, "armed"),
+            (18, 80, -10, 18, "window"),
+            (44, 64, -3, 44, "armed"),
+            (61, 80, -3, 12, "window"),
+            (26, 64, -17, 53, "armed"),
+            (9, 80, -16, 9, "window"))
+    pulses = [JumpPulse(element, 40, length, 1, offset,
+                        follow=after_skip(second, placement, writes[number]))
+              for number, (element, length, offset, second, placement) in enumerate(plan)]
+    return learn_jump_series(
+        "learn_jump_skip", "Local time jumps one frame ahead after HALT from before U to after it, from U - 10 to "
+        "U + 6 and from U - 3 to U + 13, and onto U - 1 and U, then STATUS is read, a following learned pulse is "
+        "armed, and the first pulse's coefficient is written while that pulse is armed or before its U.",
+        strap=1, time0=0x0000_0141_4213_5623, seed=131, pulses=pulses)
 
 
 # full scale
@@ -1543,6 +1675,8 @@ SCENARIOS = {
     "learn_jump_last": learn_jump_last,
     "learn_jump_reread": learn_jump_reread,
     "learn_jump_early": learn_jump_early,
+    "learn_jump_late": learn_jump_late,
+    "learn_jump_skip": learn_jump_skip,
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,

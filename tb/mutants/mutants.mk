@@ -74,7 +74,7 @@ $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
 	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/seen/$*,seen,FAIL)
 
 # top bench runs beyond the twelve of design.json; learn_jump_pair is a listed miss
-MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3 learn_jump_back3 learn_jump_ahead5 learn_jump_back5 learn_jump_first learn_jump_last learn_jump_reread learn_jump_early
+MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3 learn_jump_back3 learn_jump_ahead5 learn_jump_back5 learn_jump_first learn_jump_last learn_jump_reread learn_jump_early learn_jump_late learn_jump_skip
 
 .PHONY: $(addprefix bench-,$(MUTANT_BENCH_CASES)) bench-learn_jump-mutant
 
