@@ -229,6 +229,34 @@ converges only while that path's phase lies within 90 degrees of zero. The loopb
 calibrated to that before learning, and the envelope level must leave room for the inverse of the path's
 gain (specification, section Update).
 
+Time jumps after HALT
+---------------------
+
+The specification lets the array master jump the time after HALT while a learned update is pending
+(``STATUS`` bit 3). Release 1.2 (commit 79cdc37) does not follow it there, and release 1.3 mends it with
+an ECO in the metal layers.
+
+Erratum of release 1.2. The learner reads its delay line a cycle ahead of the loopback sample, from the
+previous cycle's local time plus one, and writes each reference under the local time of its write. So a
+jump in the very cycle of a loopback sample inside the window pairs that sample with the reference read
+before the jump, a jump in the 17 cycles after the stop files the references still in the tiles under the
+new time, and a jump back by more than X + 3 cycles writes zeros over the window's references before they
+are read again. A jump ahead in the 13 cycles after the element's last pair loses that pair's products,
+and a jump from, onto or over the local times U - 2 to U leaves the update undecided, or decides one
+that the specification does not. With release 1.2 the master avoids all of them by not jumping the time
+while bit 3 of ``STATUS`` is set.
+
+Release 1.3 reads the delay line in the loopback sample's own cycle, counts the frames of the references
+from the pulse start, and holds the update decision while a pair's products are on their way. While an
+update is pending, the master keeps to these rules:
+
+- jump by whole frames, a multiple of 16 cycles;
+- do not jump from, onto or over the local times U - 2 to U;
+- after a jump ahead in the 13 cycles before U, send no ARM or ABORT and write no learned coefficient in
+  the 10 cycles after U, since the update is then written up to 9 cycles late;
+- keep the specification's two bounds: a jump ahead soon after the stop of at most X cycles, and a jump
+  back of at most 4,092 - X cycles (specification, section Pairing and gradient).
+
 Hand-off views
 --------------
 

@@ -1,30 +1,78 @@
-# Metal-only ECO round on each routed level, included by the Makefile
+# Functional ECO of the top and metal-only ECO rounds on each routed level, included by the Makefile
 #
-#   make wfg_tile-eco        the tile's round: build/wfg_tile/eco.odb, .def, .v, .gds, and its views
-#   make arauca_wfg-eco      the top's round, on the tiles of the tile's round
-#   make eco-signoff         the sign-off command on both rounds, tile first, then eco-unchanged
-#   make eco-unchanged       each round with an empty list against its release, byte for byte
+#   make eco-rtl                the RTL copied to build/eco_rtl/rtl with eco/arauca_wfg.patch applied,
+#                               and its design description build/eco_rtl/design.json
+#   make arauca_wfg_eco-synth   synthesis of the patched copy into build/arauca_wfg_eco/synth.v
+#   make wfg_tile-eco           the tile's round: build/wfg_tile/eco.odb, .def, .v, .gds, and its views
+#   make arauca_wfg-eco         the top's round, on the released tiles
+#   make arauca_wfg-eco-views   LEF and Liberty of the top's round in build/arauca_wfg/eco_views
+#   make eco-signoff            the sign-off command on the top's round, and on the tile's round if
+#                               its list has edits, then eco-unchanged
+#   make eco-unchanged          each round with an empty list against its release, byte for byte
+#   make check-eco-edits        the top's edit list written again from the release, against the committed one
+#   make arauca_wfg-eco-image   picture of the top's round in doc/images/arauca_wfg_eco.png
 #
-# A round reads build/LEVEL/final.odb and applies eco/LEVEL.edits. The top's round and its GDS
-# read the tile as its own round left it (build/wfg_tile/eco.gds and build/wfg_tile/eco_views),
-# which equals the release while the tile's list is empty.
+# A round reads build/LEVEL/final.odb and applies eco/LEVEL.edits. The top's round, its GDS and
+# its sign-off read the released tiles (build/wfg_tile/views and final.gds).
 
-ECO_TILE_VIEWS = build/wfg_tile/eco_views
-ECO_TILE_VIEW_FILES = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(ECO_TILE_VIEWS)/wfg_tile$(view))
+# patched copy of the RTL
+# The frozen RTL stays as it is, so that make still rebuilds the release from it. The patch is
+# applied to a copy of rtl/ and of the mutant miters, which it may change too. The copy is patched
+# in a folder of its own and then synchronized by content, so that a file keeps its date where
+# the patch leaves it as it was.
+ECO_RTL_DIR = build/eco_rtl
+ECO_PATCH = eco/arauca_wfg.patch
+ECO_DESIGN = $(ECO_RTL_DIR)/design.json
+ECO_COPIED = rtl tb/mutants
 
-# The top's round takes the tile's views from the tile's round in place of the release's, in
-# every list that its stamp, its session and its GDS read.
-eco_top_targets = build/arauca_wfg/eco.stamp build/arauca_wfg/eco.odb build/arauca_wfg/eco.def \
-    build/arauca_wfg/eco_gds.stamp build/arauca_wfg/eco.gds
-eco_view_swap = $(subst $(TILE_VIEWS)/,$(ECO_TILE_VIEWS)/,$(1))
-$(eval eco_macro_lefs = $(value MACRO_LEFS))
-$(eval eco_slow_libs = $(value SLOW_LIBS))
-$(eval eco_fast_libs = $(value FAST_LIBS))
-$(eval eco_typ_libs = $(value TYP_LIBS))
-$(eco_top_targets): private export MACRO_LEFS = $(call eco_view_swap,$(eco_macro_lefs))
-$(eco_top_targets): private export SLOW_LIBS = $(call eco_view_swap,$(eco_slow_libs))
-$(eco_top_targets): private export FAST_LIBS = $(call eco_view_swap,$(eco_fast_libs))
-$(eco_top_targets): private export TYP_LIBS = $(call eco_view_swap,$(eco_typ_libs))
+arauca_wfg_eco_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(arauca_wfg_RTL))
+
+$(ECO_RTL_DIR)/rtl.stamp: $(sort $(foreach folder,$(ECO_COPIED),$(wildcard $(folder)/*))) $(ECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RTL_DIR)/rtl.patched: $(ECO_RTL_DIR)/rtl.stamp
+	rm -rf $(ECO_RTL_DIR)/patching
+	$(foreach folder,$(ECO_COPIED),mkdir -p $(ECO_RTL_DIR)/patching/$(folder) && cp -r $(folder)/. $(ECO_RTL_DIR)/patching/$(folder)/ && ) true
+	cd $(ECO_RTL_DIR)/patching && patch -p1 --batch --forward --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
+	$(foreach folder,$(ECO_COPIED),mkdir -p $(ECO_RTL_DIR)/$(folder) && \
+	    rsync -rc --delete $(ECO_RTL_DIR)/patching/$(folder)/ $(ECO_RTL_DIR)/$(folder)/ && ) true
+	rm -rf $(ECO_RTL_DIR)/patching
+	touch $@
+
+$(arauca_wfg_eco_RTL): $(ECO_RTL_DIR)/rtl.patched ;
+
+# The description is design.json with every file taken from the copy.
+$(ECO_DESIGN): design.json $(ECO_RTL_DIR)/rtl.patched
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	    print(json.dumps(design, indent=2))' $< $(ECO_RTL_DIR) > $@
+
+# synthesis of the patched copy
+# The level's own rule and script with the top's settings, constraints and black-boxed tiles,
+# into build/arauca_wfg_eco.
+arauca_wfg_eco_RESETS = $(arauca_wfg_RESETS)
+arauca_wfg_eco_MACROS = $(arauca_wfg_MACROS)
+arauca_wfg_eco_BLOCKS = $(arauca_wfg_BLOCKS)
+
+build/arauca_wfg_eco/synth.stamp: build/%/synth.stamp: $$($$*_RTL) tools/synth.tcl constraints/arauca_wfg.sdc FORCE
+	$(stamp)
+
+build/arauca_wfg_eco/synth.stamp build/arauca_wfg_eco/synth.v: private export TOP = arauca_wfg
+build/arauca_wfg_eco/synth.stamp build/arauca_wfg_eco/synth.v: private export SDC = constraints/arauca_wfg.sdc
+
+.PHONY: eco-rtl arauca_wfg_eco-synth
+eco-rtl: $(arauca_wfg_eco_RTL) $(ECO_DESIGN)
+
+arauca_wfg_eco-synth: build/arauca_wfg_eco/synth.v
+
+# edit lists
+# A list counts its lines other than comments and blank ones. Levels with edits are judged by the
+# frozen check of their sign-off, and the others by eco-unchanged.
+eco_edit_count = $(shell grep -cv '^ *\(#\|$$\)' eco/$(1).edits)
+ECO_EDITED_LEVELS = $(foreach level,$(LEVELS),$(if $(filter-out 0,$(call eco_edit_count,$(level))),$(level)))
+ECO_EMPTY_LEVELS = $(filter-out $(ECO_EDITED_LEVELS),$(LEVELS))
 
 # round
 # The stamp takes the release's DEF, which its stage writes with the database that the round
@@ -34,28 +82,30 @@ build/%/eco.stamp: private stamp_extra = $(wildcard $(HOOKS)/eco_*.tcl)
 build/%/eco.stamp: flow/eco.tcl eco/%.edits build/%/final.def flow/common.tcl flow/%/settings.tcl constraints/%.sdc FORCE
 	$(stamp)
 
-build/arauca_wfg/eco.stamp: $(ECO_TILE_VIEW_FILES)
+build/arauca_wfg/eco.stamp: $(TILE_VIEW_FILES)
 
 build/%/eco.odb build/%/eco.def: build/%/eco.stamp
 	ECO_EDITS=eco/$*.edits $(call layout,flow/eco.tcl,build/$*/eco.log)
 
-# GDS, with the blocks' rounds in place of their releases
-eco_gds_layouts = $(subst /final.gds,/eco.gds,$(gds_layouts))
+build/%/eco.v: build/%/eco.def ;
 
-build/%/eco_gds.stamp: private stamp_extra = $(KLAYOUT_TECH) $(eco_gds_layouts)
-build/%/eco_gds.stamp: build/%/eco.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/eco.gds) FORCE
+# GDS, with the released blocks
+build/%/eco_gds.stamp: private stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
+build/%/eco_gds.stamp: build/%/eco.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds) FORCE
 	$(stamp)
 
 build/%/eco.gds: build/%/eco_gds.stamp
 	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=build/$*/eco.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(eco_gds_layouts)",build/$*/eco_gds.log)
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(gds_layouts)",build/$*/eco_gds.log)
 
-# views of a block after its round, written as the release's are (Makefile, views for the
-# level above), into build/BLOCK/eco_views
+# views of a round, written as the release's are (Makefile, views for the level above), into
+# build/LEVEL/eco_views. The top's export also needs the released tiles' views and the patched
+# copy's description and netlist, which its configuration names.
 eco_view_spef = build/signoff/%_eco.views/parasitics/$(call view_corner,$(1),2).spef
 
 build/signoff/%_eco.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call eco_view_spef,$(corner))): \
-        build/%/eco.def build/%/eco.gds constraints/%.sdc signoff/%_eco.toml signoff/%.limits.toml
+        build/%/eco.def build/%/eco.gds constraints/%.sdc signoff/%_eco.toml signoff/%.limits.toml \
+        $$(if $$(filter arauca_wfg,$$*),$$(TILE_VIEW_FILES) build/wfg_tile/final.gds $$(ECO_DESIGN) build/arauca_wfg_eco/synth.v)
 	@mkdir -p build/signoff
 	$(call logged,signoff run signoff/$*_eco.toml --only parasitics -j $(THREADS) --out build/signoff/$*_eco.views,build/signoff/$*_eco.views.log)
 
@@ -65,21 +115,21 @@ build/$(1)/eco_views/$(2): build/%/eco_views/$(2): build/signoff/%_eco.views/lay
 	@mkdir -p $$(@D)
 	VIEW=$(3) VIEW_DIR=$$(@D) VIEW_DEF=$$< VIEW_SPEF=$$(filter %.spef,$$^) $$(call layout,flow/views.tcl,$$(@D)/$(3).log)
 endef
-$(eval $(call eco_view_rule,wfg_tile,wfg_tile.lef,lef))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_rule,wfg_tile,wfg_tile_$(call view_corner,$(corner),1).lib,$(call view_corner,$(corner),1),$(call eco_view_spef,$(corner)))))
+eco_view_files = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$(1)/eco_views/$(1)$(view))
+$(foreach level,$(LEVELS),$(eval $(call eco_view_rule,$(level),$(level).lef,lef)))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_rule,$(level),$(level)_$(call view_corner,$(corner),1).lib,$(call view_corner,$(corner),1),$(call eco_view_spef,$(corner))))))
 
 # unchanged rounds
 # The sign-off command does not compare a layout with a start that equals it byte for byte
 # ("frozen.start is the final layout itself"), so while a list is empty this stands in for its
-# frozen check (signoff/pending): the round's DEF, netlist and GDS must equal the release's. A
-# list with edits fails here, since its rows in signoff/pending must then go.
+# frozen check (signoff/pending): the round's DEF, netlist and GDS must equal the release's.
 ECO_UNCHANGED_FILES = def v gds
 ECO_ROUND_NAME ?= eco
 
-eco-unchanged: build/wfg_tile/eco.def build/wfg_tile/eco.gds build/arauca_wfg/eco.def build/arauca_wfg/eco.gds
-	@status=0; for level in $(LEVELS); do \
-	    edits=$$(grep -cv '^ *\(#\|$$\)' eco/$$level.edits); \
-	    if [ "$$edits" != 0 ]; then echo "FAIL  $$level: $$edits edits; its frozen check judges the round"; status=1; continue; fi; \
+eco-unchanged: $(foreach level,$(ECO_EMPTY_LEVELS),build/$(level)/eco.def build/$(level)/eco.gds)
+	@status=0; \
+	$(foreach level,$(ECO_EDITED_LEVELS),echo "note  $(level): $(call eco_edit_count,$(level)) edits, judged by the frozen check of its sign-off";) \
+	for level in $(ECO_EMPTY_LEVELS); do \
 	    for kind in $(ECO_UNCHANGED_FILES); do \
 	        round=build/$$level/$(ECO_ROUND_NAME).$$kind; \
 	        if cmp -s $$round build/$$level/final.$$kind; then echo "ok    $$level: $$round equals final.$$kind"; \
@@ -89,17 +139,41 @@ eco-unchanged: build/wfg_tile/eco.def build/wfg_tile/eco.gds build/arauca_wfg/ec
 	if [ $$status = 0 ]; then echo "ECO UNCHANGED PASS"; else echo "ECO UNCHANGED FAIL"; exit 1; fi
 
 # targets
-.PHONY: $(addsuffix -eco,$(LEVELS)) eco-signoff eco-unchanged
+.PHONY: $(addsuffix -eco,$(LEVELS)) $(addsuffix -eco-views,$(LEVELS)) eco-signoff eco-unchanged
 
-wfg_tile-eco: build/wfg_tile/eco.gds $(ECO_TILE_VIEW_FILES)
+wfg_tile-eco: build/wfg_tile/eco.gds $(call eco_view_files,wfg_tile)
 
 arauca_wfg-eco: build/arauca_wfg/eco.gds
 
-# The sign-off command runs on at most THREADS cores. Each run goes to its end, so that a miss
-# of the tile does not hide the top's.
-eco-signoff: wfg_tile-eco arauca_wfg-eco
+$(addsuffix -eco-views,$(LEVELS)): %-eco-views: $$(call eco_view_files,$$*)
+
+# The top's sign-off reads the released tile's own sign-off report. The sign-off command runs on
+# at most THREADS cores, and each run goes to its end, so that one miss does not hide the next.
+eco-signoff: arauca_wfg-eco $(if $(filter wfg_tile,$(ECO_EDITED_LEVELS)),wfg_tile-eco) eco-rtl \
+    build/arauca_wfg_eco/synth.v build/signoff/wfg_tile/report.json
 	@status=0; \
-	signoff run signoff/wfg_tile_eco.toml -j $(THREADS) || status=1; \
+	$(if $(filter wfg_tile,$(ECO_EDITED_LEVELS)),signoff run signoff/wfg_tile_eco.toml -j $(THREADS) || status=1;) \
 	signoff run signoff/arauca_wfg_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-unchanged || status=1; \
 	exit $$status
+
+# edit list of the top
+# eco/arauca_wfg.edits is a committed input that eco/derive_edits.py writes from the released
+# netlist and DEF. This writes it again and fails if the committed list differs.
+ECO_EDITS_LIST ?= eco/arauca_wfg.edits
+
+check-eco-edits: build/arauca_wfg/final.v build/arauca_wfg/final.def eco/derive_edits.py
+	@mkdir -p build/eco
+	python3 eco/derive_edits.py build/arauca_wfg/final.v build/arauca_wfg/final.def -o build/eco/arauca_wfg.edits
+	@cmp $(ECO_EDITS_LIST) build/eco/arauca_wfg.edits && echo "ECO EDITS PASS: $(ECO_EDITS_LIST) is derived from the release" \
+	    || { echo "ECO EDITS FAIL: $(ECO_EDITS_LIST) differs from what eco/derive_edits.py writes"; exit 1; }
+
+# picture of the top's round, with the spare clusters and the rerouted nets marked
+doc/images/arauca_wfg_eco.png: build/arauca_wfg/eco.gds build/arauca_wfg/eco.def eco/arauca_wfg.edits flow/eco_picture.py
+	@mkdir -p $(@D)
+	$(call logged,klayout -zz -r flow/eco_picture.py -rd gds=build/arauca_wfg/eco.gds -rd routed=build/arauca_wfg/eco.def \
+	    -rd edits=eco/arauca_wfg.edits -rd log=build/arauca_wfg/eco.log -rd out=$@ -rd width=800 \
+	    -rd caption=build/arauca_wfg/eco_picture.caption,build/arauca_wfg/eco_picture.log)
+
+.PHONY: check-eco-edits arauca_wfg-eco-image
+arauca_wfg-eco-image: doc/images/arauca_wfg_eco.png

@@ -1,13 +1,13 @@
 # Two abutted instances, included by scripts/checks.mk
 
 # two abutted instances
-# Both instances are read by the LEF and Liberty views of the routed top alone. The chip's tree
+# Both instances are read by the LEF and Liberty views of the routed top alone, or of its ECO round. The chip's tree
 # brings each clock pin its edge ahead of a common target by the insertion delay that the view
 # states, and may leave ABUT_SKEW between neighbours either way. Period, uncertainty, derates and
 # clock driver are those the instance was closed with. The target only shifts both sides alike.
 ABUT_LEVEL = arauca_wfg
-ABUT_DIR ?= $(CHECKS_DIR)/abutment
-ABUT_VIEWS ?= build/$(ABUT_LEVEL)/views
+ABUT_DIR ?= $(CHECKS_DIR)/abutment$(if $(filter eco,$(call round_of,$(ABUT_LEVEL))),_eco)
+ABUT_VIEWS ?= $(call round_views,$(ABUT_LEVEL))
 ABUT_WEST_LEF ?= $(ABUT_VIEWS)/$(ABUT_LEVEL).lef
 ABUT_EAST_LEF ?= $(ABUT_VIEWS)/$(ABUT_LEVEL).lef
 ABUT_CORNERS ?= $(CHECK_CORNERS)

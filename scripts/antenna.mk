@@ -1,6 +1,7 @@
 # Stricter antenna check on a level's GDS
 #
 #   make check-antenna-strict      the kit's antenna deck, made stricter, on the top's final GDS
+#                                  (its ECO round's with TOP_ROUND=eco)
 #   make broken-antenna-strict     the same check on a small layout that breaks the rule
 #
 # The kit's deck counts a net as protected as soon as any diffusion (a driver's drain) joins it,
@@ -9,10 +10,10 @@
 # diffusion is joined up to that layer, and never lets a diode raise the limit. It is made from
 # the installed kit at every run and never kept in the project.
 
-ANTENNA_DIR ?= build/checks/antenna
 ANTENNA_LEVEL ?= arauca_wfg
-ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/final.gds
-ANTENNA_DEF ?= build/$(ANTENNA_LEVEL)/final.def
+ANTENNA_DIR ?= build/checks/antenna$(if $(filter eco,$(call round_of,$(ANTENNA_LEVEL))),_eco)
+ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/$(call round_of,$(ANTENNA_LEVEL)).gds
+ANTENNA_DEF ?= build/$(ANTENNA_LEVEL)/$(call round_of,$(ANTENNA_LEVEL)).def
 ANTENNA_THREADS ?= 2
 KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 

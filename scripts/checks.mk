@@ -14,15 +14,21 @@
 #
 # CHECK_LEVEL is arauca_wfg, or wfg_tile alone. CHECK_STAGE is the stage of that level that is
 # read (final), and its blocks are always read at their final stage. An earlier stage has no
-# parasitics, and no clock tree before cts, so its figures are preliminary and say so. Nothing
-# here runs the flow: a missing input fails the check.
+# parasitics, and no clock tree before cts, so its figures are preliminary and say so. With
+# TOP_ROUND=eco the final stage of the top is its ECO round, and each check writes to a folder of
+# its own. Nothing here runs the flow: a missing input fails the check.
 
 CHECKS_DIR = build/checks
 CHECK_LEVEL ?= arauca_wfg
 CHECK_STAGE ?= final
 
 check_blocks = $($(CHECK_LEVEL)_BLOCKS)
-check_note = $(if $(filter-out final,$(CHECK_STAGE)), (preliminary: $(CHECK_LEVEL) at stage $(CHECK_STAGE)))
+check_name = $(call round_name,$(CHECK_LEVEL))
+check_note = $(if $(filter-out final,$(CHECK_STAGE)), (preliminary: $(CHECK_LEVEL) at stage $(CHECK_STAGE)),$(if \
+    $(filter eco,$(call round_of,$(CHECK_LEVEL))), (ECO round of $(CHECK_LEVEL))))
+
+# layout file of a level at the stage read: level, kind
+check_file = build/$(1)/$(if $(and $(filter $(CHECK_LEVEL),$(1)),$(filter-out final,$(CHECK_STAGE))),$(CHECK_STAGE),$(call round_of,$(1))).$(2)
 CHECK_CLOCKS ?= $(if $(filter cts groute antenna route fill final,$(CHECK_STAGE)),propagated,ideal)
 
 # corners: cell Liberty, SRAM Liberty, and the sign-off command's name for them
@@ -87,7 +93,7 @@ checks:
 # flat timing
 # One corner is loaded in each session, as the sign-off command does, and the four sessions run
 # side by side on a thread each.
-FLAT_DIR = $(CHECKS_DIR)/flat/$(CHECK_LEVEL)
+FLAT_DIR = $(CHECKS_DIR)/flat/$(check_name)
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 check-flat-timing:
@@ -102,7 +108,7 @@ check-flat-timing:
 # neighbours from these figures.
 CLOCK_INSERTION_MAX = 4.6
 CLOCK_SKEW_MAX = 0.7
-CLOCK_DIR = $(CHECKS_DIR)/clock/$(CHECK_LEVEL)
+CLOCK_DIR = $(CHECKS_DIR)/clock/$(check_name)
 
 check-clock-insertion:
 	@mkdir -p $(CLOCK_DIR)
@@ -124,7 +130,7 @@ check-floorplan-figures:
 	$(if $(check_note),@echo "note:$(check_note)")
 	@python3 scripts/floorplan_figures.py --lef $(floorplan_lefs) --band $(UTILIZATION_BAND) \
 	    --tile-def build/wfg_tile/final.def --block wfg_tile --channel-max $(TILE_CHANNEL_MAX) --ratio $(OUTLINE_RATIO) \
-	    $(if $(filter arauca_wfg,$(CHECK_LEVEL)),--top-def build/arauca_wfg/$(CHECK_STAGE).def) \
+	    $(if $(filter arauca_wfg,$(CHECK_LEVEL)),--top-def $(call check_file,arauca_wfg,def)) \
 	    || { echo "the check failed$(check_note)"; exit 1; }
 
 # spare cells
@@ -132,13 +138,13 @@ check-floorplan-figures:
 # open, and the largest distance from a logic cell to the nearest spare of each kind.
 check-spares:
 	@python3 scripts/check_floorplan.py wfg_tile build/wfg_tile/final.def --only spares --lef $(TECH_LEF) $(CELL_LEF)
-	$(if $(filter arauca_wfg,$(CHECK_LEVEL)),@python3 scripts/check_floorplan.py arauca_wfg build/arauca_wfg/$(CHECK_STAGE).def \
+	$(if $(filter arauca_wfg,$(CHECK_LEVEL)),@python3 scripts/check_floorplan.py arauca_wfg $(call check_file,arauca_wfg,def) \
 	    --only spares --lef $(floorplan_lefs))
 
 # TopMetal2
 # TopMetal2 is left to the chip, so the GDS must hold none. The top's GDS holds the tiles'.
 check-topmetal2:
-	@$(PYTHON_EXE) scripts/topmetal2_spacing.py build/$(CHECK_LEVEL)/final.gds --top $(CHECK_LEVEL) --empty
+	@$(PYTHON_EXE) scripts/topmetal2_spacing.py build/$(CHECK_LEVEL)/$(call round_of,$(CHECK_LEVEL)).gds --top $(CHECK_LEVEL) --empty
 
 # bad inputs
 # Each check runs on an input that it must reject, and this fails if it does not. The inputs are
@@ -168,6 +174,10 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@# the mutant proofs with the reset straight from the port, and learn_jump on its mutant
 	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant
 
+	@# the top's edit list with one spare input moved to another tie net
+	@sed '0,/^connect spare_\([0-9]*\)_nand20 A /s//connect spare_\1_nand20 B /' eco/arauca_wfg.edits > $(BROKEN_DIR)/arauca_wfg.edits
+	@$(call must_fail,$(MAKE) --no-print-directory check-eco-edits ECO_EDITS_LIST=$(BROKEN_DIR)/arauca_wfg.edits,eco-edits)
+
 	@# a listed miss that passes
 	@$(call must_fail,$(MAKE) --no-print-directory listed-misses LISTED_MISSES=bench-learn_jump,listed-misses)
 
@@ -186,23 +196,25 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@$(call must_fail,$(PYTHON_EXE) scripts/topmetal2_spacing.py $(BROKEN_DIR)/topmetal2.gds --listed 0,topmetal2)
 
 # the whole sign-off
-# Every level is rebuilt to GDS from its RTL by the prerequisites of its sign-off run, the tile
-# first, then each level's ECO round and its sign-off, and then the project's own checks run. Each step runs to its end, so that one miss does
-# not hide the next, and the target fails if any did.
+# Both levels are rebuilt to GDS from the frozen RTL by the prerequisites of their sign-off runs,
+# the tile first. The ECO is then applied to the top and signed off, and the project's own checks
+# run on the top's ECO round and the patched RTL, and on the released tile. Each step runs to its
+# end, so that one miss does not hide the next, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
 	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
 	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
+	$(MAKE) --no-print-directory eco-signoff check-eco-edits || status=1; \
+	$(MAKE) --no-print-directory arauca_wfg-eco-views || status=1; \
+	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array TOP_ROUND=eco || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory checks-broken || status=1; \
+	$(MAKE) --no-print-directory handoff TOP_ROUND=eco || status=1; \
+	$(MAKE) --no-print-directory checks-broken TOP_ROUND=eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs bench-learn_jump || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final SCAN_TILE_STAGE=final TOP_ROUND=eco || status=1; \
+	$(MAKE) --no-print-directory -k mutant-proofs mutant-proofs-eco bench-learn_jump bench-eco || status=1; \
 	$(MAKE) --no-print-directory listed-misses || status=1; \
 	exit $$status
 

@@ -1,6 +1,7 @@
 # Hand-off to chip integration, included by scripts/checks.mk
 #
-#   make handoff          every hand-off file in HANDOFF_DIR, then check-handoff
+#   make handoff          every hand-off file in HANDOFF_DIR, then check-handoff (with TOP_ROUND=eco,
+#                         the top's ECO round in build/handoff_eco)
 #   make check-handoff    the abstract, GDS and Liberty against the floorplan, and each SDC read back
 #   make broken-handoff   the same check on copies of the views with planted faults, which it must name
 
@@ -8,10 +9,11 @@
 # The instance goes out as its GDS, LEF abstract, Liberty at each corner, netlist with the
 # parasitics of each corner, and SDC of each mode. The tiles go out as netlist, parasitics and
 # Liberty, which the instance's netlist needs. Parasitics are those of the level's whole
-# sign-off run, which must have read this very layout.
-HANDOFF_DIR ?= build/handoff
+# sign-off run, which must have read this very layout. The top's ECO round goes out with the
+# released tiles.
+HANDOFF_DIR ?= build/handoff$(if $(eco_round),_eco)
 SIGNOFF_OUT_wfg_tile ?= build/signoff/wfg_tile
-SIGNOFF_OUT_arauca_wfg ?= build/signoff/arauca_wfg
+SIGNOFF_OUT_arauca_wfg ?= build/signoff/$(call round_name,arauca_wfg)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_TOP = arauca_wfg
 HANDOFF_BLOCKS = $($(HANDOFF_TOP)_BLOCKS)
@@ -40,14 +42,17 @@ endef
 
 # whole sign-off run of a level
 # The run is redone only where it did not read the level's present synthesis netlist, layout
-# and GDS, by their hashes in its report, because it takes the better part of an hour.
+# and GDS, by their hashes in its report, because it takes the better part of an hour. The ECO
+# round's run reads the patched copy's synthesis and description.
+signoff_inputs = build/$(call round_name,$(1))/synth.v build/$(1)/$(call round_of,$(1)).def build/$(1)/$(call round_of,$(1)).gds
+
 define signoff_run_rule
-$(SIGNOFF_OUT_$(1))/report.json: build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
+$(SIGNOFF_OUT_$(1))/report.json: $(call signoff_inputs,$(1)) $(if $(filter eco,$(call round_of,$(1))),$(ECO_DESIGN)) \
     $(foreach block,$($(1)_BLOCKS),$(SIGNOFF_OUT_$(block))/report.json) FORCE
-	@current=1; for input in build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds; do \
+	@current=1; for input in $(call signoff_inputs,$(1)); do \
 	    grep -q "\"$$$$input\": \"$$$$(sha256sum $$$$input | cut -c1-64)\"" $$@ 2>/dev/null || current=0; \
 	done; \
-	if [ $$$$current = 0 ]; then signoff run signoff/$(1).toml -j $(THREADS) || test -f $$@; fi
+	if [ $$$$current = 0 ]; then signoff run signoff/$(call round_name,$(1)).toml -j $(THREADS) || test -f $$@; fi
 endef
 $(foreach level,$(HANDOFF_TOP) $(HANDOFF_BLOCKS),$(eval $(call signoff_run_rule,$(level))))
 
@@ -55,10 +60,10 @@ build/%/final.v: build/%/final.def ;
 
 # netlist, parasitics and Liberty of a level
 define handoff_level_rules
-$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/$(call round_of,$(1)).v
 	$$(call copy,$$<)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call round_views,$(1))/$(1)_%.lib
 	$$(call copy,$$<)
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT_$(1))/report.json
@@ -68,10 +73,10 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT_$(1))/report.json
 endef
 $(foreach level,$(HANDOFF_TOP) $(HANDOFF_BLOCKS),$(eval $(call handoff_level_rules,$(level))))
 
-$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: build/$(HANDOFF_TOP)/final.gds
+$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: build/$(HANDOFF_TOP)/$(call round_of,$(HANDOFF_TOP)).gds
 	$(call copy,$<)
 
-$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: build/$(HANDOFF_TOP)/views/$(HANDOFF_TOP).lef
+$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: $(call round_views,$(HANDOFF_TOP))/$(HANDOFF_TOP).lef
 	$(call copy,$<)
 
 # SDC of each mode
@@ -85,7 +90,7 @@ handoff_sdc_env = HANDOFF_LEVEL=$(HANDOFF_TOP) HANDOFF_CORNERS="$(HANDOFF_CORNER
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(HANDOFF_TOP)_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
     $(foreach block,$(HANDOFF_BLOCKS),build/$(block)/views/$(block).lef)
 
-$(handoff_sdc): $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_%.sdc: build/$(HANDOFF_TOP)/final.def constraints/$(HANDOFF_TOP).sdc \
+$(handoff_sdc): $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_%.sdc: build/$(HANDOFF_TOP)/$(call round_of,$(HANDOFF_TOP)).def constraints/$(HANDOFF_TOP).sdc \
     scripts/handoff_sdc.tcl $(call handoff_netlist,$(HANDOFF_TOP)) $(foreach block,$(HANDOFF_BLOCKS),$(call handoff_liberty,$(block))) \
     $(handoff_lefs)
 	@mkdir -p $(HANDOFF_LOGS)

@@ -6,17 +6,18 @@
 # its setup and hold figures, which the level above does not derate again, and not in its
 # clock-to-output figures, which it does. The 5 ps floor is a tenth of the hold uncertainty; the
 # 0.5 fF floor moves a repeater's delay by about 1 ps.
-VIEWS_DIR = $(CHECKS_DIR)/views/$(CHECK_LEVEL)
-VIEW_LIBS ?= build/$(CHECK_LEVEL)/views
+VIEWS_DIR = $(CHECKS_DIR)/views/$(check_name)
+VIEW_LIBS ?= $(call round_views,$(CHECK_LEVEL))
 VIEW_SLEW = 0.1
 VIEW_LOAD = 0.010
 VIEW_DERATE = 0.05
 VIEW_CLOCKS = $(if $(filter arauca_wfg,$(CHECK_LEVEL)),clk_core clk_apb,clk_core)
 
 # The layout side reads the netlist and extraction of the run that the views are written from
-# (the Makefile, views for the level above), for the level and for each block in it.
+# (the Makefile, views for the level above), for the level and for each block in it. Those of
+# the top's ECO round are in build/signoff/arauca_wfg_eco.views (flow/eco.mk).
 VIEW_SIGNOFF_wfg_tile ?= build/signoff/wfg_tile.views
-VIEW_SIGNOFF_arauca_wfg ?= build/signoff/arauca_wfg.views
+VIEW_SIGNOFF_arauca_wfg ?= build/signoff/$(call round_name,arauca_wfg).views
 
 # The views are written in the flow's mode of the constraints, and both sides are timed with
 # its case analysis and hold exceptions. The sign-off modes tell which inputs are static.

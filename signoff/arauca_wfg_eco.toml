@@ -1,13 +1,15 @@
-# Metal-only ECO round on the released arauca_wfg (flow/eco.tcl), with the limits of the release
+# Functional ECO on the released arauca_wfg: the patched RTL (eco/arauca_wfg.patch) on the spare
+# cells of the released layout (flow/eco.tcl), with the limits of the release
 include = ["signoff/arauca_wfg.limits.toml", "signoff/arauca_wfg.sources.toml", "signoff/arauca_wfg.common.toml"]
-design = "design.json"
+
+# the design description and synthesis of the patched copy of the RTL (make eco-rtl arauca_wfg_eco-synth)
+design = "build/eco_rtl/design.json"
 
 # The decks on a die of 3.3 mm2 are the longest checks; every time-out is tripled.
 patience = 3
 
-# The synthesized netlist stays the release's until a patch in eco/ changes the RTL.
 [files]
-synth = "build/arauca_wfg/synth.v"
+synth = "build/arauca_wfg_eco/synth.v"
 def = "build/arauca_wfg/eco.def"
 gds = "build/arauca_wfg/eco.gds"
 
@@ -17,11 +19,35 @@ gds = "build/arauca_wfg/eco.gds"
 start = "build/arauca_wfg/final.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
-# tiles, by the views and GDS of the tile's own ECO round, whose decks and level rest on that
-# round's sign-off run (signoff/wfg_tile_eco.toml)
+# The change is made on the spare cells alone.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# jump cases after HALT that the patched learner passes (tb/README.rst, Time jumps after HALT); the
+# four that it fails are listed misses in signoff/pending
+[[extra_bench]]
+top = "arauca_wfg_tb"
+files = ["tb/arauca_wfg_tb.sv"]
+plusargs = ["+test=learn_jump_pair", "+test=learn_jump_one", "+test=learn_jump_ahead3", "+test=learn_jump_back3",
+    "+test=learn_jump_ahead5", "+test=learn_jump_back5", "+test=learn_jump_first", "+test=learn_jump_reread"]
+
+# tiles, by the released tile's views and GDS, whose decks and level rest on the tile's own
+# sign-off run (make wfg_tile-signoff)
 [[macro]]
 name = "wfg_tile"
-lef = "build/wfg_tile/eco_views/wfg_tile.lef"
-lib = { slow = "build/wfg_tile/eco_views/wfg_tile_slow.lib", typical = "build/wfg_tile/eco_views/wfg_tile_typ.lib", fast = "build/wfg_tile/eco_views/wfg_tile_fast.lib" }
-gds = "build/wfg_tile/eco.gds"
-report = "build/signoff/wfg_tile_eco/report.json"
+lef = "build/wfg_tile/views/wfg_tile.lef"
+lib = { slow = "build/wfg_tile/views/wfg_tile_slow.lib", typical = "build/wfg_tile/views/wfg_tile_typ.lib", fast = "build/wfg_tile/views/wfg_tile_fast.lib" }
+gds = "build/wfg_tile/final.gds"
+report = "build/signoff/wfg_tile/report.json"

@@ -3,14 +3,16 @@
 # The level comes from LEVEL on the command line (make scan-shift LEVEL=arauca_wfg), the
 # netlist from SCAN_STAGE (build/LEVEL/SCAN_STAGE.v) and the tile's netlist under the top
 # from SCAN_TILE_STAGE. The netlists are not rebuilt here, because LEVEL given on the
-# command line would also reach the flow's own stages.
+# command line would also reach the flow's own stages. With TOP_ROUND=eco the final stage of
+# the top is its ECO round (build/arauca_wfg/eco.v).
 SCAN_LEVEL = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),wfg_tile)
 SCAN_STAGE ?= stitch
 SCAN_TILE_STAGE ?= stitch
-SCAN_DIR = build/scan/$(SCAN_LEVEL)
+scan_stage = $(if $(filter final,$(SCAN_STAGE)),$(call round_of,$(SCAN_LEVEL)),$(SCAN_STAGE))
+SCAN_DIR = build/scan/$(SCAN_LEVEL)$(if $(filter eco,$(scan_stage)),_eco)
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
 
-scan_netlist = build/$(SCAN_LEVEL)/$(SCAN_STAGE).v
+scan_netlist = build/$(SCAN_LEVEL)/$(scan_stage).v
 scan_blocks = $(if $(filter arauca_wfg,$(SCAN_LEVEL)),build/wfg_tile/$(SCAN_TILE_STAGE).v)
 scan_defines = $(if $(filter wfg_tile,$(SCAN_LEVEL)),LEVEL_TILE) FUNCTIONAL
 
@@ -52,8 +54,8 @@ scan-shift-broken: $(SCAN_BENCH) $(SCAN_MODELS) scripts/scan_chains.py tests/sca
 	@$(call scan_present,$(scan_netlist) $(scan_blocks))
 	@mkdir -p $(SCAN_BROKEN_DIR)
 	@python3 scripts/scan_chains.py --top $(SCAN_LEVEL) --order $(SCAN_BROKEN_DIR)/chains.txt $(scan_netlist) $(scan_blocks) > /dev/null
-	@python3 tests/scan/swap_links.py $(scan_netlist) $(SCAN_BROKEN_DIR)/$(SCAN_STAGE).v $(call scan_link,0) $(call scan_link,1)
-	@! { $(call scan_shift_run,$(SCAN_BROKEN_DIR)/$(SCAN_STAGE).v $(scan_blocks),$(SCAN_BROKEN_DIR)); } \
+	@python3 tests/scan/swap_links.py $(scan_netlist) $(SCAN_BROKEN_DIR)/$(scan_stage).v $(call scan_link,0) $(call scan_link,1)
+	@! { $(call scan_shift_run,$(SCAN_BROKEN_DIR)/$(scan_stage).v $(scan_blocks),$(SCAN_BROKEN_DIR)); } \
 	    || { echo "the copy with exchanged links passed"; exit 1; }
 	@grep -h "^chain\|^SCAN" $(SCAN_BROKEN_DIR)/shift.log
 	@grep -q "^SCAN SHIFT FAIL" $(SCAN_BROKEN_DIR)/shift.log
