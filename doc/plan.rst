@@ -239,23 +239,30 @@ The rounds are built and signed off with these targets:
 .. code-block:: text
 
    make wfg_tile-eco           # the tile's round, and its views in build/wfg_tile/eco_views
-   make arauca_wfg-eco         # the top's round, with the tiles as the tile's round left them
-   make eco-signoff            # signoff/wfg_tile_eco.toml, then signoff/arauca_wfg_eco.toml
+   make arauca_wfg-eco         # the top's round, on the released tiles
+   make eco-signoff            # signoff/arauca_wfg_eco.toml, and signoff/wfg_tile_eco.toml once the
+                               # tile's list has edits
 
-The top's round always reads the tile's round (its GDS and its views), which equals the release while
-the tile's edit list is empty. Each ECO configuration includes the locked limits of its level. Its
-``[frozen]`` table compares the round's DEF with the release's and holds the ports, the base layers (cells
-and fill in their places), the clock tree, the pin shapes and order, and the outline. The figure
-``nets_rerouted`` gives the number of nets that the router laid anew. While an edit list is empty, the
-round's DEF equals the release's byte for byte, and the sign-off command stops with "frozen.start is the
-final layout itself" instead of comparing them. ``signoff/pending`` lists that as a fault of the command
-for both ECO configurations, and ``make eco-unchanged`` stands in: it holds each round's DEF, netlist and
-GDS to the release's, byte for byte, and fails once a list has edits, when the rows must go.
+The top's round reads the released tiles (their views and GDS), and its sign-off rests on the tile's
+release sign-off run. Each ECO configuration includes the locked limits of its level. Its ``[frozen]``
+table compares the round's DEF with the release's and holds the ports, the base layers (cells and fill
+in their places), the clock tree, the pin shapes and order, and the outline, and its goals allow no cell
+added, moved or removed. The figure ``nets_rerouted`` gives the number of nets that the router laid anew.
+While an edit list is empty, the round's DEF equals the release's byte for byte, and the sign-off command
+stops with "frozen.start is the final layout itself" instead of comparing them. So a level with an empty
+list gets no ECO sign-off, and ``make eco-unchanged`` holds its round's DEF, netlist and GDS to the
+release's, byte for byte, instead.
 
-A functional fix also changes the RTL, and often the testbench. That change comes as a patch in ``eco/``,
-applied to a copy so that the frozen tree stays as it is. The RTL is copied to ``build/eco/rtl`` and
-patched with ``patch -p1``, and the copy is synthesized with the release's settings (``tools/synth.tcl``
-with ``RTL`` and ``OUT_DIR`` pointing into ``build/eco``). The ECO configuration then names that netlist as
-``files.synth``, and a design JSON that lists the patched RTL and testbench, so that the equivalence and RTL
-checks hold the round's netlist to the new function. No tool derives the edit list. It is written by hand
-from the difference between the two synthesized netlists.
+A functional fix also changes the RTL, and often the testbench. That change comes as a patch,
+``eco/arauca_wfg.patch``, applied to a copy so that the frozen tree stays as it is. ``make eco-rtl``
+copies ``rtl/`` and the mutant miters of ``tb/mutants/`` to ``build/eco_rtl`` and patches them with
+``patch -p1``, and ``make arauca_wfg_eco-synth`` synthesizes the copy with the release's settings into
+``build/arauca_wfg_eco/synth.v``. The ECO configuration names that netlist as ``files.synth``, and a
+design description of the patched copy (``build/eco_rtl/design.json``), so that the equivalence and RTL
+checks hold the round's netlist to the new function and the bench, coverage and mutants run on it. No
+tool derives a functional edit list. The gates that change were found by tracing the changed registers'
+cones in the released netlist, and ``eco/derive_edits.py`` writes the list from them: it picks the
+spares of each new function, takes each source from the copy of its net (behind buffers and
+inverters of the right parity) nearest to its reader, gives a far source a spare buffer beside it,
+and keeps every net within the fanout limit. ``make check-eco-edits`` writes the list again and
+compares it with the committed one. Release 1.3 is the first functional ECO (run eco-02).

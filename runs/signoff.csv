@@ -21,16 +21,16 @@ arauca_wfg_eco,bench_sync_passthrough_cycles,2
 arauca_wfg_eco,cell_area_um2,433460
 arauca_wfg_eco,core_area_um2,2.96661e+06
 arauca_wfg_eco,die_area_um2,3.02489e+06
-arauca_wfg_eco,excepted_endpoints,6396
+arauca_wfg_eco,excepted_endpoints,6446
 arauca_wfg_eco,exceptions,10
 arauca_wfg_eco,hold_slack_ns,0.069006
 arauca_wfg_eco,max_delays_ns,47.2727
 arauca_wfg_eco,period_ns,7.2727
-arauca_wfg_eco,power_mw,75.9093
-arauca_wfg_eco,setup_slack_ns,1.09386
-arauca_wfg_eco,synth_cells,15297
-arauca_wfg_eco,timed_endpoints,21466
-arauca_wfg_eco,wire_length_um,2.35437e+06
+arauca_wfg_eco,power_mw,75.929
+arauca_wfg_eco,setup_slack_ns,0.699742
+arauca_wfg_eco,synth_cells,15306
+arauca_wfg_eco,timed_endpoints,21534
+arauca_wfg_eco,wire_length_um,2.37317e+06
 wfg_tile,bench_cycles,7400
 wfg_tile,cell_area_um2,189066
 wfg_tile,core_area_um2,325208

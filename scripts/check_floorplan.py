@@ -148,6 +148,7 @@ class Checker:
         self.limits = limits
         self.masters = masters
         self.failures = []
+        self.edits = []
 
     def expect(self, condition, message):
         print(("ok    " if condition else "FAIL  ") + message)
@@ -482,7 +483,10 @@ class Checker:
 
     def spares(self):
         """Spare clusters: the planned count, one mix each, fixed, every input tied in its own
-        cluster, every output open, and the reach from any logic cell to the nearest spare of each kind."""
+        cluster, every output open, and the reach from any logic cell to the nearest spare of each kind.
+
+        After an ECO the pins that its edit list connects are on the listed nets instead, and the
+        reach of the spares left is given without a bound."""
         prefix = self.value_word("spare_prefix", None)
         mix = self.words("spare_mix")
         self.expect(bool(prefix and mix), "spares: a prefix and a mix in the settings")
@@ -506,7 +510,12 @@ class Checker:
         for net, members in self.design.nets.items():
             for member in members:
                 pin_nets[member] = net
-        wrong = []
+        listed = {}
+        for inst, pin, net in self.edits:
+            listed[(unescape(inst), pin)] = unescape(net) if net else None
+        used = {inst for inst, _ in listed if inst.startswith(prefix)}
+        wrong = [f"{inst}/{pin} on {pin_nets.get((inst, pin)) or 'no net'}, listed on {net or 'no net'}"
+                 for (inst, pin), net in sorted(listed.items()) if pin_nets.get((inst, pin)) != net]
         for tag, names in sorted(clusters.items()):
             found = {}
             for name in names:
@@ -518,13 +527,15 @@ class Checker:
                 wrong.append(f"cluster {tag} holds {found}")
             ties = {f"{prefix}{tag}_low", f"{prefix}{tag}_high"}
             for tie in ties:
-                outside = [i for i, _ in self.design.nets.get(tie, []) if i not in names]
+                outside = [i for i, p in self.design.nets.get(tie, []) if i not in names and listed.get((i, p)) != tie]
                 if tie not in self.design.nets or outside:
                     wrong.append(f"tie net {tie} {'reaches ' + outside[0] if outside else 'is missing'}")
             for name in names:
                 master = self.design.components[name]["master"]
                 for pin, direction in self.masters.get(master, {}).get("pins", {}).items():
                     net = pin_nets.get((name, pin))
+                    if (name, pin) in listed:
+                        continue
                     if master.startswith("sg13g2_tie") or (direction == "INPUT" and pin == "CLK"):
                         tied = net is not None
                     elif direction == "INPUT":
@@ -545,7 +556,7 @@ class Checker:
         for names in clusters.values():
             for name in names:
                 entry = self.design.components[name]
-                if entry["place"] and not entry["master"].startswith("sg13g2_tie"):
+                if entry["place"] and not entry["master"].startswith("sg13g2_tie") and name not in used:
                     kinds.setdefault(entry["master"], []).append(centre(entry))
         logic = [(n, centre(e)) for n, e in self.design.components.items()
                  if not n.startswith(prefix) and e["place"] and self.masters.get(e["master"], {}).get("class") == "CORE"
@@ -554,6 +565,10 @@ class Checker:
         for master, spots in sorted(kinds.items()):
             reach, farthest = max((min(abs(x - sx) + abs(y - sy) for sx, sy in spots), name)
                                   for name, (x, y) in logic) if logic else (0.0, "none")
+            if used:
+                print(f"note  spares left after the ECO's {len(used)}: every logic cell within {reach:.0f} um of a "
+                      f"{master} (farthest {farthest}; the release's bound of {reach_max:.0f} um is not judged)")
+                continue
             self.expect(0 < reach <= reach_max,
                         f"spares: every logic cell within {reach:.0f} um of a {master}, at most {reach_max:.0f} um"
                         f" (farthest {farthest})")
@@ -584,12 +599,18 @@ def main():
     parser.add_argument("--settings", help="settings file; default flow/LEVEL/settings.tcl")
     parser.add_argument("--limits", help="limits file; default signoff/LEVEL.limits.toml")
     parser.add_argument("--only", choices=["spares"], help="one check alone, such as the spares on a routed DEF")
+    parser.add_argument("--edits", help="an ECO's edit list, whose connections the spares check takes as made")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings or f"flow/{arguments.level}/settings.tcl")
     limits = tomllib.loads(Path(arguments.limits or f"signoff/{arguments.level}.limits.toml").read_text())
     design = Def(arguments.def_file)
     checker = Checker(arguments.level, design, settings, limits, read_lef_sizes(arguments.lef))
+    if arguments.edits:
+        for line in Path(arguments.edits).read_text().splitlines():
+            words = line.split("#", 1)[0].split()
+            if words and words[0] in ("connect", "disconnect"):
+                checker.edits.append((words[1], words[2], words[3] if words[0] == "connect" else None))
     passed = checker.run(arguments.only)
     print(f"{arguments.level}: floorplan check {'passed' if passed else 'FAILED'}, {len(checker.failures)} failures")
     return 0 if passed else 1

@@ -135,11 +135,13 @@ check-floorplan-figures:
 
 # spare cells
 # The clusters of each level at its stage, one mix each with every input tied and every output
-# open, and the largest distance from a logic cell to the nearest spare of each kind.
+# open, and the largest distance from a logic cell to the nearest spare of each kind. On the top's
+# ECO round the pins of its edit list are on the listed nets, and the reach of the spares left is
+# given without a bound.
 check-spares:
 	@python3 scripts/check_floorplan.py wfg_tile build/wfg_tile/final.def --only spares --lef $(TECH_LEF) $(CELL_LEF)
 	$(if $(filter arauca_wfg,$(CHECK_LEVEL)),@python3 scripts/check_floorplan.py arauca_wfg $(call check_file,arauca_wfg,def) \
-	    --only spares --lef $(floorplan_lefs))
+	    --only spares --lef $(floorplan_lefs) $(if $(filter eco,$(call round_of,arauca_wfg)),--edits eco/arauca_wfg.edits))
 
 # TopMetal2
 # TopMetal2 is left to the chip, so the GDS must hold none. The top's GDS holds the tiles'.
@@ -173,6 +175,11 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 
 	@# the mutant proofs with the reset straight from the port, and learn_jump on its mutant
 	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant
+
+	@# the top's round against its edit list with one spare input listed on another net
+	@sed '0,/^connect \(spare_[0-9]*_xor20\) B .*/s//connect \1 B u_learner.eco_slot_low/' eco/arauca_wfg.edits > $(BROKEN_DIR)/moved_input.edits
+	@$(call must_fail,python3 scripts/check_floorplan.py arauca_wfg build/arauca_wfg/eco.def --only spares --lef $(floorplan_lefs) \
+	    --edits $(BROKEN_DIR)/moved_input.edits,spares-eco)
 
 	@# the top's edit list with one spare input moved to another tie net
 	@sed '0,/^connect spare_\([0-9]*\)_nand20 A /s//connect spare_\1_nand20 B /' eco/arauca_wfg.edits > $(BROKEN_DIR)/arauca_wfg.edits
