@@ -13,6 +13,7 @@ CI_STEPS = model signoff-top signoff-tile signoff-eco eco-bench mutant-proofs ti
 # The mutants run takes every core. The other runs take THREADS.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_TILE_CHECKS = lock,design,bench,coverage,mutants
+CI_ECO_CHECKS = lock,design,bench,coverage,mutants
 
 # signoff_run: folder, configuration, options. The sign-off command's own exit status decides:
 # PASS, PARTIAL and OPEN (every miss listed in signoff/pending) pass, FAIL and ERROR fail.
@@ -52,11 +53,11 @@ ci-signoff-top:
 ci-signoff-tile:
 	$(call signoff_run,signoff_tile,wfg_tile,-j $(THREADS) --only $(CI_TILE_CHECKS))
 
-# design and bench of the ECO's configuration on the patched copy of the RTL, with the jump cases
-# that it passes, and those cases in the simulator
+# design, bench, coverage and mutants of the ECO's configuration on the patched copy of the RTL,
+# with the jump cases that it passes, and those cases in the simulator
 ci-signoff-eco:
 	$(MAKE) --no-print-directory eco-rtl arauca_wfg_eco-synth
-	$(call signoff_run,signoff_eco,arauca_wfg_eco,-j $(THREADS) --only lock,design,bench)
+	$(call signoff_run,signoff_eco,arauca_wfg_eco,-j $(THREADS) --only $(CI_ECO_CHECKS))
 
 ci-eco-bench:
 	$(MAKE) --no-print-directory bench-eco

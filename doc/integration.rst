@@ -247,7 +247,10 @@ that the specification does not. With release 1.2 the master avoids all of them 
 while bit 3 of ``STATUS`` is set.
 
 Release 1.3 reads the delay line in the loopback sample's own cycle, counts the frames of the references
-from the pulse start, and holds the update decision while a pair's products are on their way. While an
+from the pulse start, and holds the update decision while a pair's products are on their way. It does
+so on 48 spare cells of the top, nine of them flops (``spare_17_sdfrbp0`` to ``spare_24_sdfrbp0`` hold
+``write_frame``, ``spare_29_sdfrbp0`` holds ``pair_wait``). These nine join no scan chain, so scan shift
+does not test them, and the chains are those of release 1.2. While an
 update is pending, the master keeps to these rules:
 
 - jump by whole frames, a multiple of 16 cycles;

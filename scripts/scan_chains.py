@@ -305,6 +305,7 @@ class Tracer:
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.traced = {}
+        self.unchained = set()
 
     def port_bits(self, module, port):
         if port not in module.directions:
@@ -390,7 +391,10 @@ class Tracer:
                         raise NetlistError(f"{module.name}: {element}.{port} is not fully connected")
                     net = bits[declared.index(inner.end)]
 
-        loose = sorted(scan_flops - set(visited))
+        loose = sorted(scan_flops - set(visited) - self.unchained)
+        listed = sorted(self.unchained & set(visited))
+        if listed:
+            raise NetlistError(f"{module.name}: {len(listed)} flops listed as off the chains lie on one ({listed[0]} ...)")
         if loose:
             shown = ", ".join(loose[:5])
             raise NetlistError(f"{module.name}: {len(loose)} scan flops or block chains lie on no chain ({shown} ...)")
@@ -433,6 +437,9 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--svh", help="write the chain lengths as SystemVerilog parameters")
     parser.add_argument("--order", help="write each chain's flops, scan input first")
+    parser.add_argument("--unchained", default="",
+                        help="scan flops of the top that an ECO used and left off the chains, untested in shift, "
+                             "separated by commas")
     arguments = parser.parse_args()
 
     modules = {}
@@ -446,6 +453,8 @@ def main():
         sys.exit(f"error: no module {arguments.top} in the netlists")
 
     tracer = Tracer(modules, arguments.scan_in, arguments.scan_out)
+    unchained = sorted(filter(None, arguments.unchained.split(",")))
+    tracer.unchained = set(unchained)
     try:
         chains = tracer.chains(arguments.top)
         inputs = modules[arguments.top].bits(arguments.scan_in)[::-1]
@@ -467,6 +476,8 @@ def main():
         total += len(chain.flops)
         lengths.append(len(chain.flops))
     print(f"{arguments.top}: {len(inputs)} chains, {total} scan flops, longest {max(lengths)}")
+    if unchained:
+        print(f"{arguments.top}: {len(unchained)} flops off the chains, untested in shift: {', '.join(unchained)}")
 
     if arguments.svh:
         with open(arguments.svh, "w") as svh:

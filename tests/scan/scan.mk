@@ -27,9 +27,16 @@ $(SCAN_CELLS): $(CELL_SLOW)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
+# The ECO round's spare flops are off the chains (integration notes, Time jumps after HALT).
+scan_comma := ,
+scan_empty :=
+scan_space := $(scan_empty) $(scan_empty)
+scan_unchained = $(if $(filter eco,$(scan_stage)),--unchained $(subst $(scan_space),$(scan_comma),$(sort $(shell \
+    sed -n 's/^connect \(spare_[0-9]*_sdfrbp[0-9]*\) .*/\1/p' eco/$(SCAN_LEVEL).edits))))
+
 # count the chains and shift through them: netlists, folder
 define scan_shift_run
-python3 scripts/scan_chains.py --top $(SCAN_LEVEL) --svh $(2)/chains.svh --order $(2)/chains.txt $(1) \
+python3 scripts/scan_chains.py --top $(SCAN_LEVEL) --svh $(2)/chains.svh --order $(2)/chains.txt $(scan_unchained) $(1) \
     && $(call simulate,scan_shift_tb,$(scan_defines),$(2),$(SCAN_MODELS),$(SCAN_BENCH) $(1)) > $(2)/shift.log 2>&1
 endef
 
