@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run signoff-04 (``make signoff`` from an empty build folder at release 1.2, recorded in
-``runs/``) unless another run is named.
+in :doc:`plan`. Figures come from run signoff-05 (``make signoff`` from an empty build folder at release 1.3, recorded in
+``runs/``) unless another run is named. Release 1.3 is the top's ECO round of release 1.2 (section Time
+jumps after HALT): same outline, pins, cells and clock tree, with 48 spare cells rewired.
 
 Outline and pins
 ----------------
@@ -61,14 +62,14 @@ for one, so the skew that a pair tolerates is the allowance plus the smaller sla
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     2.337             1.359            1.859 ns
-typical  4.011             0.658            1.158 ns
-fast     4.947             0.227            0.727 ns
+slow     2.290             1.359            1.859 ns
+typical  3.985             0.658            1.158 ns
+fast     4.931             0.228            0.728 ns
 =======  ================  ===============  =============================
 
 All 53 bits meet at every corner. The worst setup path is ``sync_out_time[1]`` to ``sync_in_time[1]``
-and the worst hold path ``sync_out_time[40]`` to ``sync_in_time[40]`` (``sync_out_time[43]`` at the fast
-corner). The margin left at the 0.5 ns allowance is 0.227 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
+(``sync_out_time[9]`` at the slow corner) and the worst hold path ``sync_out_time[40]`` to ``sync_in_time[40]`` (``sync_out_time[43]`` at the fast
+corner). The margin left at the 0.5 ns allowance is 0.228 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
 the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
 limit. The check fails on both.
 
@@ -84,11 +85,11 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.597 ns   1.011 ns    0.677 ns
+clk_core    1.598 ns   1.012 ns    0.677 ns
 ==========  =========  ==========  =========
 
 Inside the instance, flat through the tiles at the slow corner, the 7,737 ``clk_core`` registers (the
-100 spare flops among them) see 1.565 to 1.855 ns, a skew of 0.289 ns, against the specification's
+100 spare flops among them) see 1.565 to 1.855 ns, a skew of 0.290 ns, against the specification's
 4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.443 to 1.530 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
 crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
 
@@ -137,7 +138,7 @@ and 72 for VSS). ``make power-sources`` writes both lists from the top's routed 
 sign-off configurations include.
 
 =====  ========================================  ====================================
-level  worst static drop, slow, run signoff-04    release 1.0, typical, run signoff-02
+level  worst static drop, slow, run signoff-05    release 1.0, typical, run signoff-02
 =====  ========================================  ====================================
 top    0.094% (1.01 mV)                          0.091% (1.09 mV)
 tile   0.091% (0.98 mV)                          0.091% (1.10 mV)
@@ -169,8 +170,8 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-04: 0 bits wrong in every chain). The spare
-flops are on no chain. Capture
+pattern through every chain of the routed netlist (run signoff-05: 0 bits wrong in every chain). The spare
+flops are on no chain, the nine that release 1.3 uses too. Capture
 is not a timed mode of the hand-off.
 
 Spare cells and metal-only fixes
@@ -302,7 +303,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run signoff-04: 1.094 ns of setup at slow and 0.069 ns of hold at fast).
+(functional mode, run signoff-05 on the ECO round: 0.700 ns of setup at slow and 0.069 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

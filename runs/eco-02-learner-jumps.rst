@@ -145,5 +145,6 @@ names stayed), with the counter loaded through a mux behind ``learn_begin`` (set
 carry chain), and with ``learn_busy`` taken from the multiply clock gate's enable, which holds ``pair``
 (setup -0.60 ns to ``st_learn_pending``).
 
-Not run here: the project's own checks on the round were run after this record, and ``make signoff``
-from a clean checkout at the release commit is run signoff-05.
+The project's own checks on the round then ran in the dev build, where the spares check and the scan
+tracer first failed on the used spares (166 faults and 9 flops on no chain) until both were given the
+edit list, and ``make signoff`` from a clean checkout at the release commit is run signoff-05.

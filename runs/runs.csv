@@ -45,3 +45,6 @@ signoff-04,arauca_wfg,signoff,1.094,0.000,0.069,2,0,26507,433460,-,signoff-04.rs
 signoff-04,wfg_tile,eco,0.782,0.000,0.070,-,0,13252,189066,58.1,signoff-04.rst
 signoff-04,arauca_wfg,eco,1.094,0.000,0.069,-,0,26507,433460,-,signoff-04.rst
 eco-02,arauca_wfg,eco,0.700,0.000,0.069,-,0,26507,433460,-,eco-02-learner-jumps.rst
+signoff-05,wfg_tile,signoff,0.782,0.000,0.070,0,0,13252,189066,58.1,signoff-05.rst
+signoff-05,arauca_wfg,signoff,1.094,0.000,0.069,2,0,26507,433460,-,signoff-05.rst
+signoff-05,arauca_wfg,eco,0.700,0.000,0.069,-,0,26507,433460,-,signoff-05.rst
