@@ -9,8 +9,9 @@ ECO round and the patched RTL, and on the released tile. The release layouts, th
 netlist, and the patched copy's synthesis are byte for byte those of the dev build of run eco-02, on which
 ``runs/signoff.csv`` was recorded.
 
-The clone had no ``../shared/lock`` beside it, so the three whole runs of ``make signoff`` report the
-``lock`` check as not applicable; the release runs below had it, and passed it.
+The clone had no locked copy of the limits beside it for the command to compare with, so the three whole
+runs of ``make signoff`` report the ``lock`` check as not applicable; the release runs below had one, and
+passed it.
 
 =============================================  =========================================================
 step                                           result
@@ -64,7 +65,7 @@ The verdict lines of the run, in order:
    OPEN  bench-eco-learn_jump_late fails, as listed in signoff/pending
    OPEN  bench-eco-learn_jump_skip fails, as listed in signoff/pending
 
-Then, on the same build with ``../shared/lock`` in place, ``signoff run signoff/wfg_tile.toml --release``
+Then, on the same build with the locked copy in place, ``signoff run signoff/wfg_tile.toml --release``
 and ``signoff run signoff/arauca_wfg_eco.toml --release`` ended in SIGNOFF PASS (29 and 32 passed). At a
 release the ECO configuration's mutant check counts the design's own bench alone: 27 of 30 and 18 of 20,
 above the bars.
