@@ -18,8 +18,11 @@ straps and Metal1 are not drawn.
 Release 1.3 is commit 6fa7c83. It mends the loopback learner across time jumps after HALT, a fault of
 release 1.2, as a functional ECO of the released top in the metal layers alone: the RTL change is a patch,
 `eco/arauca_wfg.patch`, that make applies to a copy of `rtl/`, and the layout change is the edit list
-`eco/arauca_wfg.edits` on 48 spare cells of the released database. No cell is added, moved or removed, the
-tiles are the release's, and `make` still rebuilds release 1.2 from the frozen RTL and flow. `make signoff`
+`eco/arauca_wfg.edits` on 48 spare cells of the released database. No cell is added, moved or removed, and `make`
+still rebuilds release 1.2 from the frozen RTL and flow. The tiles are the release's: the tile's edit list
+is empty and its round stays byte for byte the release's (`make eco-unchanged`), so the tile gets no ECO
+sign-off run, and the top's ECO configuration rests on the tile's released views, GDS and release
+sign-off run. `make signoff`
 from an empty build folder at that commit (run signoff-05, recorded in `runs/`, 55 minutes on 8 threads,
 exit 0) builds release 1.2 and signs both levels off, applies the ECO, ends the ECO round's sign-off in
 SIGNOFF PASS, and runs every project check; the figures below come from that run.
