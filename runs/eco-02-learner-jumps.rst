@@ -27,7 +27,7 @@ whether the last pair's products are in the sums or not. The patch changes three
 * ``update_due`` holds while a pair's products are on their way (``learn_busy``), and the update is
   decided once they are in.
 
-Synthesized alone with the release's settings, the learner goes from 5,678 to 5,716 cells (855 to 864
+Synthesized alone with the release's settings, the learner goes from 5,704 to 5,743 cells (855 to 864
 registers: ``write_frame`` and ``pair_wait``) and from 86,731 to 87,411 um2. By kind the difference is
 +9 flops (8 ``dfrbpq_1`` and one ``dfrbpq_2``), +19 XOR2, +12 OAI21, +6 AND3, +6 AOI221, +61 AOI22, +61
 inverters, and -30 AOI21, -28 NOR2B, -25 NAND2, -23 AND-OR, -17 NAND2B, -13 NAND3, -11 AND2 and a few
