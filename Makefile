@@ -13,8 +13,8 @@
 #   make wfg_tile-image       picture of the routed level in doc/images
 #   make wfg_tile-eco         metal-only ECO round on the routed level (flow/eco.mk)
 #
-# TOP_ROUND=eco points the project's checks and the hand-off at the top's ECO round and the
-# patched RTL in place of the release (make checks TOP_ROUND=eco).
+# TOP_ROUND=eco points the project's checks and the hand-off at the top's ECO round in place of
+# the release (make checks TOP_ROUND=eco).
 #
 # Each stage writes build/LEVEL/STAGE.odb, .def and .v. A stage runs again only when the content
 # of one of its inputs has changed, as recorded in its .stamp file.
@@ -60,8 +60,8 @@ arauca_wfg_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bi
 arauca_wfg_BLOCKS = wfg_tile
 
 # round of the top that the project's checks and the hand-off read
-# final is the release. eco is the top's ECO round with the synthesis of the patched RTL, and the
-# tiles stay at their release. A round's results go to folders named LEVEL_eco.
+# final is the release. eco is the top's ECO round, and the tiles stay at their release. A
+# round's results go to folders named LEVEL_eco.
 TOP_ROUND ?= final
 $(if $(filter-out final eco,$(TOP_ROUND)),$(error TOP_ROUND is final or eco, not $(TOP_ROUND)))
 eco_round = $(filter eco,$(TOP_ROUND))

@@ -7,13 +7,12 @@
 
 CI_DIR = build/ci
 
-CI_STEPS = model signoff-top signoff-tile signoff-eco eco-bench mutant-proofs tile-place tile-floorplan tile-equiv \
+CI_STEPS = model signoff-top signoff-tile mutant-proofs tile-place tile-floorplan tile-equiv \
     early-tile early-top $(if $(wildcard tests/array/array.mk),array)
 
 # The mutants run takes every core. The other runs take THREADS.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_TILE_CHECKS = lock,design,bench,coverage,mutants
-CI_ECO_CHECKS = lock,design,bench,coverage,mutants
 
 # signoff_run: folder, configuration, options. The sign-off command's own exit status decides:
 # PASS, PARTIAL and OPEN (every miss listed in signoff/pending) pass, FAIL and ERROR fail.
@@ -53,19 +52,10 @@ ci-signoff-top:
 ci-signoff-tile:
 	$(call signoff_run,signoff_tile,wfg_tile,-j $(THREADS) --only $(CI_TILE_CHECKS))
 
-# design, bench, coverage and mutants of the ECO's configuration on the patched copy of the RTL,
-# with the jump cases that it passes, and those cases in the simulator
-ci-signoff-eco:
-	$(MAKE) --no-print-directory eco-rtl arauca_wfg_eco-synth
-	$(call signoff_run,signoff_eco,arauca_wfg_eco,-j $(THREADS) --only $(CI_ECO_CHECKS))
-
-ci-eco-bench:
-	$(MAKE) --no-print-directory bench-eco
-
 # proofs of the mutants that no port sees, and each proof's miter failing with the reset taken
 # straight from the port
 ci-mutant-proofs:
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-seen mutant-proofs-eco
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-seen
 
 # tile through global placement and scan stitching
 # The stages stop on gaps in the constraints and on cells without supply.

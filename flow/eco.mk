@@ -1,71 +1,17 @@
-# Functional ECO of the top and metal-only ECO rounds on each routed level, included by the Makefile
+# Metal-only ECO rounds on each routed level, included by the Makefile
 #
-#   make eco-rtl                the RTL copied to build/eco_rtl/rtl with eco/arauca_wfg.patch applied,
-#                               and its design description build/eco_rtl/design.json
-#   make arauca_wfg_eco-synth   synthesis of the patched copy into build/arauca_wfg_eco/synth.v
 #   make wfg_tile-eco           the tile's round: build/wfg_tile/eco.odb, .def, .v, .gds, and its views
 #   make arauca_wfg-eco         the top's round, on the released tiles
 #   make arauca_wfg-eco-views   LEF and Liberty of the top's round in build/arauca_wfg/eco_views
-#   make eco-signoff            the sign-off command on the top's round, and on the tile's round if
-#                               its list has edits, then eco-unchanged
+#   make eco-signoff            the sign-off command on each round whose list has edits, then
+#                               eco-unchanged on the others
 #   make eco-unchanged          each round with an empty list against its release, byte for byte
-#   make check-eco-edits        the top's edit list written again from the release, against the committed one
 #   make arauca_wfg-eco-image   picture of the top's round in doc/images/arauca_wfg_eco.png
 #
 # A round reads build/LEVEL/final.odb and applies eco/LEVEL.edits. The top's round, its GDS and
-# its sign-off read the released tiles (build/wfg_tile/views and final.gds).
-
-# patched copy of the RTL
-# The frozen RTL stays as it is, so that make still rebuilds the release from it. The patch is
-# applied to a copy of rtl/ and of the mutant miters, which it may change too. The copy is patched
-# in a folder of its own and then synchronized by content, so that a file keeps its date where
-# the patch leaves it as it was.
-ECO_RTL_DIR = build/eco_rtl
-ECO_PATCH = eco/arauca_wfg.patch
-ECO_DESIGN = $(ECO_RTL_DIR)/design.json
-ECO_COPIED = rtl tb/mutants
-
-arauca_wfg_eco_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(arauca_wfg_RTL))
-
-$(ECO_RTL_DIR)/rtl.stamp: $(sort $(foreach folder,$(ECO_COPIED),$(wildcard $(folder)/*))) $(ECO_PATCH) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RTL_DIR)/rtl.patched: $(ECO_RTL_DIR)/rtl.stamp
-	rm -rf $(ECO_RTL_DIR)/patching
-	$(foreach folder,$(ECO_COPIED),mkdir -p $(ECO_RTL_DIR)/patching/$(folder) && cp -r $(folder)/. $(ECO_RTL_DIR)/patching/$(folder)/ && ) true
-	cd $(ECO_RTL_DIR)/patching && patch -p1 --batch --forward --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
-	$(foreach folder,$(ECO_COPIED),mkdir -p $(ECO_RTL_DIR)/$(folder) && \
-	    rsync -rc --delete $(ECO_RTL_DIR)/patching/$(folder)/ $(ECO_RTL_DIR)/$(folder)/ && ) true
-	rm -rf $(ECO_RTL_DIR)/patching
-	touch $@
-
-$(arauca_wfg_eco_RTL): $(ECO_RTL_DIR)/rtl.patched ;
-
-# The description is design.json with every file taken from the copy.
-$(ECO_DESIGN): design.json $(ECO_RTL_DIR)/rtl.patched
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
-	    print(json.dumps(design, indent=2))' $< $(ECO_RTL_DIR) > $@
-
-# synthesis of the patched copy
-# The level's own rule and script with the top's settings, constraints and black-boxed tiles,
-# into build/arauca_wfg_eco.
-arauca_wfg_eco_RESETS = $(arauca_wfg_RESETS)
-arauca_wfg_eco_MACROS = $(arauca_wfg_MACROS)
-arauca_wfg_eco_BLOCKS = $(arauca_wfg_BLOCKS)
-
-build/arauca_wfg_eco/synth.stamp: build/%/synth.stamp: $$($$*_RTL) tools/synth.tcl constraints/arauca_wfg.sdc FORCE
-	$(stamp)
-
-build/arauca_wfg_eco/synth.stamp build/arauca_wfg_eco/synth.v: private export TOP = arauca_wfg
-build/arauca_wfg_eco/synth.stamp build/arauca_wfg_eco/synth.v: private export SDC = constraints/arauca_wfg.sdc
-
-.PHONY: eco-rtl arauca_wfg_eco-synth
-eco-rtl: $(arauca_wfg_eco_RTL) $(ECO_DESIGN)
-
-arauca_wfg_eco-synth: build/arauca_wfg_eco/synth.v
+# its sign-off read the released tiles (build/wfg_tile/views and final.gds). A round changes wires
+# and spare cells' pins only; an RTL change that it stands for goes into rtl/ with it, so that the
+# synthesized netlist and the equivalence check follow the round.
 
 # edit lists
 # A list counts its lines other than comments and blank ones. Levels with edits are judged by the
@@ -99,13 +45,13 @@ build/%/eco.gds: build/%/eco_gds.stamp
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(gds_layouts)",build/$*/eco_gds.log)
 
 # views of a round, written as the release's are (Makefile, views for the level above), into
-# build/LEVEL/eco_views. The top's export also needs the released tiles' views and the patched
-# copy's description and netlist, which its configuration names.
+# build/LEVEL/eco_views. The top's export also needs the released tiles' views, which its
+# configuration names.
 eco_view_spef = build/signoff/%_eco.views/parasitics/$(call view_corner,$(1),2).spef
 
 build/signoff/%_eco.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call eco_view_spef,$(corner))): \
         build/%/eco.def build/%/eco.gds constraints/%.sdc signoff/%_eco.toml signoff/%.limits.toml \
-        $$(if $$(filter arauca_wfg,$$*),$$(TILE_VIEW_FILES) build/wfg_tile/final.gds $$(ECO_DESIGN) build/arauca_wfg_eco/synth.v)
+        $$(if $$(filter arauca_wfg,$$*),$$(TILE_VIEW_FILES) build/wfg_tile/final.gds)
 	@mkdir -p build/signoff
 	$(call logged,signoff run signoff/$*_eco.toml --only parasitics -j $(THREADS) --out build/signoff/$*_eco.views,build/signoff/$*_eco.views.log)
 
@@ -149,24 +95,11 @@ $(addsuffix -eco-views,$(LEVELS)): %-eco-views: $$(call eco_view_files,$$*)
 
 # The top's sign-off reads the released tile's own sign-off report. The sign-off command runs on
 # at most THREADS cores, and each run goes to its end, so that one miss does not hide the next.
-eco-signoff: arauca_wfg-eco $(if $(filter wfg_tile,$(ECO_EDITED_LEVELS)),wfg_tile-eco) eco-rtl \
-    build/arauca_wfg_eco/synth.v build/signoff/wfg_tile/report.json
+eco-signoff: $(foreach level,$(ECO_EDITED_LEVELS),$(level)-eco) build/signoff/wfg_tile/report.json
 	@status=0; \
-	$(if $(filter wfg_tile,$(ECO_EDITED_LEVELS)),signoff run signoff/wfg_tile_eco.toml -j $(THREADS) || status=1;) \
-	signoff run signoff/arauca_wfg_eco.toml -j $(THREADS) || status=1; \
+	$(foreach level,$(ECO_EDITED_LEVELS),signoff run signoff/$(level)_eco.toml -j $(THREADS) || status=1;) \
 	$(MAKE) --no-print-directory eco-unchanged || status=1; \
 	exit $$status
-
-# edit list of the top
-# eco/arauca_wfg.edits is a committed input that eco/derive_edits.py writes from the released
-# netlist and DEF. This writes it again and fails if the committed list differs.
-ECO_EDITS_LIST ?= eco/arauca_wfg.edits
-
-check-eco-edits: build/arauca_wfg/final.v build/arauca_wfg/final.def eco/derive_edits.py
-	@mkdir -p build/eco
-	python3 eco/derive_edits.py build/arauca_wfg/final.v build/arauca_wfg/final.def -o build/eco/arauca_wfg.edits
-	@cmp $(ECO_EDITS_LIST) build/eco/arauca_wfg.edits && echo "ECO EDITS PASS: $(ECO_EDITS_LIST) is derived from the release" \
-	    || { echo "ECO EDITS FAIL: $(ECO_EDITS_LIST) differs from what eco/derive_edits.py writes"; exit 1; }
 
 # picture of the top's round, with the spare clusters and the rerouted nets marked
 doc/images/arauca_wfg_eco.png: build/arauca_wfg/eco.gds build/arauca_wfg/eco.def eco/arauca_wfg.edits flow/eco_picture.py
@@ -175,5 +108,5 @@ doc/images/arauca_wfg_eco.png: build/arauca_wfg/eco.gds build/arauca_wfg/eco.def
 	    -rd edits=eco/arauca_wfg.edits -rd log=build/arauca_wfg/eco.log -rd out=$@ -rd width=800 \
 	    -rd caption=build/arauca_wfg/eco_picture.caption,build/arauca_wfg/eco_picture.log)
 
-.PHONY: check-eco-edits arauca_wfg-eco-image
+.PHONY: arauca_wfg-eco-image
 arauca_wfg-eco-image: doc/images/arauca_wfg_eco.png

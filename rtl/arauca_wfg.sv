@@ -82,6 +82,7 @@ module arauca_wfg
 
   // sync bus
   logic [TIME_WIDTH-1:0] local_time;
+  logic [TIME_WIDTH-1:0] next_time;
   logic cmd_valid;
   logic [3:0] cmd;
 
@@ -96,6 +97,7 @@ module arauca_wfg
     .sync_out_strobe(sync_out_strobe),
     .sync_out_cmd(sync_out_cmd),
     .local_time(local_time),
+    .next_time(next_time),
     .cmd_valid(cmd_valid),
     .cmd(cmd)
   );
@@ -585,6 +587,7 @@ module arauca_wfg
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .local_time(local_time),
+    .next_time(next_time),
     .cfg_learn_element(cfg_learn_element),
     .cfg_learn_shift(cfg_learn_shift),
     .cfg_lb_delay(cfg_lb_delay),

@@ -19,6 +19,7 @@ module wfg_sync
   output logic [3:0] sync_out_cmd,
 
   output logic [TIME_WIDTH-1:0] local_time,
+  output logic [TIME_WIDTH-1:0] next_time,
   output logic cmd_valid,
   output logic [3:0] cmd
 );
@@ -61,6 +62,9 @@ module wfg_sync
       default: tap = pass_first;
     endcase
   end
+
+  // local time of the next cycle, at the decoder's input
+  assign next_time = tap[WORD_WIDTH-1:5];
 
   // decoder
   always_ff @(posedge clk or negedge rst_n) begin

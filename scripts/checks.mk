@@ -176,14 +176,12 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@# the mutant proofs with the reset straight from the port, and learn_jump on its mutant
 	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant
 
-	@# the top's round against its edit list with one spare input listed on another net
-	@sed '0,/^connect \(spare_[0-9]*_xor20\) B .*/s//connect \1 B u_learner.eco_slot_low/' eco/arauca_wfg.edits > $(BROKEN_DIR)/moved_input.edits
+	@# the top's round against an edit list that moves the first spare XOR's input B, which the
+	@# round does not do
+	@awk '$$1 == "-" && $$2 ~ /^spare_[0-9]*_xor2/ { print "connect", $$2, "B u_learner.spare_input"; exit }' \
+	    build/arauca_wfg/eco.def > $(BROKEN_DIR)/moved_input.edits
 	@$(call must_fail,python3 scripts/check_floorplan.py arauca_wfg build/arauca_wfg/eco.def --only spares --lef $(floorplan_lefs) \
 	    --edits $(BROKEN_DIR)/moved_input.edits,spares-eco)
-
-	@# the top's edit list with one spare input moved to another tie net
-	@sed '0,/^connect spare_\([0-9]*\)_nand20 A /s//connect spare_\1_nand20 B /' eco/arauca_wfg.edits > $(BROKEN_DIR)/arauca_wfg.edits
-	@$(call must_fail,$(MAKE) --no-print-directory check-eco-edits ECO_EDITS_LIST=$(BROKEN_DIR)/arauca_wfg.edits,eco-edits)
 
 	@# a listed miss that passes
 	@$(call must_fail,$(MAKE) --no-print-directory listed-misses LISTED_MISSES=bench-learn_jump,listed-misses)
@@ -203,30 +201,29 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@$(call must_fail,$(PYTHON_EXE) scripts/topmetal2_spacing.py $(BROKEN_DIR)/topmetal2.gds --listed 0,topmetal2)
 
 # the whole sign-off
-# Both levels are rebuilt to GDS from the frozen RTL by the prerequisites of their sign-off runs,
-# the tile first. The ECO is then applied to the top and signed off, and the project's own checks
-# run on the top's ECO round and the patched RTL, and on the released tile. Each step runs to its
-# end, so that one miss does not hide the next, and the target fails if any did.
+# Both levels are rebuilt to GDS by the prerequisites of their sign-off runs, the tile first.
+# The ECO rounds follow: a level whose list has edits is signed off on its round, and the others
+# must equal their release. The project's own checks then run on both levels. Each step runs to
+# its end, so that one miss does not hide the next, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
 	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
 	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff check-eco-edits || status=1; \
-	$(MAKE) --no-print-directory arauca_wfg-eco-views || status=1; \
-	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array TOP_ROUND=eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
-	$(MAKE) --no-print-directory handoff TOP_ROUND=eco || status=1; \
-	$(MAKE) --no-print-directory checks-broken TOP_ROUND=eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory checks-broken || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final SCAN_TILE_STAGE=final TOP_ROUND=eco || status=1; \
-	$(MAKE) --no-print-directory -k mutant-proofs mutant-proofs-eco bench-learn_jump bench-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final SCAN_TILE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k mutant-proofs bench-jumps || status=1; \
 	$(MAKE) --no-print-directory listed-misses || status=1; \
 	exit $$status
 
 # listed misses
-# Each own row of signoff/pending that names a target is a test that fails on the frozen RTL. It
+# Each own row of signoff/pending that names a target is a test that fails on the RTL. It
 # runs here, and reads OPEN while it fails, as the sign-off command reads a listed item. One that
 # passes fails this, since its row must then go.
 LISTED_MISSES = $(shell sed -n 's/^\(bench-[^ :]*\) .*/\1/p' signoff/pending)

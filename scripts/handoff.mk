@@ -42,12 +42,11 @@ endef
 
 # whole sign-off run of a level
 # The run is redone only where it did not read the level's present synthesis netlist, layout
-# and GDS, by their hashes in its report, because it takes the better part of an hour. The ECO
-# round's run reads the patched copy's synthesis and description.
-signoff_inputs = build/$(call round_name,$(1))/synth.v build/$(1)/$(call round_of,$(1)).def build/$(1)/$(call round_of,$(1)).gds
+# and GDS, by their hashes in its report, because it takes the better part of an hour.
+signoff_inputs = build/$(1)/synth.v build/$(1)/$(call round_of,$(1)).def build/$(1)/$(call round_of,$(1)).gds
 
 define signoff_run_rule
-$(SIGNOFF_OUT_$(1))/report.json: $(call signoff_inputs,$(1)) $(if $(filter eco,$(call round_of,$(1))),$(ECO_DESIGN)) \
+$(SIGNOFF_OUT_$(1))/report.json: $(call signoff_inputs,$(1)) \
     $(foreach block,$($(1)_BLOCKS),$(SIGNOFF_OUT_$(block))/report.json) FORCE
 	@current=1; for input in $(call signoff_inputs,$(1)); do \
 	    grep -q "\"$$$$input\": \"$$$$(sha256sum $$$$input | cut -c1-64)\"" $$@ 2>/dev/null || current=0; \

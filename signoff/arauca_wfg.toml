@@ -1,7 +1,7 @@
 include = ["signoff/arauca_wfg.limits.toml", "signoff/arauca_wfg.sources.toml", "signoff/arauca_wfg.common.toml"]
 design = "design.json"
 
-# The decks on a die of 3.3 mm2 are the longest checks; every time-out is tripled.
+# The decks on a die of 3.0 mm2 are the longest checks; every time-out is tripled.
 patience = 3
 
 [files]

@@ -1,15 +1,14 @@
-# Functional ECO on the released arauca_wfg: the patched RTL (eco/arauca_wfg.patch) on the spare
-# cells of the released layout (flow/eco.tcl), with the limits of the release
+# Metal-only ECO round on the released arauca_wfg (flow/eco.tcl), with the limits of the release
 include = ["signoff/arauca_wfg.limits.toml", "signoff/arauca_wfg.sources.toml", "signoff/arauca_wfg.common.toml"]
+design = "design.json"
 
-# the design description and synthesis of the patched copy of the RTL (make eco-rtl arauca_wfg_eco-synth)
-design = "build/eco_rtl/design.json"
-
-# The decks on a die of 3.3 mm2 are the longest checks; every time-out is tripled.
+# The decks on a die of 3.0 mm2 are the longest checks; every time-out is tripled.
 patience = 3
 
+# A round that mends the function comes with its RTL change in rtl/, so the synthesized netlist
+# is that of the changed RTL.
 [files]
-synth = "build/arauca_wfg_eco/synth.v"
+synth = "build/arauca_wfg/synth.v"
 def = "build/arauca_wfg/eco.def"
 gds = "build/arauca_wfg/eco.gds"
 
@@ -34,14 +33,6 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-
-# jump cases after HALT that the patched learner passes (tb/README.rst, Time jumps after HALT); the
-# four that it fails are listed misses in signoff/pending
-[[extra_bench]]
-top = "arauca_wfg_tb"
-files = ["tb/arauca_wfg_tb.sv"]
-plusargs = ["+test=learn_jump_pair", "+test=learn_jump_one", "+test=learn_jump_ahead3", "+test=learn_jump_back3",
-    "+test=learn_jump_ahead5", "+test=learn_jump_back5", "+test=learn_jump_first", "+test=learn_jump_reread"]
 
 # tiles, by the released tile's views and GDS, whose decks and level rest on the tile's own
 # sign-off run (make wfg_tile-signoff)

@@ -13,6 +13,7 @@ module miter_learner_reset
   input  logic scan_en,
 
   input  logic [TIME_WIDTH-1:0] local_time,
+  input  logic [TIME_WIDTH-1:0] next_time,
   input  logic [5:0] cfg_learn_element,
   input  logic [5:0] cfg_learn_shift,
   input  logic [11:0] cfg_lb_delay,
@@ -146,6 +147,17 @@ module miter_learner_reset
       `SAME(update_due)
       `SAME(capture_armed)
       `SAME(write_address)
+      `SAME(write_frame)
+      `SAME(length)
+      `SAME(loop_valid)
+      `SAME(pair_wait)
+      `SAME(pair_ready)
+      `SAME(stepping)
+      `SAME(step)
+      `SAME(operand_valid)
+      `SAME(partial_valid)
+      `SAME(product_valid)
+      `SAME(update_follow)
       `SAME(u_setup_gate.u_cell.enable)
       `SAME(u_track_gate.u_cell.enable)
 

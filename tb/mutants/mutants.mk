@@ -5,10 +5,7 @@
 #   make mutant-proof-NAME       one proof, in build/mutant_proofs/NAME
 #   make mutant-proofs-seen      each miter with the reset straight from the port, which must fail
 #   make mutant-proof-seen-NAME  one of them
-#   make mutant-proofs-eco       both of the above on the patched copy, in build/mutant_proofs/eco
 #   make bench-NAME              the top bench on tests/cases/NAME in the simulator
-#   make bench-eco-NAME          the same on the patched copy
-#   make bench-eco               every case of MUTANT_BENCH_CASES on the patched copy, but the listed misses
 #   make bench-learn_jump-mutant learn_jump on the mutant that it kills, which must fail
 #
 # tb/mutants/mutate.py writes the mutated module under its own name, and the miter beside it holds
@@ -17,8 +14,7 @@
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 MUTANT_PROOF_TIMEOUT_S ?= 1800
 
-# folder that holds the rtl/ and tb/mutants/ read by the proofs: the project's root, or the
-# patched copy
+# folder that holds the rtl/ and tb/mutants/ read by the proofs
 MUTANT_RTL_ROOT ?= .
 mutant_rtl = $(patsubst tb/mutants/%,$(MUTANT_RTL_ROOT)/tb/mutants/%,$(patsubst rtl/%,$(MUTANT_RTL_ROOT)/rtl/%,$(1)))
 
@@ -82,13 +78,7 @@ $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
 	$(call mutant_sby,$*,$(MUTANT_PROOF_DIR)/seen/$*)
 	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/seen/$*,seen,FAIL)
 
-# Every proof and its failing miter again on the patched copy. Each runs to its end.
-.PHONY: mutant-proofs-eco
-mutant-proofs-eco: $(arauca_wfg_eco_RTL)
-	$(MAKE) --no-print-directory -k mutant-proofs mutant-proofs-seen MUTANT_RTL_ROOT=$(ECO_RTL_DIR) \
-	    MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)/eco
-
-# top bench runs beyond the twelve of design.json; learn_jump_pair is a listed miss
+# vector sets of the jump cases, each also a run of the top bench in the simulator
 MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3 learn_jump_back3 learn_jump_ahead5 learn_jump_back5 learn_jump_first learn_jump_last learn_jump_reread learn_jump_early learn_jump_late learn_jump_skip
 
 .PHONY: $(addprefix bench-,$(MUTANT_BENCH_CASES)) bench-learn_jump-mutant
@@ -99,27 +89,6 @@ $(addprefix bench-,$(MUTANT_BENCH_CASES)): bench-%: tests/cases/%.stim tests/cas
 	    $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv) +test=$* > $(MUTANT_PROOF_DIR)/bench-$*.log 2>&1
 	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-$*.log | head -12
 	@grep -q "^BENCH PASS" $(MUTANT_PROOF_DIR)/bench-$*.log
-
-# the same runs on the patched copy, each to its end
-# The patched learner fails four of them, which jump from, onto or over U - 2 to U or bring U early
-# before traffic, and stand as listed misses in signoff/pending. bench-eco runs the others.
-ECO_MISSED_CASES = learn_jump_last learn_jump_early learn_jump_late learn_jump_skip
-ECO_BENCH_CASES = $(filter-out $(ECO_MISSED_CASES),$(MUTANT_BENCH_CASES))
-
-.PHONY: bench-eco $(addprefix bench-eco-,$(MUTANT_BENCH_CASES))
-
-bench-eco:
-	@failed=; for case in $(ECO_BENCH_CASES); do \
-	    $(MAKE) --no-print-directory bench-eco-$$case || failed="$$failed $$case"; \
-	done; \
-	if [ -z "$$failed" ]; then echo "BENCH ECO PASS"; else echo "BENCH ECO FAIL:$$failed"; exit 1; fi
-
-$(addprefix bench-eco-,$(MUTANT_BENCH_CASES)): bench-eco-%: tests/cases/%.stim tests/cases/%.exp $(arauca_wfg_eco_RTL)
-	@mkdir -p $(MUTANT_PROOF_DIR)
-	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
-	    $(arauca_wfg_eco_RTL) tb/arauca_wfg_tb.sv) +test=$* > $(MUTANT_PROOF_DIR)/bench-eco-$*.log 2>&1
-	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-eco-$*.log | head -12
-	@grep -q "^BENCH PASS" $(MUTANT_PROOF_DIR)/bench-eco-$*.log
 
 # pair_ready inverted as the load condition of error_re_negated
 bench-learn_jump-mutant: tests/cases/learn_jump.stim tests/cases/learn_jump.exp

@@ -1,14 +1,13 @@
 # Array test: four instances chained on the sync bus, checked element by element against the model
 #
-#   make test-array           both cases, from the vectors in tests/cases/array*_P.* (on the patched
-#                             RTL in build/array_eco with TOP_ROUND=eco)
+#   make test-array           both cases, from the vectors in tests/cases/array*_P.*
 #   make test-array-broken    the same cases with the straps of instances 1 and 2 exchanged must fail
 #   make array-vectors        the vectors again, from the model
 
-ARRAY_DIR = build/array$(if $(eco_round),_eco)
+ARRAY_DIR = build/array
 ARRAY_BENCH = tests/array/array_tb.sv
 ARRAY_CASES = array array_reset
-ARRAY_RTL = $(if $(eco_round),$(arauca_wfg_eco_RTL),rtl/wfg_pkg.sv $(filter-out rtl/wfg_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+ARRAY_RTL = rtl/wfg_pkg.sv $(filter-out rtl/wfg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ARRAY_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ARRAY_MODELS = tests/models/clock_gate.sv $(ARRAY_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach macro,256x32 256x64 64x64,$(ARRAY_SRAM_MODELS)/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)

@@ -27,7 +27,7 @@ $(SCAN_CELLS): $(CELL_SLOW)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
-# The ECO round's spare flops are off the chains (integration notes, Time jumps after HALT).
+# Spare flops that an ECO round's edit list uses are off the chains, and untested in shift.
 scan_comma := ,
 scan_empty :=
 scan_space := $(scan_empty) $(scan_empty)

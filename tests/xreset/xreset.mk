@@ -17,25 +17,24 @@ endef
 
 .PHONY: xreset xreset-netlist xreset-broken
 
-# With TOP_ROUND=eco the top is the patched copy: its RTL, its synthesis, and the netlist of the
-# top's ECO round with the released tile.
+# With TOP_ROUND=eco the top's layout is its ECO round, with the released tile.
 xreset_top = $(call round_name,arauca_wfg)
-xreset_top_rtl = $(if $(eco_round),$(arauca_wfg_eco_RTL),$(arauca_wfg_RTL))
+xreset_top_rtl = $(arauca_wfg_RTL)
 
 # RTL of the tile and of the top
 xreset: $(XRESET_BENCH) $(wfg_tile_RTL) $(xreset_top_rtl)
 	$(call xreset_run,tile_rtl,LEVEL_TILE,$(wfg_tile_RTL))
-	$(call xreset_run,$(subst arauca_wfg,top,$(xreset_top))_rtl,,$(xreset_top_rtl))
+	$(call xreset_run,top_rtl,,$(xreset_top_rtl))
 
 # synthesized and stitched netlists
 # The top's stitched netlist is taken once its flow has written it, and is not rebuilt here.
 XRESET_TOP_STITCH = $(wildcard build/arauca_wfg/stitch.v)
 
-xreset-netlist: $(XRESET_BENCH) build/wfg_tile/synth.v build/wfg_tile/stitch.odb build/$(xreset_top)/synth.v \
+xreset-netlist: $(XRESET_BENCH) build/wfg_tile/synth.v build/wfg_tile/stitch.odb build/arauca_wfg/synth.v \
     $(if $(eco_round),build/arauca_wfg/eco.v build/wfg_tile/final.v)
 	$(call xreset_run,tile_synth,LEVEL_TILE,build/wfg_tile/synth.v)
 	$(call xreset_run,tile_stitch,LEVEL_TILE,build/wfg_tile/stitch.v)
-	$(call xreset_run,$(subst arauca_wfg,top,$(xreset_top))_synth,,build/$(xreset_top)/synth.v build/wfg_tile/synth.v)
+	$(call xreset_run,top_synth,,build/arauca_wfg/synth.v build/wfg_tile/synth.v)
 	$(if $(eco_round),,$(if $(XRESET_TOP_STITCH),$(call xreset_run,top_stitch,,$(XRESET_TOP_STITCH) build/wfg_tile/stitch.v)))
 	$(if $(eco_round),$(call xreset_run,top_eco_layout,,build/arauca_wfg/eco.v build/wfg_tile/final.v))
 
