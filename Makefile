@@ -251,5 +251,6 @@ include tests/xreset/xreset.mk
 include tests/scan/scan.mk
 include tests/array/array.mk
 include tb/mutants/mutants.mk
+include tests/fourstate/fourstate.mk
 include ci.mk
 include scripts/checks.mk

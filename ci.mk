@@ -7,7 +7,7 @@
 
 CI_DIR = build/ci
 
-CI_STEPS = model signoff-top signoff-tile mutant-proofs tile-place tile-floorplan tile-equiv \
+CI_STEPS = model signoff-top signoff-tile fourstate mutant-proofs tile-place tile-floorplan tile-equiv \
     early-tile early-top $(if $(wildcard tests/array/array.mk),array)
 
 # The mutants run takes every core. The other runs take THREADS.
@@ -51,6 +51,11 @@ ci-signoff-top:
 
 ci-signoff-tile:
 	$(call signoff_run,signoff_tile,wfg_tile,-j $(THREADS) --only $(CI_TILE_CHECKS))
+
+# the whole top bench in four states, and its run with an unknown sample, which must fail
+ci-fourstate:
+	$(MAKE) --no-print-directory -j $(THREADS) fourstate
+	$(MAKE) --no-print-directory fourstate-broken
 
 # proofs of the mutants that no port sees, and each proof's miter failing with the reset taken
 # straight from the port

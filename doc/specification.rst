@@ -310,7 +310,8 @@ Tables and the order of requests
 --------------------------------
 
 The seven SRAMs hold the tables below. The core's own user always comes first, and an APB access waits for
-a cycle that the core does not use.
+a cycle that the core does not use. Neither reset clears a table. A word that has not been written since
+power-up holds an arbitrary value, and an APB read of it returns that value.
 
 =====================  ==========  =========================================  =======================
 table                  macro       core users                                 APB

@@ -333,54 +333,102 @@ module wfg_feeder
   assign coef1_bm = user_mask;
 
   // coefficient read data registered at the macro pins
-  logic coef0_read_done;
-  logic coef1_read_done;
+  // An APB read loads only the half that it returns. The other half goes on to its tile as the
+  // coefficient of the zero samples ahead of the next pulse, and a word that was never written
+  // would reach the multiply there as unknown.
+  logic coef0_low_done;
+  logic coef0_high_done;
+  logic coef1_low_done;
+  logic coef1_high_done;
+  logic [31:0] coef0_low_pins;
+  logic [31:0] coef0_high_pins;
+  logic [31:0] coef1_low_pins;
+  logic [31:0] coef1_high_pins;
   logic [63:0] coef0_pins;
   logic [63:0] coef1_pins;
-  logic coef0_pin_clk;
-  logic coef1_pin_clk;
+  logic coef0_low_clk;
+  logic coef0_high_clk;
+  logic coef1_low_clk;
+  logic coef1_high_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef0_read_done <= 1'b0;
-      coef1_read_done <= 1'b0;
+      coef0_low_done <= 1'b0;
+      coef0_high_done <= 1'b0;
+      coef1_low_done <= 1'b0;
+      coef1_high_done <= 1'b0;
       lu_ack <= 1'b0;
     end else begin
-      coef0_read_done <= coef0_en & ~coef0_we;
-      coef1_read_done <= coef1_en & ~coef1_we;
+      coef0_low_done <= coef0_en & ~coef0_we & (coef_read | ~user_half);
+      coef0_high_done <= coef0_en & ~coef0_we & (coef_read | user_half);
+      coef1_low_done <= coef1_en & ~coef1_we & (coef_read | ~user_half);
+      coef1_high_done <= coef1_en & ~coef1_we & (coef_read | user_half);
       lu_ack <= update_go;
     end
   end
 
-  wfg_clock_gate u_coef0_pin_gate (
+  wfg_clock_gate u_coef0_low_gate (
     .clk(clk),
-    .enable(coef0_read_done),
+    .enable(coef0_low_done),
     .test_enable(scan_en),
-    .gclk(coef0_pin_clk)
+    .gclk(coef0_low_clk)
   );
 
-  wfg_clock_gate u_coef1_pin_gate (
+  wfg_clock_gate u_coef0_high_gate (
     .clk(clk),
-    .enable(coef1_read_done),
+    .enable(coef0_high_done),
     .test_enable(scan_en),
-    .gclk(coef1_pin_clk)
+    .gclk(coef0_high_clk)
   );
 
-  always_ff @(posedge coef0_pin_clk or negedge rst_n) begin
+  wfg_clock_gate u_coef1_low_gate (
+    .clk(clk),
+    .enable(coef1_low_done),
+    .test_enable(scan_en),
+    .gclk(coef1_low_clk)
+  );
+
+  wfg_clock_gate u_coef1_high_gate (
+    .clk(clk),
+    .enable(coef1_high_done),
+    .test_enable(scan_en),
+    .gclk(coef1_high_clk)
+  );
+
+  always_ff @(posedge coef0_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef0_pins <= '0;
+      coef0_low_pins <= '0;
     end else begin
-      coef0_pins <= coef0_dout;
+      coef0_low_pins <= coef0_dout[31:0];
     end
   end
 
-  always_ff @(posedge coef1_pin_clk or negedge rst_n) begin
+  always_ff @(posedge coef0_high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef1_pins <= '0;
+      coef0_high_pins <= '0;
     end else begin
-      coef1_pins <= coef1_dout;
+      coef0_high_pins <= coef0_dout[63:32];
     end
   end
+
+  always_ff @(posedge coef1_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef1_low_pins <= '0;
+    end else begin
+      coef1_low_pins <= coef1_dout[31:0];
+    end
+  end
+
+  always_ff @(posedge coef1_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef1_high_pins <= '0;
+    end else begin
+      coef1_high_pins <= coef1_dout[63:32];
+    end
+  end
+
+  assign coef0_pins = {coef0_high_pins, coef0_low_pins};
+  assign coef1_pins = {coef1_high_pins, coef1_low_pins};
 
   // each word holds two tiles, real part in the low half of each 32 bits
   assign fd_coef_re[0] = coef0_pins[15:0];

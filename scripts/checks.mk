@@ -173,8 +173,9 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@awk '!done && $$1 == "-" && $$2 ~ /^spare_00_/ { $$7 += 480; done = 1 } { print }' build/wfg_tile/eco.def > build/wfg_tile/eco_moved.def
 	@$(call must_fail,$(MAKE) --no-print-directory eco-unchanged ECO_ROUND_NAME=eco_moved,eco-unchanged)
 
-	@# the mutant proofs with the reset straight from the port, and learn_jump on its mutant
-	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant
+	@# the mutant proofs with the reset straight from the port, learn_jump on its mutant, and a
+	@# four-state run with an unknown sample
+	@$(MAKE) --no-print-directory mutant-proofs-seen bench-learn_jump-mutant fourstate-broken
 
 	@# the top's round against an edit list that moves the first spare XOR's input B, which the
 	@# round does not do
@@ -218,7 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-broken || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=wfg_tile SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final SCAN_TILE_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory -k mutant-proofs bench-jumps || status=1; \
+	$(MAKE) --no-print-directory -k mutant-proofs fourstate || status=1; \
 	$(MAKE) --no-print-directory listed-misses || status=1; \
 	exit $$status
 

@@ -6,6 +6,7 @@ module arauca_wfg_tb;
   localparam int STIM_DEPTH = 8192;
   localparam int EXP_DEPTH = 65536;
   localparam int SHOWN_MISMATCHES = 20;
+  localparam int SHOWN_UNKNOWNS = 20;
   localparam int LB_RING = 8192;
   localparam int MARK_DEPTH = 1024;
   localparam int LATENCY_LIMIT = 22;
@@ -210,6 +211,8 @@ module arauca_wfg_tb;
 
   // mismatches
   int mismatches = 0;
+  int unknowns = 0;
+  bit fourstate_on = 1'b0;
   bit finished = 1'b0;
 
   function automatic void mismatch(string text);
@@ -399,8 +402,13 @@ module arauca_wfg_tb;
     if (mismatches > SHOWN_MISMATCHES)
       $display("%0d more mismatches not shown", mismatches - SHOWN_MISMATCHES);
     $display("test %s: %0d mismatches", test_name, mismatches);
+    if (fourstate_on) begin
+      if (unknowns > SHOWN_UNKNOWNS)
+        $display("%0d more unknown outputs not shown", unknowns - SHOWN_UNKNOWNS);
+      $display("test %s: %0d unknown outputs", test_name, unknowns);
+    end
     finished = 1'b1;
-    if (mismatches == 0)
+    if (mismatches == 0 && unknowns == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -768,6 +776,79 @@ module arauca_wfg_tb;
       mismatch($sformatf("cycle %0d: apb_ready %b apb_slverr %b apb_rdata %h in APB reset",
                          core_cycle_at(now_ps()), apb_ready, apb_slverr, apb_rdata));
   end
+
+  // unknown outputs
+  // With +fourstate the outputs that the specification defines must be known: the sync bus, the
+  // samples and their valid bits, the tags while valid, apb_ready and apb_slverr, and apb_rdata in
+  // the last cycle of a read. Each domain is watched from the first release of its reset, at the
+  // falling clock edge. A read of a table word that was never written returns whatever the SRAM
+  // holds, so its vector expects no bit (mask 0) and its data is not watched.
+  bit core_released = 1'b0;
+  bit apb_reset_seen = 1'b0;
+  bit apb_released = 1'b0;
+
+  initial
+    fourstate_on = $test$plusargs("fourstate");
+
+  always @(posedge rst_core_n)
+    if (reset_seen)
+      core_released = 1'b1;
+
+  always @(negedge rst_apb_n)
+    apb_reset_seen = 1'b1;
+
+  always @(posedge rst_apb_n)
+    if (apb_reset_seen)
+      apb_released = 1'b1;
+
+  function automatic void unknown_output(string name, logic [47:0] value);
+    if (!$isunknown(value))
+      return;
+    unknowns++;
+    if (unknowns <= SHOWN_UNKNOWNS && !finished)
+      $display("UNKNOWN cycle %0d signal %s", core_cycle_at(now_ps()), name);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (fourstate_on && !finished) begin
+      if (core_released) begin
+        unknown_output("sync_out_time", sync_out_time);
+        unknown_output("sync_out_strobe", 48'(sync_out_strobe));
+        unknown_output("sync_out_cmd", 48'(sync_out_cmd));
+      end
+      for (int n = 0; n < 4; n++)
+        if (core_released || smp_valid[n] === 1'b1) begin
+          unknown_output($sformatf("smp%0d_valid", n), 48'(smp_valid[n]));
+          unknown_output($sformatf("smp%0d_i", n), 48'(smp_i[n]));
+          unknown_output($sformatf("smp%0d_q", n), 48'(smp_q[n]));
+          if (smp_valid[n] === 1'b1)
+            unknown_output($sformatf("smp%0d_tag", n), 48'(smp_tag[n]));
+        end
+    end
+  end
+
+  always @(negedge clk_apb) begin
+    if (fourstate_on && !finished && apb_released) begin
+      unknown_output("apb_ready", 48'(apb_ready));
+      unknown_output("apb_slverr", 48'(apb_slverr));
+      if (apb_ready === 1'b1 && apb_sel === 1'b1 && apb_write === 1'b0 && apb_open_index >= 0 &&
+          stim_payload(apb_open_index)[79:48] != '0)
+        unknown_output("apb_rdata", 48'(apb_rdata));
+    end
+  end
+
+`ifdef FOURSTATE_BROKEN
+  // one sample of smp0 driven unknown while it is valid
+  initial begin
+    wait (smp0_valid === 1'b1);
+    @(posedge clk_core);
+    delay_ps(DRIVE_PS);
+    force smp0_i = 'x;
+    @(posedge clk_core);
+    delay_ps(DRIVE_PS);
+    release smp0_i;
+  end
+`endif
 
   // APB master
   task automatic apb_idle();
