@@ -277,6 +277,13 @@ still to come, which a jump ahead by more than X cycles soon after the stop woul
 keeps a reference for 4,092 cycles after its reference cycle, so a jump back must not make a sample pair
 with an older one, which bounds a jump back to 4,092 - X cycles.
 
+A jump by part of a frame (not a multiple of 16 cycles) is allowed too, also while the update is pending.
+After such a jump, and as long as the update is pending, no loopback sample may arrive with ``lb_valid``
+high in a cycle whose local time lies in the window's span (S + L + X to S + len + L + X - 1). The jump
+moves the loopback samples still in flight into another element's slot (t mod 16), so a pair formed after
+it would pair e's reference with that element's sample. The master can, for example, jump by part of a
+frame after the last pair once the loopback is quiet, or around U.
+
 Update
 ~~~~~~
 

@@ -5,6 +5,7 @@ An array scenario writes one set for each of its four instances, NAME_0 to NAME_
 """
 
 import argparse
+import bisect
 import json
 import os
 import sys
@@ -13,10 +14,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scenarios import ARRAY_SCENARIOS, SCENARIOS, configure  # noqa: E402
 from wfg_model import (  # noqa: E402
-    APB_READ, APB_WRITE, END, SET_TIME, TIME_MASK, Instance, ScenarioError, unpack_iq,
+    APB_READ, APB_WRITE, CORE_PERIOD_NS, END, SET_TIME, STRAP, SYNC_CMD, TIME_MASK, Instance, ScenarioError,
+    unpack_iq,
 )
 
-STIM_LIMIT = 8192
+STIM_LIMIT = 16384
 EXPECT_LIMIT = 65536
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -27,24 +29,44 @@ class JumpingInstance(Instance):
     The instance decodes the new time 8 - 2p cycles after it stands at the port. A jump is allowed
     only while the sequence is neither armed nor running, and the carrier of a pulse is left open
     when the NCO was last loaded before a jump, since its accumulators count cycles, not time.
+    STRAP records after cycle 0 change the position, which is allowed only inside a core reset.
     """
 
     def __init__(self, stims, iterations=18):
-        later = [s for s in stims if s.kind == SET_TIME and s.cycle > 0]
-        super().__init__([s for s in stims if s not in later], iterations)
-        self.jumps = sorted((s.cycle, s.payload & TIME_MASK) for s in later)
-        self.jump_cycles = [cycle + 8 - 2 * self.strap for cycle, _ in self.jumps]
+        later = [s for s in stims if s.kind in (SET_TIME, STRAP) and s.cycle > 0]
+        moved = {id(s) for s in later}
+        super().__init__([s for s in stims if id(s) not in moved], iterations)
+        self.straps = [(0, self.strap)] + sorted((s.cycle, s.payload & 3) for s in later if s.kind == STRAP)
+        self.strap_cycles = [cycle for cycle, _ in self.straps]
+        for cycle, _ in self.straps[1:]:
+            held = any(r.assert_ns < cycle * CORE_PERIOD_NS and (cycle + 8) * CORE_PERIOD_NS <= r.release_ns
+                       for r in self.core_resets[1:])
+            if not held:
+                raise ScenarioError("the strap changes at cycle %d outside a core reset" % cycle)
+        if len(self.straps) > 1:
+            self.commands = {s.cycle + 8 - 2 * self.strap_at(s.cycle): s.payload & 0xF
+                             for s in self.stims if s.kind == SYNC_CMD}
+        self.jumps = sorted((s.cycle, s.payload & TIME_MASK) for s in later if s.kind == SET_TIME)
+        self.jump_ports = [cycle for cycle, _ in self.jumps]
+        self.jump_cycles = sorted(cycle + 8 - 2 * self.strap_at(cycle) for cycle, _ in self.jumps)
+        self.jump_set = set(self.jump_cycles)
         self.nco_cycle = None
 
+    def strap_at(self, cycle):
+        if len(self.straps) == 1:
+            return self.strap
+        return self.straps[bisect.bisect_right(self.strap_cycles, cycle) - 1][1]
+
     def local(self, cycle):
-        port = cycle - 8 + 2 * self.strap
-        for at, time in reversed(self.jumps):
-            if port >= at:
-                return (time + port - at) & TIME_MASK
-        return super().local(cycle)
+        port = cycle - 8 + 2 * self.strap_at(cycle)
+        index = bisect.bisect_right(self.jump_ports, port) - 1
+        if index >= 0:
+            at, time = self.jumps[index]
+            return (time + port - at) & TIME_MASK
+        return (self.time0 + port) & TIME_MASK
 
     def sequence(self, time, cycle):
-        if cycle in self.jump_cycles and self.state != "idle":
+        if cycle in self.jump_set and self.state != "idle":
             raise ScenarioError("local time jumps at cycle %d while the sequence is %s" % (cycle, self.state))
         super().sequence(time, cycle)
 
@@ -54,9 +76,19 @@ class JumpingInstance(Instance):
 
     def sample(self, time, cycle):
         if self.state == "run" and self.nco_cycle is not None and \
-                any(self.nco_cycle < jump <= cycle for jump in self.jump_cycles):
+                bisect.bisect_right(self.jump_cycles, cycle) > bisect.bisect_right(self.jump_cycles, self.nco_cycle):
             raise ScenarioError("pulse at cycle %d with the NCO loaded before a time jump" % cycle)
         super().sample(time, cycle)
+
+    def evaluate_reads(self):
+        super().evaluate_reads()
+        for access in self.apb:
+            s = access.stim
+            if access.target.kind == "position" and s.kind == APB_READ and s.mask:
+                straps = {self.strap_at(cycle) for cycle in (access.perform_lo, access.perform_hi)}
+                if len(straps) > 1:
+                    raise ScenarioError("POSITION read at cycle %d as the strap changes" % s.cycle)
+                s.data = straps.pop()
 
 
 def learner_report(instance, target):
@@ -89,7 +121,7 @@ def generate(name, directory, iterations, quiet=False):
 
 
 def write_case(name, builder, directory, iterations, quiet):
-    model = JumpingInstance if any(s.kind == SET_TIME and s.cycle > 0 for s in builder.stims) else Instance
+    model = JumpingInstance if any(s.kind in (SET_TIME, STRAP) and s.cycle > 0 for s in builder.stims) else Instance
     instance = model(builder.stims, iterations).run()
     records = builder.stims + instance.check_records()
     end = [s for s in records if s.kind == END]

@@ -5,8 +5,9 @@ import math
 import random
 
 from wfg_model import (
-    ABORT, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, CORE_PERIOD_NS, END, HALT,
-    LB_MODEL, LFSR_CODE, MARK_START, NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE,
+    ABORT, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, BENCH_RESET_NS, CORE_PERIOD_NS, END, HALT,
+    LB_MODEL,
+    LB_RAW, LFSR_CODE, MARK_START, NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE,
     SET_TIME, STORED_CODE, STRAP, SYNC_CMD, TIME_MASK, Cordic, Descriptor, ScenarioError, Stim, apb_edge,
     capture_address, code_address, coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
 )
@@ -163,10 +164,14 @@ class Builder:
     def mark(self, start):
         self.stims.append(Stim(self.now, MARK_START, start & TIME_MASK, "pulse start"))
 
-    def loopback(self, element, delay, gain, enable=True):
+    def loopback(self, element, delay, gain, enable=True, at=None):
         g = q14(gain) if enable else 0
         payload = element | delay << 6 | (g & 0xFFFF) << 18 | (g >> 16) << 34 | int(enable) << 50
-        self.stims.append(Stim(self.now, LB_MODEL, payload, "loopback model"))
+        self.stims.append(Stim(self.now if at is None else at, LB_MODEL, payload, "loopback model"))
+
+    def raw_loopback(self, cycle, i, q):
+        """One loopback sample of our own, with lb_valid high; the loopback model must be off."""
+        self.stims.append(Stim(cycle, LB_RAW, (i & 0xFFFF) | (q & 0xFFFF) << 16 | 1 << 32, "loopback sample"))
 
     def reset(self, domain, cycle, offset_ps, length_ps=MIN_RESET_PS):
         kind = RESET_CORE if domain == "core" else RESET_APB
@@ -829,14 +834,19 @@ def learn_jump_pair():
 # local time jumps after HALT with the loopback left on
 
 class JumpPulse:
-    """One learned pulse, HALTed inside, then one jump of the local time by whole frames.
+    """One learned pulse, HALTed inside, then one jump of the local time by `frames` whole frames and
+    `cycles` more.
 
     The jump is placed `offset` cycles after the cycle of the loopback sample of window pair `pair`
     (counted from the end when negative), or after the cycle of U when `pair` is None. `traffic` is
     called right after the jump and `follow` after the pulse's reads, both with the pulse's timing.
+    `second` is a further jump (frames, cycles after the first, and optionally cycles more), and
+    `lead_in` the length of a pulse without learning that runs right before the learned one, in the
+    same sequence.
     """
 
-    def __init__(self, element, delay, length, frames, offset, pair=None, capture=(), traffic=None, follow=None):
+    def __init__(self, element, delay, length, frames, offset, pair=None, capture=(), traffic=None, follow=None,
+                 second=None, lead_in=0, cycles=0):
         self.element = element
         self.delay = delay
         self.length = length
@@ -846,6 +856,9 @@ class JumpPulse:
         self.capture = capture
         self.traffic = traffic
         self.follow = follow
+        self.second = second
+        self.lead_in = lead_in
+        self.cycles = cycles
 
 
 def arm_on_frame(b, lead, note):
@@ -861,26 +874,38 @@ def arm_on_frame(b, lead, note):
     return start
 
 
+def series_registers(b):
+    """Envelope and carrier of the jump series, written again after a core reset."""
+    b.reg("ENV_STEP", 4000)
+    b.reg("ENV_LEVEL", 12000)
+    b.reg("FREQ0", frequency(1.2))
+
+
 def learn_jump_series(name, summary, strap, time0, seed, pulses):
     b = Builder(name, summary, strap=strap, time0=time0, seed=seed)
     channel, beam, shift = 0, 5, 18
     gain = cmath.rect(0.8, math.radians(30))
 
-    b.reg("ENV_STEP", 4000)
-    b.reg("ENV_LEVEL", 12000)
-    b.reg("FREQ0", frequency(1.2))
+    series_registers(b)
     b.steering(beam, b.random_steering())
     words = b.random_coefficients()
     for pulse in pulses:
         words[pulse.element] = q14(1.0)
     b.coefficients(channel, words)
 
-    length = element = delay = None
+    shape = element = delay = None
     for number, pulse in enumerate(pulses):
-        if pulse.length != length:
-            length = pulse.length
-            b.descriptor(0, Descriptor(interval=2000, bauds=length // 16, baud_len=16, channel=channel, beam=beam,
-                                       learn=True, last=True))
+        length = pulse.length
+        if (length, pulse.lead_in) != shape:
+            shape = (length, pulse.lead_in)
+            # a length off the frame is one baud
+            bauds, baud_len = (length // 16, 16) if length % 16 == 0 else (1, length)
+            learned = Descriptor(interval=2000, bauds=bauds, baud_len=baud_len, channel=channel, beam=beam,
+                                 learn=True, last=True)
+            if pulse.lead_in:
+                b.descriptor(0, Descriptor(interval=pulse.lead_in, bauds=pulse.lead_in // 16, baud_len=16,
+                                           channel=channel, beam=beam))
+            b.descriptor(1 if pulse.lead_in else 0, learned)
         if pulse.element != element:
             b.reg("LEARN_CTRL", pulse.element | shift << 8)
         if pulse.delay != delay:
@@ -890,7 +915,8 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
             b.settle(4)
             b.loopback(element, delay, gain)
         start = arm_on_frame(b, 32, "ARM for learned pulse %d (element %d, X %d)" % (number, element, delay))
-        halt = b.cycle_of(start) + length // 2
+        start = (start + pulse.lead_in) & TIME_MASK
+        halt = b.cycle_of(start) + max(length // 2, 1)
         stop = b.cycle_of(start + length)
         b.command(HALT, halt, "HALT in learned pulse %d" % number)
 
@@ -898,6 +924,7 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
         first = (start + ((element - start) & 15)) & TIME_MASK
         count = (start + length - first + 15) // 16
         update = (start + length + LATENCY + delay + 12) & TIME_MASK
+        last_pair = b.cycle_of(first + 16 * (count - 1) + LATENCY + delay) if count > 0 else None
         if pulse.pair is None:
             anchor = b.cycle_of(update)
             where = "U"
@@ -912,8 +939,23 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
         if act <= max(stop, halt):
             raise ScenarioError("%s: pulse %d jumps at cycle %d, before the stop at %d" % (name, number, act, stop))
         b.at(act)
-        b.note("pulse %d: jump %+d frames at %+d cycles from %s" % (number, pulse.frames, pulse.offset, where), act)
-        b.jump(act, b.local(act) + 16 * pulse.frames)
+        first_jump = act
+        if pulse.cycles:
+            step = 16 * pulse.frames + pulse.cycles
+            b.note("pulse %d: jump %+d cycles at %+d cycles from %s" % (number, step, pulse.offset, where), act)
+        else:
+            b.note("pulse %d: jump %+d frames at %+d cycles from %s" % (number, pulse.frames, pulse.offset, where), act)
+        b.jump(act, b.local(act) + 16 * pulse.frames + pulse.cycles)
+        if pulse.second is not None:
+            frames, gap, cycles = (tuple(pulse.second) + (0,))[:3]
+            act += gap
+            b.at(act)
+            if cycles:
+                step = 16 * frames + cycles
+                b.note("pulse %d: second jump %+d cycles %d cycles after the first" % (number, step, gap), act)
+            else:
+                b.note("pulse %d: second jump %+d frames %d cycles after the first" % (number, frames, gap), act)
+            b.jump(act, b.local(act) + 16 * frames + cycles)
         left = (update - b.local(act)) & TIME_MASK
         skipped = left > TIME_MASK >> 1
         ready = act if skipped else act + left + 8
@@ -922,7 +964,8 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
             ready = max(ready, nominal + 24)
         timing = dict(number=number, channel=channel, element=element, delay=delay, length=length, shift=shift,
                       gain=gain, start=start, halt=halt, jump=act, update=update, nominal=nominal,
-                      skipped=skipped, update_cycle=None if skipped else act + left)
+                      skipped=skipped, update_cycle=None if skipped else act + left, last_pair=last_pair,
+                      first_jump=first_jump)
         if pulse.traffic is not None:
             pulse.traffic(b, timing)
         b.at(ready)
@@ -1087,6 +1130,228 @@ def learn_jump_early():
         strap=1, time0=0x0000_1123_5813_2134, seed=129, pulses=pulses)
 
 
+# resets, two jumps, short pulses and loopback samples outside the window
+
+def reset_near(domain, anchor, offset, offset_ps):
+    """Traffic: a reset of one domain `offset` cycles from the jump, or from U after it.
+
+    A register read is in flight when the reset comes, and another starts in the first cycle after
+    the release. A core reset drops the update and clears the registers, so we write them again
+    for the next pulse once the bridge sees the core out of reset.
+    """
+    def traffic(b, pulse):
+        base = pulse["jump"] if anchor == "jump" else pulse["update_cycle"]
+        cycle = base + offset
+        b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the %s reset" % domain, at=cycle - 5)
+        release = b.reset(domain, cycle, offset_ps)
+        b.note("pulse %d: %s reset %+d cycles from the %s" % (pulse["number"], domain, offset, anchor), cycle)
+        b.at(first_cycle_after(release))
+        # the bridge may add four clk_apb cycles to the first access after an APB reset
+        b.read(REGISTER_ADDRESS["STATUS"], "first cycle after the %s reset" % domain, extra_ns=6 * APB_PERIOD_NS)
+        if domain == "core":
+            b.settle(4)
+            b.at(first_cycle_after(release) + 48)
+            series_registers(b)
+            b.reg("LEARN_CTRL", pulse["element"] | pulse["shift"] << 8)
+            b.reg("LB_DELAY", pulse["delay"])
+    return traffic
+
+
+def learn_jump_reset():
+    # element, X, frames, offset, pair, and the reset: domain, anchor, cycles from the anchor, offset in ps
+    # After each core reset a learned pulse with a jump the other way shows that the learner works as before.
+    plan = ((6, 40, 1, 0, 1, ("core", "jump", -3, 2300)),
+            (9, 40, -1, 0, -1, None),
+            (23, 40, -1, 1, -1, ("core", "jump", 0, 4100)),
+            (26, 40, 1, 0, 1, None),
+            (40, 40, 1, -2, 2, ("core", "jump", 1, 600)),
+            (43, 40, -1, 2, -1, None),
+            (57, 40, -3, 3, -1, ("core", "jump", 4, 6500)),
+            (60, 40, 2, 0, 1, None),
+            (12, 40, -1, 0, 2, ("core", "jump", -17, 3700)),
+            (15, 40, 1, -3, 1, None),
+            (29, 40, 1, 0, 2, ("core", "update", -8, 1500)),
+            (32, 40, -1, 0, -1, None),
+            (46, 40, -1, -12, None, ("core", "update", -6, 5200)),
+            (49, 40, 1, 0, 2, None),
+            (63, 16, 1, 1, 0, ("core", "jump", 2, 2900)),
+            (0, 16, -1, 1, 0, None),
+            (2, 40, 1, 0, 2, ("apb", "jump", -3, 3100)),
+            (19, 40, -1, 1, -1, ("apb", "jump", 0, 1700)),
+            (36, 40, 2, 0, 1, ("apb", "jump", 2, 5200)),
+            (53, 40, -1, -20, None, ("apb", "update", -10, 2600)),
+            (33, 16, -1, 2, 0, ("apb", "update", -3, 6100)))
+    pulses = [JumpPulse(element, delay, 64 if delay == 40 else 32, frames, offset, pair,
+                        traffic=None if reset is None else reset_near(*reset))
+              for element, delay, frames, offset, pair, reset in plan]
+    return learn_jump_series(
+        "learn_jump_reset", "A core or APB reset of the least length a few cycles before, in or after the cycle of "
+        "a jump by whole frames after HALT, or in the wait between the window and U after the jump, with a read in "
+        "flight and a read in the first cycle after the release, and after each core reset a learned pulse with "
+        "a jump the other way.",
+        strap=2, time0=0x0000_0301_0204_0507, seed=132, pulses=pulses)
+
+
+def learn_jump_twice():
+    # element, X, length, frames, offset, pair, second jump (frames, cycles after the first)
+    plan = ((5, 40, 64, 1, 0, 1, (-1, 1)),
+            (22, 40, 64, 1, -3, 2, (-1, 5)),
+            (39, 40, 64, 1, 2, 1, (-1, 16)),
+            (56, 40, 64, -1, 0, 2, (1, 2)),
+            (11, 40, 64, -1, -5, -1, (1, 9)),
+            (28, 40, 64, -1, 1, 1, (1, 20)),
+            (45, 40, 64, 1, 0, 1, (1, 3)),
+            (62, 40, 64, 1, -1, 1, (1, 11)),
+            (3, 40, 64, -1, 2, 2, (-2, 4)),
+            (20, 40, 64, -2, 0, -1, (-1, 17)),
+            (37, 40, 64, 2, -2, 1, (-3, 7)),
+            (54, 40, 64, -1, -6, None, (1, 3)),
+            (14, 40, 64, 1, -40, None, (-1, 10)),
+            (31, 40, 64, -2, -3, None, (-1, 20)),
+            (48, 40, 64, 1, -37, None, (1, 1)),
+            (1, 40, 64, -1, -10, None, (1, 7)),
+            (17, 40, 64, 1, 2, -1, (-1, 5)),
+            (34, 16, 32, 1, 0, 0, (-1, 4)),
+            (51, 16, 32, -1, 1, 0, (1, 11)),
+            (7, 16, 32, -1, -2, 1, (-1, 6)))
+    pulses = [JumpPulse(element, delay, length, frames, offset, pair, second=second)
+              for element, delay, length, frames, offset, pair, second in plan]
+    return learn_jump_series(
+        "learn_jump_twice", "Two jumps by whole frames after HALT, 1 to 20 cycles apart, ahead then back, back then "
+        "ahead, twice ahead and twice back, the first placed around a pair's loopback sample or before U, at "
+        "loopback delays of 40 and 16 cycles.",
+        strap=3, time0=0x0000_0223_6067_9774, seed=133, pulses=pulses)
+
+
+def learn_jump_short():
+    # element, length, frames, offset, pair
+    plan = ((9, 5, -1, -8, None),
+            (25, 5, 1, -30, None),
+            (1, 1, -2, -5, None),
+            (47, 15, 1, -20, None),
+            (63, 15, -1, -3, None),
+            (18, 5, 1, -5, 0),
+            (34, 5, -1, 0, 0),
+            (50, 5, -1, 3, 0),
+            (0, 1, -1, -1, 0),
+            (16, 1, -2, 1, 0),
+            (46, 15, -1, 2, 0),
+            (26, 24, 1, -24, None),
+            (3, 20, 1, -3, 0),
+            (19, 20, -1, -1, 0),
+            (35, 20, 1, -7, 1),
+            (51, 20, -1, 2, 1),
+            (32, 17, 1, 0, 0),
+            (48, 17, -1, 1, 1),
+            (14, 31, 1, -7, 1),
+            (30, 31, -1, -3, None))
+    pulses = [JumpPulse(element, 40, length, frames, offset, pair)
+              for element, length, frames, offset, pair in plan]
+    return learn_jump_series(
+        "learn_jump_short", "Learned pulses of 1 to 31 cycles with a jump by one or two frames after HALT: pulses "
+        "that hold no sample of the element (LEARN_DONE without a write) and pulses that hold one or two, with "
+        "the jump around their pairs' loopback samples or before U.",
+        strap=1, time0=0x0000_0466_9201_6091, seed=134, pulses=pulses)
+
+
+def outside_window(until):
+    """Traffic: the loopback model off after the window's last pair, then our own loopback samples.
+
+    They keep lb_valid high in every cycle up to `until` cycles after U, through the jump.
+    """
+    def traffic(b, pulse):
+        off = pulse["last_pair"] + 1
+        update = pulse["update_cycle"] if pulse["update_cycle"] is not None else pulse["nominal"]
+        b.loopback(pulse["element"], pulse["delay"], pulse["gain"], enable=False, at=off)
+        for cycle in range(off + 1, update + until + 1):
+            b.raw_loopback(cycle, b.rng.randrange(-12000, 12000), b.rng.randrange(-12000, 12000))
+        b.note("pulse %d: own loopback samples in cycles %d to %d" % (pulse["number"], off + 1, update + until), off)
+        b.at(update + until + 1)
+    return traffic
+
+
+def loopback_again(b, pulse):
+    """Follow: the loopback model on again for the next pulse, which may learn the same element."""
+    b.settle(4)
+    b.loopback(pulse["element"], pulse["delay"], pulse["gain"])
+
+
+def learn_jump_idle():
+    # element, X, frames, offset, pair
+    # Each element learns twice in a row, so that the line before the window holds its own sample
+    # from the lead-in pulse, which the window must leave out.
+    plan = ((4, 40, 1, 1, -1),
+            (4, 40, -1, -10, None),
+            (21, 40, 2, 3, 1),
+            (21, 40, 1, -20, None),
+            (38, 40, 1, -2, -1),
+            (38, 40, -1, 2, -1),
+            (55, 40, 3, 0, 1),
+            (55, 24, 1, -5, -1),
+            (13, 24, 1, -1, 2),
+            (13, 16, 1, 1, -2),
+            (47, 16, -1, -4, None),
+            (47, 40, 2, -40, None))
+    pulses = [JumpPulse(element, delay, 64, frames, offset, pair, capture=(0, 3, 4, 5, 20, 30),
+                        traffic=outside_window(30), follow=loopback_again, lead_in=48)
+              for element, delay, frames, offset, pair in plan]
+    return learn_jump_series(
+        "learn_jump_idle", "Loopback samples outside every window: each learned pulse follows a pulse without "
+        "learning in the same sequence, whose loopback samples arrive after the learned start and before the "
+        "window, and after the window's last pair our own samples keep lb_valid high in every cycle until 30 "
+        "cycles after U, through a jump by whole frames after HALT. Each element learns in two pulses in a row, "
+        "and the capture table is read after each update.",
+        strap=0, time0=0x0000_0577_2156_7490, seed=135, pulses=pulses)
+
+
+# jumps by part of a frame
+
+PART_STEPS = (1, 5, 13, 17, -1, -3, -15, -18, -31)
+
+
+def loopback_off_at_jump(b, pulse):
+    """Traffic: the loopback model off from the first jump on, so that no sample comes after it."""
+    b.loopback(pulse["element"], pulse["delay"], pulse["gain"], enable=False, at=pulse["first_jump"])
+
+
+def learn_jump_part():
+    pulses = []
+    # Every offset around the third and the last of four pairs, each with another step. After the
+    # last pair, the elements are chosen so that no jump reaches U - 2.
+    for pair, turn, elements in ((2, 0, [(5 * n + 2) % 64 for n in range(16)]),
+                                 (-1, 4, [(7 * n + 44) % 64 for n in range(16)])):
+        for n, offset in enumerate(range(-8, 8)):
+            pulses.append(JumpPulse(elements[n], 40, 64, 0, offset, pair, cycles=PART_STEPS[(n + turn) % 9],
+                                    traffic=loopback_off_at_jump, follow=loopback_again))
+
+    # Around U, with the loopback quiet: each offset k puts the jump in the cycle that would have
+    # had local time U + k, and the steps land before U - 2, onto U - 2 to U, or past U.
+    plan = ((-4, (1, 2, 3, 4, 5, -3)),
+            (-3, (1, 3, 5, -1)),
+            (-2, (1, 2, 5, -1, -18)),
+            (-1, (1, -1, 13, -15)),
+            (0, (1, -1, -2, -3, 17)),
+            (1, (-1, -3, 5)))
+    number = 0
+    for offset, steps in plan:
+        for step in steps:
+            pulses.append(JumpPulse((11 * number + 7) % 64, 40, 64, 0, offset, cycles=step))
+            number += 1
+
+    # two jumps by part of a frame in a row
+    pulses += [JumpPulse(29, 40, 64, 0, 1, -1, cycles=-3, second=(0, 4, 5),
+                         traffic=loopback_off_at_jump, follow=loopback_again),
+               JumpPulse(50, 40, 64, 0, -2, 2, cycles=13, second=(0, 7, -18),
+                         traffic=loopback_off_at_jump, follow=loopback_again),
+               JumpPulse(15, 40, 64, 0, -8, cycles=-5, second=(0, 3, 3))]
+    return learn_jump_series(
+        "learn_jump_part", "Local time jumps by part of a frame after HALT (1 to 31 cycles ahead or back): at every "
+        "cycle offset from -8 to 7 around the loopback sample of the third and of the last of four pairs, with the "
+        "loopback model off from the jump on, so that no sample comes in the window's span after it, and from "
+        "U - 4 to U + 1 onto local times before U - 2, onto U - 2 to U and past U, then two jumps in a row.",
+        strap=3, time0=0x0000_0314_1592_6536, seed=136, pulses=pulses)
+
+
 # requests just after U, with U after a jump ahead
 
 def after_update(kind=None, after=0, lead=None, value=None):
@@ -1207,6 +1472,66 @@ def learn_jump_skip():
         "U + 6 and from U - 3 to U + 13, and onto U - 1 and U, then STATUS is read, a following learned pulse is "
         "armed, and the first pulse's coefficient is written while that pulse is armed or before its U.",
         strap=1, time0=0x0000_0141_4213_5623, seed=131, pulses=pulses)
+
+
+# several scenarios in one run
+
+def joined(name, summary, parts):
+    """Play the scenarios that `parts` build one after the other in one run.
+
+    Each part after the first begins with a reset of both domains that ends as the testbench's own
+    start-up reset does, 200 ns after the part's cycle 0. The strap and the time of the part are set
+    and the loopback model stopped inside it, so the part then runs as it does alone. Its cycle 0 is
+    placed where clk_apb comes nearest to the phase it has at cycle 0 of a run, which keeps the
+    part's APB accesses on nearly the same core cycles.
+    """
+    def phase(cycle):
+        return (cycle * CORE_PERIOD_NS + APB_PERIOD_NS / 2) % APB_PERIOD_NS - APB_PERIOD_NS / 2
+
+    lead = 4
+    assert_ps = 3000
+    length_ps = round(lead * CORE_PERIOD_NS * 1000 + BENCH_RESET_NS * 1000 - assert_ps)
+    b = None
+    end = 0
+    for number, make in enumerate(parts):
+        part = make()
+        # the builder's own time follows the part's jumps, so the part's time is that of its first record
+        first = {s.kind: s.payload for s in part.stims if s.cycle == 0 and s.kind in (STRAP, SET_TIME)}
+        strap, time0 = first[STRAP], first[SET_TIME]
+        if b is None:
+            b = Builder(name, summary, strap=strap, time0=time0)
+            b.stims = []
+            b.learn_target = getattr(part, "learn_target", None)
+            offset = 0
+        else:
+            offset = min(range(end + 16 + lead, end + 27 + lead), key=lambda cycle: abs(phase(cycle)))
+            for kind in (RESET_CORE, RESET_APB):
+                b.stims.append(Stim(offset - lead, kind, length_ps | assert_ps << 32, "reset before %s" % part.name))
+            b.stims.append(Stim(offset, STRAP, strap, "strap of %s" % part.name))
+            b.stims.append(Stim(offset, SET_TIME, time0, "time of %s" % part.name))
+            b.stims.append(Stim(offset, LB_MODEL, 0, "loopback model off"))
+        b.timeline.append((offset, "part %d, %s, from cycle %d with strap %d and time %d"
+                           % (number, part.name, offset, strap, time0)))
+        for stim in part.stims:
+            if stim.kind == END:
+                end = offset + stim.cycle
+            elif not (stim.cycle == 0 and stim.kind in (SET_TIME, STRAP)) or number == 0:
+                stim.cycle += offset
+                b.stims.append(stim)
+        b.timeline += [(cycle + offset, text) for cycle, text in part.timeline]
+    b.stims.append(Stim(end, END, 0, "end"))
+    return b
+
+
+def learn_jumps():
+    parts = [learn, learn_jump, learn_jump_pair, learn_jump_one, learn_jump_ahead3, learn_jump_back3,
+             learn_jump_ahead5, learn_jump_back5, learn_jump_first, learn_jump_last, learn_jump_reread,
+             learn_jump_early, learn_jump_late, learn_jump_skip, learn_jump_reset, learn_jump_twice,
+             learn_jump_short, learn_jump_idle, learn_jump_part]
+    return joined(
+        "learn_jumps", "The set learn, then every set of time jumps after HALT (learn_jump to learn_jump_part), "
+        "one after the other in one run, each after a reset of both domains in which the strap and the time are "
+        "set for it.", parts)
 
 
 # full scale
@@ -1677,6 +2002,12 @@ SCENARIOS = {
     "learn_jump_early": learn_jump_early,
     "learn_jump_late": learn_jump_late,
     "learn_jump_skip": learn_jump_skip,
+    "learn_jump_reset": learn_jump_reset,
+    "learn_jump_twice": learn_jump_twice,
+    "learn_jump_short": learn_jump_short,
+    "learn_jump_idle": learn_jump_idle,
+    "learn_jump_part": learn_jump_part,
+    "learn_jumps": learn_jumps,
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,

@@ -1,5 +1,7 @@
 """Bit-exact reference model of one arauca-wfg instance, run in testbench cycles."""
 
+import bisect
+import itertools
 import math
 from dataclasses import dataclass, field
 
@@ -470,6 +472,7 @@ class Learn:
     outcome: str = "pending"
     new_coef: int = None
     cancel_lo: int = None
+    part_jumps: list = field(default_factory=list)
 
 
 @dataclass
@@ -573,6 +576,8 @@ class Instance:
         core_resets = sorted(self.core_resets[1:], key=lambda r: r.assert_ns)
         reset_index = 0
         previous_access = None
+        # latest end of the periods so far, to find the first period that holds a cycle
+        reach = list(itertools.accumulate((b1 for _, b1 in busy), max))
         for access in self.apb:
             s, target = access.stim, access.target
             request = s.cycle * CORE_PERIOD_NS
@@ -591,7 +596,8 @@ class Instance:
                 outcomes = set()
                 perform = []
                 for arrive in range(arrive_lo, arrive_hi + 1):
-                    period = next(((b0, b1) for b0, b1 in busy if b0 - 2 <= arrive <= b1), None)
+                    index = bisect.bisect_left(reach, arrive)
+                    period = busy[index] if index < len(busy) and busy[index][0] - 2 <= arrive else None
                     if period is None:
                         outcomes.add("done")
                         perform.append(arrive)
@@ -826,8 +832,11 @@ class Instance:
         lb_segments = sorted(self.lb_segments)
         segment_index = -1
 
+        time = (self.local(0) - 1) & TIME_MASK
         for cycle in range(end + 1):
-            time = self.local(cycle)
+            previous, time = time, self.local(cycle)
+            if time != (previous + 1) & TIME_MASK:
+                self.time_jump(cycle, (time - previous - 1) & TIME_MASK)
             if cycle in reset_starts:
                 self.core_reset(cycle)
 
@@ -873,6 +882,14 @@ class Instance:
                 last = pulse.end_cycle if pulse.end_cycle is not None else end
                 self.busy.append((pulse.start_cycle - 6, last + 28))
         self.busy.sort()
+
+    def time_jump(self, cycle, step):
+        # A jump by part of a frame while the update is pending is kept, so that the learner can
+        # refuse a loopback sample in the window's span after it.
+        learn = self.learn
+        if learn is not None and learn.pending and step % FRAME:
+            shown = step - (1 << 48) if step >= HALF_TIME else step
+            learn.part_jumps.append((cycle, shown))
 
     def core_reset(self, cycle):
         if self.state == "run":
@@ -1084,6 +1101,14 @@ class Instance:
         learn = self.learn
         if learn is None:
             return
+        if lb is not None and learn.pending and learn.part_jumps:
+            # such a sample would pair with a reference of another element's slot
+            opened = (learn.start + self.latency + learn.delay) & TIME_MASK
+            if ((time - opened) & TIME_MASK) < learn.length:
+                jump_cycle, step = learn.part_jumps[-1]
+                raise ScenarioError("loopback sample at cycle %d, local time %d, lies in the window's span after "
+                                    "the jump by %+d cycles at cycle %d, while the update of the learned pulse at "
+                                    "cycle %d is pending" % (cycle, time, step, jump_cycle, learn.start_cycle))
         if lb is not None and learn.pending:
             reference = (time - self.latency - learn.delay) & TIME_MASK
             if ((reference - learn.start) & TIME_MASK) < learn.length and (reference & 15) == (learn.element & 15):
@@ -1108,6 +1133,7 @@ class Instance:
         word = self.coef[(learn.channel, learn.element)]
         if learn.coef is None:
             learn.outcome = "no coefficient captured"
+            self.set_event(LEARN_DONE, cycle)
             return
         capture_lo, capture_hi = learn.capture_cycle - 4, learn.capture_cycle + 20
         for change in word.changes:

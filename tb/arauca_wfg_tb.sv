@@ -3,7 +3,7 @@
 // Top-level testbench: plays tests/cases/NAME.stim and checks the design against NAME.exp
 module arauca_wfg_tb;
 
-  localparam int STIM_DEPTH = 8192;
+  localparam int STIM_DEPTH = 16384;
   localparam int EXP_DEPTH = 65536;
   localparam int SHOWN_MISMATCHES = 20;
   localparam int SHOWN_UNKNOWNS = 20;

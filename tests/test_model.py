@@ -203,3 +203,87 @@ def test_jumps_after_halt_that_no_learner_can_follow_are_refused():
     with pytest.raises(m.ScenarioError, match="reference"):
         jump_after_halt(-2, 4064, 96, 0, 1, 1)
     jump_after_halt(1, 40, 64, 4, 1, 0)
+
+
+def learned_pulse_with_jump(cycles, offset, pair, element=4, length=64, sample=None):
+    """One learned pulse, HALTed inside, with one jump of `cycles`.
+
+    With `sample`, the loopback model stops at the jump, and one loopback sample of our own comes
+    after it in the cycle of local time S + L + X + `sample`.
+    """
+    def traffic(b, pulse):
+        jump = pulse["first_jump"]
+        b.loopback(element, 40, 0, enable=False, at=jump)
+        opened = pulse["start"] + scenarios.LATENCY + 40
+        b.raw_loopback(jump + ((opened + sample - b.local(jump)) & m.TIME_MASK), 1200, -800)
+
+    scenarios.configure(18)
+    pulse = scenarios.JumpPulse(element, 40, length, 0, offset, pair, cycles=cycles,
+                                traffic=None if sample is None else traffic)
+    b = scenarios.learn_jump_series("unit", "unit", strap=1, time0=0x0000_2718_2818_2845, seed=7, pulses=[pulse])
+    return gen_vectors.JumpingInstance(b.stims).run()
+
+
+def test_jumps_by_part_of_a_frame_with_the_loopback_quiet_are_allowed():
+    # after the last pair, where the loopback model sends nothing more
+    assert learned_pulse_with_jump(-18, 1, -1).learns[0].outcome == "done"
+    assert learned_pulse_with_jump(13, 2, -1).learns[0].outcome == "done"
+    # around a pair, with the loopback model stopped at the jump, and around U
+    assert learned_pulse_with_jump(-3, -5, 2, sample=64).learns[0].pairs == 2
+    assert learned_pulse_with_jump(-8, -6, None).learns[0].outcome == "done"
+    assert learned_pulse_with_jump(24, 20, None).learns[0].outcome == "done"
+
+
+def test_loopback_sample_in_the_window_span_after_a_jump_by_part_of_a_frame_is_refused():
+    with pytest.raises(m.ScenarioError, match="window's span after the jump by -18 cycles"):
+        learned_pulse_with_jump(-18, 1, -1, sample=63)
+    with pytest.raises(m.ScenarioError, match="window's span after the jump by \\+5 cycles"):
+        learned_pulse_with_jump(5, -3, 2, sample=50)
+    # the loopback model left on sends pairs 2 and 3 after the jump
+    with pytest.raises(m.ScenarioError, match="window's span after the jump by \\+24 cycles"):
+        learned_pulse_with_jump(24, 0, 1)
+
+    # the first local time after the span
+    assert learned_pulse_with_jump(-18, 1, -1, sample=64).learns[0].outcome == "done"
+
+
+def test_whole_frame_jumps_with_loopback_samples_after_them_are_allowed():
+    assert learned_pulse_with_jump(-16, 1, -1, sample=63).learns[0].outcome == "done"
+    assert learned_pulse_with_jump(32, 0, 1).learns[0].pairs == 2
+    assert learned_pulse_with_jump(-16, -6, None).learns[0].outcome == "done"
+
+
+def test_learned_pulse_without_a_sample_of_its_element_sets_learn_done():
+    instance = learned_pulse_with_jump(-16, -8, None, element=9, length=5)
+    (learn,) = instance.learns
+    assert learn.outcome == "no coefficient captured" and learn.pairs == 0
+    assert (learn.update_cycle + 16, "LEARN_DONE") in instance.log
+
+
+def test_joined_parts_run_as_they_do_alone():
+    def part(strap):
+        pulse = scenarios.JumpPulse(4 + strap, 40, 64, 0, 1, -1, cycles=-18)
+        return scenarios.learn_jump_series("part%d" % strap, "unit", strap=strap, time0=0x0000_2718_2818_2845 + strap,
+                                           seed=7, pulses=[pulse])
+
+    scenarios.configure(18)
+    parts = [lambda: part(1), lambda: part(3), lambda: part(0)]
+    b = scenarios.joined("unit", "unit", parts)
+    joined = gen_vectors.JumpingInstance(b.stims).run()
+    offsets = [int(text.split("from cycle ")[1].split()[0]) for _, text in sorted(b.timeline) if text.startswith("part ")]
+    assert len(offsets) == 3 and len(joined.learns) == 3
+    for number, make in enumerate(parts):
+        alone = gen_vectors.JumpingInstance(make().stims).run()
+        offset = offsets[number]
+        assert joined.out[offset:offset + alone.end_cycle + 1] == alone.out[:alone.end_cycle + 1]
+        assert joined.learns[number].new_coef == alone.learns[0].new_coef is not None
+        until = offsets[number + 1] if number < 2 else joined.end_cycle
+        reads = [(s.data, s.mask, s.slverr) for s in joined.stims
+                 if s.kind == m.APB_READ and offset <= s.cycle < until]
+        assert reads == [(s.data, s.mask, s.slverr) for s in alone.stims if s.kind == m.APB_READ]
+
+    # the strap may change only while the core reset is held
+    (strap,) = [s for s in b.stims if s.kind == m.STRAP and s.cycle == offsets[2]]
+    strap.cycle += 40
+    with pytest.raises(m.ScenarioError, match="strap changes"):
+        gen_vectors.JumpingInstance(b.stims).run()

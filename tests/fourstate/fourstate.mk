@@ -14,7 +14,7 @@ FOURSTATE_BROKEN_CASE = learn_jump
 
 FOURSTATE_DESIGN_RUNS := $(shell python3 -c 'import json; print(" ".join(arg[6:] for arg in \
     json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))')
-FOURSTATE_RUNS = $(FOURSTATE_DESIGN_RUNS) $(MUTANT_BENCH_CASES)
+FOURSTATE_RUNS = $(FOURSTATE_DESIGN_RUNS) $(filter-out $(FOURSTATE_DESIGN_RUNS),$(MUTANT_BENCH_CASES))
 
 fourstate_sources = $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv
 
