@@ -253,16 +253,13 @@ stops with "frozen.start is the final layout itself" instead of comparing them. 
 list gets no ECO sign-off, and ``make eco-unchanged`` holds its round's DEF, netlist and GDS to the
 release's, byte for byte, instead.
 
-A functional fix also changes the RTL, and often the testbench. That change comes as a patch,
-``eco/arauca_wfg.patch``, applied to a copy so that the frozen tree stays as it is. ``make eco-rtl``
-copies ``rtl/`` and the mutant miters of ``tb/mutants/`` to ``build/eco_rtl`` and patches them with
-``patch -p1``, and ``make arauca_wfg_eco-synth`` synthesizes the copy with the release's settings into
-``build/arauca_wfg_eco/synth.v``. The ECO configuration names that netlist as ``files.synth``, and a
-design description of the patched copy (``build/eco_rtl/design.json``), so that the equivalence and RTL
-checks hold the round's netlist to the new function and the bench, coverage and mutants run on it. No
-tool derives a functional edit list. The gates that change were found by tracing the changed registers'
-cones in the released netlist, and ``eco/derive_edits.py`` writes the list from them: it picks the
-spares of each new function, takes each source from the copy of its net (behind buffers and
-inverters of the right parity) nearest to its reader, gives a far source a spare buffer beside it,
-and keeps every net within the fanout limit. ``make check-eco-edits`` writes the list again and
-compares it with the committed one. Release 1.3 is the first functional ECO (run eco-02).
+A functional fix also changes the RTL, and often the testbench. Since ``rtl/`` must go on rebuilding the
+release, that change comes as a patch that make applies to a copy of ``rtl/``, and the ECO configuration
+names the copy's synthesis and design description, so that the equivalence and RTL checks hold the
+round's netlist to the new function and the bench, coverage and mutants run on it. No tool derives a
+functional edit list: the gates that change are found by tracing the changed registers' cones in the
+released netlist. Release 1.3 was such an ECO (run eco-02). Its patch (``eco/arauca_wfg.patch``), the
+rules that applied it (``make eco-rtl``, ``make arauca_wfg_eco-synth``), its edit list and the script
+that derived the list from the release (``eco/derive_edits.py``, checked by ``make check-eco-edits``) are
+kept at the release 1.3 commit, 6fa7c83, and serve as the pattern for the next one. Release 2.0 took the
+fix into ``rtl/`` itself and laid the top out again, so both edit lists are empty again.
