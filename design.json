@@ -66,7 +66,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cdc",
-      "+test=learn",
+      "+test=learn_jumps",
       "+test=fullscale",
       "+test=wrap",
       "+test=apb_wait",

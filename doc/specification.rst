@@ -238,7 +238,9 @@ The tile is hardened alone, so its own ports are specified too. With M = ceil(N 
   first valid sample taken after the reset leaves. The first sample taken after a reset is the one at
   the ports in the cycle in which ``rst_core_n`` rises.
 - ``scan_out`` carries the scan chains in the netlist and is tied low in the RTL. It has no function
-  outside scan shift.
+  outside scan shift. Scan shift (``scan_en`` high) leaves every register and every table word undefined,
+  because the tables' enables are not held off during it: after a scan test the core must be reset and
+  the tables loaded again.
 
 Loopback learner
 ----------------
@@ -292,16 +294,28 @@ pulse. When the window has closed it writes
 
     c'_re = sat16(c_re + sat16(G_re >>> s)),  c'_im = sat16(c_im + sat16(G_im >>> s))
 
-back into the coefficient table. The update is decided at local time U = S + len + L + X + 12 and written
-in the next cycle. The next pulse must therefore start after U, so the least gap after a learned pulse is
-X + L + 13 cycles (X + 33 at N = 18). If a pulse starts at or before U, or ABORT or ARM acts at or before U,
+back into the coefficient table. The update is decided in the cycle whose local time is
+U = S + len + L + X + 12 and written in the next cycle. The next pulse must therefore start after U, so the
+least gap after a learned pulse is X + L + 13 cycles (X + 33 at N = 18). If a pulse starts at or before U, or ABORT or ARM acts at or before U,
 the update is dropped and the event LEARN_SKIPPED is set. HALT does not drop it. A learned pulse too short
 to hold a sample of the element captures nothing, writes nothing and still sets LEARN_DONE. An APB
 write to the same coefficient (same channel and element) that is performed after the capture and before
 U also drops the update and sets LEARN_CANCELLED, so that software's value stands. An APB write performed
 before the capture is captured, one performed at U is overwritten by the update, and later ones overwrite
-it. Otherwise LEARN_DONE is set when the update is written. A pulse that both skips and cancels sets both
-events.
+it. A write counts as performed at the local time of the cycle in which the coefficient table takes it.
+Otherwise LEARN_DONE is set when the update is written. The first drop or cancel decides the outcome: it
+sets its event, and nothing later is judged. A drop and a cancel in the same cycle set both events.
+
+A time jump after HALT can change this in two ways. A jump ahead that brings U within 13 cycles of the
+last pair's loopback sample leaves that pair's products on their way at U: the update is still decided at
+U, and LEARN_DONE is set and the pending bit of ``STATUS`` cleared then, but the coefficient is written
+only once they are in, up to 13 cycles after U. An APB read of the coefficient in those cycles returns the
+old or the new value, an APB write of it performed in them stands, and a core reset in them may lose the
+update. A jump that passes over U, with no cycle at U, leaves the update undecided and ``STATUS`` keeps its
+pending bit. ARM, ABORT and pulse starts past U drop nothing. A write of the coefficient performed while
+the local time is past U cancels the update if the local time later comes back to U, which then sets
+LEARN_CANCELLED. Otherwise the update is decided if the local time comes back to U, and is discarded
+without an event when the next learned pulse starts or the core is reset.
 
 The corrected output is saturated, so the learner also needs amplitude headroom: with a full-scale envelope
 and a loopback gain below 1, the coefficient that the update seeks (1/g) drives the output into saturation
@@ -311,7 +325,8 @@ Capture
 ~~~~~~~
 
 The capture table keeps the first 256 loopback samples with ``lb_valid`` high from the cycle of local time
-S + L + X on, for each learned pulse, at entries 0 to 255. A later learned pulse starts over.
+S + L + X on, for each learned pulse, at entries 0 to 255. A later learned pulse starts over. A time jump
+that passes over S + L + X opens the capture in the first cycle after the jump.
 
 Tables and the order of requests
 --------------------------------

@@ -107,7 +107,7 @@ module wfg_learner
   logic [22:0] length;
   logic [TIME_WIDTH-1:0] window_start;
   logic [11:0] read_offset;
-  logic [23:0] update_offset;
+  logic [TIME_WIDTH-1:0] update_time;
 
   wfg_clock_gate u_setup_gate (
     .clk(clk),
@@ -124,7 +124,7 @@ module wfg_learner
       length <= '0;
       window_start <= '0;
       read_offset <= '0;
-      update_offset <= '0;
+      update_time <= '0;
     end else begin
       ln_element <= cfg_learn_element;
       shift <= cfg_learn_shift;
@@ -132,7 +132,7 @@ module wfg_learner
       length <= sq_length;
       window_start <= local_time + TIME_WIDTH'(lead);
       read_offset <= 12'd1 - lead[11:0];
-      update_offset <= 24'(sq_length) + 24'd10;
+      update_time <= local_time + TIME_WIDTH'(lead) + TIME_WIDTH'(sq_length) + TIME_WIDTH'(12);
     end
   end
 
@@ -141,8 +141,10 @@ module wfg_learner
   logic active;
   logic fresh;
   logic captured;
+  logic late_write;
+  logic [TIME_WIDTH-1:0] update_left;
+  logic update_ahead;
   logic update_due;
-  logic update_now;
   logic learn_busy;
   logic capture_coef;
   logic cw_hit;
@@ -151,6 +153,13 @@ module wfg_learner
 
   logic write_match;
   logic [1:0] recent_write;
+
+  // U against the local time of this cycle. A jump over U leaves the update pending, and what
+  // comes after U then drops or cancels nothing. A coefficient write seen past U cancels the
+  // update only if the time comes back to U.
+  assign update_left = update_time - local_time;
+  assign update_ahead = ~update_left[TIME_WIDTH-1];
+  assign update_due = active & (local_time == update_time);
 
   assign capture_coef = active & ~captured & lc_valid & (lc_channel == channel);
   assign write_match = active & cw_valid & (cw_channel == channel) & (cw_element == ln_element);
@@ -166,9 +175,22 @@ module wfg_learner
     end
   end
 
-  assign cw_hit = (write_match & (captured | capture_coef)) | (capture_coef & (|recent_write));
-  assign dropped = active & (sq_pulse_start | sq_drop);
-  assign finish = active & update_now & ~dropped & ~cw_hit;
+  // a write is reported a cycle after it is performed, so it is judged by that cycle's local time
+  logic before_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      before_update <= 1'b0;
+    end else begin
+      before_update <= update_ahead & (local_time != update_time);
+    end
+  end
+
+  assign cw_hit = (before_update & ((write_match & (captured | capture_coef))
+                                    | (capture_coef & (|recent_write))))
+                | (update_due & (late_write | (write_match & captured & ~before_update)));
+  assign dropped = active & update_ahead & (sq_pulse_start | sq_drop);
+  assign finish = update_due & ~dropped & ~cw_hit;
 
   // The window registers below still hold the previous pulse's values in the cycle after a
   // start, so that cycle is masked.
@@ -177,17 +199,22 @@ module wfg_learner
       active <= 1'b0;
       fresh <= 1'b0;
       captured <= 1'b0;
+      late_write <= 1'b0;
     end else begin
       fresh <= learn_begin;
       if (learn_begin) begin
         active <= 1'b1;
         captured <= 1'b0;
+        late_write <= 1'b0;
       end else begin
-        if (dropped | cw_hit | update_now) begin
+        if (dropped | cw_hit | update_due) begin
           active <= 1'b0;
         end
         if (capture_coef) begin
           captured <= 1'b1;
+        end
+        if (write_match & captured & ~before_update) begin
+          late_write <= 1'b1;
         end
       end
     end
@@ -215,21 +242,6 @@ module wfg_learner
   end
 
   assign in_window = (since_start[TIME_WIDTH-1:23] == '0) & (since_start[22:0] < length);
-
-  // U follows the cycle in which since_start, which lags local time by one cycle, equals
-  // len + 10. A start in that cycle opens a new window, so it must not mark the next one as U.
-  // A time jump after HALT can bring U before the last pair's products are in the sums, and then
-  // the decision waits for them.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_due <= 1'b0;
-    end else begin
-      update_due <= (update_due & learn_busy & ~sq_pulse_start)
-                    | (active & ~fresh & ~sq_pulse_start & (since_start == TIME_WIDTH'(update_offset)));
-    end
-  end
-
-  assign update_now = update_due & ~learn_busy;
 
   // Loopback port registers
 
@@ -528,8 +540,8 @@ module wfg_learner
   end
 
   // products of a pair still on their way to the coefficient
-  assign learn_busy = pair_wait | pair_ready | stepping | operand_valid | partial_valid | product_valid
-                    | (|update_follow);
+  assign learn_busy = pair | pair_wait | pair_ready | stepping | operand_valid | partial_valid
+                    | product_valid | (|update_follow);
 
   logic signed [15:0] held_i;
   logic signed [15:0] held_q;
@@ -701,23 +713,47 @@ module wfg_learner
 
   // Write request and events. A pulse that ends before its element's first slot gives no
   // coefficient read and no pair, and finishes without a write.
+  //
+  // After a jump ahead, U can come while a pair's products are still in the pipeline. The update
+  // is then decided at U and only its write waits for them. An APB write of the coefficient
+  // performed after U wins, so its report withdraws the held write, in the request's first cycle
+  // too. The first held cycle sees the report of a write performed at U, which the update
+  // overwrites, so the watch starts a cycle later. It compares the APB index a cycle ahead, as
+  // the feeder takes it at the grant, so that lu_req gets only one more gate.
+  logic update_request;
+  logic write_held;
+  logic held_watch;
+  logic held_overwritten;
+
+  assign held_overwritten = held_watch & cw_valid;
+  assign lu_req = update_request & ~held_overwritten;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lu_req <= 1'b0;
+      update_request <= 1'b0;
+      write_held <= 1'b0;
+      held_watch <= 1'b0;
       lu_channel <= '0;
       lu_element <= '0;
       lu_re <= '0;
       lu_im <= '0;
     end else begin
-      if (finish & captured & ~lu_req) begin
-        lu_req <= 1'b1;
+      if (((finish & captured) | write_held) & ~learn_busy & ~update_request & ~held_overwritten) begin
+        update_request <= 1'b1;
         lu_channel <= channel;
         lu_element <= ln_element;
         lu_re <= updated_re;
         lu_im <= updated_im;
-      end else if (lu_ack) begin
-        lu_req <= 1'b0;
+      end else if (lu_ack | held_overwritten) begin
+        update_request <= 1'b0;
       end
+      if (finish & captured & learn_busy) begin
+        write_held <= 1'b1;
+      end else if (lu_ack | held_overwritten) begin
+        write_held <= 1'b0;
+      end
+      held_watch <= write_held & ~lu_ack & ~held_overwritten & (tbl_index[7:6] == channel)
+                    & (tbl_index[5:0] == ln_element);
     end
   end
 
@@ -728,11 +764,11 @@ module wfg_learner
       ev_learn_cancelled <= 1'b0;
       st_learn_pending <= 1'b0;
     end else begin
-      ev_learn_done <= (lu_req & lu_ack) | (finish & ~captured);
-      ev_learn_skipped <= dropped | (finish & captured & lu_req);
+      ev_learn_done <= (update_request & lu_ack & ~write_held) | (finish & (~captured | learn_busy));
+      ev_learn_skipped <= dropped | (finish & captured & update_request);
       ev_learn_cancelled <= cw_hit;
-      st_learn_pending <= learn_begin | (active & ~dropped & ~cw_hit & ~update_now)
-                          | (finish & captured) | (lu_req & ~lu_ack);
+      st_learn_pending <= learn_begin | (active & ~dropped & ~cw_hit & ~update_due)
+                          | (finish & captured) | (update_request & ~lu_ack & ~write_held);
     end
   end
 
