@@ -1474,6 +1474,341 @@ def learn_jump_skip():
         strap=1, time0=0x0000_0141_4213_5623, seed=131, pulses=pulses)
 
 
+# coefficient writes, commands and capture around jumps, placed against one pulse's timing
+
+class PlannedPulse:
+    """One learned pulse, HALTed inside, whose `plan(b, pulse)` places jumps, commands and writes.
+
+    The plan is called right after the ARM and HALT records are placed, and places its own records at
+    cycles from the stop on. It may move pulse["read_at"], where EVENTS, STATUS, the learned coefficient
+    and the `capture` entries are read. `after(b, pulse)` follows those reads. With `loopback` False the
+    loopback model is off, so the plan sends samples of its own.
+    """
+
+    def __init__(self, element, plan, delay=40, length=64, capture=(), after=None, loopback=True, label=""):
+        self.element = element
+        self.plan = plan
+        self.delay = delay
+        self.length = length
+        self.capture = capture
+        self.after = after
+        self.loopback = loopback
+        self.label = label
+
+
+def planned_series(name, summary, strap, time0, seed, pulses):
+    b = Builder(name, summary, strap=strap, time0=time0, seed=seed)
+    channel, beam, shift = 0, 5, 18
+    gain = cmath.rect(0.8, math.radians(30))
+
+    series_registers(b)
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    for pulse in pulses:
+        words[pulse.element] = q14(1.0)
+    b.coefficients(channel, words)
+
+    length = element = delay = None
+    for number, pulse in enumerate(pulses):
+        if pulse.length != length:
+            length = pulse.length
+            bauds, baud_len = (length // 16, 16) if length % 16 == 0 else (1, length)
+            b.descriptor(0, Descriptor(interval=2000, bauds=bauds, baud_len=baud_len, channel=channel, beam=beam,
+                                       learn=True, last=True))
+        if pulse.element != element:
+            b.reg("LEARN_CTRL", pulse.element | shift << 8)
+        if pulse.delay != delay:
+            b.reg("LB_DELAY", pulse.delay)
+        element, delay = pulse.element, pulse.delay
+
+        # the plan may have turned the loopback model off, so it is set again for every pulse
+        b.settle(4)
+        b.loopback(element, delay, gain, enable=pulse.loopback)
+        start = arm_on_frame(b, 32, "ARM for learned pulse %d (element %d, X %d)" % (number, element, delay))
+        halt = b.cycle_of(start) + max(length // 2, 1)
+        b.command(HALT, halt, "HALT in learned pulse %d" % number)
+        if pulse.label:
+            b.note("pulse %d: %s" % (number, pulse.label), b.cycle_of(start))
+
+        first = (start + ((element - start) & 15)) & TIME_MASK
+        count = max((start + length - first + 15) // 16, 0)
+        update = (start + length + LATENCY + delay + 12) & TIME_MASK
+        timing = dict(number=number, channel=channel, element=element, delay=delay, length=length, shift=shift,
+                      gain=gain, start=start, start_cycle=b.cycle_of(start), halt=halt,
+                      stop=b.cycle_of(start + length), update=update, nominal=b.cycle_of(update),
+                      window=(start + LATENCY + delay) & TIME_MASK,
+                      last_pair=b.cycle_of(first + 16 * (count - 1) + LATENCY + delay) if count else None)
+        timing["read_at"] = timing["nominal"] + 24
+        pulse.plan(b, timing)
+
+        b.at(timing["read_at"])
+        b.read_reg("EVENTS", "events of learned pulse %d" % number)
+        b.read_reg("STATUS", "status after learned pulse %d" % number)
+        b.read(coef_address(channel, element), "learned coefficient of pulse %d" % number)
+        for entry in pulse.capture:
+            b.read(capture_address(entry), "capture entry %d of pulse %d" % (entry, number))
+        b.reg("EVENTS", 0x1F, "clear")
+        if pulse.after is not None:
+            pulse.after(b, timing)
+    b.end()
+    b.learn_target = 1 / gain
+    return b
+
+
+def jump_by(b, cycle, step, note):
+    b.at(cycle)
+    b.note(note, cycle)
+    return b.jump(cycle, b.local(cycle) + step)
+
+
+def jump_to(b, cycle, time, note):
+    """Jump by whole frames onto `time`, in the first cycle from `cycle` on where that is possible."""
+    cycle += (time - b.local(cycle)) & 15
+    b.at(cycle)
+    b.note(note, cycle)
+    b.jump(cycle, time)
+    return cycle
+
+
+def first_performed(b, cycle):
+    """First cycle in which the model lets a table access requested in `cycle` be performed, with APB idle.
+
+    A part of a joined run sees clk_apb up to half a core cycle off its phase in the part's own run,
+    so we take the earliest cycle over that range.
+    """
+    earliest = []
+    for phase in (-CORE_PERIOD_NS / 2, 0.0, CORE_PERIOD_NS / 2):
+        start = apb_edge(max(cycle * CORE_PERIOD_NS, b.apb_hi) - phase) + phase
+        earliest.append(int(math.floor((start + APB_PERIOD_NS) / CORE_PERIOD_NS)) - 1)
+    return min(earliest)
+
+
+def request_for(b, performed):
+    """Cycle from which to request a table access so that it is performed from cycle `performed` on."""
+    requests = [c for c in range(b.now, performed + 8) if first_performed(b, c) >= performed]
+    if not requests:
+        raise ScenarioError("no request at cycle %d or later is performed from cycle %d" % (b.now, performed))
+    return min(requests)
+
+
+def write_learned(b, pulse, cycle, value, note):
+    b.at(cycle)
+    b.write(coef_address(pulse["channel"], pulse["element"]), value, note)
+
+
+def late_arm(b, cycle, note):
+    """ARM that finds the learned pulse's own start in START_TIME, so it sets ARM_LATE and arms nothing."""
+    b.at(cycle)
+    b.command(ARM, cycle, note)
+
+
+# writes of the learned coefficient before, past and back at U
+
+def write_plan(steps):
+    """A plan from a list of steps, each (kind, cycles from the nominal U, argument).
+
+    Kinds: "write" (request a write of the learned coefficient), "jump" (by whole frames), "return"
+    (jump back by whole frames onto U plus the argument, at the first cycle possible), "abort" and
+    "arm". The reads come 40 cycles after the cycle in which U comes, or after the last step.
+    """
+    def plan(b, pulse):
+        u = pulse["nominal"]
+        due = u
+        for number, (kind, offset, argument) in enumerate(steps):
+            cycle = u + offset
+            if kind == "write":
+                value = q14(complex(0.6, 0.05 * (pulse["number"] % 8) - 0.2))
+                write_learned(b, pulse, cycle, value, "write %d of the learned coefficient" % number)
+            elif kind == "jump":
+                jump_by(b, cycle, 16 * argument, "jump %+d frames at U %+d" % (argument, offset))
+            elif kind == "return":
+                target = (pulse["update"] + argument) & TIME_MASK
+                cycle = jump_to(b, max(cycle, b.now), target, "jump back onto U %+d" % argument)
+                due = cycle - argument
+            elif kind == "abort":
+                b.at(cycle)
+                b.command(ABORT, cycle, "ABORT at U %+d" % offset)
+            elif kind == "arm":
+                late_arm(b, cycle, "ARM at U %+d, too late for the start left in START_TIME" % offset)
+            else:
+                raise ScenarioError("unknown step %s" % kind)
+            if kind == "jump":
+                left = (pulse["update"] - b.local(cycle)) & TIME_MASK
+                due = cycle + left if left < TIME_MASK >> 1 else None
+        b.settle(4)
+        pulse["read_at"] = max(b.now + 8, (due or 0) + 40)
+    return plan
+
+
+def learn_jump_write():
+    # label, steps against the nominal U; with X = 200 the stop comes 232 cycles before U
+    plan = [
+        ("before, then over U", (("write", -160, None), ("jump", -60, 5))),
+        ("before, then over U and back onto U", (("write", -160, None), ("jump", -60, 5), ("return", 40, 0))),
+        ("before, then onto U", (("write", -160, None), ("jump", -80, 5))),
+        ("over U, then past", (("jump", -60, 5), ("write", -40, None))),
+        ("over U, past, back onto U", (("jump", -60, 5), ("write", -40, None), ("return", 0, 0))),
+        ("over U, past, back before U", (("jump", -60, 5), ("write", -40, None), ("return", 0, -48))),
+        ("over U, past, back, ABORT", (("jump", -60, 5), ("write", -40, None), ("return", 0, -64),
+                                        ("abort", 40, None))),
+        ("over U, past, back, ARM", (("jump", -60, 5), ("write", -40, None), ("return", 0, -64),
+                                      ("arm", 40, None))),
+        ("over U, ABORT past, back", (("jump", -60, 5), ("abort", -40, None), ("return", 0, -32))),
+        ("over U, ARM past, back", (("jump", -60, 5), ("arm", -40, None), ("return", 0, -32))),
+        ("over U and back onto U", (("jump", -60, 5), ("return", 0, 0))),
+        ("write, then ABORT", (("write", -160, None), ("abort", -80, None))),
+        ("write, then ARM", (("write", -160, None), ("arm", -80, None))),
+        ("ABORT, then write", (("abort", -160, None), ("write", -120, None))),
+        ("ARM, then write", (("arm", -160, None), ("write", -120, None))),
+    ]
+    # The write is performed some cycles after its request, so a jump in each cycle that the model
+    # leaves open for it meets the cycle that performs it.
+    for after in range(2, 13):
+        plan += [("write, jump ahead %d cycles later, both before U" % after,
+                  (("write", -160, None), ("jump", -160 + after, 1))),
+                 ("write, jump back %d cycles later, both before U" % after,
+                  (("write", -160, None), ("jump", -160 + after, -1))),
+                 ("past U, write, jump ahead %d cycles later, back" % after,
+                  (("jump", -100, 7), ("write", -80, None), ("jump", -80 + after, 1), ("return", 0, -32))),
+                 ("past U, write, jump back %d cycles later staying past U, back" % after,
+                  (("jump", -100, 8), ("write", -80, None), ("jump", -80 + after, -1), ("return", 0, -32)))]
+    elements = [(11 * number + 3) % 64 for number in range(len(plan))]
+    pulses = [PlannedPulse(elements[number], write_plan(steps), delay=200, label=label)
+              for number, (label, steps) in enumerate(plan)]
+    return planned_series(
+        "learn_jump_write", "APB writes of the learned coefficient around jumps after HALT: before U and then a "
+        "jump over or onto U, past U after a jump over it with and without a jump back to U, ABORT or ARM after "
+        "a write and a write after ABORT or ARM, ABORT and ARM past U, and a jump that keeps a write before or "
+        "past U in each cycle in which the write may be performed.",
+        strap=3, time0=0x0000_1618_0339_8874, seed=140, pulses=pulses)
+
+
+# the capture table after jumps before the window
+
+def capture_plan(at, step):
+    """A jump of `step` cycles at S + `at`, and samples of our own with lb_valid high in every cycle from 24
+    cycles before to 56 after the window's first cycle without the jump."""
+    def plan(b, pulse):
+        opened = pulse["start_cycle"] + LATENCY + pulse["delay"]
+        jump = pulse["start_cycle"] + at
+        if jump <= max(pulse["halt"], pulse["stop"]):
+            raise ScenarioError("pulse %d: the jump comes before the stop" % pulse["number"])
+        jump_by(b, jump, step, "jump %+d at S + %d" % (step, at))
+        last = opened + 56
+        for cycle in range(max(opened - 24, jump + 1), last + 1):
+            b.raw_loopback(cycle, (cycle * 37) % 20001 - 10000, (cycle * 91) % 20001 - 10000)
+        left = (pulse["update"] - b.local(jump)) & TIME_MASK
+        due = jump + left if left < TIME_MASK >> 1 else pulse["nominal"]
+        b.at(last + 1)
+        pulse["read_at"] = max(b.now + 4, due + 24)
+    return plan
+
+
+def learn_jump_capture():
+    entries = (0, 1, 2, 15, 16, 17, 30, 31, 40)
+    # cycles after S, step; with X = 100 the window opens at S + 120
+    plan = ((30, -16), (30, 16), (60, -32), (60, 32), (100, 32), (104, 16), (105, 16), (103, 16),
+            (126, -16), (110, 48), (90, -48))
+    pulses = [PlannedPulse((16 * number + 5 + number // 4) % 64, capture_plan(at, step), delay=100, length=16,
+                           capture=entries, loopback=False, label="jump %+d at S + %d" % (step, at))
+              for number, (at, step) in enumerate(plan)]
+    return planned_series(
+        "learn_jump_capture", "Jumps of one to three frames either way after a learned pulse of 16 cycles with "
+        "X = 100, before S + L + X, onto it, over it and after it, with our own loopback samples in every cycle "
+        "around the window's start, and the capture table read.", strap=1, time0=0x0000_2236_0679_7749,
+        seed=141, pulses=pulses)
+
+
+# the update's write held back by the last pair's products
+
+def held_plan(kind=None, after=0, offset_ps=0, jump=True):
+    """A jump of one frame onto U, 12 - slot cycles after the last pair's loopback sample, so that the
+    pair's products are still on their way at U, then `kind` at U + `after`. Without `jump` U comes
+    13 or more cycles after that sample and the write follows at once.
+
+    Kinds: "abort", "arm" (armed for 40 cycles later and HALTed before the start), "late arm" (ARM_LATE),
+    "write" and "read" of the learned coefficient, performed from U + `after` on, and "core" and "apb",
+    a reset of that domain asserted `offset_ps` into the cycle of U + `after`.
+    """
+    def plan(b, pulse):
+        slot = pulse["element"] & 15
+        if kind == "arm":
+            b.at(pulse["start_cycle"] - 16)
+            armed = (pulse["update"] + after + 40) & TIME_MASK
+            b.reg("START_TIME_LO", armed & 0xFFFFFFFF, "start for the ARM at U + %d" % after)
+            b.reg("START_TIME_HI", armed >> 32)
+        if not jump:
+            u = pulse["nominal"]
+        else:
+            landing = pulse["last_pair"] + 12 - slot
+            u = jump_to(b, landing, pulse["update"], "jump +16 onto U, %d cycles after the last pair's loopback "
+                                                     "sample" % (12 - slot))
+            if u != landing:
+                raise ScenarioError("pulse %d: the jump does not land on U" % pulse["number"])
+        act = u + after
+        if kind == "abort":
+            b.at(act)
+            b.command(ABORT, act, "ABORT at U + %d" % after)
+        elif kind == "arm":
+            b.at(act)
+            b.command(ARM, act, "ARM at U + %d" % after)
+            b.command(HALT, act + 32, "HALT before the armed start")
+            b.at(act + 32)
+        elif kind == "late arm":
+            late_arm(b, act, "ARM at U + %d, too late for the start left in START_TIME" % after)
+        elif kind in ("write", "read"):
+            b.at(request_for(b, act))
+            address = coef_address(pulse["channel"], pulse["element"])
+            if kind == "write":
+                b.write(address, q14(complex(-0.4, 0.65)), "coefficient write performed from U + %d on" % after)
+            else:
+                b.read(address, "coefficient read performed from U + %d on" % after)
+        elif kind in ("core", "apb"):
+            b.at(act - 5)
+            b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the %s reset" % kind)
+            release = b.reset(kind, act, offset_ps)
+            b.at(first_cycle_after(release) + 48)
+            if kind == "core":
+                series_registers(b)
+                b.reg("LEARN_CTRL", pulse["element"] | pulse["shift"] << 8)
+                b.reg("LB_DELAY", pulse["delay"])
+                b.read(coef_address(pulse["channel"], pulse["element"]), "after the core reset: old or new")
+                b.write(coef_address(pulse["channel"], pulse["element"]), q14(1.0), "known again")
+        b.settle(4)
+        pulse["read_at"] = max(b.now + 8, u + 40)
+    return plan
+
+
+def learn_jump_held():
+    def slot(value, number):
+        return value + 16 * (number % 4)
+
+    # element, kind, cycles after U, reset offset in ps, jump
+    plan = [(slot(s, s), None, 0, 0, True) for s in range(12)]
+    plan += [(slot(15, 0), None, 0, 0, False), (slot(15, 1), "write", 1, 0, False),
+             (slot(15, 2), "read", 1, 0, False)]
+    for after in range(1, 15):
+        plan += [(slot(11, after), "abort", after, 0, True), (slot(11, after + 1), "arm", after, 0, True),
+                 (slot(11, after + 2), "write", after, 0, True), (slot(11, after + 3), "read", after, 0, True)]
+    plan += [(slot(10, after), "late arm", after, 0, True) for after in (1, 7, 13)]
+    plan += [(slot(4, after), "write", after, 0, True) for after in range(1, 9)]
+    plan += [(slot(11, number), "core", after, offset_ps, True)
+             for number, (after, offset_ps) in enumerate(((1, 2300), (3, 4100), (9, 600), (13, 5200)))]
+    plan += [(slot(11, number), "apb", after, offset_ps, True)
+             for number, (after, offset_ps) in enumerate(((2, 1700), (8, 3100)))]
+    pulses = []
+    for element, kind, after, offset_ps, jump in plan:
+        text = "jump onto U at the last pair's sample + %d" % (12 - (element & 15)) if jump else "no jump"
+        if kind is not None:
+            text += ", %s at U + %d" % (kind, after)
+        pulses.append(PlannedPulse(element, held_plan(kind, after, offset_ps, jump), label=text))
+    return planned_series(
+        "learn_jump_held", "A jump of one frame onto U 1 to 12 cycles after the last pair's loopback sample, so "
+        "that the update's write waits for that pair's products, then ABORT, ARM, an APB write or read of the "
+        "learned coefficient at U + 1 to U + 14, or a core or APB reset while the write waits.",
+        strap=2, time0=0x0000_3359_2653_5897, seed=142, pulses=pulses)
+
+
 # several scenarios in one run
 
 def joined(name, summary, parts):
@@ -1527,9 +1862,10 @@ def learn_jumps():
     parts = [learn, learn_jump, learn_jump_pair, learn_jump_one, learn_jump_ahead3, learn_jump_back3,
              learn_jump_ahead5, learn_jump_back5, learn_jump_first, learn_jump_last, learn_jump_reread,
              learn_jump_early, learn_jump_late, learn_jump_skip, learn_jump_reset, learn_jump_twice,
-             learn_jump_short, learn_jump_idle, learn_jump_part]
+             learn_jump_short, learn_jump_idle, learn_jump_part, learn_jump_write, learn_jump_capture,
+             learn_jump_held]
     return joined(
-        "learn_jumps", "The set learn, then every set of time jumps after HALT (learn_jump to learn_jump_part), "
+        "learn_jumps", "The set learn, then every set of time jumps after HALT (learn_jump to learn_jump_held), "
         "one after the other in one run, each after a reset of both domains in which the strap and the time are "
         "set for it.", parts)
 
@@ -2007,6 +2343,9 @@ SCENARIOS = {
     "learn_jump_short": learn_jump_short,
     "learn_jump_idle": learn_jump_idle,
     "learn_jump_part": learn_jump_part,
+    "learn_jump_write": learn_jump_write,
+    "learn_jump_capture": learn_jump_capture,
+    "learn_jump_held": learn_jump_held,
     "learn_jumps": learn_jumps,
     "fullscale": fullscale,
     "wrap": wrap,

@@ -12,6 +12,8 @@ LEAST_LEAD = 32
 MIN_INTERVAL = 32
 # cycles after its reference cycle for which the learner keeps a reference
 REFERENCE_KEPT = 4092
+# cycles after a pair's loopback sample in which its products are still on their way
+PRODUCT_CYCLES = 12
 TABLE_TIMEOUT = 1024
 ID_VALUE = 0x57460001
 
@@ -472,14 +474,19 @@ class Learn:
     outcome: str = "pending"
     new_coef: int = None
     cancel_lo: int = None
+    cancel_hi: int = None
     part_jumps: list = field(default_factory=list)
+    last_pair: int = None
+    writes: list = field(default_factory=list)
+    judged: int = 0
+    late_write: Change = None
+    held: Change = None
 
 
 @dataclass
 class Capture:
-    start_cycle: int
+    opens: int
     index: int = 0
-    maybe_until: int = -1
 
 
 @dataclass
@@ -902,6 +909,12 @@ class Instance:
         if self.learn is not None and self.learn.pending:
             self.learn.pending = False
             self.learn.outcome = "dropped by core reset"
+        # a reset while the write waits for the last products may lose it
+        held = self.learn.held if self.learn is not None else None
+        if held is not None and held.lo < cycle <= held.hi + 1:
+            held.maybe = True
+            self.coef[(self.learn.channel, self.learn.element)].cache = None
+            self.learn.outcome = "done, write may be lost to the core reset"
         self.learn = None
         self.capture_state = None
         self.next_capture = None
@@ -919,6 +932,10 @@ class Instance:
     def drop_update(self, time, cycle, reason):
         learn = self.learn
         if learn is not None and learn.pending and ((learn.update_time - time) & TIME_MASK) < HALF_TIME:
+            for change in learn.writes[learn.judged:]:
+                if learn.coef is not None and change.lo <= cycle <= change.hi + 1:
+                    raise ScenarioError("%s at cycle %d meets APB write %d to the learned coefficient, which may "
+                                        "cancel the update first" % (reason, cycle, change.order))
             learn.pending = False
             learn.outcome = "skipped: " + reason
             self.set_event(LEARN_SKIPPED, cycle)
@@ -1027,11 +1044,12 @@ class Instance:
             learn = Learn(start=time, start_cycle=cycle, length=desc.length, channel=desc.channel,
                           element=control & 63, shift=control >> 8 & 63, delay=delay,
                           update_time=update, update_cycle=cycle + desc.length + self.latency + delay + 12)
+            word = self.coef[(learn.channel, learn.element)]
+            learn.writes = sorted((c for c in word.changes if c.order is not None and c.hi >= cycle),
+                                  key=lambda c: c.hi)
             self.learn = learn
             self.learns.append(learn)
-            if self.capture_state is not None:
-                self.capture_state.maybe_until = cycle + self.latency + delay
-            self.next_capture = Capture(cycle + self.latency + delay)
+            self.next_capture = Capture((time + self.latency + delay) & TIME_MASK)
             self.learn_pulse = pulse
 
     def sample(self, time, cycle):
@@ -1085,16 +1103,22 @@ class Instance:
                 if learn.coef is None:
                     learn.coef = coef
                     learn.capture_cycle = cycle
+                    for change in learn.writes:
+                        if change.lo <= cycle + 20 and change.hi >= cycle - 4:
+                            raise ScenarioError("APB write %d to %s meets the learner's capture at cycle %d"
+                                                % (change.order, self.coef[(desc.channel, element)].name, cycle))
         self.out[out_cycle] = (slot, tuple(samples))
 
     def learner(self, time, cycle, lb):
+        # The capture opens in the first cycle whose local time is S + L + X or later, which a jump
+        # over that time moves. The previous pulse's capture may still write until then.
         capture = self.capture_state
         pending_capture = self.next_capture
-        if pending_capture is not None and cycle >= pending_capture.start_cycle:
+        if pending_capture is not None and ((time - pending_capture.opens) & TIME_MASK) < HALF_TIME:
             self.capture_state = capture = pending_capture
             self.next_capture = None
-        if lb is not None and capture is not None and cycle >= capture.start_cycle and capture.index < 256:
-            maybe = cycle < capture.maybe_until
+        if lb is not None and capture is not None and capture.index < 256:
+            maybe = self.next_capture is not None
             self.capture[capture.index].add(Change(cycle, cycle, pack_iq(*lb), maybe=maybe, source="capture"))
             capture.index += 1
 
@@ -1125,8 +1149,40 @@ class Instance:
                     learn.g_im = sat40(learn.g_im + d_im * r_re)
                     learn.g_im = sat40(learn.g_im - d_re * r_im)
                     learn.pairs += 1
+                    learn.last_pair = cycle
+        while learn.pending and learn.judged < len(learn.writes) and learn.writes[learn.judged].hi <= cycle:
+            self.judge_write(learn, learn.writes[learn.judged])
+            learn.judged += 1
         if learn.pending and time == learn.update_time:
             self.update(learn, cycle)
+
+    def judge_write(self, learn, change):
+        """An APB write of the learned coefficient, judged by the local time of the cycle that performs it.
+
+        Before U it cancels the update at once, at U the update overwrites it, and past U it stands
+        and cancels the update only if the local time comes back to U while the update is pending.
+        """
+        if learn.coef is None:
+            return
+        word = self.coef[(learn.channel, learn.element)]
+        places = set()
+        for cycle in range(change.lo, change.hi + 1):
+            left = (learn.update_time - self.local(cycle)) & TIME_MASK
+            places.add("at" if left == 0 else "before" if left < HALF_TIME else "past")
+        if len(places) > 1 or "at" in places:
+            raise ScenarioError("APB write %d to %s may be performed before, at or past U (cycles %d..%d)"
+                                % (change.order, word.name, change.lo, change.hi))
+        if change.maybe:
+            raise ScenarioError("APB write %d to %s may or may not be performed while the update is pending"
+                                % (change.order, word.name))
+        if "past" in places:
+            if learn.late_write is None:
+                learn.late_write = change
+            return
+        learn.pending = False
+        learn.outcome = "cancelled"
+        learn.cancel_lo, learn.cancel_hi = change.lo, change.hi
+        self.set_event(LEARN_CANCELLED, change.hi + 2, lo=change.lo)
 
     def update(self, learn, cycle):
         learn.pending = False
@@ -1135,24 +1191,34 @@ class Instance:
             learn.outcome = "no coefficient captured"
             self.set_event(LEARN_DONE, cycle)
             return
-        capture_lo, capture_hi = learn.capture_cycle - 4, learn.capture_cycle + 20
-        for change in word.changes:
-            if change.order is None or change.hi < capture_lo or change.lo > cycle:
-                continue
-            if change.lo <= capture_hi or change.hi >= cycle - 1 or change.maybe:
-                raise ScenarioError("APB write %d to %s meets the learner's capture or update at cycle %d"
+        for change in learn.writes:
+            if change.lo <= cycle <= change.hi:
+                raise ScenarioError("APB write %d to %s meets the learner's update at cycle %d"
                                     % (change.order, word.name, cycle))
+        if learn.late_write is not None:
             learn.outcome = "cancelled"
-            learn.cancel_lo = change.lo
-            self.set_event(LEARN_CANCELLED, cycle, lo=change.lo)
+            learn.cancel_lo = learn.cancel_hi = cycle
+            self.set_event(LEARN_CANCELLED, cycle)
             return
         coef_re, coef_im = unpack_iq(learn.coef)
         new_re = sat(coef_re + sat(learn.g_re >> learn.shift, 16), 16)
         new_im = sat(coef_im + sat(learn.g_im >> learn.shift, 16), 16)
         learn.new_coef = pack_iq(new_re, new_im)
-        word.add(Change(cycle, cycle, learn.new_coef, source="learner update"))
         learn.outcome = "done"
         self.set_event(LEARN_DONE, cycle)
+
+        # When the last pair's products are still on their way at U, the write waits for them and
+        # reaches the table two cycles after they are in, up to 13 cycles after U. An APB write
+        # performed meanwhile stands.
+        if learn.last_pair is not None and cycle - learn.last_pair <= PRODUCT_CYCLES:
+            latest = learn.last_pair + PRODUCT_CYCLES + 2
+            for change in learn.writes:
+                if cycle < change.lo <= latest and not change.maybe:
+                    latest = change.lo - 1
+            learn.held = Change(cycle, latest, learn.new_coef, source="held learner update")
+            word.add(learn.held)
+            return
+        word.add(Change(cycle, cycle, learn.new_coef, source="learner update"))
 
     def record_status(self, time, cycle):
         running = self.state == "run"
@@ -1167,11 +1233,12 @@ class Instance:
         unknown = 0
         if learn is not None and (abs(cycle - learn.start_cycle) <= 4 or abs(cycle - learn.update_cycle) <= 4):
             unknown |= 8
-        if learn is not None and learn.outcome == "cancelled" and cycle <= learn.update_cycle + 4:
+        # the pending bit clears within a few cycles of the write that cancels
+        if learn is not None and learn.outcome == "cancelled" and learn.cancel_lo <= cycle <= learn.cancel_hi + 4:
             unknown |= 8
         if learn is not None and learn.outcome == "pending":
-            for change in self.coef[(learn.channel, learn.element)].changes:
-                if change.order is not None and change.lo > learn.start_cycle and change.lo <= cycle:
+            for change in learn.writes[learn.judged:]:
+                if change.lo <= cycle:
                     unknown |= 8
         value = int(running) | int(armed) << 1 | int(in_pulse) << 2 | int(pending) << 3
         self.status[cycle] = (value, unknown)

@@ -287,3 +287,85 @@ def test_joined_parts_run_as_they_do_alone():
     strap.cycle += 40
     with pytest.raises(m.ScenarioError, match="strap changes"):
         gen_vectors.JumpingInstance(b.stims).run()
+
+
+def planned_pulse(plan, element=5, delay=200, length=64, loopback=True):
+    scenarios.configure(18)
+    pulse = scenarios.PlannedPulse(element, plan, delay=delay, length=length, loopback=loopback)
+    b = scenarios.planned_series("unit", "unit", strap=1, time0=0x0000_1414_2135_6237, seed=9, pulses=[pulse])
+    return b, gen_vectors.JumpingInstance(b.stims).run()
+
+
+def read_noted(b, note):
+    (read,) = [s for s in b.stims if s.kind == m.APB_READ and s.note == note]
+    return read.data, read.mask
+
+
+def test_coefficient_write_is_judged_by_the_local_time_of_the_cycle_that_performs_it():
+    # before U, then a jump over U: cancelled at once, with STATUS no longer pending before U
+    b, instance = planned_pulse(scenarios.write_plan((("write", -160, None), ("jump", -60, 5))))
+    (learn,) = instance.learns
+    assert learn.outcome == "cancelled"
+    assert read_noted(b, "events of learned pulse 0") == (1 << m.LEARN_CANCELLED, 0xFFFFFFFF)
+    value, unknown = instance.status[learn.update_cycle - 80]
+    assert not value & 8 and not unknown & 8
+
+    # before U, then ABORT before U: the cancel came first, so ABORT sets nothing
+    b, instance = planned_pulse(scenarios.write_plan((("write", -160, None), ("abort", -80, None))))
+    assert instance.learns[0].outcome == "cancelled"
+    assert read_noted(b, "events of learned pulse 0") == (1 << m.LEARN_CANCELLED, 0xFFFFFFFF)
+
+    # past U after a jump over it: the update stays pending, and is cancelled when U comes back
+    b, instance = planned_pulse(scenarios.write_plan((("jump", -60, 5), ("write", -40, None))))
+    assert instance.learns[0].outcome == "pending"
+    assert read_noted(b, "status after learned pulse 0") == (8, 0xFFFFFFFF)
+    b, instance = planned_pulse(scenarios.write_plan((("jump", -60, 5), ("write", -40, None), ("return", 0, 0))))
+    assert instance.learns[0].outcome == "cancelled"
+    (returned,) = [cycle for cycle, text in b.timeline if text.startswith("jump back onto U")]
+    assert (returned, "LEARN_CANCELLED") in instance.log
+
+    # a write that may be performed at U, one that a jump may put before or past U, and ABORT where a
+    # write may cancel first
+    with pytest.raises(m.ScenarioError, match="meets the learner's update"):
+        planned_pulse(scenarios.write_plan((("write", -6, None),)))
+    with pytest.raises(m.ScenarioError, match="before, at or past U"):
+        planned_pulse(scenarios.write_plan((("write", -70, None), ("jump", -65, 5))))
+    with pytest.raises(m.ScenarioError, match="may cancel the update first"):
+        planned_pulse(scenarios.write_plan((("write", -160, None), ("abort", -154, None))))
+
+
+@pytest.mark.parametrize("at, step", [(30, -16), (30, 16), (104, 16), (100, 32)])
+def test_capture_opens_in_the_first_cycle_of_local_time_s_plus_l_plus_x_or_later(at, step):
+    b, instance = planned_pulse(scenarios.capture_plan(at, step), delay=100, length=16, loopback=False)
+    (learn,) = instance.learns
+    opened = (learn.start + instance.latency + learn.delay) & m.TIME_MASK
+    first = min(cycle for cycle in instance.lb_raw
+                if ((instance.local(cycle) - opened) & m.TIME_MASK) < m.HALF_TIME)
+    assert [change.lo for change in instance.capture[0].changes if change.source == "capture"] == [first]
+    assert [change.lo for change in instance.capture[1].changes if change.source == "capture"] == [first + 1]
+
+
+def test_update_write_held_back_by_the_last_pairs_products():
+    # the jump lands on U one cycle after the last pair's loopback sample, so the write comes 13 cycles later
+    b, instance = planned_pulse(scenarios.held_plan("read", 3), element=11, delay=40)
+    (learn,) = instance.learns
+    value, mask = read_noted(b, "coefficient read performed from U + 3 on")
+    assert mask != 0xFFFFFFFF and (q14(1.0) ^ learn.new_coef) & mask == 0
+    (landed,) = [cycle for cycle, text in b.timeline if text.startswith("jump +16 onto U")]
+    word = instance.coef[(0, 11)]
+    assert [(c.lo, c.hi) for c in word.changes if c.order is None] == [(landed, landed + 13)]
+    assert word.read(landed + 14, landed + 20) == (learn.new_coef, 0xFFFFFFFF)
+
+    # an APB write performed while the write waits stands
+    b, _ = planned_pulse(scenarios.held_plan("write", 3), element=11, delay=40)
+    assert read_noted(b, "learned coefficient of pulse 0") == (q14(complex(-0.4, 0.65)), 0xFFFFFFFF)
+
+    # a core reset while the write waits may lose it
+    b, instance = planned_pulse(scenarios.held_plan("core", 3, 4100), element=11, delay=40)
+    value, mask = read_noted(b, "after the core reset: old or new")
+    assert mask != 0xFFFFFFFF and (q14(1.0) ^ instance.learns[0].new_coef) & mask == 0
+
+    # U 13 cycles after the last pair's sample: the write follows U at once
+    _, instance = planned_pulse(scenarios.held_plan(jump=False), element=15, delay=40)
+    (learn,) = instance.learns
+    assert [(c.lo, c.hi) for c in instance.coef[(0, 15)].changes if c.order is None] == [(learn.update_cycle,) * 2]
