@@ -66,10 +66,13 @@ proc repair_design_rules {} {
 # a path that one mode alone opens, such as the reset ports past their synchronizers in shift
 # mode, is repaired in that mode (setup_modes in the settings). Each mode's case settings are
 # taken off before the layout mode is read again.
+# The constraints set the global mode as they are read, so the layout mode is kept aside and set
+# again at the end: without that, the rest of the stage ran in the last mode repaired.
 proc repair_setup_modes {parasitics} {
     if {![info exists ::setup_modes]} {
         return
     }
+    set layout_mode $::mode
     foreach other $::setup_modes {
         set ::env(SIGNOFF_MODE) $other
         read_constraints
@@ -77,7 +80,8 @@ proc repair_setup_modes {parasitics} {
         repair_timing -setup -setup_margin $::setup_margin
         unset_case_analysis [all_inputs]
     }
-    set ::env(SIGNOFF_MODE) $::mode
+    set ::mode $layout_mode
+    set ::env(SIGNOFF_MODE) $layout_mode
     read_constraints
     estimate_parasitics $parasitics
 }

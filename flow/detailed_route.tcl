@@ -5,8 +5,12 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_stage antenna
 
+# Clock nets route on the signal layers unless the settings give them their own (clock_layers).
+if {![info exists clock_layers]} {
+    set clock_layers $signal_layers
+}
 lassign $signal_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build_dir/route.drc.rpt
 hook routed

@@ -75,8 +75,11 @@ puts "eco: [llength $edits] edits from $::env(ECO_EDITS)"
 
 # The routing layers and adjustments are those of the global route, so that the touched nets
 # get the same room.
+if {![info exists clock_layers]} {
+    set clock_layers $signal_layers
+}
 lassign $signal_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -50,7 +50,11 @@ if {$diodes} {
     puts "global route: $diodes diodes at the pins of hardened blocks"
 }
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+# Clock nets route on the signal layers unless the settings give them their own (clock_layers).
+if {![info exists clock_layers]} {
+    set clock_layers $signal_layers
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

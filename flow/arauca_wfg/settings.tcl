@@ -205,6 +205,12 @@ set hold_margin 0.05
 # Metal3's (run arauca_wfg-08). TopMetal1 keeps both of its tracks a gcell, which any
 # adjustment would cut to one.
 set layer_adjustments {Metal2 0.65 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+# The clock tree routes from Metal3 up. Its upper levels carry the tree's non-default rule,
+# which doubles the spacing, and the router counts such a wire as three Metal2 tracks. Beside a
+# Metal4 strap, whose vias down to the rails take six of a gcell's fifteen Metal2 tracks, the
+# reserve leaves three, so one tree wire and one other net put the gcell edge over it. Metal4
+# and TopMetal1 have room for the tree's vertical runs.
+set clock_layers {Metal3 TopMetal1}
 
 # detailed route
 # Where the south SRAM row's TopMetal1 tracks run out, the router takes nets through the row's
