@@ -52,13 +52,16 @@ proc read_constraints {} {
 }
 
 # Design rule repair, with the share of each slew limit that the settings keep in hand
-# (slew_margin, in percent)
+# (slew_margin, in percent) and the longest unbuffered wire (max_wire_length, in um)
 proc repair_design_rules {} {
+    set options {}
     if {[info exists ::slew_margin]} {
-        repair_design -slew_margin $::slew_margin
-    } else {
-        repair_design
+        lappend options -slew_margin $::slew_margin
     }
+    if {[info exists ::max_wire_length]} {
+        lappend options -max_wire_length $::max_wire_length
+    }
+    repair_design {*}$options
 }
 
 # Setup in other modes

@@ -174,6 +174,12 @@ set setup_margin 0.05
 # repair keeps a fifth of each limit in hand.
 set slew_margin 20
 
+# The layout tool's extraction reads a long wire's slew at about half of what sign-off reads:
+# the 1,706 um write data net of u_coef_ram1's A_DIN[6] and A_DIN[38] came out at 0.32 ns in the
+# route stage and 0.598 ns at sign-off, over the SRAM's 0.595 ns (run arauca_wfg-10). Repair
+# therefore cuts every net longer than 1,000 um while it is still placed, not routed.
+set max_wire_length 1000
+
 # Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
 # core period, which the layout mode does not time.
 set setup_modes {shift}
