@@ -60,7 +60,7 @@ ci-fourstate:
 # proofs of the mutants that no port sees, and each proof's miter failing with the reset taken
 # straight from the port
 ci-mutant-proofs:
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-seen
+	$(MAKE) --no-print-directory -j 4 mutant-proofs mutant-proofs-seen
 
 # tile through global placement and scan stitching
 # The stages stop on gaps in the constraints and on cells without supply.

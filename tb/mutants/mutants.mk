@@ -3,7 +3,8 @@
 #
 #   make mutant-proofs           every proof below, one after the other
 #   make mutant-proof-NAME       one proof, in build/mutant_proofs/NAME
-#   make mutant-proofs-seen      each miter with the reset straight from the port, which must fail
+#   make mutant-proofs-seen      each miter without the assumption that hides its mutant, which
+#                                must fail
 #   make mutant-proof-seen-NAME  one of them
 #   make bench-NAME              the top bench on tests/cases/NAME in the simulator
 #   make bench-learn_jump-mutant learn_jump on the mutant that it kills, which must fail
@@ -18,7 +19,8 @@ MUTANT_PROOF_TIMEOUT_S ?= 1800
 MUTANT_RTL_ROOT ?= .
 mutant_rtl = $(patsubst tb/mutants/%,$(MUTANT_RTL_ROOT)/tb/mutants/%,$(patsubst rtl/%,$(MUTANT_RTL_ROOT)/rtl/%,$(1)))
 
-MUTANT_PROOF_NAMES = learner_write_pending_reset sequencer_want_first_reset
+MUTANT_PROOF_NAMES = learner_write_pending_reset sequencer_want_first_reset learner_held_q6_hold \
+    learner_element_load
 
 # miter, mutated module, other sources
 learner_write_pending_reset_MITER = miter_learner_reset
@@ -30,30 +32,58 @@ sequencer_want_first_reset_MITER = miter_sequencer_reset
 sequencer_want_first_reset_MUTATED = rtl/wfg_sequencer.sv
 sequencer_want_first_reset_SBY_FILES = $(learner_write_pending_reset_SBY_FILES)
 
+# The held_q miter makes the clock toggle at every solver step, so that its induction spans four
+# cycles. The register on the solver's step that this takes is read by Yosys's own Verilog front end.
+learner_held_q6_hold_MITER = miter_learner_held
+learner_held_q6_hold_MUTATED = rtl/wfg_learner.sv
+learner_held_q6_hold_SBY_FILES = $(learner_write_pending_reset_SBY_FILES)
+learner_held_q6_hold_VERILOG = tb/mutants/formal_past_step.v
+learner_held_q6_hold_DEPTH = 8
+learner_held_q6_hold_SEEN = FREE_LOOPBACK=1 FREE_CAPTURE=1
+learner_held_q6_hold_SEEN_DEPTH = 60
+
+learner_element_load_MITER = miter_learner_element
+learner_element_load_MUTATED = rtl/wfg_learner.sv
+learner_element_load_SBY_FILES = $(learner_write_pending_reset_SBY_FILES)
+learner_element_load_SEEN = FREE_STARTS=1
+
 mutant_copy = $(basename $(notdir $($(1)_MUTATED)))_mutant.sv
 mutant_sources = $(notdir $($(1)_SBY_FILES) $($(1)_MUTATED)) $(call mutant_copy,$(1)) $($(1)_MITER).sv
 
+# depths in solver steps, and the parameters of the seen tasks, one task each
+mutant_depth = $(or $($(1)_DEPTH),4)
+mutant_seen_depth = $(or $($(1)_SEEN_DEPTH),40)
+mutant_seen = $(or $($(1)_SEEN),SCAN_MODE=1)
+mutant_seen_task = seen_$(firstword $(subst =, ,$(1)))
+
 # mutant_sby: name, folder
-# The proof task is a k-induction on z3. The seen task must find its counterexample by
-# bounded search, so it gets the greater depth. The mutants name their files as rtl/NAME, so
-# they are written from the folder that holds the rtl/ read.
+# The proof task is a k-induction on z3. A seen task must find its counterexample by bounded
+# search alone, so it gets the greater depth. The mutants name their files as rtl/NAME, so they are
+# written from the folder that holds the rtl/ read.
 define mutant_sby
 rm -rf $(2)
 mkdir -p $(2)
 cd $(MUTANT_RTL_ROOT) && python3 $(abspath tb/mutants/mutate.py) $(1) $($(1)_MUTATED) --out $(abspath $(2))/mutated --suffix _mutant
 @printf '%s\n' \
-    '[tasks]' 'proof' 'seen' '' \
-    '[options]' 'mode prove' 'multiclock on' 'proof: depth 4' 'seen: depth 40' \
-    'timeout $(MUTANT_PROOF_TIMEOUT_S)' 'seen: expect fail' '' \
+    '[tasks]' 'proof' $(foreach parameter,$(call mutant_seen,$(1)),'$(call mutant_seen_task,$(parameter)) seen') '' \
+    '[options]' 'proof: mode prove' 'seen: mode bmc' 'multiclock on' 'proof: depth $(call mutant_depth,$(1))' \
+    'seen: depth $(call mutant_seen_depth,$(1))' 'timeout $(MUTANT_PROOF_TIMEOUT_S)' 'seen: expect fail' '' \
     '[engines]' 'smtbmc z3' '' \
     '[script]' \
+    $(foreach file,$($(1)_VERILOG),'read_verilog -formal $(notdir $(file))') \
     'proof: read_slang $(call mutant_sources,$(1)) --top $($(1)_MITER)' \
-    'seen: read_slang $(call mutant_sources,$(1)) --top $($(1)_MITER) -G SCAN_MODE=1' \
+    $(foreach parameter,$(call mutant_seen,$(1)),'$(call mutant_seen_task,$(parameter)): read_slang $(call mutant_sources,$(1)) --top $($(1)_MITER) -G $(parameter)') \
     'prep -top $($(1)_MITER)' '' \
     '[files]' \
-    $(foreach file,$(call mutant_rtl,$($(1)_SBY_FILES) $($(1)_MUTATED) tb/mutants/$($(1)_MITER).sv),'$(abspath $(file))') \
+    $(foreach file,$(call mutant_rtl,$($(1)_VERILOG) $($(1)_SBY_FILES) $($(1)_MUTATED) tb/mutants/$($(1)_MITER).sv),'$(abspath $(file))') \
     '$(call mutant_copy,$(1)) $(abspath $(2))/mutated/$(notdir $($(1)_MUTATED))' \
     > $(2)/proof.sby
+endef
+
+# every seen task of one miter, each a recipe line of its own
+define mutant_seen_runs
+$(foreach parameter,$(call mutant_seen,$(1)),$(call mutant_sby_run,$(1),$(2),$(call mutant_seen_task,$(parameter)),FAIL)
+)
 endef
 
 # mutant_sby_run: name, folder, task, verdict that it must reach
@@ -71,12 +101,13 @@ $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES)): mutant-proof-%:
 	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/$*,proof,PASS)
 
 # Without the synchronizer, a reset shorter than a clock period leaves the mutated register set
-# after it, and the mutant then differs from the original.
+# after it, and the mutant then differs from the original. The learner's other two miters fail
+# without their rules on pairs, capture and pulse starts.
 mutant-proofs-seen: $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES))
 
 $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
 	$(call mutant_sby,$*,$(MUTANT_PROOF_DIR)/seen/$*)
-	$(call mutant_sby_run,$*,$(MUTANT_PROOF_DIR)/seen/$*,seen,FAIL)
+	$(call mutant_seen_runs,$*,$(MUTANT_PROOF_DIR)/seen/$*)
 
 # vector sets of the jump cases, each also a run of the top bench in the simulator
 MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3 learn_jump_back3 learn_jump_ahead5 learn_jump_back5 learn_jump_first learn_jump_last learn_jump_reread learn_jump_early learn_jump_late learn_jump_skip \

@@ -104,6 +104,24 @@ MUTANTS = {
          "\n"
          "  // G_re += d_re r_re,"),
     ],
+    "learner_held_q6_hold": [
+        ("rtl/wfg_learner.sv",
+         "      held_q <= loop_q;\n"
+         "    end\n",
+         "      held_q <= loop_q;\n"
+         "    end else begin\n"
+         "      held_q[6] <= 1'b0;\n"
+         "    end\n"),
+    ],
+    "learner_element_load": [
+        ("rtl/wfg_learner.sv",
+         "        lu_element <= ln_element;\n",
+         ""),
+        ("rtl/wfg_learner.sv",
+         "      held_watch <= write_held",
+         "      lu_element <= ln_element;\n"
+         "      held_watch <= write_held"),
+    ],
 }
 
 

@@ -17,6 +17,7 @@ module proof_command_readers
   output logic sync_out_strobe,
   output logic [3:0] sync_out_cmd,
   output logic [TIME_WIDTH-1:0] local_time,
+  output logic [TIME_WIDTH-1:0] next_time,
 
   input  logic [TIME_WIDTH-1:0] cfg_start_time,
   input  logic [31:0] cfg_lfsr_seed,

@@ -1,7 +1,8 @@
 // Learner with its reference delay line and a counting local time, for the equivalence proofs
 //
 // The local time counts by one in every cycle, as the array master keeps it while a sequence
-// runs, and takes a free value only during the reset. The delay line stands as its read
+// runs, and takes a free value only during the reset. next_time is the value that it takes at
+// the next edge, as the decoder's input gives it in the instance. The delay line stands as its read
 // register alone, which takes a free value at every read and holds it otherwise. Its pins are
 // compared too, so both designs read the same words. The learner's other inputs are free ports.
 module proof_learner_pairs
@@ -70,13 +71,12 @@ module proof_learner_pairs
 
   // local time
   logic [TIME_WIDTH-1:0] local_time;
+  logic [TIME_WIDTH-1:0] next_time;
+
+  assign next_time = rst_n ? local_time + 1'b1 : time_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_time <= time_start;
-    end else begin
-      local_time <= local_time + 1'b1;
-    end
+    local_time <= next_time;
   end
 
   // reference delay line

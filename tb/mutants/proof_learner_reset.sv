@@ -11,6 +11,7 @@ module proof_learner_reset
   input  logic scan_en,
 
   input  logic [TIME_WIDTH-1:0] local_time,
+  input  logic [TIME_WIDTH-1:0] next_time,
   input  logic [5:0] cfg_learn_element,
   input  logic [5:0] cfg_learn_shift,
   input  logic [11:0] cfg_lb_delay,
