@@ -312,10 +312,11 @@ U, and LEARN_DONE is set and the pending bit of ``STATUS`` cleared then, but the
 only once they are in, up to 13 cycles after U. An APB read of the coefficient in those cycles returns the
 old or the new value, an APB write of it performed in them stands, and a core reset in them may lose the
 update. A jump that passes over U, with no cycle at U, leaves the update undecided and ``STATUS`` keeps its
-pending bit. ARM, ABORT and pulse starts past U drop nothing. A write of the coefficient performed while
-the local time is past U cancels the update if the local time later comes back to U, which then sets
-LEARN_CANCELLED. Otherwise the update is decided if the local time comes back to U, and is discarded
-without an event when the next learned pulse starts or the core is reset.
+pending bit. ARM, ABORT and pulse starts past U drop nothing, and no later pulse's read is captured. A
+write of the coefficient performed after the capture while the local time is past U cancels the update if
+the local time later comes back to U, which then sets LEARN_CANCELLED. Otherwise the update is decided if
+the local time comes back to U, and is discarded without an event when the next learned pulse starts or
+the core is reset.
 
 The corrected output is saturated, so the learner also needs amplitude headroom: with a full-scale envelope
 and a loopback gain below 1, the coefficient that the update seeks (1/g) drives the output into saturation

@@ -1496,6 +1496,13 @@ class PlannedPulse:
         self.label = label
 
 
+def series_descriptor(length, channel, beam):
+    """Entry 0 of a planned series, one learned pulse; a length off the frame is one baud."""
+    bauds, baud_len = (length // 16, 16) if length % 16 == 0 else (1, length)
+    return Descriptor(interval=2000, bauds=bauds, baud_len=baud_len, channel=channel, beam=beam, learn=True,
+                      last=True)
+
+
 def planned_series(name, summary, strap, time0, seed, pulses):
     b = Builder(name, summary, strap=strap, time0=time0, seed=seed)
     channel, beam, shift = 0, 5, 18
@@ -1512,9 +1519,7 @@ def planned_series(name, summary, strap, time0, seed, pulses):
     for number, pulse in enumerate(pulses):
         if pulse.length != length:
             length = pulse.length
-            bauds, baud_len = (length // 16, 16) if length % 16 == 0 else (1, length)
-            b.descriptor(0, Descriptor(interval=2000, bauds=bauds, baud_len=baud_len, channel=channel, beam=beam,
-                                       learn=True, last=True))
+            b.descriptor(0, series_descriptor(length, channel, beam))
         if pulse.element != element:
             b.reg("LEARN_CTRL", pulse.element | shift << 8)
         if pulse.delay != delay:
@@ -1533,8 +1538,8 @@ def planned_series(name, summary, strap, time0, seed, pulses):
         first = (start + ((element - start) & 15)) & TIME_MASK
         count = max((start + length - first + 15) // 16, 0)
         update = (start + length + LATENCY + delay + 12) & TIME_MASK
-        timing = dict(number=number, channel=channel, element=element, delay=delay, length=length, shift=shift,
-                      gain=gain, start=start, start_cycle=b.cycle_of(start), halt=halt,
+        timing = dict(number=number, channel=channel, beam=beam, element=element, delay=delay, length=length,
+                      shift=shift, gain=gain, start=start, start_cycle=b.cycle_of(start), halt=halt,
                       stop=b.cycle_of(start + length), update=update, nominal=b.cycle_of(update),
                       window=(start + LATENCY + delay) & TIME_MASK,
                       last_pair=b.cycle_of(first + 16 * (count - 1) + LATENCY + delay) if count else None)
@@ -1809,6 +1814,75 @@ def learn_jump_held():
         strap=2, time0=0x0000_3359_2653_5897, seed=142, pulses=pulses)
 
 
+# a pulse without learning past U, after a jump over it
+
+def over_plan(land, write=None, frames=16):
+    """A jump of `frames` frames at U - 10, over U, then ARM and a pulse of 64 cycles without learning on
+    the learned channel, HALTed inside, and a jump back by whole frames onto U + `land` (0 or less).
+
+    `write` is an APB write of the learned coefficient: "armed" past U while the plain pulse is armed,
+    "past" past U after the plain pulse, or "before" after the jump back and before U.
+    """
+    def plan(b, pulse):
+        channel, number = pulse["channel"], pulse["number"]
+        value = q14(complex(-0.3, 0.5 + 0.05 * (number % 8)))
+        jump_by(b, pulse["nominal"] - 10, 16 * frames, "jump %+d frames at U - 10, over U" % frames)
+
+        # entry 0 becomes a pulse without learning until the jump back
+        b.descriptor(0, Descriptor(interval=2000, bauds=4, baud_len=16, channel=channel, beam=pulse["beam"],
+                                   last=True))
+        start = arm_on_frame(b, 96, "ARM past U for a pulse without learning")
+        plain = b.cycle_of(start)
+        if write == "armed":
+            write_learned(b, pulse, b.now + 2, value, "learned coefficient past U, plain pulse armed")
+            if b.settle(2) > plain - 16:
+                raise ScenarioError("pulse %d: the write runs into the plain pulse" % number)
+        b.command(HALT, plain + 32, "HALT in the pulse without learning")
+        stop = plain + 64
+        b.at(stop + 4)
+        b.read_reg("STATUS", "idle past U, update pending")
+        if write == "past":
+            write_learned(b, pulse, b.settle(4), value, "learned coefficient past U, after the plain pulse")
+        b.descriptor(0, series_descriptor(pulse["length"], channel, pulse["beam"]))
+
+        # back once the plain pulse's loopback samples are in
+        quiet = stop + LATENCY + pulse["delay"] + 16
+        target = (pulse["update"] + land) & TIME_MASK
+        back = jump_to(b, max(b.settle(4), quiet), target, "jump back onto U %+d" % land)
+        if write == "before":
+            write_learned(b, pulse, back + 1, value, "learned coefficient after the jump back, before U")
+        b.settle(4)
+        pulse["read_at"] = max(b.now + 8, back - land + 40)
+    return plan
+
+
+def learn_jump_over():
+    # label, land against U, write, frames of the jump over U
+    variants = (("back onto U", 0, None, 16),
+                ("write past U after the plain pulse, back onto U", 0, "past", 16),
+                ("write past U while armed, back onto U", 0, "armed", 16),
+                ("one frame over, write past U after the plain pulse, back onto U", 0, "past", 1),
+                ("one frame over, back onto U", 0, None, 1),
+                ("back onto U - 8", -8, None, 16),
+                ("write past U after the plain pulse, back onto U - 8", -8, "past", 16),
+                ("back onto U - 64, write before U", -64, "before", 16))
+    # short pulses of 1, 5 and 15 cycles end before the element's slot
+    shorts = (1, 5, 15)
+    pulses = []
+    for number, (label, land, write, frames) in enumerate(variants):
+        slot = 15 if shorts[number % 3] == 15 else 5 + number
+        pulses.append(PlannedPulse(slot + 16 * (number % 4), over_plan(land, write, frames),
+                                   length=shorts[number % 3], label="no sample of the element, " + label))
+    for number, (label, land, write, frames) in enumerate(variants):
+        pulses.append(PlannedPulse(16 * (number % 4) + 2 * number + 1, over_plan(land, write, frames),
+                                   label="learned, " + label))
+    return planned_series(
+        "learn_jump_over", "A learned pulse that holds no sample of its element, or one that learns for contrast, "
+        "a jump over U, ARM and a pulse without learning on the same channel, which reads the coefficients, and "
+        "a jump back onto U or before it, with and without an APB write of the learned coefficient past U or "
+        "after the jump back.", strap=0, time0=0x0000_4142_1356_2373, seed=143, pulses=pulses)
+
+
 # several scenarios in one run
 
 def joined(name, summary, parts):
@@ -1863,9 +1937,9 @@ def learn_jumps():
              learn_jump_ahead5, learn_jump_back5, learn_jump_first, learn_jump_last, learn_jump_reread,
              learn_jump_early, learn_jump_late, learn_jump_skip, learn_jump_reset, learn_jump_twice,
              learn_jump_short, learn_jump_idle, learn_jump_part, learn_jump_write, learn_jump_capture,
-             learn_jump_held]
+             learn_jump_held, learn_jump_over]
     return joined(
-        "learn_jumps", "The set learn, then every set of time jumps after HALT (learn_jump to learn_jump_held), "
+        "learn_jumps", "The set learn, then every set of time jumps after HALT (learn_jump to learn_jump_over), "
         "one after the other in one run, each after a reset of both domains in which the strap and the time are "
         "set for it.", parts)
 
@@ -2346,6 +2420,7 @@ SCENARIOS = {
     "learn_jump_write": learn_jump_write,
     "learn_jump_capture": learn_jump_capture,
     "learn_jump_held": learn_jump_held,
+    "learn_jump_over": learn_jump_over,
     "learn_jumps": learn_jumps,
     "fullscale": fullscale,
     "wrap": wrap,

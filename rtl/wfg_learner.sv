@@ -161,7 +161,9 @@ module wfg_learner
   assign update_ahead = ~update_left[TIME_WIDTH-1];
   assign update_due = active & (local_time == update_time);
 
-  assign capture_coef = active & ~captured & lc_valid & (lc_channel == channel);
+  // Past U no pulse of this learn can still read the coefficient, so a read there belongs to a
+  // later pulse (after a jump over U) and is not captured.
+  assign capture_coef = active & ~captured & update_ahead & lc_valid & (lc_channel == channel);
   assign write_match = active & cw_valid & (cw_channel == channel) & (cw_element == ln_element);
 
   // The feeder reports its coefficient read three cycles after the read and an APB write one

@@ -112,7 +112,7 @@ $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
 # vector sets of the jump cases, each also a run of the top bench in the simulator
 MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3 learn_jump_back3 learn_jump_ahead5 learn_jump_back5 learn_jump_first learn_jump_last learn_jump_reread learn_jump_early learn_jump_late learn_jump_skip \
     learn_jump_reset learn_jump_twice learn_jump_short learn_jump_idle learn_jump_part learn_jump_write \
-    learn_jump_capture learn_jump_held learn_jumps
+    learn_jump_capture learn_jump_held learn_jump_over learn_jumps
 
 .PHONY: $(addprefix bench-,$(MUTANT_BENCH_CASES)) bench-learn_jump-mutant
 
