@@ -9,6 +9,19 @@ estimate_parasitics -placement
 # constraints describe are left out, and a tile input then reached its flop directly wherever
 # hold repair had put no buffer on it.
 buffer_ports -inputs -outputs
+
+# branches of their own
+# Loads that the settings list (branch_loads) get a buffer of their own on the net that drives
+# them, ahead of repair, so that repair does not leave them at the far end of the chains that it
+# builds for the net's other loads.
+if {[info exists branch_loads]} {
+    set branch 0
+    foreach pattern $branch_loads {
+        insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $pattern] -load_pins_on_diff_nets \
+            -buffer_name branch_$branch -net_name branch_$branch
+        incr branch
+    }
+}
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

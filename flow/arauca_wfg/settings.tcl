@@ -180,6 +180,13 @@ set slew_margin 20
 # therefore cuts every net longer than 1,000 um while it is still placed, not routed.
 set max_wire_length 1000
 
+# The tiles' core resets need 1.36 ns of setup at their pins (their views), the most of any load
+# of the core reset. Repair put them at the end of a chain of about twenty buffers that it built
+# for the top's 3,300 reset pins, where they met the clock with 2 ps to spare (run arauca_wfg-10),
+# so they get a branch of their own.
+set branch_loads {u_tile*/rst_core_n}
+set branch_buffer sg13g2_buf_16
+
 # Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
 # core period, which the layout mode does not time.
 set setup_modes {shift}
