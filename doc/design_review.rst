@@ -176,3 +176,98 @@ either domain and scan shift. The cases do what their summaries claim, except th
 calls two of its pulses "no update" where the patched learner writes one (E-4). Cases that the review
 found missing and that no set holds yet: a reset during a jump or a wait, two jumps in a row, a short
 pulse with a jump, and ``lb_valid`` high between pulses.
+
+Learner of release 2.0
+----------------------
+
+Release 2.0 takes the patch of release 1.3 into ``rtl/`` and decides the update by the local time of
+the current cycle against U, which it keeps as a 48-bit register, with only the write waiting for a
+pair's products after a jump that brings U early. The change was read by a reviewer who had no part in it
+and got only the specification's sections on local time, the commands, the learner and the resets, the
+RTL diff against release 1.3's base with the changed files, and the 18 jump sets. The reviewer wrote 12
+vector sets of their own with the model and ran them on the RTL in the simulator: every cycle around a
+pair and around U, jumps by whole frames and by part of a frame, two jumps in a row, resets of either
+domain during a jump and during the wait, ARM, ABORT and coefficient writes from U to U + 14 with and
+without a held write, and scan shift forced on in the wait for U. The review stopped after working
+through every item, with three serious and five minor findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R-1
+     - A coefficient write was judged against U by the local time of the cycle after it was performed,
+       when the feeder reports it. A write at U - 23 in the cycle before a jump of +32 counted as past U,
+       so it cancelled nothing, and the update was later discarded without an event.
+     - serious
+     - RTL: ``before_update`` registers whether the local time is before U, so that a write is judged
+       by the cycle in which it was performed; a write made past U and reported as the time comes back
+       onto U still cancels.
+     - ``learn_jump_write`` (a jump in each cycle of a write's window); the reviewer's set failed with 4
+       mismatches before the fix and passes after it
+   * - R-2
+     - After a jump over U the specification said that nothing after U drops or cancels the update, but
+       a write made past U cancels it when the time comes back onto U, in the RTL and the model alike.
+     - serious
+     - Specification (Update): a write performed while the local time is past U cancels the update if
+       the time comes back to U; ARM, ABORT and pulse starts past U drop nothing.
+     - ``learn_jump_write``
+   * - R-3
+     - The specification said that a pulse that both skips and cancels sets both events. The RTL sets
+       the first of the two (a write at U - 60 and an ABORT at U - 30 read 0x8, not 0xC), and the model
+       gave a third answer (0x4), since it judged writes only at U.
+     - serious
+     - Specification: the first drop or cancel decides and sets its event, and both are set only when
+       they come in one cycle, as every release has built it. The model judges a write when it is
+       performed.
+     - ``learn_jump_write`` (write and drop in either order); ``tests/test_model.py``
+   * - R-4
+     - The model judged a coefficient write only at U, so a write made before a jump over U was never
+       judged, where the RTL cancels at once.
+     - minor
+     - Model: a write is judged by the local time of its cycle window; a window that leaves the outcome
+       open is refused.
+     - ``learn_jump_write``; ``tests/test_model.py``
+   * - R-5
+     - The model opened the capture table a fixed L + X cycles after the start, the RTL at the cycle of
+       local time S + L + X, as the specification says. A jump over S + L + X was not specified.
+     - minor
+     - Model follows the specification; the specification now says that a jump over S + L + X opens
+       the capture in the first cycle after the jump.
+     - ``learn_jump_capture``; ``tests/test_model.py``
+   * - R-6
+     - With the write held after a jump, the pending bit of ``STATUS`` falls right after U (cycle
+       U + 2 in the reviewer's trace) while the coefficient is written at U + 13.
+     - minor
+     - Specification: the pending bit falls at the decision, also when the write is held.
+     - ``learn_jump_held``
+   * - R-7
+     - A core reset while the write is held loses the update, which the specification allows ("may
+       lose"), but the model always wrote it.
+     - minor
+     - Model: a core reset in the held write's cycles leaves the coefficient open.
+     - ``learn_jump_held`` (core resets at U + 1, 3, 9 and 13)
+   * - R-8
+     - The specification said nothing about state after scan shift. No SRAM enable is gated by
+       ``scan_en``, so a shift can write the tables; forced on for 8 cycles in the wait for U, it
+       reloaded U and delayed the decision by 107 cycles.
+     - minor
+     - Specification (Tile ports, ``scan_out``): scan shift leaves every register and table word
+       undefined, and the core is reset and the tables loaded again after a scan test.
+     - none: the bench runs no scan shift in function; the scan-shift test shifts the chains only
+
+The reviewer found correct: pairing for jumps of one frame either way at every offset from -8 to +7
+around a pair at X = 45, where the delay line's read and write meet every frame; a reference of age 4,092
+cycles at X = 4060; the held write with ABORT at U (skipped), ABORT or ARM at U + 1 to U + 14 (done, written
+at U + 13), writes at U - 5 to U - 2 (cancelled), at U (overwritten by the update) and at U + 1 to U + 11
+(the held write withdrawn, software's value stands); writes from U - 4 to U + 7 without a jump; pulses
+with no sample of their element; an APB reset while the write is held; a core reset past U; a jump over
+U with the next learned pulse discarding the update without an event; and the capture across jumps.
+Not examined: an ARM in the jump's own bus word at U in the held case, part-frame jumps at delays where
+the line's read and write meet, four-state runs of the reviewer's sets, netlists, and the timing of the
+new comparison with U.

@@ -3,9 +3,9 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run signoff-05 (``make signoff`` from an empty build folder at release 1.3, recorded in
-``runs/``) unless another run is named. Release 1.3 is the top's ECO round of release 1.2 (section Time
-jumps after HALT): same outline, pins, cells and clock tree, with 48 spare cells rewired.
+in :doc:`plan`. Figures come from run arauca_wfg-10 (the layout of release 2.0 and its sign-off,
+recorded in ``runs/``) unless another run is named. Release 2.0 keeps the outline, pins and tiles of
+release 1.2 and 1.3; its top is laid out again from the changed RTL (section Time jumps after HALT).
 
 Outline and pins
 ----------------
@@ -62,14 +62,15 @@ for one, so the skew that a pair tolerates is the allowance plus the smaller sla
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     2.290             1.359            1.859 ns
-typical  3.985             0.658            1.158 ns
-fast     4.931             0.228            0.728 ns
+slow     2.127             1.740            2.240 ns
+typical  3.940             0.874            1.374 ns
+fast     4.949             0.350            0.850 ns
 =======  ================  ===============  =============================
 
-All 53 bits meet at every corner. The worst setup path is ``sync_out_time[1]`` to ``sync_in_time[1]``
-(``sync_out_time[9]`` at the slow corner) and the worst hold path ``sync_out_time[40]`` to ``sync_in_time[40]`` (``sync_out_time[43]`` at the fast
-corner). The margin left at the 0.5 ns allowance is 0.228 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
+All 53 bits meet at every corner. The worst setup path is ``sync_out_time[8]`` to ``sync_in_time[8]`` at
+every corner, and the worst hold path ``sync_out_time[11]`` to ``sync_in_time[11]`` at slow,
+``sync_out_time[25]`` at typical and ``sync_out_time[18]`` at fast. The margin left at the 0.5 ns
+allowance is 0.350 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
 the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
 limit. The check fails on both.
 
@@ -85,12 +86,12 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.598 ns   1.012 ns    0.677 ns
+clk_core    1.590 ns   1.007 ns    0.684 ns
 ==========  =========  ==========  =========
 
-Inside the instance, flat through the tiles at the slow corner, the 7,737 ``clk_core`` registers (the
-100 spare flops among them) see 1.565 to 1.855 ns, a skew of 0.290 ns, against the specification's
-4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.443 to 1.530 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
+Inside the instance, flat through the tiles at the slow corner, the 7,775 ``clk_core`` registers (the
+100 spare flops among them) see 1.530 to 1.927 ns, a skew of 0.397 ns, against the specification's
+4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.369 to 1.589 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
 crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
 
 Resets
@@ -138,14 +139,14 @@ and 72 for VSS). ``make power-sources`` writes both lists from the top's routed 
 sign-off configurations include.
 
 =====  ========================================  ====================================
-level  worst static drop, slow, run signoff-05    release 1.0, typical, run signoff-02
+level  worst static drop, slow, run arauca_wfg-10  release 1.0, typical, run signoff-02
 =====  ========================================  ====================================
-top    0.094% (1.01 mV)                          0.091% (1.09 mV)
+top    0.106% (1.15 mV)                          0.091% (1.09 mV)
 tile   0.091% (0.98 mV)                          0.091% (1.10 mV)
 =====  ========================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-The instance draws 75.9 mW at the functional workload at the slow corner (four tiles at 15.8 mW each
+The instance draws 75.7 mW at the functional workload at the slow corner (four tiles at 15.8 mW each
 included), from one supply of 1.08 V there and 1.2 V nominal. Release 1.0 drew 89.0 mW at the typical
 corner.
 
@@ -159,9 +160,9 @@ registers, and chain 8 holds the 94 ``clk_apb`` registers:
 =============  =============
 chain          scan flops
 =============  =============
-0, 2, 4, 6     954
-1, 3, 5        955
-7              956
+0              958
+2, 4, 6        959
+1, 3, 5, 7     960
 8              94
 =============  =============
 
@@ -170,9 +171,9 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-05: 0 bits wrong in every chain). The spare
-flops are on no chain, the nine that release 1.3 uses too. Capture
-is not a timed mode of the hand-off.
+pattern through every chain of the routed netlist (run arauca_wfg-10: 0 bits wrong in every chain). Every
+flop is on a chain but the spare flops, which hold no function. Capture is not a timed mode of the
+hand-off.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -234,32 +235,31 @@ Time jumps after HALT
 ---------------------
 
 The specification lets the array master jump the time after HALT while a learned update is pending
-(``STATUS`` bit 3). Release 1.2 (commit 79cdc37) does not follow it there, and release 1.3 mends it with
-an ECO in the metal layers.
+(``STATUS`` bit 3). Release 1.2 (commit 79cdc37) paired loopback samples with the wrong references after
+many such jumps, and decided the update wrongly after a jump from, onto or over U - 2 to U; with it the
+master must not jump while bit 3 is set. Release 1.3 (commit 6fa7c83) mended the pairing as a metal ECO
+and left the decision around U as errata.
 
-Erratum of release 1.2. The learner reads its delay line a cycle ahead of the loopback sample, from the
-previous cycle's local time plus one, and writes each reference under the local time of its write. So a
-jump in the very cycle of a loopback sample inside the window pairs that sample with the reference read
-before the jump, a jump in the 17 cycles after the stop files the references still in the tiles under the
-new time, and a jump back by more than X + 3 cycles writes zeros over the window's references before they
-are read again. A jump ahead in the 13 cycles after the element's last pair loses that pair's products,
-and a jump from, onto or over the local times U - 2 to U leaves the update undecided, or decides one
-that the specification does not. With release 1.2 the master avoids all of them by not jumping the time
-while bit 3 of ``STATUS`` is set.
+Release 2.0 takes release 1.3's pairing into the RTL and decides the update in the cycle whose local time
+equals U, whatever jumps came before, so every jump that the specification allows gives its result. Its
+vector sets check each cycle around a pair and around U (section Time jumps after HALT of the
+testbench notes). For the master, this means:
 
-Release 1.3 reads the delay line in the loopback sample's own cycle, counts the frames of the references
-from the pulse start, and holds the update decision while a pair's products are on their way. It does
-so on 48 spare cells of the top, nine of them flops (``spare_17_sdfrbp0`` to ``spare_24_sdfrbp0`` hold
-``write_frame``, ``spare_29_sdfrbp0`` holds ``pair_wait``). These nine join no scan chain, so scan shift
-does not test them, and the chains are those of release 1.2. While an
-update is pending, the master keeps to these rules:
+- The rules of release 1.3 go. A jump by part of a frame is allowed, and so is a jump from, onto or over
+  U - 2 to U, and ARM, ABORT and coefficient writes may follow U at once.
+- The specification's bounds stay (section Pairing and gradient): a jump ahead soon after the stop of at
+  most X cycles, a jump back of at most 4,092 - X cycles, and after a jump by part of a frame no loopback
+  sample with ``lb_valid`` high in the window's span while the update is pending.
+- After a jump that brings U within 13 cycles of the element's last pair, the coefficient is written up to
+  13 cycles after U. A read of it in those cycles returns the old or the new value, a write of it
+  performed in them stands, and a core reset in them may lose the update. ``LEARN_DONE`` and the pending
+  bit change at U as usual.
+- A jump over U, with no cycle at U, leaves the update undecided, and the next learned pulse discards it
+  without an event. A master that wants the update lands on or before U.
+- The first drop or cancel decides the outcome, and both events are set only when they come in one
+  cycle. Every release has behaved so; the specification now says it.
 
-- jump by whole frames, a multiple of 16 cycles;
-- do not jump from, onto or over the local times U - 2 to U;
-- after a jump ahead in the 13 cycles before U, send no ARM or ABORT and write no learned coefficient in
-  the 10 cycles after U, since the update is then written up to 9 cycles late;
-- keep the specification's two bounds: a jump ahead soon after the stop of at most X cycles, and a jump
-  back of at most 4,092 - X cycles (specification, section Pairing and gradient).
+Release 2.0 has no spare flops in its function, so every flop of the top is on a scan chain again.
 
 Hand-off views
 --------------
@@ -303,7 +303,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run signoff-05 on the ECO round: 0.700 ns of setup at slow and 0.069 ns of hold at fast).
+(functional mode, run arauca_wfg-10: 1.155 ns of setup at slow and 0.079 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

@@ -2,35 +2,19 @@ name,figure,value
 arauca_wfg,bench_samples_per_cycle,4
 arauca_wfg,bench_start_latency_cycles,20
 arauca_wfg,bench_sync_passthrough_cycles,2
-arauca_wfg,cell_area_um2,433460
+arauca_wfg,cell_area_um2,442046
 arauca_wfg,core_area_um2,2.96661e+06
 arauca_wfg,die_area_um2,3.02489e+06
-arauca_wfg,excepted_endpoints,6396
+arauca_wfg,excepted_endpoints,6504
 arauca_wfg,exceptions,10
-arauca_wfg,hold_slack_ns,0.069006
+arauca_wfg,hold_slack_ns,0.079446
 arauca_wfg,max_delays_ns,47.2727
 arauca_wfg,period_ns,7.2727
-arauca_wfg,power_mw,75.9093
-arauca_wfg,setup_slack_ns,1.09386
-arauca_wfg,synth_cells,15297
-arauca_wfg,timed_endpoints,21466
-arauca_wfg,wire_length_um,2.35437e+06
-arauca_wfg_eco,bench_samples_per_cycle,4
-arauca_wfg_eco,bench_start_latency_cycles,20
-arauca_wfg_eco,bench_sync_passthrough_cycles,2
-arauca_wfg_eco,cell_area_um2,433460
-arauca_wfg_eco,core_area_um2,2.96661e+06
-arauca_wfg_eco,die_area_um2,3.02489e+06
-arauca_wfg_eco,excepted_endpoints,6446
-arauca_wfg_eco,exceptions,10
-arauca_wfg_eco,hold_slack_ns,0.069006
-arauca_wfg_eco,max_delays_ns,47.2727
-arauca_wfg_eco,period_ns,7.2727
-arauca_wfg_eco,power_mw,75.929
-arauca_wfg_eco,setup_slack_ns,0.699742
-arauca_wfg_eco,synth_cells,15306
-arauca_wfg_eco,timed_endpoints,21534
-arauca_wfg_eco,wire_length_um,2.37317e+06
+arauca_wfg,power_mw,75.6642
+arauca_wfg,setup_slack_ns,1.15474
+arauca_wfg,synth_cells,15771
+arauca_wfg,timed_endpoints,21698
+arauca_wfg,wire_length_um,2.35666e+06
 wfg_tile,bench_cycles,7400
 wfg_tile,cell_area_um2,189066
 wfg_tile,core_area_um2,325208
