@@ -4,8 +4,9 @@ Integration notes
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
 in :doc:`plan`. Figures come from run arauca_wfg-10 (the layout of release 2.0 and its sign-off,
-recorded in ``runs/``) unless another run is named. Release 2.0 keeps the outline, pins and tiles of
-release 1.2 and 1.3; its top is laid out again from the changed RTL (section Time jumps after HALT).
+recorded in ``runs/``) unless another run is named; run signoff-06 rebuilt the same layouts byte for byte
+at release 2.0 (commit cf5ec53). Release 2.0 keeps the outline, pins and tiles of release 1.2 and 1.3;
+its top is laid out again from the changed RTL (section Time jumps after HALT).
 
 Outline and pins
 ----------------

@@ -5,8 +5,11 @@ Release 2.0 changes the RTL of the top: the learner decides its update by the lo
 and holds only its write while a pair's products are in flight (design review, section Learner of
 release 2.0), and an APB read loads only its half of the feeder's coefficient pins. The tile's RTL is
 unchanged. The top was synthesized again and laid out with the floorplan, bands, SRAM places, grid and
-spare clusters of release 1.2, on 8 threads. The learner's new registers are placed in its region and
-stitched into the chains like every other flop.
+spare clusters of release 1.2, on 8 threads. The learner's 62 new or renamed registers (``update_time``,
+``write_frame``, ``pair_wait``, ``late_write``, ``before_update`` and the held write's three) were placed
+among its other registers in the east of the control band: 60 inside the box that holds the middle 90%
+of the learner's registers in each direction (x 1,881 to 2,722 um, y 627 to 1,074 um), the other two 4
+and 16 um west of it. They are stitched into the chains like every other flop.
 
 The first layouts of the new RTL showed four things, each mended in the flow before the next:
 

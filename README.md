@@ -15,7 +15,7 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-Release 2.0 mends the loopback learner's decision across time jumps after HALT in the RTL itself and
+Release 2.0 is commit cf5ec53. It mends the loopback learner's decision across time jumps after HALT in the RTL itself and
 lays the top out again from it. It takes release 1.3's pairing fix, which was a metal-only ECO from a
 patch, into `rtl/`, decides the learned update by the local time of each cycle against U, and holds only
 the coefficient write while the last pair's products are in flight, so that every jump the
@@ -23,9 +23,11 @@ specification allows gives the model's result (design review, section Learner of
 read now loads only its half of the feeder's coefficient pins, which removes the unknowns that the
 four-state simulator showed on `smp1` and `smp2`. The tile's RTL and layout are release 1.2's, byte for
 byte; the top is synthesized and laid out anew with the same floorplan, bands, SRAM places, grid and
-spare clusters (run arauca_wfg-10). Both ECO edit lists are empty again. The figures below come from the
-dev build of run arauca_wfg-10 (`signoff run signoff/arauca_wfg.toml -j 8 --record`, `make checks` and
-the other project checks).
+spare clusters (run arauca_wfg-10). Both ECO edit lists are empty again. `make signoff` from an empty
+build folder at that commit (run signoff-06, recorded in `runs/`, 49 minutes on 8 threads, exit 0) signs
+both levels off, holds both empty ECO rounds to their release and runs every project check; its layouts
+are byte for byte those of the dev build of run arauca_wfg-10, from which the figures below come.
+`signoff run --release` gives SIGNOFF PASS at both levels (29 and 31 passed, run signoff-06).
 
 | target | limit | tile | instance |
 |---|---|---|---|
@@ -49,7 +51,7 @@ the other project checks).
 
 Release 1.3 beside release 2.0:
 
-| figure | release 1.3 (6fa7c83, run signoff-05) | release 2.0 (run arauca_wfg-10) |
+| figure | release 1.3 (6fa7c83, run signoff-05) | release 2.0 (cf5ec53, runs arauca_wfg-10 and signoff-06) |
 |---|---|---|
 | setup at slow: tile, top, flat | +0.782, +0.700, +0.700 ns | +0.782, +1.155, +1.155 ns |
 | hold at fast: tile, top, flat | +0.070, +0.069, +0.069 ns | +0.070, +0.079, +0.079 ns |
@@ -70,9 +72,9 @@ release 1.2's learner had 5,704 cells. The mutant draws differ, since the learne
 survivors (`u_sync.cmd`, `write_pending`, `held_q[6]` and the write request's condition in the logic of
 `lu_element`) each have a proof on z3 or by equivalence (testbench notes, Mutant survivors).
 
-The project's own checks on the dev build (`make checks`, `make xreset xreset-netlist`, `make test-array`,
-`make check-views CHECK_LEVEL=wfg_tile`, `make scan-shift` at both levels, `make eco-unchanged`,
-`make fourstate`, `make mutant-proofs mutant-proofs-seen`):
+The project's own checks in run signoff-06 (`make checks`, `make xreset xreset-netlist`, `make test-array`,
+`make check-views CHECK_LEVEL=wfg_tile`, `make handoff`, `make scan-shift` at both levels,
+`make eco-unchanged`, `make fourstate`, `make mutant-proofs`, `make listed-misses`, `make checks-broken`):
 
 | check | result |
 |---|---|
@@ -88,7 +90,10 @@ The project's own checks on the dev build (`make checks`, `make xreset xreset-ne
 | the whole top bench in four states (34 runs) | pass: no unknown output |
 | scan shift through every chain | pass: 2 chains of the tile, 9 of the top, no wrong bit |
 | empty ECO rounds against the release | pass: DEF, netlist and GDS equal at both levels |
+| hand-off views from the release, SDC read back | pass |
 | mutant proofs and their failing variants | pass |
+| listed misses | none listed |
+| each check on its bad input | fails, as it must |
 
 Open:
 
