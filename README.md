@@ -61,7 +61,7 @@ Release 1.3 beside release 2.0:
 | top: buffers, hold buffers (clock tree aside) | 5,442, 1,224 | 5,843, 1,313 |
 | power and static drop at slow | 75.9 mW, 0.094% | 75.7 mW, 0.106% |
 | clock insertion and skew (flat) | 1.565 to 1.855 ns, 0.290 ns | 1.530 to 1.927 ns, 0.397 ns |
-| flops on a scan chain | all but the patch's nine spare flops | all 7,769 (9 chains) |
+| flops on a scan chain | every functional flop but the patch's nine spare flops | every functional flop (9 chains, 7,769 scan flops) |
 | mutants caught, all and control draw | 27 of 30, 18 of 20 at a release | 27 of 30, 19 of 20, each by the design's own bench |
 | jump vector sets that pass | 9 of 13 (4 listed misses) | 22 of 22, and `learn_jumps` |
 | four-state runs with unknown outputs | `apb_wait` (smp1, smp2 from cycle 9888) | none of 34 |
