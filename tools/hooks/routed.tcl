@@ -6,5 +6,5 @@ if {[info exists routed_repair] && $routed_repair} {
         set routed_hold_margin $hold_margin
     }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+        -extract_args [list -ext_model_file $::env(RCX_SLOW_RULES)]
 }
