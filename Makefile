@@ -41,6 +41,16 @@ CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# The layout stages' own copies of the rules
+# The layout tool's extraction reads more capacitance from the kit's rules than sign-off's
+# OpenRCX does, 4.9% more in the tile and 2.7% at the top (run arauca_wfg-11), so its copies hold
+# the capacitance divided by 1.04. The route and final stages extract with the nominal copy and
+# time each corner at sign-off's factor. Estimates and the repair on routed wires read the slow
+# corner's copy, at 1.12 times the nominal capacitance, since setup binds there.
+export RCX_FLOW_RULES = build/rcx/nominal.rules
+export RCX_SLOW_RULES = build/rcx/slow.rules
+RCX_ENGINE_FACTOR = 1.04
+
 # Cells that no step may choose. Synthesis also leaves out the scan flops, which come in
 # after the floorplan, and latches and delay cells.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -110,9 +120,17 @@ build/%/synth.v: build/%/synth.stamp
 	$(synthesize)
 
 # layout stages
+build/rcx/nominal.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
+	@mkdir -p $(@D)
+	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1 / $(RCX_ENGINE_FACTOR))') $@
+
+build/rcx/slow.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
+	@mkdir -p $(@D)
+	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1.12 / $(RCX_ENGINE_FACTOR))') $@
+
 # STAGE_rules: name, script, database read
 define stage_rules
-build/%/$(1).stamp: $(2) $(3) flow/common.tcl flow/%/settings.tcl constraints/%.sdc FORCE
+build/%/$(1).stamp: $(2) $(3) flow/common.tcl flow/%/settings.tcl constraints/%.sdc build/rcx/nominal.rules build/rcx/slow.rules FORCE
 	$$(stamp)
 
 build/%/$(1).odb build/%/$(1).def: build/%/$(1).stamp
@@ -126,6 +144,7 @@ $(eval $(call stage_rules,place,flow/place.tcl,build/%/grid.odb))
 build/%/place.stamp: private stamp_extra = flow/spares.tcl
 $(eval $(call stage_rules,stitch,flow/scan_stitch.tcl,build/%/place.odb))
 $(eval $(call stage_rules,resize,flow/resize.tcl,build/%/stitch.odb))
+build/%/resize.stamp: private stamp_extra = flow/planned_trees.tcl
 $(eval $(call stage_rules,cts,flow/cts.tcl,build/%/resize.odb))
 $(eval $(call stage_rules,groute,flow/global_route.tcl,build/%/cts.odb))
 $(eval $(call stage_rules,antenna,flow/antenna.tcl,build/%/groute.odb))

@@ -47,8 +47,61 @@ proc read_constraints {} {
         set_propagated_clock [all_clocks]
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_lef_via_resistance
     set_dont_use $::env(DONT_USE_CELLS)
     hook constraints
+}
+
+# The platform's wire values give each via a tenth of the resistance that the technology LEF
+# states, and they are written into the database, where extraction reads them too. Sign-off
+# extracts with the LEF's figures, so every stage takes those.
+proc set_lef_via_resistance {} {
+    if {![info exists ::lef_via_resistance]} {
+        set ::lef_via_resistance {}
+        set lef [open $::env(TECH_LEF)]
+        set layer ""
+        foreach line [split [read $lef] "\n"] {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+                set layer $name
+            } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+                set cut [[ord::get_db_tech] findLayer $layer]
+                if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+                    dict set ::lef_via_resistance $layer $ohms
+                }
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set layer ""
+            }
+        }
+        close $lef
+    }
+    dict for {layer ohms} $::lef_via_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Extracted parasitics of each corner
+# The kit's extraction rules are nominal. Sign-off times the slow corner at max RC and the fast
+# one at min RC, which it takes as the nominal capacitance times 1.12 and 0.88, so each corner's
+# copy differs from the nominal file in its capacitance unit alone.
+proc read_corner_parasitics {spef} {
+    set file [open $spef]
+    set nominal [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $nominal -> unit_value unit]} {
+        error "no capacitance unit in $spef"
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {$corner ni $::corners} {
+            continue
+        }
+        regsub -line {^\*C_UNIT\s.*$} $nominal "*C_UNIT [expr {$scale * $unit_value}] $unit" copy
+        set name [file rootname $spef].$corner.spef
+        set file [open $name w]
+        puts -nonewline $file $copy
+        close $file
+        read_spef -corner $corner $name
+    }
 }
 
 # Design rule repair, with the share of each slew limit that the settings keep in hand
@@ -80,7 +133,11 @@ proc repair_setup_modes {parasitics} {
         set ::env(SIGNOFF_MODE) $other
         read_constraints
         estimate_parasitics $parasitics
-        repair_timing -setup -setup_margin $::setup_margin
+        # A mode that meets is left alone. Its slack is not the layout mode's, and sizing for
+        # area on it took cells down on paths that bind in the layout mode.
+        if {[sta::worst_slack -max] < $::setup_margin} {
+            repair_timing -setup -setup_margin $::setup_margin -skip_size_down
+        }
         unset_case_analysis [all_inputs]
     }
     set ::mode $layout_mode

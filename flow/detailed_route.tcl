@@ -20,8 +20,9 @@ check_placement
 
 # Extraction drops the router's patches from the database, so the stage is written first.
 write_stage route
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_FLOW_RULES)
 write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+read_corner_parasitics $build_dir/route.spef
+read_constraints
 check_stage route
 report_stage route none
