@@ -63,8 +63,9 @@ switch $mode {
         set_case_analysis 0 [get_ports scan_mode]
     }
     shift {
-        # Shift mode holds the scan enable high and lets the reset ports bypass the synchronizers.
-        set_case_analysis 1 [get_ports scan_en]
+        # Shift mode covers the whole scan test at the shift clock, capture cycles included, so
+        # the scan enable switches and its network is timed to the test protocol (the plan,
+        # section Scan). The reset ports bypass the synchronizers.
         set_case_analysis 1 [get_ports scan_mode]
     }
     layout {
@@ -121,6 +122,12 @@ if {$mode eq "shift"} {
     budget $apb_outside $apb_inputs $apb_outputs $apb_budget
     budget $core_outside $core_scan_inputs $core_scan_outputs [expr {0.5 * $core_period}]
     budget $apb_outside $apb_scan_inputs $apb_scan_outputs [expr {0.5 * $apb_period}]
+}
+
+# The scan enable has a shift period to settle, which shift mode times, so the layout mode
+# leaves its setup out and repair does not build its network for the core clock.
+if {$mode eq "layout"} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # asynchronous inputs

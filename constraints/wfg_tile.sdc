@@ -39,16 +39,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan enable
-# scan_mode reaches nothing inside the tile, so only the enable is held. The layout mode
-# leaves it free, so that repair sees the functional and the shift paths.
+# scan_mode reaches nothing inside the tile, so only the enable is set. Shift mode covers the
+# whole scan test at the shift clock, capture cycles included, so the enable switches there and
+# its network is timed to the test protocol (the plan, section Scan).
 switch $mode {
     func {
         # Functional mode holds the scan enable low.
         set_case_analysis 0 [get_ports scan_en]
-    }
-    shift {
-        # Shift mode holds the scan enable high.
-        set_case_analysis 1 [get_ports scan_en]
     }
 }
 
@@ -73,3 +70,9 @@ set_input_delay {*}$outside -max $input_delay $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $output_delay $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# The scan enable has a shift period to settle, which shift mode times, so the layout mode
+# leaves its setup out and repair does not build its network for the core clock.
+if {$mode eq "layout"} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 # tree
 set cts_options {}
+if {[info exists cts_leaf_buffer]} {
+    lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
 if {[info exists cts_cluster_diameter]} {
     lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
 }

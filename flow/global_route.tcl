@@ -15,7 +15,11 @@ set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 proc add_diode {net x y} {
     set diode [odb::dbInst_create $::block $::diode_master "block_diode_$::diodes"]
+    # A planned tree's nets are under dont_touch, which the diode's pin must pass.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     set_dont_touch [get_cells [$diode getName]]
@@ -72,6 +76,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_setup_modes -global_routing
 repair_timing -hold -hold_margin $hold_margin
+
+# power recovery
+# Cells on paths with more setup slack than the settings keep in hand (recover_margin) are
+# sized down, and hold is repaired again behind them.
+if {[info exists recover_margin]} {
+    repair_timing -recover_power 100 -setup_margin $recover_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -18,14 +18,15 @@ set die_ratio 2.5
 
 # Bands from south to north, in um, each rounded up to whole rows. The halos of the SRAM rows
 # count in the bands: the feeder band holds the south row's pin-side halo, the control band the
-# south row's north halo and the north row's pin-side halo. The feeder band has 50 um of rows
-# over its halo, not 30: the broadcast to the tiles runs east-west in it, and with 30 um the
-# global route overflowed there by 700 tracks on Metal3. The output strip holds only the
+# south row's north halo and the north row's pin-side halo. The feeder band has about 58 um of
+# rows over its halo, not 30: the broadcast to the tiles runs east-west in it, and with 30 um the
+# global route overflowed there by 700 tracks on Metal3. It also takes the height that release
+# 2.1's lower tile gave back, so that the die stays as it was (run arauca_wfg-11). The output strip holds only the
 # sample streams' port buffers. The control band is as low as the north row allows: below about
 # 152 um the die gets narrower than the row's west group and half the corridor. Its logic then
 # fills about three quarters of its rows (run arauca_wfg-08).
 set output_strip 10.0
-set feeder_band 90.0
+set feeder_band 98.0
 set control_band 155.0
 # The global router's gcells are 15 Metal2 tracks square, counted from the die's origin.
 set gcell_size 7.2
@@ -167,7 +168,9 @@ set place_density 0.60
 set place_by_route_adjustments 1
 
 # resize
-set setup_margin 0.05
+# Repair keeps the 0.36 ns (5% of the core period) that the release aims at, and 0.09 ns more
+# for what the detailed route and sign-off's own extraction take.
+set setup_margin 0.45
 # The SRAMs' input slew limit falls from 0.595 ns at the slow corner to 0.476 ns at the typical
 # and 0.38 ns at the fast one, and a write data net runs to four pins across the width of an
 # SRAM, so its routed wire slowed the edge past those limits (run arauca_wfg-08). Design rule
@@ -187,6 +190,24 @@ set max_wire_length 1000
 set branch_loads {u_tile*/rst_core_n}
 set branch_buffer sg13g2_buf_16
 
+# planned trees: name, source, buffers by level from the loads up (the last for every level above)
+# Each reset domain gets a balanced tree under its synchronizer's scan bypass mux, with the
+# tiles' branch buffer as one load of the core tree, and the scan enable one under its port
+# buffer. The trees are under dont_touch, so their cells are sized for the limits here. The
+# worst slew at slow was 0.38 ns, at the loads of the core reset's root net, which spans the die
+# (2,550 um). With sg13g2_buf_8 above the leaves, the global route warned that switching
+# neighbours could flip a second-level reset net, which repair may not mend. The scan enable
+# has a shift period to settle (the plan, section Scan), so its leaves are the smallest buffers.
+set planned_trees {
+    reset_core u_rst_core_sync.released {sg13g2_buf_4 sg13g2_buf_16}
+    reset_apb u_rst_apb_sync.released {sg13g2_buf_4 sg13g2_buf_16}
+    scan_enable scan_en {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+}
+set tree_fanout 8
+# A group of loads spans 100 um at most, as a clock tree cluster does. The widest reset leaf
+# without it, 117 by 197 um across the south SRAM row, was such a net for neighbours to flip.
+set tree_cluster_diameter 100
+
 # Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
 # core period, which the layout mode does not time.
 set setup_modes {shift}
@@ -199,6 +220,10 @@ set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3
+# The clusters' own buffers are the smallest. At the workload a leaf of eight flops switches
+# every cycle, and buf_2 spends about half the energy of the buf_4 that the tree builder chose,
+# with the clock-pin slew still well inside the limit.
+set cts_leaf_buffer sg13g2_buf_2
 # A cluster of sinks spans 100 um at most. Wider ones took registers on both sides of an SRAM
 # row on one leaf net, whose wire around the SRAM slowed the edge at the far registers to
 # 222 ps at the typical corner, over the 150 ps limit.
@@ -230,10 +255,10 @@ set clock_layers {Metal3 TopMetal1}
 # gaps, over twice as long as their global routes, so timing is repaired again on the routed
 # wires.
 set routed_repair 1
-# On the extracted wires the repair reads hold about 0.05 ns below sign-off, so it mends real
-# misses alone there. With the stage's margin it added 526 buffers for five endpoints that
-# met hold and missed only the margin.
-set routed_hold_margin 0.0
+# On the extracted wires the repair reads hold within a few picoseconds of sign-off, so it keeps
+# only 0.02 ns in hand there. With the stage's margin it added 526 buffers for five endpoints
+# that met hold and missed only the margin (run arauca_wfg-07).
+set routed_hold_margin 0.02
 
 # antennas
 set diode_cell sg13g2_antennanp

@@ -8,11 +8,12 @@ set mode layout
 # floorplan
 # The core holds the synthesized cells with their flops at scan size, and the growth that
 # placement, the clock tree and repair bring, at the planned utilization. The growth is the
-# one measured at release 1.0: 185,221 um2 of routed cells from 167,989 um2 at scan size
-# (run signoff-02). The first estimate of 14% left the routed tile at 56.1%.
+# one measured at release 2.1: 178,517 um2 of routed cells, spares aside, from 167,989 um2 at
+# scan size (run wfg_tile-12). Release 1.0's flow grew them by 10.3%, which left release 2.1's
+# tile at 55.4%.
 set utilization 0.58
 set utilization_tolerance 0.05
-set repair_growth 0.1026
+set repair_growth 0.0627
 set aspect_ratio 1.0
 set site_name CoreSite
 set core_margin {7.68 7.56}
@@ -86,6 +87,8 @@ set place_density 0.56
 
 # resize
 set setup_margin 0.05
+# The scan enable's network is timed in shift mode alone, at the shift clock.
+set setup_modes {shift}
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger.
@@ -95,7 +98,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The instance's skew of 0.7 ns covers the top's registers and all four tiles, so the tile
 # keeps well inside it.
 set cts_max_skew 0.15
+# The clusters' own buffers are the smallest. At the workload a leaf of eight flops switches
+# every cycle, and buf_2 spends about half the energy of the buf_4 that the tree builder chose,
+# with the clock-pin slew still well inside the limit.
+set cts_leaf_buffer sg13g2_buf_2
 set hold_margin 0.05
+
+# power recovery on the global routes
+set recover_margin 0.5
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
