@@ -1,10 +1,14 @@
 # After the detailed route: repair of timing and limits on extracted parasitics, with the
 # touched nets routed again, where the settings ask for it (routed_repair)
 
+# Setup and the limits are repaired on the slow corner's copy of the extraction rules, and hold
+# on the fast corner's in a round of its own, where setup already meets and nothing else moves.
 if {[info exists routed_repair] && $routed_repair} {
     if {![info exists routed_hold_margin]} {
         set routed_hold_margin $hold_margin
     }
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -skip_hold \
         -extract_args [list -ext_model_file $::env(RCX_SLOW_RULES)]
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -skip_design \
+        -extract_args [list -ext_model_file $::env(RCX_FAST_RULES)]
 }
