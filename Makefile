@@ -41,15 +41,18 @@ CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# The layout stages' own copies of the rules
+# The layout stages' own copies of the rules, by level
 # The layout tool's extraction reads more capacitance from the kit's rules than sign-off's
-# OpenRCX does, 4.9% more in the tile and 2.7% at the top (run arauca_wfg-11), so its copies hold
-# the capacitance divided by 1.04. The route and final stages extract with the nominal copy and
-# time each corner at sign-off's factor. Estimates and the repair on routed wires read the slow
-# corner's copy, at 1.12 times the nominal capacitance, since setup binds there.
-export RCX_FLOW_RULES = build/rcx/nominal.rules
-export RCX_SLOW_RULES = build/rcx/slow.rules
-RCX_ENGINE_FACTOR = 1.04
+# OpenRCX does, 4.9% more in the tile and 2.1% at the top over all nets (run arauca_wfg-11), so
+# each level's copies hold the capacitance divided by its own factor. The route and final stages
+# extract with the nominal copy and time each corner at sign-off's factor. Estimates and setup
+# repair read the slow corner's copy, at 1.12 times the nominal capacitance, since setup binds
+# there, and hold repair the fast corner's, at 0.88 times.
+export RCX_FLOW_RULES = build/rcx/$*.nominal.rules
+export RCX_SLOW_RULES = build/rcx/$*.slow.rules
+export RCX_FAST_RULES = build/rcx/$*.fast.rules
+wfg_tile_RCX_FACTOR = 1.049
+arauca_wfg_RCX_FACTOR = 1.021
 
 # Cells that no step may choose. Synthesis also leaves out the scan flops, which come in
 # after the floorplan, and latches and delay cells.
@@ -120,17 +123,21 @@ build/%/synth.v: build/%/synth.stamp
 	$(synthesize)
 
 # layout stages
-build/rcx/nominal.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
+build/rcx/%.nominal.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
 	@mkdir -p $(@D)
-	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1 / $(RCX_ENGINE_FACTOR))') $@
+	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1 / $($*_RCX_FACTOR))') $@
 
-build/rcx/slow.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
+build/rcx/%.slow.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
 	@mkdir -p $(@D)
-	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1.12 / $(RCX_ENGINE_FACTOR))') $@
+	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(1.12 / $($*_RCX_FACTOR))') $@
+
+build/rcx/%.fast.rules: $(RCX_RULES) scripts/rcx_corner_rules.py Makefile
+	@mkdir -p $(@D)
+	python3 scripts/rcx_corner_rules.py $< $$(python3 -c 'print(0.88 / $($*_RCX_FACTOR))') $@
 
 # STAGE_rules: name, script, database read
 define stage_rules
-build/%/$(1).stamp: $(2) $(3) flow/common.tcl flow/%/settings.tcl constraints/%.sdc build/rcx/nominal.rules build/rcx/slow.rules FORCE
+build/%/$(1).stamp: $(2) $(3) flow/common.tcl flow/%/settings.tcl constraints/%.sdc build/rcx/%.nominal.rules build/rcx/%.slow.rules build/rcx/%.fast.rules FORCE
 	$$(stamp)
 
 build/%/$(1).odb build/%/$(1).def: build/%/$(1).stamp

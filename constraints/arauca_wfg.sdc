@@ -124,12 +124,6 @@ if {$mode eq "shift"} {
     budget $apb_outside $apb_scan_inputs $apb_scan_outputs [expr {0.5 * $apb_period}]
 }
 
-# The scan enable has a shift period to settle, which shift mode times, so the layout mode
-# leaves its setup out and repair does not build its network for the core clock.
-if {$mode eq "layout"} {
-    set_false_path -setup -from [get_ports scan_en]
-}
-
 # asynchronous inputs
 # rst_core_n and rst_apb_n assert asynchronously and are released through two-stage
 # synchronizers, and pos_strap is static while the core runs. Their paths keep a bound

@@ -70,9 +70,3 @@ set_input_delay {*}$outside -max $input_delay $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $output_delay $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
-
-# The scan enable has a shift period to settle, which shift mode times, so the layout mode
-# leaves its setup out and repair does not build its network for the core clock.
-if {$mode eq "layout"} {
-    set_false_path -setup -from [get_ports scan_en]
-}

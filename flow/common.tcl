@@ -43,6 +43,12 @@ proc hook {event} {
 # the mean arrival at the registers.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+    # Inputs that the settings list (shift_settled_inputs) have a shift period to settle, which
+    # sign-off's shift mode times, so the layout stages leave their setup out and repair does not
+    # build their networks for the core clock. The timing views keep the arcs.
+    if {$::mode eq "layout" && [info exists ::shift_settled_inputs]} {
+        set_false_path -setup -from [get_ports $::shift_settled_inputs]
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -144,6 +150,28 @@ proc repair_setup_modes {parasitics} {
     set ::env(SIGNOFF_MODE) $layout_mode
     read_constraints
     estimate_parasitics $parasitics
+}
+
+# Hold repair
+# The stages estimate at the slow corner's capacitance, where setup binds. Hold is repaired on the
+# fast corner's, with the port budgets measured again on those wires, and the slow corner's are
+# taken up again behind it. Ends that meet the margin get no further padding (the layout tool's
+# hook), which the repair otherwise gave about 300 sample outputs and SRAM pins that met hold by
+# 0.1 ns (run arauca_wfg-11).
+proc repair_hold {parasitics margin} {
+    foreach corner {fast slow} {
+        set ::rules_corner $corner
+        hook rules
+        estimate_parasitics $parasitics
+        read_constraints
+        hook rules
+        estimate_parasitics $parasitics
+        if {$corner eq "fast"} {
+            set ::hold_options {}
+            hook hold_repair
+            repair_timing -hold -hold_margin $margin {*}$::hold_options
+        }
+    }
 }
 
 proc read_stage {name} {

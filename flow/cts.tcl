@@ -18,9 +18,32 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size {*}$cts_options
 report_cts -out_file $build_dir/cts.tree.rpt
 
+# early clock pins
+# Each macro that the settings list (early_clock_pins: a cell pattern and a count of levels)
+# takes its clock pin that many buffers up the tree, as long as the net above stays within the
+# fanout limit.
+if {[info exists early_clock_pins]} {
+    foreach {pattern levels} $early_clock_pins {
+        foreach inst [get_cells -filter "ref_name =~ $pattern"] {
+            set iterm [[sta::sta_to_db_inst $inst] findITerm A_CLK]
+            for {set level 0} {$level < $levels} {incr level} {
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} break
+                set input [[$driver getInst] findITerm A]
+                if {$input eq "NULL" || [llength [[$input getNet] getITerms]] > $cts_cluster_size} break
+                set net [$input getNet]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            puts "early clock pin [get_full_name $inst]: [[$iterm getNet] getName]"
+        }
+    }
+}
+
 # Port budgets count from the mean clock arrival at the registers, which exists only now,
-# so the constraints are read again before any repair.
+# so the constraints are read again before any repair, once the tree's wires are estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
@@ -28,7 +51,7 @@ estimate_parasitics -placement
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 repair_setup_modes -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -placement $hold_margin
 detailed_placement
 check_placement
 

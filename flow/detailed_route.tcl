@@ -13,6 +13,13 @@ lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build_dir/route.drc.rpt
+
+# Port budgets count from the mean clock arrival on the routed wires, ahead of the repair on
+# them.
+extract_parasitics -ext_model_file $::env(RCX_FLOW_RULES)
+write_spef $build_dir/route.spef
+read_corner_parasitics $build_dir/route.spef
+read_constraints
 hook routed
 
 check_antennas -report_file $build_dir/route.antennas.rpt

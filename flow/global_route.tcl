@@ -65,6 +65,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $build_dir/groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Port budgets count from the mean clock arrival on the routes' wires.
+read_constraints
+estimate_parasitics -global_routing
+
 # repair on the routes
 # Each repair moves some cells, whose nets are routed again before the next one.
 repair_design_rules
@@ -75,14 +79,16 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin
 repair_setup_modes -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -global_routing $hold_margin
 
 # power recovery
 # Cells on paths with more setup slack than the settings keep in hand (recover_margin) are
-# sized down, and hold is repaired again behind them.
+# sized down. The recovery can take a path below the stage's own margin, so setup and then hold
+# are repaired again behind it.
 if {[info exists recover_margin]} {
     repair_timing -recover_power 100 -setup_margin $recover_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_hold -global_routing $hold_margin
 }
 global_route -start_incremental
 detailed_placement

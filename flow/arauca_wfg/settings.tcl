@@ -211,6 +211,8 @@ set tree_cluster_diameter 100
 # Shift mode lets the reset ports past their synchronizers, over the whole reset tree within one
 # core period, which the layout mode does not time.
 set setup_modes {shift}
+# The scan enable settles within a shift period (the plan, section Scan).
+set shift_settled_inputs scan_en
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger. The
@@ -228,12 +230,24 @@ set cts_leaf_buffer sg13g2_buf_2
 # row on one leaf net, whose wire around the SRAM slowed the edge at the far registers to
 # 222 ps at the typical corner, over the 150 ps limit.
 set cts_cluster_diameter 100
+# The SRAMs ask 0.26 to 0.37 ns of hold on their address, data and mask pins at the fast corner,
+# more than a flop's clock-to-output, and the tree clocked them with their launching registers,
+# so each such pin took delay cells (279 at first). Their clock pins hang two levels up the tree,
+# about 0.15 ns earlier at the fast corner, which the write paths' setup margin allows and the
+# read paths gain (run arauca_wfg-11).
+set early_clock_pins {RM_* 2}
 
 # Hold is repaired with 0.05 ns in hand, as in the tile. The repair's timing already takes the
 # early edges that switching neighbours bring, as sign-off reads them, so a larger margin is
 # paid twice. At 0.1 ns the repair on the routed wires added 1,657 hold buffers for endpoints
 # that met hold and missed only the margin (run arauca_wfg-05).
 set hold_margin 0.05
+
+# power recovery on the global routes
+# Cells on paths with more than 0.5 ns of setup slack are sized down. At the top that took
+# 0.25 mW, mostly in the buffers and logic of paths that the routed repair then restores to its
+# margin (run arauca_wfg-11).
+set recover_margin 0.5
 
 # global route
 # Metal2 carries the cells' pin access, so the router keeps most of its tracks in reserve.

@@ -7,13 +7,13 @@ set mode layout
 
 # floorplan
 # The core holds the synthesized cells with their flops at scan size, and the growth that
-# placement, the clock tree and repair bring, at the planned utilization. The growth is the
-# one measured at release 2.1: 178,517 um2 of routed cells, spares aside, from 167,989 um2 at
-# scan size (run wfg_tile-12). Release 1.0's flow grew them by 10.3%, which left release 2.1's
-# tile at 55.4%.
+# placement, the clock tree and repair bring, at the planned utilization. Release 2.1's flow grew
+# the 167,989 um2 at scan size by 5.3% to 6.3% over three cores and placements (run wfg_tile-12),
+# and the middle of that keeps the tile inside the band. Release 1.0's flow grew them by 10.3%,
+# which left release 2.1's tile at 55.4%.
 set utilization 0.58
 set utilization_tolerance 0.05
-set repair_growth 0.0627
+set repair_growth 0.057
 set aspect_ratio 1.0
 set site_name CoreSite
 set core_margin {7.68 7.56}
@@ -86,9 +86,13 @@ set spare_reach 160
 set place_density 0.56
 
 # resize
-set setup_margin 0.05
+# Repair keeps the 0.36 ns (5% of the core period) that the release aims at, and 0.09 ns more
+# for what the detailed route and sign-off's own extraction take.
+set setup_margin 0.45
 # The scan enable's network is timed in shift mode alone, at the shift clock.
 set setup_modes {shift}
+# The scan enable settles within a shift period (the plan, section Scan).
+set shift_settled_inputs scan_en
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger.
@@ -105,6 +109,7 @@ set cts_leaf_buffer sg13g2_buf_2
 set hold_margin 0.05
 
 # power recovery on the global routes
+# Cells on paths with more than 0.5 ns of setup slack are sized down (run wfg_tile-12).
 set recover_margin 0.5
 
 # routing
