@@ -3,10 +3,13 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run arauca_wfg-10 (the layout of release 2.0 and its sign-off,
-recorded in ``runs/``) unless another run is named; run signoff-06 rebuilt the same layouts byte for byte
-at release 2.0 (commit cf5ec53). Release 2.0 keeps the outline, pins and tiles of release 1.2 and 1.3;
-its top is laid out again from the changed RTL (section Time jumps after HALT).
+in :doc:`plan`. Figures come from run arauca_wfg-11 (the layout of release 2.1 and its sign-off,
+recorded in ``runs/``) unless another run is named, and run signoff-07 rebuilt the same layouts at
+release 2.1. Release 2.1 keeps the instance's outline, pins, function and RTL of release 2.0. The tile
+inside it is smaller (573.60 x 574.56 um), and the instance's timing views, power and clock tree differ:
+setup at slow +0.414 ns and hold at fast +0.027 ns against +1.155 and +0.079 ns, power 71.5 mW against
+75.7 mW, and the SRAMs clocked about 0.15 ns ahead of the registers at the fast corner. The chip's
+integration checks (two abutted instances, the array test) pass with the new views.
 
 Outline and pins
 ----------------
@@ -135,21 +138,21 @@ The static drop of each level is computed with ideal supplies at its feed points
 corner with the functional workload. The specification's 3% per rail is split into 1.5% for each level,
 since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (301 for
 VDD and 308 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
-which differ between tile positions, so it is analysed at ``u_tile1``, which has the fewest (55 for VDD
-and 72 for VSS). ``make power-sources`` writes both lists from the top's routed DEF into files that the
+which differ between tile positions, so it is analysed at the position with the fewest, ``u_tile0`` in
+release 2.1 (55 for VDD and 66 for VSS, the same at every position). ``make power-sources`` writes both lists from the top's routed DEF into files that the
 sign-off configurations include.
 
 =====  ========================================  ====================================
-level  worst static drop, slow, run arauca_wfg-10  release 1.0, typical, run signoff-02
+level  worst static drop, slow, run arauca_wfg-11  release 1.0, typical, run signoff-02
 =====  ========================================  ====================================
-top    0.106% (1.15 mV)                          0.091% (1.09 mV)
-tile   0.091% (0.98 mV)                          0.091% (1.10 mV)
+top    0.070% (0.76 mV)                          0.091% (1.09 mV)
+tile   0.083% (0.89 mV)                          0.091% (1.10 mV)
 =====  ========================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-The instance draws 75.7 mW at the functional workload at the slow corner (four tiles at 15.8 mW each
-included), from one supply of 1.08 V there and 1.2 V nominal. Release 1.0 drew 89.0 mW at the typical
-corner.
+The instance draws 71.5 mW at the functional workload at the slow corner (four tiles at 14.85 mW each
+included), from one supply of 1.08 V there and 1.2 V nominal, against 75.7 mW for release 2.0 (run
+arauca_wfg-11). Release 1.0 drew 89.0 mW at the typical corner.
 
 Scan
 ----
@@ -171,10 +174,12 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 ``clk_core``, so the two clocks need no fixed phase. The protocol:
 ``scan_mode`` high for the whole test, both resets held high, ``scan_en`` high while shifting, and each
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
-may be sampled at the end of the cycle. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run arauca_wfg-10: 0 bits wrong in every chain). Every
-flop is on a chain but the spare flops, which hold no function. Capture is not a timed mode of the
-hand-off.
+may be sampled at the end of the cycle. The tester changes ``scan_en``, like every other input, within
+10 ns of a clock edge, and it reaches every scan flop, tile and clock gate before the next edge, a capture
+edge too (25.3 ns to spare in release 2.1). Sign-off times this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
+pattern through every chain of the routed netlist (run signoff-07: 0 bits wrong in every chain). Every
+flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a timed
+mode of the hand-off; shift mode times capture cycles at the shift clock.
 
 Spare cells and metal-only fixes
 --------------------------------

@@ -48,26 +48,55 @@ Clock tree
 ----------
 
 The insertion limit of 4.6 ns at every flop is shared between the two levels. The tile's tree runs from its
-clock pin at the centre of its north edge, and its flops, the spare flops among them, sit 0.98 to 1.03 ns
-behind the pin, 0.047 ns of skew at the slow corner (run signoff-04). The top's trunk reaches the four tile pins, the seven SRAMs and its own
-registers, and its own registers are balanced to the tiles' flops, so the skew limit of 0.7 ns holds across
-the instance. With the tile at 1.0 ns, the trunk to a tile pin may take up to 3.6 ns less the skew
-allowance. Clock gates are ``sg13g2_slgcp_1`` behind ``wfg_clock_gate``, with the test enable on
-``scan_en``. The constraints set no transition limit on clock paths, so the clock-pin slew is held by the
-sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner (the routed
-tile measures 57 ps, run signoff-04).
+clock pin at the centre of its north edge, and its flops, the spare flops among them, sit about 1.04 ns
+behind the pin, with 0.039 ns of skew among the port registers at the slow corner (run wfg_tile-12). The
+top's trunk reaches the four tile pins, the seven SRAMs and its own registers, and its own registers are
+balanced to the tiles' flops, so the skew limit of 0.7 ns holds across the instance (1.676 to 1.916 ns,
+0.240 ns of skew, run arauca_wfg-11). With the tile at 1.0 ns, the trunk to a tile pin may take up to
+3.6 ns less the skew allowance. The leaf clusters of both levels are driven by ``sg13g2_buf_2``, which
+spends about half the energy of the buf_4 that the tree builder picks. The SRAMs ask 0.26 to 0.37 ns of
+hold on their inputs at the fast corner, so their clock pins hang two levels up the tree, about 0.15 ns
+ahead of the registers there. Clock gates are ``sg13g2_slgcp_1`` behind ``wfg_clock_gate``, with the test
+enable on ``scan_en``. The constraints set no transition limit on clock paths, so the clock-pin slew is held
+by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner (83 ps
+in the tile and 102 ps at the top, runs wfg_tile-12 and arauca_wfg-11).
+
+Parasitics and repair
+---------------------
+
+Sign-off extracts the routed layout with the kit's OpenRCX rules, takes each via's resistance from the
+technology LEF, and times the slow corner at the nominal capacitance times 1.12 and the fast corner at
+0.88, by the Liberty tables alone. The layout stages read the same, so that repair spends cells only where
+sign-off would see a miss:
+
+* Every stage sets the vias to the LEF's resistance. The platform's wire values give each via a tenth of
+  it (2 ohm for 20 ohm), and extraction reads them from the database.
+* The layout tool's extraction reads more capacitance from the same rules than OpenRCX does, 4.9% more in
+  the tile and 2.1% at the top. Each level's stages read copies of the rules divided by its own factor
+  (``build/rcx``, made by ``scripts/rcx_corner_rules.py``).
+* Estimates and setup repair read the slow corner's copy (1.12), hold repair the fast corner's (0.88),
+  and the route and final stages extract with the nominal copy and time each corner at its own factor.
+  The port budgets are measured again on each stage's wires before repair.
+* The layout tool's timing aim has no crosstalk or fitted terms, which sign-off does not have either. Up to
+  release 2.0 those terms read setup 0.92 ns worse than sign-off at the top and 0.11 ns worse in the tile.
+* Hold repair pads only the ends that miss the margin of 0.05 ns. It used to pad ends that met it by a
+  little more as well, about 300 sample outputs and SRAM pins at the top.
+
+Runs wfg_tile-12 and arauca_wfg-11 give the figures before and after.
 
 Tile floorplan
 --------------
 
 The tile's core is sized from its measured cell area. The floorplan script takes the synthesized cell
-area, adds the growth of the scan flop swap, adds the 10.3% that the clock tree and repair brought at
-release 1.0, adds the spare cells (see Spare cells), which no repair grows, and divides by the utilization
-target of 58%. At 18 iterations synthesis gives 151,834 um2 of cells, so the core is 569.76 x 570.78 um
-(151 rows) and the die 585.12 x 585.90 um. The routed tile holds 189,066 um2 of cells, spares included,
-58.1% of its rows (run wfg_tile-11). Release 1.1, without spares, had a core of 564.96 x 567.00 um. Global placement aims at a density of
-0.56, the cells' share of the core at placement with a small allowance, so that they fill the core
-evenly. At 0.65 the placer left a hole about 100 um across west of the centre.
+area, adds the growth of the scan flop swap, adds the 5.7% that the clock tree and repair bring in
+release 2.1's flow, adds the spare cells (see Spare cells), which no repair grows, and divides by the
+utilization target of 58%. At 18 iterations synthesis gives 151,834 um2 of cells, so the core is
+558.24 x 559.44 um (148 rows) and the die 573.60 x 574.56 um. The routed tile holds 180,821 um2 of cells,
+spares included, 57.9% of its rows (run wfg_tile-12). Up to release 2.0 the flow grew the cells by 10.3%,
+for a core of 569.76 x 570.78 um. Its repair read timing about 0.1 ns worse than sign-off and paid for it
+in cells, and at the same core the recovered layout fell to 55.4% (see Parasitics and repair). Global
+placement aims at a density of 0.56, the cells' share of the core at placement with a small allowance, so
+that they fill the core evenly. At 0.65 the placer left a hole about 100 um across west of the centre.
 
 The feeder inputs ``fd_*`` and the reference taps ``ref_*`` enter on the north edge, west and east of the
 clock pin at its centre, and the sample stream ``smp_*`` leaves on the south edge. Signals use Metal1 to
@@ -86,28 +115,31 @@ global router's gcells (7.2 um from the die's origin), so the band heights are r
 ================  ==========  ======================================================================
 band              height      contents
 ================  ==========  ======================================================================
-output strip      11.34 um    port buffers of the four sample streams, spare clusters
-tiles             585.90 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
-feeder band       93.60 um    the south row's 40 um halo and 50 um of rows: SRAM output registers,
+output strip      15.48 um    port buffers of the four sample streams, spare clusters
+tiles             574.56 um   ``u_tile0`` to ``u_tile3`` with channels of 20.16 um (limit 25 um)
+feeder band       100.80 um   the south row's 40 um halo and 58 um of rows: SRAM output registers,
                               the south row's arbiters, write formatting and read-back, the feeder
 south SRAM row    118.78 um   ``u_coef_ram0``, ``u_steer_ram``, ``u_coef_ram1``, pins facing south
 control band      154.82 um   both rows' halos and the sequencer, NCOs, envelope, sync registers, APB
                               bridge and learner
 north SRAM row    118.78 um   ``u_desc_ram``, ``u_code_ram``, a 200 um pin corridor,
                               ``u_refdly_ram``, ``u_capture_ram``, pins facing south
-north margin      1.64 um     up to the core's edge, which is 7.56 um inside the die
+north margin      9.20 um     up to the core's edge, which is 7.56 um inside the die
 ================  ==========  ======================================================================
 
 The stack adds up to 1,099.98 um with the core margins, so the die is 2,749.95 x 1,099.98 um (runs
-arauca_wfg-08 and arauca_wfg-09). The four tiles and their channels take 2,401 um of that width, centred,
-with about 174 um of rows at each end. The tile's pin edge lies on a gcell edge, so the taller tile of
-release 1.2 took the output strip from 15.12 um to 11.34 um and left the die as it was. Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
+arauca_wfg-08 and arauca_wfg-09). The four tiles and their channels take 2,355 um of that width, centred,
+with about 190 um of rows at each end. The tile's pin edge lies on a gcell edge, so the taller tile of
+release 1.2 took the output strip from 15.12 um to 11.34 um and left the die as it was. Release 2.1's
+tile is 11.34 um lower. A shorter die would be too narrow for the north row's west group, so the height
+went to the feeder band, where the broadcast to the tiles runs, and to the output strip, whose height
+follows the gcell grid. The die is unchanged (run arauca_wfg-11). Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
 for a die of 2,872.80 x 1,149.12 um. The strip holds only port buffers, and nothing is placed or reached
 north of the north row, so both went. The control band is then as low as the north row allows, since its
 west group and half the corridor need 1,369 um from the die's centre. Its logic fills about three quarters
 of its rows, and the top closes with about 1 ns of setup slack (run arauca_wfg-08).
 
-The feeder band has 50 um of rows rather than the first estimate's 30 um, because the broadcast to the
+The feeder band has 58 um of rows (50 um up to release 2.0) rather than the first estimate's 30 um, because the broadcast to the
 tiles runs east-west in it and overflowed Metal3 by 700 tracks in a global route at 30 um. The gaps of the
 south row are 120 um wide and covered by soft blockages, since the about 400 nets between the control band
 and the feeder band overflowed an 80 um gap (run arauca_wfg-03). The top's Metal5 row straps are 2 um wide,
@@ -134,6 +166,39 @@ Flops are swapped for scan flops after the floorplan and stitched by location af
 tile has two chains (556 and 557 flops). At the top, chains 0 to 7 each carry one tile chain and an eighth
 of the top's ``clk_core`` flops, and chain 8 carries the 94 ``clk_apb`` flops, so the longest chain has 956
 flops. No chain ends on the first stage of a synchronizer.
+
+The tester runs the whole scan test at 25 MHz. It holds ``scan_en`` high for the shift cycles and drives it
+low for each capture cycle, and it changes ``scan_en``, like every other input, within the shift mode's
+10 ns input budget after a clock edge. The enable then has the rest of the 40 ns period, less the 1.2 ns
+setup margin, to settle at every scan flop, tile pin and clock gate before the next edge, which may be a
+capture edge. Shift mode therefore leaves ``scan_en`` free, so that sign-off times its network to this
+protocol together with the shift paths and the capture paths at the shift clock, and functional mode holds
+it low. The layout stages time the functional and shift paths at the core clock and leave the enable's own
+setup out (``shift_settled_inputs`` in the settings), since a network built for 7.27 ns would be far faster
+than the protocol needs. The timing views keep its arcs.
+
+Reset and scan-enable trees
+---------------------------
+
+The top's reset domains and its scan enable each get a balanced buffer tree before repair
+(``flow/planned_trees.tcl``). The loads are split by halving along the longer side into groups of at most
+eight, the kit's fanout limit, that span 100 um at most, as the clock tree's leaf clusters do. Each group's
+buffer stands on the row nearest its centre, and the levels repeat up to the root, so every load sits
+behind the same number of buffers. The core reset tree hangs from the synchronizer's scan bypass mux and
+takes the tiles' branch buffer as one of its loads, the APB reset tree likewise, and the scan-enable tree
+hangs from the port's input buffer. The trees are kept under dont_touch, since repair would otherwise
+rebuild them as chains, and their cells are sized for the limits in the settings.
+
+================  =======  ======  =======  ===================================
+tree              loads    depth   buffers  cells
+================  =======  ======  =======  ===================================
+core reset        2,851    4       463      ``sg13g2_buf_4`` leaves, ``sg13g2_buf_16`` above
+APB reset         92       3       15       ``sg13g2_buf_4`` leaves, ``sg13g2_buf_16`` above
+scan enable       3,362    4       531      ``sg13g2_buf_2`` leaves, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` above
+================  =======  ======  =======  ===================================
+
+The fanout limit alone forces 409, 15 and 482 buffers and four, three and four levels. The rest are leaves
+that the 100 um span splits. The tile's own reset and scan-enable nets stay with repair.
 
 Spare cells
 -----------

@@ -15,105 +15,87 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-Release 2.0 is commit cf5ec53. It mends the loopback learner's decision across time jumps after HALT in the RTL itself and
-lays the top out again from it. It takes release 1.3's pairing fix, which was a metal-only ECO from a
-patch, into `rtl/`, decides the learned update by the local time of each cycle against U, and holds only
-the coefficient write while the last pair's products are in flight, so that every jump the
-specification allows gives the model's result (design review, section Learner of release 2.0). An APB
-read now loads only its half of the feeder's coefficient pins, which removes the unknowns that the
-four-state simulator showed on `smp1` and `smp2`. The tile's RTL and layout are release 1.2's, byte for
-byte; the top is synthesized and laid out anew with the same floorplan, bands, SRAM places, grid and
-spare clusters (run arauca_wfg-10). Both ECO edit lists are empty again. `make signoff` from an empty
-build folder at that commit (run signoff-06, recorded in `runs/`, 49 minutes on 8 threads, exit 0) signs
-both levels off, holds both empty ECO rounds to their release and runs every project check; its layouts
-are byte for byte those of the dev build of run arauca_wfg-10, from which the figures below come.
-`signoff run --release` gives SIGNOFF PASS at both levels (29 and 31 passed, run signoff-06).
+Release 2.1 recovers power and cells at both levels with the design's function, RTL and testbench those
+of release 2.0. The layout flow now reads its wires and its timing as sign-off does: each via takes the
+technology LEF's resistance, each level's stages read copies of the kit's extraction rules scaled to the
+sign-off extraction and to the corner that a repair binds at, and the layout tool's timing aim has no
+terms that sign-off lacks (plan, section Parasitics and repair). Repair stopped paying for the
+difference, so the tile was sized down on its global routes, the clock trees' leaves became the smallest
+buffers, and the tile's outline was derived again from its measured area. The top's reset domains and its
+scan enable get planned, balanced buffer trees, the scan enable is timed in shift mode to the tester's
+protocol (plan, section Scan), and the SRAMs' clock pins hang two levels up the tree, which, with hold
+repaired on the fast corner's wires and without padding, leaves 75 hold buffers of release 2.0's 1,297.
+Runs wfg_tile-12 and arauca_wfg-11 give the causes and figures. Release 2.0 stays buildable at cf5ec53.
 
 | target | limit | tile | instance |
 |---|---|---|---|
-| core clock, setup at slow | 137.5 MHz (7.2727 ns) | +0.782 ns | +1.155 ns (flat through the tiles +1.155 ns) |
-| hold at fast | 0.05 ns uncertainty | +0.070 ns | +0.079 ns (flat +0.079 ns) |
-| scan shift at 25 MHz, setup and hold | | +26.53 ns, +0.070 ns | +25.81 ns, +0.079 ns (flat) |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns), release aim +0.36 ns | +0.608 ns | +0.414 ns (flat through the tiles +0.414 ns) |
+| hold at fast | 0.05 ns uncertainty | +0.060 ns | +0.027 ns (flat +0.027 ns) |
+| scan test at 25 MHz (shift mode), setup and hold | | +23.17 ns, +0.060 ns | +21.31 ns, +0.027 ns (flat) |
 | samples a cycle (four tiles) | 4.0 | | 4.0 (bench workload) |
 | start latency | at most 22 cycles | | 20 cycles, every element and strap |
 | sync pass-through | at most 3 cycles | | 2 cycles |
-| clock insertion at every flop | at most 4.6 ns | 0.98 to 1.03 ns | 1.530 to 1.927 ns (flat) |
-| clock skew | at most 0.7 ns | 0.047 ns | 0.397 ns (flat) |
-| tile utilization | 58% | 58.1% | |
-| outline | 2.5:1, channels at most 25 um | 585.12 x 585.90 um | 2,749.95 x 1,099.98 um, channels 20.16 um |
-| static IR drop at slow, fed where the level above crosses | 1.5% a level | 0.091% | 0.106% |
+| clock insertion at every flop | at most 4.6 ns | about 1.04 ns (mean at the port registers) | 1.676 to 1.916 ns (flat) |
+| clock skew | at most 0.7 ns | 0.039 ns at the port registers | 0.240 ns (flat) |
+| tile utilization | 58% (57.5 to 58.49%) | 57.9% | |
+| outline | 2.5:1, channels at most 25 um | 573.60 x 574.56 um | 2,749.95 x 1,099.98 um, channels 20.16 um |
+| static IR drop at slow, fed where the level above crosses | 1.5% a level | 0.083% | 0.070% |
 | router DRC, DRC and LVS decks | clean | clean | clean |
-| stricter antenna deck | no gate over the kit's ratio | | none (tiles included) |
-| Liberty views against the layout | within 5% at every port and corner | pass | pass |
-| two abutted instances by their views | setup and hold at every corner | | pass: hold +0.350 ns at fast with 0.5 ns of neighbour skew |
-| cells | 14,000 a tile, 16,000 top | 13,252 placed | 27,374 placed |
-| power at the workload, slow corner | | 15.8 mW | 75.7 mW |
+| cells | 14,000 a tile, 16,000 top | 12,398 placed | 22,494 placed |
+| power at the workload, slow corner | at most 71.9 mW (5% below release 2.0) | 14.85 mW | 71.51 mW |
 
-Release 1.3 beside release 2.0:
+The figures are from the dev build of run arauca_wfg-11 (`signoff run --record` at both levels, `make
+checks`), which release 2.1 rebuilds byte for byte from its commit (run signoff-07).
 
-| figure | release 1.3 (6fa7c83, run signoff-05) | release 2.0 (cf5ec53, runs arauca_wfg-10 and signoff-06) |
+Release 2.0 beside release 2.1:
+
+| figure | release 2.0 (cf5ec53, run signoff-06) | release 2.1 (runs wfg_tile-12, arauca_wfg-11) |
 |---|---|---|
-| setup at slow: tile, top, flat | +0.782, +0.700, +0.700 ns | +0.782, +1.155, +1.155 ns |
-| hold at fast: tile, top, flat | +0.070, +0.069, +0.069 ns | +0.070, +0.079, +0.079 ns |
-| worst path through the learner, setup and hold | +0.700 ns (`local_time[2]` to `write_frame[7]`), +0.146 ns | +1.145 ns (`u_refdly_ram` to `reference_i[1]`), +0.092 ns |
-| learner alone: cells, registers, area | 5,745, 864, 87,375 um2 | 6,138, 891, 91,922 um2 |
-| top: synthesized cells, cells placed | 15,306, 26,507 | 15,771, 27,374 |
-| top: buffers, hold buffers (clock tree aside) | 5,442, 1,224 | 5,843, 1,313 |
-| power and static drop at slow | 75.9 mW, 0.094% | 75.7 mW, 0.106% |
-| clock insertion and skew (flat) | 1.565 to 1.855 ns, 0.290 ns | 1.530 to 1.927 ns, 0.397 ns |
-| flops on a scan chain | every functional flop but the patch's nine spare flops | every functional flop (9 chains, 7,769 scan flops) |
-| mutants caught, all and control draw | 27 of 30, 18 of 20 at a release | 27 of 30, 19 of 20, each by the design's own bench |
-| jump vector sets that pass | 9 of 13 (4 listed misses) | 22 of 22, and `learn_jumps` |
-| four-state runs with unknown outputs | `apb_wait` (smp1, smp2 from cycle 9888) | none of 34 |
-| global route after the tree | 2 edges one track over the reserve | 2 edges two tracks over the reserve |
+| power at slow: instance, tile, top's own | 75.66, 15.76, 12.64 mW | 71.51, 14.85, 12.12 mW |
+| tile power: clock tree, registers, logic, buffers (timing, hold, repair) | 2.01, 8.05, 4.40, 1.13 mW | 1.62, 8.00, 4.26, 0.80 mW |
+| top's own power: clock tree, registers, logic, buffers, SRAMs | 3.33, 5.29, 0.19, 0.72, 2.92 mW | 3.00, 5.41, 0.23, 0.36, 2.91 mW |
+| setup at slow: tile, top, flat | +0.782, +1.155, +1.155 ns | +0.608, +0.414, +0.414 ns |
+| hold at fast: tile, top, flat | +0.070, +0.079, +0.079 ns | +0.060, +0.027, +0.027 ns |
+| tile: cells placed (logic, registers, clock tree, timing, hold, repair buffers) | 13,252 (10,004, 1,113, 178, 955, 41, 127) | 12,398 (9,465, 1,113, 205, 520, 59, 161) |
+| top: cells placed (logic, registers, clock tree, timing, hold, repair buffers) | 27,385 (12,343, 3,317, 774, 4,749, 1,297, 967) | 22,494 (11,541, 3,317, 903, 2,485, 75, 544) |
+| top: buffers of every kind | 6,617 | 4,357 |
+| core reset tree: buffers, levels | 522, 2 to 18 (repair) | 458, 4 (planned) |
+| scan-enable tree: buffers, levels | 777, up to 15 (repair) | 535, 4 (planned) |
+| recovery and removal, func, slow and fast | +1.481, +4.861 and +0.881, +0.308 ns | +4.695, +6.017 and +1.173, +0.445 ns |
+| hold buffers: SRAM pins, sample outputs, other | 553, 229, 515 | 75, 0, 0 |
+| clock insertion and skew (flat) | 1.530 to 1.927 ns, 0.397 ns | 1.676 to 1.916 ns, 0.240 ns |
+| tile utilization and outline | 58.1%, 585.12 x 585.90 um | 57.9%, 573.60 x 574.56 um |
+| global route after the tree: tile, top | none, 2 edges | none, 6 edges one track over |
+| flow against sign-off: wire delay on nets over 500 um (median, tile and top) | 0.44 and 0.37 | 0.97 and 0.97 |
+| flow against sign-off: worst setup and hold (tile; top) | 0.046 and 0.020 ns; 0.630 and 0.025 ns | 0.035 and 0.000 ns; 0.058 and 0.001 ns |
 
-Cells are counted without fill. The learner alone is synthesized with the project's script at 7.27 ns;
-release 1.2's learner had 5,704 cells. The mutant draws differ, since the learner changed: release 2.0's
-survivors (`u_sync.cmd`, `write_pending`, `held_q[6]` and the write request's condition in the logic of
-`lu_element`) each have a proof on z3 or by equivalence (testbench notes, Mutant survivors).
-
-The project's own checks in run signoff-06 (`make checks`, `make xreset xreset-netlist`, `make test-array`,
-`make check-views CHECK_LEVEL=wfg_tile`, `make handoff`, `make scan-shift` at both levels,
-`make eco-unchanged`, `make fourstate`, `make mutant-proofs`, `make listed-misses`, `make checks-broken`):
-
-| check | result |
-|---|---|
-| flat timing through the tiles, func and shift, slow and fast | pass: setup +1.155 ns, hold +0.079 ns |
-| insertion and skew at all 7,775 flops, flat | pass: 1.530 to 1.927 ns, skew 0.397 ns |
-| outline, channels, tile utilization | pass: 2.5000:1, 20.16 um, 58.1% |
-| spare clusters | pass at both levels: every logic cell of the top within 208 to 216 um of a spare of each kind (bound 240 um) |
-| TopMetal2 and its rule TM2.bR | pass: no TopMetal2 shape |
-| Liberty views against the layout, within 5% | pass at every corner, both levels |
-| two abutted instances, every corner | pass: setup +2.127 ns at slow, hold +0.350 ns at fast |
-| stricter antenna deck on the top's GDS | pass: no marker |
-| four-state reset on RTL and netlists, array test | pass |
-| the whole top bench in four states (34 runs) | pass: no unknown output |
-| scan shift through every chain | pass: 2 chains of the tile, 9 of the top, no wrong bit |
-| empty ECO rounds against the release | pass: DEF, netlist and GDS equal at both levels |
-| hand-off views from the release, SDC read back | pass |
-| mutant proofs and their failing variants | pass |
-| listed misses | none listed |
-| each check on its bad input | fails, as it must |
+The flow's figures before are the route stage's own timer and extraction on release 2.0's databases;
+after, its SPEF read by the same timer as sign-off's (`scripts/parasitics_correlation.py`). Cells are
+counted without fill, by `scripts/breakdown.py`.
 
 Open:
 
-- The top's global route ends with two gcell edges two tracks over their reserve after the tree, each
-  with free tracks beyond it, and the detailed route is clean. The two edges of release 1.2 (tree wires
-  in a Metal4 strap's column) are gone with the tree on Metal3 and above; the edges that remain lie in
-  the feeder and control bands and move from placement to placement (0 to 4 over seven placements of
-  release 1.2). Run arauca_wfg-10 gives the cause and figures.
+- The flow reads the top's worst setup path 0.058 ns better than sign-off, 8 ps more than the 0.05 ns
+  asked, and 229 of the 3,833 load pins on the top's nets over 500 um differ from sign-off's wire delay by
+  more than 10%. The two extractions agree on each net's capacitance and resistance but build different
+  RC networks for long wires (run arauca_wfg-11). The tile meets both. Listed in `signoff/pending`.
+- The top's global route leaves six gcell edges one track over their reserve after the tree, at the
+  south SRAM row's west gap, and the detailed route is clean. Placements of the flow gave 0 to 6 such
+  edges from change to change. Listed in `signoff/pending`.
+- 75 hold buffers stand in front of SRAM pins whose launching register is close by, where the SRAMs'
+  earlier clock is not enough.
 - The specification keeps two bounds on jumps (a jump ahead of at most X cycles soon after the stop, a
   jump back of at most 4,092 - X cycles) and one rule for jumps by part of a frame; the model refuses
   scenarios outside them.
 - Three equivalence proofs of `make mutant-equiv` end without an answer, as before; the mutants they
   cover have SBY proofs (`make mutant-proofs`).
 - The locked cell limits (28,000 a tile and 32,000 at the top) are twice the requirements' estimates and
-  bound the netlists from above only. Capture mode, density rules and dynamic drop were not run.
+  bound the netlists from above only. Capture at the core clock, density rules and dynamic drop were not
+  run.
 
-Release 1.3 stays buildable: `git checkout 6fa7c83` in a fresh clone, then `make signoff`, builds
-release 1.2 from its RTL and flow, applies the ECO of release 1.3 and signs both off, as recorded in run
-signoff-05. Release 1.2 is commit 79cdc37 (run signoff-04), release 1.1 commit b8baaa4 (run signoff-03)
-and release 1.0 commit 9f70dc0 (run signoff-02).
+Release 2.0 stays buildable: `git checkout cf5ec53` in a fresh clone, then `make signoff` (run
+signoff-06). Release 1.3 is commit 6fa7c83 (run signoff-05), release 1.2 commit 79cdc37 (run signoff-04),
+release 1.1 commit b8baaa4 (run signoff-03) and release 1.0 commit 9f70dc0 (run signoff-02).
 
 ## Documents
 
@@ -135,10 +117,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's unit tests, the bench with coverage and mutants at both levels and of the ECO's
-configuration, the jump cases on the patched copy, the mutant proofs, the tile through
-global placement with the floorplan check, equivalence of the tile's placed netlist and the top's
-synthesized netlist with the RTL, the early sign-off of both levels, and the four-instance array test.
+It runs the model's unit tests, the bench with coverage and mutants at both levels, the whole top bench in
+four states, the mutant proofs with their failing variants, the tile through global placement with the
+floorplan check, equivalence of the tile's placed netlist with the RTL, the early sign-off of the placed
+tile and of the top's synthesized netlist, and the four-instance array test.
 
 | target | what it builds or checks |
 |---|---|
