@@ -53,3 +53,5 @@ signoff-06,wfg_tile,signoff,0.782,0.000,0.070,0,0,13252,189066,58.1,signoff-06.r
 signoff-06,arauca_wfg,signoff,1.155,0.000,0.079,2,0,27374,442046,-,signoff-06.rst
 wfg_tile-12,wfg_tile,signoff,0.608,0.000,0.060,0,0,12398,180821,57.9,wfg_tile-12-power-recovery.rst
 arauca_wfg-11,arauca_wfg,signoff,0.414,0.000,0.027,6,0,22494,389040,-,arauca_wfg-11-power-recovery.rst
+signoff-07,wfg_tile,signoff,0.608,0.000,0.060,0,0,12398,180821,57.9,signoff-07.rst
+signoff-07,arauca_wfg,signoff,0.414,0.000,0.027,6,0,22494,389040,-,signoff-07.rst

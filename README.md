@@ -15,7 +15,7 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-Release 2.1 recovers power and cells at both levels with the design's function, RTL and testbench those
+Release 2.1 is commit 86299c6. It recovers power and cells at both levels with the design's function, RTL and testbench those
 of release 2.0. The layout flow now reads its wires and its timing as sign-off does: each via takes the
 technology LEF's resistance, each level's stages read copies of the kit's extraction rules scaled to the
 sign-off extraction and to the corner that a repair binds at, and the layout tool's timing aim has no
@@ -45,7 +45,30 @@ Runs wfg_tile-12 and arauca_wfg-11 give the causes and figures. Release 2.0 stay
 | power at the workload, slow corner | at most 71.9 mW (5% below release 2.0) | 14.85 mW | 71.51 mW |
 
 The figures are from the dev build of run arauca_wfg-11 (`signoff run --record` at both levels, `make
-checks`), which release 2.1 rebuilds byte for byte from its commit (run signoff-07).
+checks`). `make signoff` from an empty build folder at commit 86299c6 (run signoff-07, 55 minutes on 8
+threads, exit 0) rebuilt the same layouts byte for byte, signed both levels off (SIGNOFF PASS, 29 and 31
+passed), held both empty ECO rounds to the release and passed every project check, each bad input failing
+as it must. `signoff run --release` gives SIGNOFF PASS at both levels (29 and 31 passed, mutants
+27 of 30 and 19 of 20 at the top, as at release 2.0).
+
+The project's own checks in run signoff-07 (`make checks`, `make xreset xreset-netlist`, `make test-array`,
+`make check-views CHECK_LEVEL=wfg_tile`, `make handoff`, `make scan-shift` at both levels,
+`make eco-unchanged`, `make fourstate`, `make mutant-proofs`, `make listed-misses`, `make checks-broken`):
+
+| check | result |
+|---|---|
+| flat timing through the tiles, func and shift, slow and fast | pass: setup +0.414 ns, hold +0.027 ns |
+| insertion and skew at all 7,775 flops, flat | pass: 1.676 to 1.916 ns, skew 0.240 ns |
+| outline, channels, tile utilization | pass: 2.5000:1, 20.16 um, 57.9% |
+| spare clusters, TopMetal2 | pass at both levels, no TopMetal2 shape |
+| Liberty views against the layout, within 5% | pass at every corner, both levels |
+| two abutted instances, every corner | pass: setup +1.398 ns at slow, hold +0.390 ns at fast |
+| stricter antenna deck on the top's GDS | pass: no marker |
+| four-state reset on RTL and netlists, array test, the whole bench in four states | pass |
+| scan shift through every chain | pass: 2 chains of the tile, 9 of the top, no wrong bit |
+| empty ECO rounds against the release, hand-off | pass |
+| mutant proofs and their failing variants | pass |
+| each check on its bad input | fails, as it must (14 cases) |
 
 Release 2.0 beside release 2.1:
 
