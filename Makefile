@@ -273,6 +273,10 @@ include flow/arauca_wfg/level.mk
 include flow/eco.mk
 
 # project checks outside the sign-off command
+# The benches run clk_core at design.json's period, which the vectors in tests/cases follow.
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
+    json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))')
+
 include tests/xreset/xreset.mk
 include tests/scan/scan.mk
 include tests/array/array.mk

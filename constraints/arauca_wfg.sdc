@@ -31,12 +31,14 @@ if {$mode eq "shift"} {
     set core_uncertainty 1.2
     set apb_uncertainty 1.2
 } else {
-    set core_period 7.2727
+    # 150 MHz grade; the specification's 137.5 MHz is 7.2727 ns
+    set core_period 6.6667
     set apb_period 20.0
     set core_uncertainty 0.2182
     set apb_uncertainty 0.6
 }
-# A crossing between the clocks and an asynchronous input each get one core period. In shift
+# A crossing between the clocks and an asynchronous input each get one core period, which
+# follows the grade because a synchronized request is seen two core edges after it rises. In shift
 # mode the resets bypass their synchronizers onto the whole reset tree, and the tester holds
 # them for a shift period, so the bound there is 40 ns.
 set crossing_bound $core_period

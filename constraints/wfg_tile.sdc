@@ -15,7 +15,8 @@ set output_load 0.010
 # port budgets as shares of the period
 # Every tile port is registered inside the tile, so the tile needs about a nanosecond
 # behind each port. The remaining time goes to the top, whose feeder registers, repeaters
-# and output strip sit outside the tile.
+# and output strip sit outside the tile. At the 150 MHz grade the top gets 3.67 ns and the
+# tile 3.0 ns of each port path.
 set input_share 0.55
 set output_share 0.55
 set shift_port_delay 10.0
@@ -25,7 +26,8 @@ if {$mode eq "shift"} {
     set period 40.0
     set setup_uncertainty 1.2
 } else {
-    set period 7.2727
+    # 150 MHz grade; the specification's 137.5 MHz is 7.2727 ns
+    set period 6.6667
     set setup_uncertainty 0.2182
 }
 create_clock -name clk_core -period $period [get_ports clk_core]

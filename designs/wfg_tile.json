@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
     }
   ],
   "reset": {

@@ -23,7 +23,7 @@ $(ARRAY_SIMULATOR): $(ARRAY_BENCH) $(ARRAY_MODELS) $(ARRAY_RTL)
 	    > $(ARRAY_DIR)/build.log 2>&1 || { tail -30 $(ARRAY_DIR)/build.log; exit 1; }
 
 # one case: name, extra options, log suffix; its log holds ARRAY PASS or ARRAY FAIL
-array_run = $(ARRAY_SIMULATOR) +case=$(1) $(2) > $(ARRAY_DIR)/$(1)$(3).log 2>&1; \
+array_run = $(ARRAY_SIMULATOR) +case=$(1) +period_ns=$(CORE_PERIOD_NS) $(2) > $(ARRAY_DIR)/$(1)$(3).log 2>&1; \
     grep -h "^ARRAY \(PASS\|FAIL\)" $(ARRAY_DIR)/$(1)$(3).log || echo "ARRAY FAIL $(1): no result"
 
 .PHONY: test-array test-array-broken array-vectors

@@ -61,8 +61,8 @@ module array_tb;
   wire [31:0] lane_first [LANES];
 
   string case_name = "array";
-  real period_ns = 7.2727;
-  longint period_fs = 7272700;
+  real period_ns = 0.0;
+  longint period_fs = 0;
   bit loaded = 1'b0;
   bit finished = 1'b0;
   int mismatches = 0;
@@ -124,16 +124,19 @@ module array_tb;
   // +swap_straps gives instances 1 and 2 each other's strap, a wrong input that must fail.
   initial begin
     void'($value$plusargs("case=%s", case_name));
-    if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
-      period_ns = 7.2727;
-    period_fs = longint'(period_ns * 1000000.0);
-    for (int p = 0; p < LANES; p++)
-      strap[p] = 2'(p);
-    if ($test$plusargs("swap_straps")) begin
-      strap[1] = 2'd2;
-      strap[2] = 2'd1;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      finish_run("no positive +period_ns given");
     end
-    loaded = 1'b1;
+    else begin
+      period_fs = longint'(period_ns * 1000000.0);
+      for (int p = 0; p < LANES; p++)
+        strap[p] = 2'(p);
+      if ($test$plusargs("swap_straps")) begin
+        strap[1] = 2'd2;
+        strap[2] = 2'd1;
+      end
+      loaded = 1'b1;
+    end
   end
 
   // clocks

@@ -25,7 +25,7 @@ mkdir -p $(FOURSTATE_DIR); \
 start=$$(date +%s.%N); \
 status=0; \
 timeout $(FOURSTATE_TIMEOUT_S) $(call simulate,arauca_wfg_tb,FUNCTIONAL $(2),,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
-    $(fourstate_sources)) +test=$(1) +fourstate > $(3) 2>&1 || status=$$?; \
+    $(fourstate_sources)) +test=$(1) +period_ns=$(CORE_PERIOD_NS) +fourstate > $(3) 2>&1 || status=$$?; \
 seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")
 endef
 

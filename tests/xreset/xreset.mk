@@ -11,7 +11,7 @@ XRESET_MODELS = $(KIT_CELL_MODELS) $(KIT_MACRO_MODELS)
 # one run: name, defines, sources
 define xreset_run
 	@mkdir -p $(XRESET_DIR)
-	@$(call logged,$(call simulate,xreset_tb,FUNCTIONAL $(2),,$(XRESET_MODELS),$(XRESET_BENCH) $(3)),$(XRESET_DIR)/$(1).log)
+	@$(call logged,$(call simulate,xreset_tb,FUNCTIONAL $(2),,$(XRESET_MODELS),$(XRESET_BENCH) $(3)) +period_ns=$(CORE_PERIOD_NS),$(XRESET_DIR)/$(1).log)
 	@echo "$(1): $$(grep -h '^XRESET' $(XRESET_DIR)/$(1).log)"
 endef
 
@@ -49,7 +49,7 @@ $(XRESET_BROKEN): rtl/wfg_tile.sv
 xreset-broken: $(XRESET_BENCH) $(XRESET_BROKEN)
 	@mkdir -p $(XRESET_DIR)
 	@! $(call simulate,xreset_tb,LEVEL_TILE,,$(XRESET_MODELS),$(XRESET_BENCH) $(filter-out rtl/wfg_tile.sv,$(wfg_tile_RTL)) $(XRESET_BROKEN)) \
-	    > $(XRESET_DIR)/tile_broken.log 2>&1 || { tail -20 $(XRESET_DIR)/tile_broken.log; echo "the broken copy passed"; exit 1; }
+	    +period_ns=$(CORE_PERIOD_NS) > $(XRESET_DIR)/tile_broken.log 2>&1 || { tail -20 $(XRESET_DIR)/tile_broken.log; echo "the broken copy passed"; exit 1; }
 	@grep -q "smp_valid.*unknown" $(XRESET_DIR)/tile_broken.log || { tail -20 $(XRESET_DIR)/tile_broken.log; exit 1; }
 	@grep -h "smp_valid" $(XRESET_DIR)/tile_broken.log | head -3
 	@echo "tile_broken: $$(grep -h '^XRESET' $(XRESET_DIR)/tile_broken.log), as it must"

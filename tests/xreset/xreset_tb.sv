@@ -3,7 +3,6 @@
 // Four-state reset check: no output may be unknown once reset has acted
 module xreset_tb;
 
-  localparam realtime CORE_PERIOD = 7.2727ns;
   localparam realtime APB_PERIOD = 20ns;
   localparam realtime APB_PHASE = 3.1ns;
   localparam realtime RESET_START = 5ns;
@@ -22,7 +21,15 @@ module xreset_tb;
   logic rst_apb_n = 1'b1;
   logic judging = 1'b0;
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  real core_period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $display("XRESET FAIL: no positive +period_ns given");
+      $fatal(1, "no clk_core period");
+    end
+    forever #(core_period_ns / 2) clk_core = ~clk_core;
+  end
 
   initial begin
     #(APB_PHASE);
