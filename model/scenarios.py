@@ -454,7 +454,8 @@ def reset_core():
 def reset_apb():
     b = Builder("reset_apb", "APB resets of the least length during register and table writes while pulses "
                 "run, during table accesses that wait for a long pulse and inside a held core reset, each followed by "
-                "an access from its first cycle after, timed to the clk_apb edge where the core is in reset.",
+                "an access from its first cycle after, timed to the clk_apb edge where the core is in reset. An ARM "
+                "also stops a long pulse halfway through.",
                 strap=2,
                 time0=0x0000_0100_0000_0000, seed=41)
     channel, beam = 2, 9
@@ -494,7 +495,9 @@ def reset_apb():
     b.read_reg("STATUS")
 
     # APB resets while a table access waits for a long pulse, then accesses right after each
-    long_pulse = Descriptor(interval=1300, bauds=10, baud_len=100, channel=channel, beam=beam, last=True)
+    # The accesses after each reset take a fixed time in clk_apb cycles. The pulse repeats only
+    # after they end, so the HALT finds the sequence between pulses at either core clock grade.
+    long_pulse = Descriptor(interval=2000, bauds=10, baud_len=100, channel=channel, beam=beam, last=True)
     b.descriptor(0, long_pulse)
     for n, (address, offset_ps) in enumerate(((steer_address(beam, 3), 2600),
                                               (coef_address(channel, 40), 11900),
@@ -518,6 +521,23 @@ def reset_apb():
         b.at(b.cycle_of(start) + long_pulse.length + 60)
         b.command(HALT, b.now, "HALT after the long pulse")
         b.wait(40)
+
+    # ARM halfway through a long pulse, which stops it and arms the next sequence
+    # We send this ARM a fixed number of core cycles after the pulse starts, so it lands at the same
+    # offset in the pulse at either core clock grade. Its START_TIME is written once the pulse runs,
+    # well clear of both ARMs.
+    start = b.arm(64, "ARM before an ARM in mid-pulse")
+    over = b.cycle_of(start) + long_pulse.length // 2
+    restart = b.local(over) + 64
+    b.at(b.cycle_of(start))
+    b.reg("START_TIME_LO", restart & 0xFFFFFFFF, "start time for the ARM in mid-pulse")
+    b.reg("START_TIME_HI", restart >> 32, "start time for the ARM in mid-pulse")
+    b.settle(4)
+    b.at(over - 12)
+    b.command(ARM, over, "ARM in mid-pulse, lead 64")
+    b.at(b.cycle_of(restart) + long_pulse.length + 60)
+    b.command(HALT, b.now, "HALT after the pulse of the new sequence")
+    b.wait(40)
 
     apb_resets_in_core_reset(b)
     b.settle(8)
@@ -1146,8 +1166,9 @@ def reset_near(domain, anchor, offset, offset_ps):
         release = b.reset(domain, cycle, offset_ps)
         b.note("pulse %d: %s reset %+d cycles from the %s" % (pulse["number"], domain, offset, anchor), cycle)
         b.at(first_cycle_after(release))
-        # the bridge may add four clk_apb cycles to the first access after an APB reset
-        b.read(REGISTER_ADDRESS["STATUS"], "first cycle after the %s reset" % domain, extra_ns=6 * APB_PERIOD_NS)
+        # We allow twelve clk_apb cycles, because the bridge may add four to each access that starts
+        # within six cycles of an APB reset's release, and three accesses fit in that time.
+        b.read(REGISTER_ADDRESS["STATUS"], "first cycle after the %s reset" % domain, extra_ns=12 * APB_PERIOD_NS)
         if domain == "core":
             b.settle(4)
             b.at(first_cycle_after(release) + 48)
@@ -2359,7 +2380,8 @@ def array_reset():
     # sequence arms only while the local time lies in the upper half of the range. The last
     # trial comes shortly before the wrap, so its first pulse starts at local time 0.
     # ARM offset from the cycle of the rise at instance 0's port, and the rise's time in that cycle
-    trials = ((-12, 3100), (-9, 600), (-7, 6900), (-7, 600), (0, 6900), (0, 600), (1, 3100), (2, 6900),
+    late = round(CORE_PERIOD_NS * 1000) - 400
+    trials = ((-12, 3100), (-9, 600), (-7, late), (-7, 600), (0, late), (0, 600), (1, 3100), (2, late),
               (4, 600), (0, 3100))
     trial_length = 180
     wrap = a.lanes[0].now + trial_length * len(trials) + 120

@@ -2,7 +2,9 @@
 
 import bisect
 import itertools
+import json
 import math
+import os
 from dataclasses import dataclass, field
 
 TIME_MASK = (1 << 48) - 1
@@ -17,7 +19,19 @@ PRODUCT_CYCLES = 12
 TABLE_TIMEOUT = 1024
 ID_VALUE = 0x57460001
 
-CORE_PERIOD_NS = 7.2727
+
+def clock_period(port):
+    """Period in ns of a clock in design.json, which also sets the bench's clocks."""
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "design.json")
+    with open(path) as handle:
+        clocks = json.load(handle)["clocks"]
+    for clock in clocks:
+        if clock["port"] == port:
+            return float(clock["period_ns"])
+    raise KeyError("%s lists no clock %s" % (path, port))
+
+
+CORE_PERIOD_NS = clock_period("clk_core")
 APB_PERIOD_NS = 20.0
 APB_PHASE_NS = 3.0
 BENCH_RESET_NS = 200.0

@@ -135,9 +135,12 @@ def test_first_sample_latency_and_halt():
 
 
 def test_learner_keeps_a_matched_coefficient_and_moves_a_wrong_one():
-    _, _, instance = small_run(halt_after=250, learn=(7, 40, 1.0))
+    _, start, instance = small_run(halt_after=250, learn=(7, 40, 1.0))
     (learn,) = instance.learns
-    assert learn.outcome == "done" and learn.pairs == 13 and learn.new_coef == q14(1.0)
+    # one pair in each frame whose slot 7 lies in the 200-cycle pulse
+    first = start + ((7 - start) & 15)
+    pairs = len(range(first, start + 200, 16))
+    assert learn.outcome == "done" and learn.pairs == pairs and learn.new_coef == q14(1.0)
     _, _, instance = small_run(halt_after=250, learn=(7, 40, 0.5))
     (learn,) = instance.learns
     new = complex(*m.unpack_iq(learn.new_coef))
