@@ -147,6 +147,12 @@ foreach {west east} [list $west_name $middle_name $middle_name $east_name] {
         $right [expr {$south_y + $south_height + $halo_other}]] -soft
 }
 
+# density screen at u_steer_ram's south-east corner
+lassign $steer_corner_screen screen_width screen_density
+set screen_east [expr {[lindex [block_box $middle_name] 2] + $halo_other}]
+create_blockage -region [list [on_gcells [expr {$screen_east - $screen_width}]] [expr {$tile_y + $tile_height}] \
+    $screen_east [expr {$south_y - $halo_pin_side}]] -max_density $screen_density
+
 # The rows beside and below the tile row serve only the sample streams' port buffers, which
 # repair puts in later. Left open, they took over a thousand cells of the feeder band in
 # global placement, whose wires then ran down the tile channels and along the feeder band.

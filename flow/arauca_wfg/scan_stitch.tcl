@@ -12,6 +12,14 @@ source flow/arauca_wfg/macros.tcl
 
 read_stage place
 
+# The legalizer takes a partial blockage for a hard one and would clear the floorplan's density
+# screen of cells, so the screen goes once global placement has used it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Global placement leaves some cells in the SRAMs' halos, next to their pins. They go to legal
 # rows first, so that the chains follow the rows the cells end in.
 detailed_placement

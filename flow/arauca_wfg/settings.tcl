@@ -48,6 +48,13 @@ set north_east_row {u_refdly_ram u_capture_ram}
 set corridor 200.0
 set halo_pin_side 40.0
 set halo_other 20.0
+# A density screen (width in um, highest density in percent) covers the feeder band at
+# u_steer_ram's south-east corner, west of its east halo. Nets from the east gap turn west there
+# under the SRAM's last data pins. In release 2.1 cells filled 62% of the corner after the clock
+# tree, against 57% under the rest of the pin edge, and the six gcell edges over the reserve lay
+# within 120 um of the halo. Global placement scales its target density by the cap, so 50 places
+# the corner at about 26%. At 70 one Metal2 edge at the gap's west wall stayed over.
+set steer_corner_screen {128.0 50}
 set macro_orientation R0
 set soft_blockages 2
 set macro_instances {u_tile0 u_tile1 u_tile2 u_tile3 u_coef_ram0 u_steer_ram u_coef_ram1
