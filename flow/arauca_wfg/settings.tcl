@@ -175,8 +175,9 @@ set place_density 0.60
 set place_by_route_adjustments 1
 
 # resize
-# Repair keeps the 0.36 ns (5% of the core period) that the release aims at, and 0.09 ns more
-# for what the detailed route and sign-off's own extraction take.
+# Repair keeps the 5% of the core period that the release aims at (0.33 ns at the 150 MHz grade,
+# 0.36 ns at 137.5 MHz), and about 0.1 ns more for what the detailed route and sign-off's own
+# extraction take.
 set setup_margin 0.45
 # The SRAMs' input slew limit falls from 0.595 ns at the slow corner to 0.476 ns at the typical
 # and 0.38 ns at the fast one, and a write data net runs to four pins across the width of an

@@ -86,8 +86,9 @@ set spare_reach 160
 set place_density 0.56
 
 # resize
-# Repair keeps the 0.36 ns (5% of the core period) that the release aims at, and 0.09 ns more
-# for what the detailed route and sign-off's own extraction take.
+# Repair keeps the 5% of the core period that the release aims at (0.33 ns at the 150 MHz grade,
+# 0.36 ns at 137.5 MHz), and about 0.1 ns more for what the detailed route and sign-off's own
+# extraction take.
 set setup_margin 0.45
 # The scan enable's network is timed in shift mode alone, at the shift clock.
 set setup_modes {shift}
