@@ -3,13 +3,15 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run arauca_wfg-11 (the layout of release 2.1 and its sign-off,
-recorded in ``runs/``) unless another run is named, and run signoff-07 rebuilt the same layouts at
-release 2.1. Release 2.1 keeps the instance's outline, pins, function and RTL of release 2.0. The tile
-inside it is smaller (573.60 x 574.56 um), and the instance's timing views, power and clock tree differ:
-setup at slow +0.414 ns and hold at fast +0.027 ns against +1.155 and +0.079 ns, power 71.5 mW against
-75.7 mW, and the SRAMs clocked about 0.15 ns ahead of the registers at the fast corner. The chip's
-integration checks (two abutted instances, the array test) pass with the new views.
+in :doc:`plan`. Figures come from run arauca_wfg-12 (the layout of release 2.2 and its sign-off,
+recorded in ``runs/``), and the tile's own from run wfg_tile-13, unless another run is named. Release
+2.2 is the 150 MHz grade. Its RTL, function and ports are those of release 2.1, and both levels were
+closed and signed off with ``clk_core`` at 6.6667 ns instead of 7.2727 ns (see Clocks). The tile is
+2.4 um wider (576.00 x 574.56 um). The instance keeps its outline and the pins of its north, east and
+west edges, and the sample streams on the south edge move with their tiles by up to 4.8 um. Sign-off
+gives setup at slow +0.462 ns and hold at fast +0.050 ns, against +0.414 and +0.027 ns for release 2.1,
+and the instance draws 79.06 mW at 150 MHz, against 71.51 mW at 137.5 MHz (see Power). The check of two
+abutted instances passes with the new views.
 
 Outline and pins
 ----------------
@@ -18,9 +20,11 @@ The instance is 2,749.95 x 1,099.98 um (2.5:1, long side east-west). Its origin 
 The outline and every pin offset changed at release 1.1, when the tiles were sized to 58% utilization and
 the bands above them were lowered: a floorplan made for release 1.0 must be redone. Release 1.2 keeps the
 outline and the pins of the north, east and west edges, and moves the sample streams with its wider tiles.
-Every signal pin is a 0.2 x 1.0 um rectangle on the die's edge: Metal4 on the north and south edges,
-Metal3 on the east and west edges. Offsets below are pin centres, along x from the west edge or along y
-from the south edge, and the pins of a bus stand in order from bit 0 at the lower offset.
+Every later release keeps each stream above its tile in the same way. Against release 2.1, release 2.2
+moves ``smp0_*`` 4.8 um west, ``smp1_*`` 2.4 um west and ``smp3_*`` 2.4 um east, and leaves ``smp2_*``
+where it was. Every signal pin is a 0.2 x 1.0 um rectangle on the die's edge: Metal4 on the north and
+south edges, Metal3 on the east and west edges. Offsets below are pin centres, along x from the west edge
+or along y from the south edge, and the pins of a bus stand in order from bit 0 at the lower offset.
 
 =================================  =====  =======  ===============================================
 pins                               edge   layer    offsets (um)
@@ -36,7 +40,7 @@ lb_valid, lb_i[15:0], lb_q[15:0]   north  Metal4   1,378.08 to 1,434.24
 pos_strap[1:0]                     north  Metal4   1,436.16, 1,438.08
 scan_en, scan_mode                 north  Metal4   1,439.52, 1,441.44
 scan_in[8:0], scan_out[8:0]        north  Metal4   1,443.36 to 1,473.12
-smpN_valid, smpN_tag[3:0],         south  Metal4   198.72 to 735.84 for N = 0, and 605.28 um
+smpN_valid, smpN_tag[3:0],         south  Metal4   216.96 to 741.12 for N = 0, and 596.16 um
 smpN_i[15:0], smpN_q[15:0]                         further east for each next N (above tile N)
 sync_in_strobe, sync_in_cmd[3:0],  west   Metal3   838.32 to 931.14
 sync_in_time[47:0]
@@ -59,29 +63,33 @@ Across four instances the bus takes 8 cycles, which the strap delay absorbs.
 Every ``sync_out_*`` pin of the western instance must meet the ``sync_in_*`` pin of the same name on the
 eastern one, on the same layer at the same height, or the check fails. The gap between the facing pin ends
 is the only wire and is timed from the technology LEF. The clocks arrive as described under Clocks below,
-with the eastern one up to 0.5 ns early for setup and late for hold. The period, uncertainty, 5% derates
-and the ``sg13g2_buf_8`` clock driver are those the instance was closed with. Skew moves both slacks one
-for one, so the skew that a pair tolerates is the allowance plus the smaller slack:
+with the eastern one up to 0.5 ns early for setup and late for hold. The period (6.6667 ns), uncertainty,
+5% derates and the ``sg13g2_buf_8`` clock driver are those the instance was closed with. Skew moves both
+slacks one for one, so the skew that a pair tolerates is the allowance plus the smaller slack:
 
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     2.127             1.740            2.240 ns
-typical  3.940             0.874            1.374 ns
-fast     4.949             0.350            0.850 ns
+slow     0.793             1.984            1.293 ns
+typical  2.932             0.897            1.397 ns
+fast     4.150             0.349            0.849 ns
 =======  ================  ===============  =============================
 
-All 53 bits meet at every corner. The worst setup path is ``sync_out_time[8]`` to ``sync_in_time[8]`` at
-every corner, and the worst hold path ``sync_out_time[11]`` to ``sync_in_time[11]`` at slow,
-``sync_out_time[25]`` at typical and ``sync_out_time[18]`` at fast. The margin left at the 0.5 ns
-allowance is 0.350 ns, in hold at the fast corner. ``make broken-abutment`` moves ``sync_in_time[5]`` of
-the eastern instance up by one Metal3 track, and then times the pair 50 ps beyond the fast corner's skew
-limit. The check fails on both.
+All 53 bits meet at every corner. The worst setup path is ``sync_out_time[2]`` to ``sync_in_time[2]`` and
+the worst hold path ``sync_out_time[37]`` to ``sync_in_time[37]``, at every corner. The margin left at the
+0.5 ns allowance is 0.349 ns, in hold at the fast corner. At a longer period the setup slacks only grow.
+``make broken-abutment`` moves ``sync_in_time[5]`` of the eastern instance up by one Metal3 track, and
+then times the pair 50 ps beyond the fast corner's skew limit. The check fails on both.
 
 Clocks
 ------
 
-``clk_core`` (137.5 MHz) and ``clk_apb`` (50 MHz, asynchronous to ``clk_core``) enter on the north edge.
+``clk_core`` and ``clk_apb`` (50 MHz, asynchronous to ``clk_core``) enter on the north edge. The
+specification's core clock is 137.5 MHz, and release 2.2 is signed off for ``clk_core`` from 137.5 MHz to
+150 MHz, so the chip may run any period from 7.2727 ns down to 6.6667 ns. Sign-off times the 6.6667 ns
+period, which covers the longer ones, because hold does not depend on the period and every setup check and
+the crossing bound only gain from a longer one.
+
 The chip's tree must bring each instance's clock pin its edge ahead of the common target by the
 instance's insertion delay, and may leave at most 0.5 ns of skew between neighbours. The insertion delay
 is the mean of the earliest and latest register's latency that the Liberty view gives for a 0.1 ns input
@@ -90,13 +98,14 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.590 ns   1.007 ns    0.684 ns
+clk_core    1.530 ns   0.948 ns    0.618 ns
 ==========  =========  ==========  =========
 
 Inside the instance, flat through the tiles at the slow corner, the 7,775 ``clk_core`` registers (the
-100 spare flops among them) see 1.530 to 1.927 ns, a skew of 0.397 ns, against the specification's
-4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.369 to 1.589 ns. ``clk_apb`` reaches its 94 registers through a tree of its own and
-crosses into ``clk_core`` only through synchronizers, so it needs no balancing against ``clk_core``.
+100 spare flops among them) see 1.564 to 1.960 ns, a skew of 0.395 ns, against the specification's
+4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.174 to 1.319 ns. ``clk_apb`` reaches its 94
+registers through a tree of its own and crosses into ``clk_core`` only through synchronizers, so it needs
+no balancing against ``clk_core``.
 
 Resets
 ------
@@ -139,20 +148,23 @@ corner with the functional workload. The specification's 3% per rail is split in
 since the drops add. The top is fed at the crossings of the straps above over its TopMetal1 pins (301 for
 VDD and 308 for VSS). A tile is fed at the crossings of the top's TopMetal1 straps over its Metal5 pins,
 which differ between tile positions, so it is analysed at the position with the fewest, ``u_tile0`` in
-release 2.1 (55 for VDD and 66 for VSS, the same at every position). ``make power-sources`` writes both lists from the top's routed DEF into files that the
-sign-off configurations include.
+release 2.2 (55 for VDD and 66 for VSS, the same at every position). ``make power-sources`` writes both
+lists from the top's routed DEF into files that the sign-off configurations include.
 
-=====  ========================================  ====================================
-level  worst static drop, slow, run arauca_wfg-11  release 1.0, typical, run signoff-02
-=====  ========================================  ====================================
-top    0.070% (0.76 mV)                          0.091% (1.09 mV)
-tile   0.083% (0.89 mV)                          0.091% (1.10 mV)
-=====  ========================================  ====================================
+=====  ====================================  ====================================
+level  worst static drop, slow, release 2.2  release 1.0, typical, run signoff-02
+=====  ====================================  ====================================
+top    0.103% (1.11 mV)                      0.091% (1.09 mV)
+tile   0.094% (1.02 mV)                      0.091% (1.10 mV)
+=====  ====================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-The instance draws 71.5 mW at the functional workload at the slow corner (four tiles at 14.85 mW each
-included), from one supply of 1.08 V there and 1.2 V nominal, against 75.7 mW for release 2.0 (run
-arauca_wfg-11). Release 1.0 drew 89.0 mW at the typical corner.
+At 150 MHz the instance draws 79.06 mW at the functional workload at the slow corner (the top's own
+12.87 mW and four tiles at 16.55 mW each), from one supply of 1.08 V there and 1.2 V nominal. Dynamic
+power scales with the clock, and release 2.2 was analysed at 150 MHz only. At 137.5 MHz release 2.1's
+71.51 mW (run arauca_wfg-11) is the figure measured there. Per sample release 2.2 takes 131.8 pJ against
+release 2.1's 130.0 pJ, and its power at 137.5 MHz was not analysed. Release 1.0 drew 89.0 mW at the
+typical corner.
 
 Scan
 ----
@@ -176,7 +188,8 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. The tester changes ``scan_en``, like every other input, within
 10 ns of a clock edge, and it reaches every scan flop, tile and clock gate before the next edge, a capture
-edge too (25.3 ns to spare in release 2.1). Sign-off times this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
+edge too (22.28 ns to spare in release 2.2, on the path to the tiles' ``scan_en`` pins). Sign-off times
+this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
 pattern through every chain of the routed netlist (run signoff-07: 0 bits wrong in every chain). Every
 flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a timed
 mode of the hand-off; shift mode times capture cycles at the shift clock.
@@ -189,8 +202,8 @@ Each tile holds 16 clusters of spare cells on a 4 x 4 grid, and the top 36 more:
 two inverters, two buffers, two NAND2, two NOR2, an AND-OR (``sg13g2_a21o_1``), an OR-AND-invert
 (``sg13g2_o21ai_1``), a 2:1 mux, an XOR and a scan flop with reset, with its own tie-low and tie-high cells.
 Every input is tied and every output open, and the flops are clocked by ``clk_core`` and balanced with the
-logic. The cells are named ``spare_NN_KIND`` (``get_cells spare_*``), and no logic cell is more than 150 um
-from a spare of each kind in a tile and 216 um at the top (see the plan, section Spare cells).
+logic. The cells are named ``spare_NN_KIND`` (``get_cells spare_*``), and no logic cell is more than 146 um
+from a spare of each kind in a tile and 224 um at the top (see the plan, section Spare cells).
 
 A fault that the chip's verification finds late is mended in the metal layers alone: the fix is written
 as an edit list, ``eco/LEVEL.edits`` (``connect spare_03_nand20 A NET`` moves a spare input off its tie
@@ -309,7 +322,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run arauca_wfg-10: 1.155 ns of setup at slow and 0.079 ns of hold at fast).
+(functional mode, run arauca_wfg-12: 0.462 ns of setup at slow and 0.050 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the

@@ -10,7 +10,7 @@ Ports
 ==================  =====  ====  ======  =========================================================
 port                width  dir   edge    function
 ==================  =====  ====  ======  =========================================================
-clk_core            1      in    north   core clock, 137.5 MHz
+clk_core            1      in    north   core clock, 137.5 MHz specified, signed off up to 150 MHz
 clk_apb             1      in    north   APB clock, 50 MHz, asynchronous to clk_core
 rst_core_n          1      in    north   core reset, active low, asynchronous assert
 rst_apb_n           1      in    north   APB reset, active low, asynchronous assert

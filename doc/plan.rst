@@ -12,7 +12,7 @@ Pipeline and latency
 --------------------
 
 The latency L from a sample's start-time match to the ports is 11 + ceil(N / 2) cycles for N CORDIC
-iterations. The requirements accept 13 to 18 iterations and limit L to 22 cycles. We build N = 18, the count
+iterations. The requirements accept 13 to 18 iterations and limit L to 22 cycles. The tile has N = 18, the count
 whose tile comes nearest the cell estimate (run synthesis-01), so L = 20 and 2 cycles are spare. The
 pipeline is not stretched to use them, because the limit is on the block's response as seen by the
 radar and the two spare cycles cover a later CORDIC or multiplier split.
@@ -24,42 +24,49 @@ likewise. The NCO accumulators and the learner's 40-bit sums are single-cycle lo
 Clocks, modes and budgets
 -------------------------
 
-========  =========  ==============  ============  ===========
-clock     period     setup margin    hold margin   domain
-========  =========  ==============  ============  ===========
-clk_core  7.2727 ns  0.2182 ns (3%)  0.05 ns       core, tiles
-clk_apb   20 ns      0.6 ns (3%)     0.05 ns       APB bridge
-shift     40 ns      1.2 ns (3%)     0.05 ns       both clock ports in scan shift
-========  =========  ==============  ============  ===========
+========  =========  ================  ============  ===========
+clock     period     setup margin      hold margin   domain
+========  =========  ================  ============  ===========
+clk_core  6.6667 ns  0.2182 ns (3.3%)  0.05 ns       core, tiles
+clk_apb   20 ns      0.6 ns (3%)       0.05 ns       APB bridge
+shift     40 ns      1.2 ns (3%)       0.05 ns       both clock ports in scan shift
+========  =========  ================  ============  ===========
+
+The specification's core clock is 137.5 MHz (7.2727 ns). From release 2.2 the block is closed and signed
+off at a 150 MHz grade (6.6667 ns, 9.375 MS/s an element), which covers every longer period, since hold
+does not depend on the period and every setup check and bound only gains from a longer one. The setup
+margin stays the 0.2182 ns that the specification's limits give, 3% of 7.2727 ns. The release aims at
+5% of the period in setup slack, 0.333 ns at the grade.
 
 Both modes are timed at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5%
 derates on cells and nets, early and late. The two clocks are asynchronous. Every path between them
 crosses the request and acknowledge handshake, and each such path has a maximum delay of one
 ``clk_core`` period with no hold check, which keeps the held address and data stable for far longer than
-the two synchronizer stages need.
+the two synchronizer stages need. The bound follows the period, so it is 6.6667 ns at the grade.
 
 Port budgets count from the mean clock arrival at the instance's registers. The top's budgets are the
 requirements' (sync bus 2.6 ns each way, sample streams 3.3 ns, loopback 3.6 ns, APB 8 ns). Every tile port
 is registered right at the tile's edge, so the tile needs only about 1 ns behind each port. Its
-constraints give 55% of the period (4.0 ns) to the outside on every port. On the sample streams that
-leaves the top 0.7 ns for its output strip after the requirements' 3.3 ns.
+constraints give 55% of the period to the outside on every port, 3.67 ns at the grade, and 3.0 ns to the
+tile. On the sample streams that leaves the top 0.37 ns for its output strip after the requirements'
+3.3 ns (0.7 ns at 137.5 MHz). The functional mode's scan ports get half a period each way.
 
 Clock tree
 ----------
 
 The insertion limit of 4.6 ns at every flop is shared between the two levels. The tile's tree runs from its
-clock pin at the centre of its north edge, and its flops, the spare flops among them, sit about 1.04 ns
-behind the pin, with 0.039 ns of skew among the port registers at the slow corner (run wfg_tile-12). The
+clock pin at the centre of its north edge, and its flops, the spare flops among them, sit about 1.0 ns
+behind the pin, with 0.054 ns of skew among the port registers at the slow corner (run wfg_tile-13). The
 top's trunk reaches the four tile pins, the seven SRAMs and its own registers, and its own registers are
-balanced to the tiles' flops, so the skew limit of 0.7 ns holds across the instance (1.676 to 1.916 ns,
-0.240 ns of skew, run arauca_wfg-11). With the tile at 1.0 ns, the trunk to a tile pin may take up to
+balanced to the tiles' flops, so the skew limit of 0.7 ns holds across the instance (1.564 to 1.960 ns,
+0.395 ns of skew, run arauca_wfg-12). With the tile at 1.0 ns, the trunk to a tile pin may take up to
 3.6 ns less the skew allowance. The leaf clusters of both levels are driven by ``sg13g2_buf_2``, which
 spends about half the energy of the buf_4 that the tree builder picks. The SRAMs ask 0.26 to 0.37 ns of
 hold on their inputs at the fast corner, so their clock pins hang two levels up the tree, about 0.15 ns
 ahead of the registers there. Clock gates are ``sg13g2_slgcp_1`` behind ``wfg_clock_gate``, with the test
 enable on ``scan_en``. The constraints set no transition limit on clock paths, so the clock-pin slew is held
-by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner (83 ps
-in the tile and 102 ps at the top, runs wfg_tile-12 and arauca_wfg-11).
+by the sign-off command's limit of 150 ps at the typical corner and by Liberty's limits at every corner (78 ps
+in the tile and 99 ps at the top, runs wfg_tile-13 and arauca_wfg-12).
 
 Parasitics and repair
 ---------------------
@@ -90,9 +97,10 @@ Tile floorplan
 The tile's core is sized from its measured cell area. The floorplan script takes the synthesized cell
 area, adds the growth of the scan flop swap, adds the 5.7% that the clock tree and repair bring in
 release 2.1's flow, adds the spare cells (see Spare cells), which no repair grows, and divides by the
-utilization target of 58%. At 18 iterations synthesis gives 151,834 um2 of cells, so the core is
-558.24 x 559.44 um (148 rows) and the die 573.60 x 574.56 um. The routed tile holds 180,821 um2 of cells,
-spares included, 57.9% of its rows (run wfg_tile-12). Up to release 2.0 the flow grew the cells by 10.3%,
+utilization target of 58%. At 18 iterations and the 150 MHz grade synthesis gives 153,319 um2 of cells, so the core is
+560.64 x 559.44 um (148 rows) and the die 576.00 x 574.56 um. The routed tile holds 182,452 um2 of cells,
+spares included, 58.2% of its rows (run wfg_tile-13). Release 2.1's tile, synthesized for 7.2727 ns, had
+151,834 um2 and a die of 573.60 x 574.56 um. Up to release 2.0 the flow grew the cells by 10.3%,
 for a core of 569.76 x 570.78 um. Its repair read timing about 0.1 ns worse than sign-off and paid for it
 in cells, and at the same core the recovered layout fell to 55.4% (see Parasitics and repair). Global
 placement aims at a density of 0.56, the cells' share of the core at placement with a small allowance, so
@@ -128,12 +136,13 @@ north margin      9.20 um     up to the core's edge, which is 7.56 um inside the
 ================  ==========  ======================================================================
 
 The stack adds up to 1,099.98 um with the core margins, so the die is 2,749.95 x 1,099.98 um (runs
-arauca_wfg-08 and arauca_wfg-09). The four tiles and their channels take 2,355 um of that width, centred,
-with about 190 um of rows at each end. The tile's pin edge lies on a gcell edge, so the taller tile of
+arauca_wfg-08 and arauca_wfg-09). The four tiles and their channels take 2,364 um of that width, centred,
+with about 185 um of rows at each end. The tile's pin edge lies on a gcell edge, so the taller tile of
 release 1.2 took the output strip from 15.12 um to 11.34 um and left the die as it was. Release 2.1's
 tile is 11.34 um lower. A shorter die would be too narrow for the north row's west group, so the height
 went to the feeder band, where the broadcast to the tiles runs, and to the output strip, whose height
-follows the gcell grid. The die is unchanged (run arauca_wfg-11). Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
+follows the gcell grid. The die is unchanged (run arauca_wfg-11), and release 2.2's tile is 2.4 um wider, which the rows at
+the ends give up. Release 1.0 had a 22.68 um output strip and kept the north row's 20 um halo above it,
 for a die of 2,872.80 x 1,149.12 um. The strip holds only port buffers, and nothing is placed or reached
 north of the north row, so both went. The control band is then as low as the north row allows, since its
 west group and half the corridor need 1,369 um from the die's centre. Its logic fills about three quarters
@@ -145,6 +154,15 @@ south row are 120 um wide and covered by soft blockages, since the about 400 net
 and the feeder band overflowed an 80 um gap (run arauca_wfg-03). The top's Metal5 row straps are 2 um wide,
 and the global route keeps 5% of Metal4 and Metal5 and 20% of Metal3 in reserve (runs arauca_wfg-07 and
 arauca_wfg-08).
+
+Nets from the control band that cross the south row in its east gap turn west under ``u_steer_ram``'s last
+data pins, where the feeder band's Metal3 is already near its reserve. In release 2.1 the cells at that
+corner filled 62% of their rows after the tree, against 57% under the rest of the pin edge, and the six
+gcell edges that the global route left one track over lay within 120 um of the east halo. A partial
+blockage 128 um wide at 50% over the feeder band there screens the corner in global placement and goes
+before the first legalization, which would read it as a full blockage. It cleared the six edges on
+release 2.1's own placement and leaves the 150 MHz top with none (run arauca_wfg-12). Edges of one track
+still come and go with the placement elsewhere in the band.
 
 The sync bus enters on the west edge and leaves on the east edge at identical offsets on the same layer, at
 the height of the control band. Its pass-through registers are held in a region at the die's centre, so
@@ -174,7 +192,7 @@ setup margin, to settle at every scan flop, tile pin and clock gate before the n
 capture edge. Shift mode therefore leaves ``scan_en`` free, so that sign-off times its network to this
 protocol together with the shift paths and the capture paths at the shift clock, and functional mode holds
 it low. The layout stages time the functional and shift paths at the core clock and leave the enable's own
-setup out (``shift_settled_inputs`` in the settings), since a network built for 7.27 ns would be far faster
+setup out (``shift_settled_inputs`` in the settings), since a network built for the core period would be far faster
 than the protocol needs. The timing views keep its arcs.
 
 Reset and scan-enable trees
@@ -235,8 +253,8 @@ clock tree. They are not marked dont_touch, because the tree builder stops on a 
 repair reaches them since nothing reads them. A fix in the ``clk_apb`` domain must move a spare flop's
 clock pin to a ``clk_apb`` net.
 
-The amount follows each level's logic. We aim at about 1.5% of the cell area, doubled where a fix is
-likeliest, and set the grid's pitch from that:
+The amount follows each level's logic, about 1.5% of the cell area, doubled where a fix is
+likeliest, and it sets the grid's pitch:
 
 =========  ==================  ====================================  ===========  ================
 level      cells at scan size  clusters                              spare area   share
@@ -260,8 +278,8 @@ fix takes a spare into the tree.
 =========  ===================================  =======
 level      largest distance, over the kinds     bound
 =========  ===================================  =======
-tile       144 to 150 um                        160 um
-top        208 to 216 um                        240 um
+tile       140 to 146 um                        160 um
+top        216 to 224 um                        240 um
 =========  ===================================  =======
 
 Metal-only fixes

@@ -9,6 +9,11 @@ one sample every 16 cycles (8.59 MS/s). The top level runs the pulse sequencer, 
 envelope ramp, the feeder that fans table words out to the tiles, the loopback learner that adapts one
 element's correction per pulse, and the APB register interface.
 
+The specified core clock is 137.5 MHz. An implementation may be graded faster, and release 2.2 is signed
+off at 150 MHz (6.6667 ns, 9.375 MS/s an element). Every figure in cycles stays as it is at any grade, for
+example the latency of 20 cycles, the two-cycle pass-through and the 16-cycle frame, and only their length
+in time scales with the period.
+
 This page gives everything that is visible at the ports and in the registers. The reference model in
 ``model/`` implements it bit for bit. Ports and registers are listed in :doc:`interface`.
 
@@ -392,8 +397,8 @@ rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and `
                completes its half of the handshake.
 =============  ===============================================================================
 
-Each reset must be held low for at least 120 ns, which covers 8 cycles of ``clk_apb`` and 16 of
-``clk_core`` and so clears both halves of the handshake. After ``rst_core_n`` rises the bridge sees the
+Each reset must be held low for at least 120 ns, which covers 6 cycles of ``clk_apb`` and 16 of
+``clk_core`` (18 at 150 MHz) and so clears both halves of the handshake. After ``rst_core_n`` rises the bridge sees the
 core out of reset within 4 ``clk_apb`` cycles. An access that starts before then may end with
 ``apb_slverr`` (without effect) or complete normally, and later accesses complete normally. Once
 ``rst_core_n`` has been low for two rising edges of ``clk_apb``, an access that starts while the core
@@ -416,6 +421,6 @@ The outline follows from the measured areas at 58% tile utilization, as :doc:`pl
 item              size
 ================  =======================================================
 instance die      2,749.95 x 1,099.98 um, exactly 2.5:1, long side east-west
-tile die          580.32 x 582.12 um (core 564.96 x 567.00 um)
+tile die          576.00 x 574.56 um (core 560.64 x 559.44 um)
 tile channels     20.16 um between neighbouring tiles
 ================  =======================================================
