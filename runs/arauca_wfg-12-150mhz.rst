@@ -122,15 +122,15 @@ which the edges spread, at 50%. Global placement scales its target density by it
 first legalization, since the legalizer takes a partial blockage for a full one. Attempts on 2.1's own
 placement (the flow is deterministic, so each difference comes from the edit):
 
-============================================  ===========  ===================  =======================
+============================================  ============  ===================  =======================
 form                                          corner cells  first route          incremental routes
-============================================  ===========  ===================  =======================
-release 2.1                                   61.6%        6 edges              6, then 2
-screen at 50%, kept through legalization      0%           none                 2, then none
-screen at 70%, removed before legalization    43.1%        1 edge               1, then none
-screen at 50%, removed before legalization    33.8%        none                 none
-the same screen at the south-west corner      -            6 edges (channel)    6, then 3
-============================================  ===========  ===================  =======================
+============================================  ============  ===================  =======================
+release 2.1                                   61.6%         6 edges              6, then 2
+screen at 50%, kept through legalization      0%            none                 2, then none
+screen at 70%, removed before legalization    43.1%         1 edge               1, then none
+screen at 50%, removed before legalization    33.8%         none                 none
+the same screen at the south-west corner      -             6 edges (channel)    6, then 3
+============================================  ============  ===================  =======================
 
 The last row is a control. It moved six edges into the channel between ``u_tile1`` and ``u_tile2``, so
 edges of one track still come and go with the placement. On the 150 MHz netlist without the screen the
@@ -218,16 +218,16 @@ scan data pins and ports. Why the sample outputs need hold buffers again was not
 Worst paths at 150 MHz
 ----------------------
 
-==========================================================  =======  ==========================================
-path (sign-off, slow)                                       slack    what limits it
-==========================================================  =======  ==========================================
-tile: ``in_coef_re[2]`` to ``u_cmul.i_re_low[23]``          +0.571   a 16 x 8 partial product, 30 cells
-tile: CORDIC iteration 2 to iteration 4                     +0.581   a CORDIC stage pair, 33 cells
-top: ``lb_q[3]`` to ``u_learner.loop_q[3]``                 +0.462   the loopback input's 3.6 ns budget
-top: ``u_code_ram`` read to ``u_sequencer.code_rdata[29]``  +0.531   the SRAM's access time
-top: ``tbl_wdata[6]`` to ``u_coef_ram0`` ``A_DIN[6]``      +0.538   the SRAM clock pins' early clock
-top: register bank read-back                                +0.543   a 14-cell read multiplexer
-==========================================================  =======  ==========================================
+============================================================  =======  ==========================================
+path (sign-off, slow)                                         slack    what limits it
+============================================================  =======  ==========================================
+tile: ``in_coef_re[2]`` to ``u_cmul.i_re_low[23]``            +0.571   a 16 x 8 partial product, 30 cells
+tile: CORDIC iteration 2 to iteration 4                       +0.581   a CORDIC stage pair, 33 cells
+top: ``lb_q[3]`` to ``u_learner.loop_q[3]``                   +0.462   the loopback input's 3.6 ns budget
+top: ``u_code_ram`` read to ``u_sequencer.code_rdata[29]``    +0.531   the SRAM's access time
+top: ``tbl_wdata[6]`` to ``u_coef_ram0`` ``A_DIN[6]``         +0.538   the SRAM clock pins' early clock
+top: register bank read-back                                  +0.543   a 14-cell read multiplexer
+============================================================  =======  ==========================================
 
 Flat through the tiles the worst path is the loopback input too, at +0.436 ns. With the same layouts,
 setup would fail below 6.096 ns in the tile (164 MHz) and 6.231 ns flat (160 MHz). A next grade is
