@@ -497,35 +497,41 @@ def reset_apb():
     # APB resets while a table access waits for a long pulse, then accesses right after each
     # The accesses after each reset take a fixed time in clk_apb cycles. The pulse repeats only
     # after they end, so the HALT finds the sequence between pulses at either core clock grade.
+    # Each access is cut twice, once behind a pulse of 1,000 cycles and once behind one of 1,001, so
+    # that the access after the reset meets the end of the wait an even and an odd number of core
+    # cycles after it reaches the core. At 150 MHz a clk_apb period is exactly three core cycles,
+    # and the phase between the two clocks no longer moves from one round to the next.
     long_pulse = Descriptor(interval=2000, bauds=10, baud_len=100, channel=channel, beam=beam, last=True)
-    b.descriptor(0, long_pulse)
-    for n, (address, offset_ps) in enumerate(((steer_address(beam, 3), 2600),
-                                              (coef_address(channel, 40), 11900),
-                                              (steer_address(beam, 60), 6100))):
-        start = b.arm(64, "ARM for a table wait")
-        b.at(b.cycle_of(start) + 150 + 40 * n)
-        if n == 1:
-            b.write(address, 0x1234ABCD, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
-        else:
-            b.read(address, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
-        release = b.reset("apb", b.now + 12 + 5 * n, offset_ps)
-        b.at(first_cycle_after(release))
-        b.read_reg("ID", "first access after the APB reset, behind the abandoned table access")
-        b.reg("FREQ1", 0x5A5A0000 + n, "register write after the APB reset")
-        b.read_reg("FREQ1", "register write after the APB reset")
-        b.read(code_address(40), "table read after the APB reset")
-        if n == 1:
-            b.write(address, q14(0.75 + 0.25j), "rewrite of the cut write")
-        b.read(address, "table word after the APB reset")
-        b.settle(8)
-        b.at(b.cycle_of(start) + long_pulse.length + 60)
-        b.command(HALT, b.now, "HALT after the long pulse")
-        b.wait(40)
+    odd_pulse = Descriptor(interval=2000, bauds=7, baud_len=143, channel=channel, beam=beam, last=True)
+    cuts = ((steer_address(beam, 3), 2600), (coef_address(channel, 40), 11900), (steer_address(beam, 60), 6100))
+    for n, (address, offset_ps) in enumerate(cuts):
+        for pulse in (long_pulse, odd_pulse):
+            b.descriptor(0, pulse)
+            start = b.arm(64, "ARM for a table wait")
+            b.at(b.cycle_of(start) + 150 + 40 * n)
+            if n == 1:
+                b.write(address, 0x1234ABCD, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
+            else:
+                b.read(address, "waits for the pulse, cut by an APB reset", extra_ns=900 * CORE_PERIOD_NS)
+            release = b.reset("apb", b.now + 12 + 5 * n, offset_ps)
+            b.at(first_cycle_after(release))
+            b.read_reg("ID", "first access after the APB reset, behind the abandoned table access")
+            b.reg("FREQ1", 0x5A5A0000 + n, "register write after the APB reset")
+            b.read_reg("FREQ1", "register write after the APB reset")
+            b.read(code_address(40), "table read after the APB reset")
+            if n == 1:
+                b.write(address, q14(0.75 + 0.25j), "rewrite of the cut write")
+            b.read(address, "table word after the APB reset")
+            b.settle(8)
+            b.at(b.cycle_of(start) + pulse.length + 60)
+            b.command(HALT, b.now, "HALT after the long pulse")
+            b.wait(40)
 
     # ARM halfway through a long pulse, which stops it and arms the next sequence
-    # We send this ARM a fixed number of core cycles after the pulse starts, so it lands at the same
+    # This ARM is sent a fixed number of core cycles after the pulse starts, so it lands at the same
     # offset in the pulse at either core clock grade. Its START_TIME is written once the pulse runs,
     # well clear of both ARMs.
+    b.descriptor(0, long_pulse)
     start = b.arm(64, "ARM before an ARM in mid-pulse")
     over = b.cycle_of(start) + long_pulse.length // 2
     restart = b.local(over) + 64
@@ -979,7 +985,7 @@ def learn_jump_series(name, summary, strap, time0, seed, pulses):
         left = (update - b.local(act)) & TIME_MASK
         skipped = left > TIME_MASK >> 1
         ready = act if skipped else act + left + 8
-        # The model leaves STATUS open next to the cycle that U had before the jump, so we read later.
+        # The model leaves STATUS open next to the cycle that U had before the jump, so the read comes later.
         if skipped or pulse.pair is None:
             ready = max(ready, nominal + 24)
         timing = dict(number=number, channel=channel, element=element, delay=delay, length=length, shift=shift,
@@ -1156,7 +1162,7 @@ def reset_near(domain, anchor, offset, offset_ps):
     """Traffic: a reset of one domain `offset` cycles from the jump, or from U after it.
 
     A register read is in flight when the reset comes, and another starts in the first cycle after
-    the release. A core reset drops the update and clears the registers, so we write them again
+    the release. A core reset drops the update and clears the registers, so they are written again
     for the next pulse once the bridge sees the core out of reset.
     """
     def traffic(b, pulse):
@@ -1166,7 +1172,7 @@ def reset_near(domain, anchor, offset, offset_ps):
         release = b.reset(domain, cycle, offset_ps)
         b.note("pulse %d: %s reset %+d cycles from the %s" % (pulse["number"], domain, offset, anchor), cycle)
         b.at(first_cycle_after(release))
-        # We allow twelve clk_apb cycles, because the bridge may add four to each access that starts
+        # Twelve clk_apb cycles are allowed, because the bridge may add four to each access that starts
         # within six cycles of an APB reset's release, and three accesses fit in that time.
         b.read(REGISTER_ADDRESS["STATUS"], "first cycle after the %s reset" % domain, extra_ns=12 * APB_PERIOD_NS)
         if domain == "core":
@@ -1600,7 +1606,7 @@ def first_performed(b, cycle):
     """First cycle in which the model lets a table access requested in `cycle` be performed, with APB idle.
 
     A part of a joined run sees clk_apb up to half a core cycle off its phase in the part's own run,
-    so we take the earliest cycle over that range.
+    so the earliest cycle over that range is taken.
     """
     earliest = []
     for phase in (-CORE_PERIOD_NS / 2, 0.0, CORE_PERIOD_NS / 2):
@@ -2099,7 +2105,9 @@ def status():
     channel, beam = 1, 6
     b.reg("ENV_STEP", 7000)
     b.reg("FREQ1", frequency(3.7))
-    interval, length = 96, 56
+    # The interval is not a multiple of three, so that at 150 MHz, where a clk_apb period is exactly
+    # three core cycles, each start still moves one cycle against the clk_apb edge.
+    interval, length = 97, 56
     descs = [Descriptor(interval=interval, bauds=7, baud_len=8, channel=channel, beam=beam) for _ in range(6)]
     descs[3] = Descriptor(interval=interval, bauds=0, baud_len=8, channel=channel, beam=beam)
     descs[5].last = True
