@@ -57,3 +57,5 @@ signoff-07,wfg_tile,signoff,0.608,0.000,0.060,0,0,12398,180821,57.9,signoff-07.r
 signoff-07,arauca_wfg,signoff,0.414,0.000,0.027,6,0,22494,389040,-,signoff-07.rst
 wfg_tile-13,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,wfg_tile-13-150mhz.rst
 arauca_wfg-12,arauca_wfg,signoff,0.462,0.000,0.050,0,0,22949,393411,-,arauca_wfg-12-150mhz.rst
+signoff-08,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-08.rst
+signoff-08,arauca_wfg,signoff,0.462,0.000,0.050,0,0,22949,393411,-,signoff-08.rst

@@ -15,10 +15,11 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-Release 2.2 adds a 150 MHz speed grade: the same design, closed and signed off at both levels with
-`clk_core` at 6.6667 ns (9.375 MS/s an element), which covers the specification's 137.5 MHz. Function,
-RTL, ports, tiles, SRAMs and testbench are those of release 2.1, and the reference model and the bench's
-vectors take the period from `design.json`. Timed at 150 MHz, release 2.1's layouts met by 2 ps in the
+Release 2.2 is commit 136ac44. It adds a 150 MHz speed grade: the same design, closed and signed off at
+both levels with `clk_core` at 6.6667 ns (9.375 MS/s an element), which covers the specification's
+137.5 MHz. Function, RTL, ports, tiles, SRAMs and testbench are those of release 2.1, and the reference
+model and the bench's vectors take the period from `design.json`. Two scenarios were reshaped so that
+their events still move against `clk_apb` at the grade (run signoff-08). Timed at 150 MHz, release 2.1's layouts met by 2 ps in the
 tile and missed by 0.192 ns at the top, on 17 register read-back, SRAM write and feeder paths whose cells
 its power recovery had sized down for 7.2727 ns. Laid out at the grade, repair keeps them sized, and a
 density screen at `u_steer_ram`'s south-east corner, where the global route had left six edges over its
@@ -78,9 +79,11 @@ Release 2.1 beside release 2.2:
 The flow's figures are its route-stage SPEF read by the same timer as sign-off's
 (`scripts/parasitics_correlation.py`). Cells are counted without fill, by `scripts/breakdown.py`.
 
-`make signoff` from an empty build folder on the dev build of this release (the release's content less
-its documents and pictures, 8 threads, 65 minutes) gave SIGNOFF PASS at both levels (29 and 31 passed)
-and passed every project check:
+`make signoff` from an empty build folder at commit 136ac44 (run signoff-08, 99 minutes on 8 threads,
+exit 0) rebuilt the dev build's layouts byte for byte, signed both levels off (SIGNOFF PASS, 29 and 31
+passed), held both empty ECO rounds to the release and passed every project check, each bad input
+failing as it must. `signoff run --release` gives SIGNOFF PASS at both levels (29 and 31 passed,
+mutants 30 of 30 and 12 of 12 in the tile, 27 of 30 and 19 of 20 at the top, as at release 2.1):
 
 | check | result |
 |---|---|
@@ -113,6 +116,10 @@ Open:
   scenarios outside them.
 - Three equivalence proofs of `make mutant-equiv` end without an answer, as before; the mutants they
   cover have SBY proofs (`make mutant-proofs`).
+- At 150 MHz a `clk_apb` period is exactly three core cycles, so the bench's vectors hold one phase
+  between the two clocks wherever a scenario does not move its events on purpose. `status` and
+  `reset_apb` were reshaped after two mutants survived on them (run signoff-08); the other scenarios
+  were not reviewed for it.
 - The project's mutant bench runs (`bench-*` of `make mutant-proofs`) run the locked recipe without a
   period, so at the bench's default of 7.2727 ns, on vectors generated at 6.6667 ns.
 - The locked cell limits (28,000 a tile and 32,000 at the top) are twice the requirements' estimates and
