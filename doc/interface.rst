@@ -69,11 +69,11 @@ Every register is reset by ``rst_core_n``.
 =======  ===============  ======  ===========  ===============================================================
 offset   name             access  reset        contents
 =======  ===============  ======  ===========  ===============================================================
-0x0000   ID               RO      0x57460001   block identifier
+0x0000   ID               RO      0x57460003   block identifier; the low half is the revision, 3 from release 3.0
 0x0004   STATUS           RO      0            [0] running, [1] armed and waiting for the first start,
                                                [2] a pulse in progress, [3] a learner update pending
 0x0008   EVENTS           W1C     0            [0] ARM_LATE, [1] LEARN_DONE, [2] LEARN_SKIPPED,
-                                               [3] LEARN_CANCELLED, [4] TABLE_TIMEOUT
+                                               [3] LEARN_CANCELLED, [4] TABLE_TIMEOUT, [5] ARM_REFUSED
 0x000C   POSITION         RO      --           [1:0] pos_strap
 0x0010   START_TIME_LO    RW      0            first start time, bits 31:0
 0x0014   START_TIME_HI    RW      0            first start time, bits 47:32 in [15:0]
@@ -89,6 +89,11 @@ offset   name             access  reset        contents
 0x003C   FREQ3            RW      0            channel 3 frequency word, shadow
 0x0040   TIME_LO          RO      --           local time bits 31:0; the read also latches bits 47:32
 0x0044   TIME_HI          RO      0            [15:0] local time bits 47:32 latched by the last TIME_LO read
+0x0048   MBIST_CTRL       RW      0            [6:0] memory select mask, a bit a macro; [8] start (write 1),
+                                               reads 0
+0x004C   MBIST_STATUS     RO      0            [0] busy, [1] done, [2] fail, [14:8] failed macros
+0x0050   MBIST_FAIL       RO      0            first failure: [7:0] address, [10:8] macro, [13:11] element,
+                                               [14] background (1 checkerboard), [31] valid
 =======  ===============  ======  ===========  ===============================================================
 
 Table windows

@@ -64,8 +64,10 @@ synchronizers of different instances may decide differently.
 
 **ARM.** ARM at local time T reads ``START_TIME`` as the first start time S0. The sequence is armed when
 (S0 - T) mod 2^48 lies between 32 (the least lead) and 2^47 - 1. With a shorter lead, or a start time in
-the past, the sequence is not armed and the event ARM_LATE is set. The NCO load and the LFSR seeding take
-place in either case.
+the past, the sequence is not armed and the event ARM_LATE is set. While a memory test runs, ARM is
+refused and the event ARM_REFUSED is set (see Memory test), beside ARM_LATE if its lead is also too
+short. The NCO load and the LFSR seeding take place
+in each case.
 
 A command whose local time T equals a pulse's start time acts first, so that pulse does not start when
 the command is HALT or ABORT, and is replaced by the new sequence when it is ARM.
@@ -367,6 +369,141 @@ Where requests meet on one word, the outcome is as follows.
 - A table access that an APB reset cuts while it waits is still finished by the core side, with or
   without effect. The next access, whatever its address, waits until then.
 
+Memory test
+-----------
+
+Release 3.0 adds a memory built-in self-test (MBIST) of the seven SRAMs. It runs at the core clock through
+each macro's own BIST port (``A_BIST_*``), so the functional paths into the macros gain no multiplexer. One
+controller, ``wfg_mbist`` (instance ``u_mbist``), broadcasts the address, the operation, the background and
+its polarity. A collar, ``wfg_mbist_collar``, inside each SRAM wrapper (``u_desc_ram.u_collar`` and so on)
+builds the BIST port's data and bit mask from them, compares the macro's read data in the output registers
+at the macro's pins, one cycle after the read, and keeps a sticky fail flag.
+
+Macros are numbered in the order below, which is also their bit in the select mask and in ``MBIST_STATUS``.
+
+======  ==================  ==========
+number  instance            words
+======  ==================  ==========
+0       ``u_desc_ram``      256 x 64
+1       ``u_code_ram``      256 x 32
+2       ``u_refdly_ram``    256 x 32
+3       ``u_capture_ram``   256 x 32
+4       ``u_coef_ram0``     64 x 64
+5       ``u_steer_ram``     256 x 64
+6       ``u_coef_ram1``     64 x 64
+======  ==================  ==========
+
+Algorithm
+~~~~~~~~~
+
+The controller counts addresses 0 to 255. A collar of a 64-word macro acts only on addresses 0 to 63 and
+leaves its macro idle at the others. Write data and expected data come from a background B and a
+polarity: ``0`` stands for B and ``1`` for its complement. The solid background is all zeros. The
+checkerboard background has bit i of the word at address a equal to (i + a) mod 2, in the macro's logical
+bit and address order. The test runs these elements, n = 256 operations each way:
+
+=======  ===========  ==========================  =====================================================
+element  background   operations at each address  order
+=======  ===========  ==========================  =====================================================
+0        solid        w0                          addresses 0 to 255
+1        solid        r0, w1                      up, 0 to 255
+2        solid        r1, w0                      up
+3        solid        r0, w1                      down, 255 to 0
+4        solid        r1, w0                      down
+5        solid        r0                          up
+0 to 5   checkerboard as above                    as above
+6        checkerboard w1 through mask M, then r   up
+=======  ===========  ==========================  =====================================================
+
+Elements 0 to 5 are March C- (10n) on each background. Element 6 writes the complement of the
+checkerboard through the bit mask M(a), whose bit i is (i + a) mod 2, so only the bits that hold 1 are
+written, and reads the word back, which must then be all zeros. An element's operations at one address
+run in consecutive cycles, one operation a cycle, and all selected macros run in step. In all, 5,632
+operations. After a test that passes, every word of a selected table holds zero.
+
+What the test covers. In the arrays: stuck-at, transition, address-decoder and unlinked coupling faults
+(inversion, idempotent and state), which March C- detects in each background, and the checkerboard adds
+neighbouring-bit patterns in the logical order. Element 6 detects a bit-mask bit that lets its bit be
+written while masked (stuck at 1); one that blocks its bit (stuck at 0) already fails element 1 or 2. It
+also covers each macro's BIST multiplexer and the read path into the pin registers. What it does not
+cover: the functional inputs ``A_ADDR``, ``A_DIN`` and ``A_BM`` and the functional enables, which only
+function exercises, the functional write data and mask formatting, linked and pattern-sensitive faults
+beyond the two backgrounds, retention, and the physical bit order of the array, which the checkerboard
+follows only as far as the logical order does.
+
+Registers
+~~~~~~~~~
+
+``MBIST_CTRL`` (0x0048) holds the select mask in bits 6:0 and a start bit, bit 8, which reads 0. A write
+with bit 8 low stores the mask, whatever the rest of the block is doing, unless a test runs. A write with
+bit 8 high stores the mask and starts a test of the selected macros, if the start is accepted. ``MBIST_STATUS`` (0x004C) gives BUSY (bit 0), DONE (bit 1, a test has
+ended since the last start), FAIL (bit 2, some macro failed) and the failed macros (bits 14:8).
+``MBIST_FAIL`` (0x0050) holds the first failure: the word address (bits 7:0), the macro number (bits
+10:8), the element (bits 13:11), the background (bit 14, 1 for the checkerboard) and VALID (bit 31). Where
+several macros fail in the same cycle, the lowest number is recorded. A failure does not stop the test:
+the March runs to its end, and every later failure only sets its macro's bit. FAIL, the failed macros
+and ``MBIST_FAIL`` may change while BUSY is 1 and are final once DONE reads 1. A start clears DONE, FAIL,
+the failed macros and ``MBIST_FAIL``, and a core reset clears all three registers.
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+A write that starts a test is accepted only when, in the cycle in which the core takes it:
+
+- the select mask written is not zero and no test is running,
+- ``scan_mode`` is low,
+- the sequence neither runs nor is armed, no pulse is in progress, and no ARM acts in that cycle,
+- the feeder's read pipeline is empty (no sample of a pulse left between the sequencer and the tiles'
+  inputs),
+- the learner has no coefficient write requested or held, no pair in flight, and its capture is closed
+  (neither waiting for S + L + X nor open), and
+- no learner update is pending, or the one that is pending is undecided: the local time has passed its U
+  (U - t mod 2^48 is 2^47 or more) after a jump.
+
+Otherwise the write ends with ``apb_slverr`` and has no effect: the mask, the results and the tables stay
+as they were. An accepted start that finds an undecided update cancels it: the update is discarded, the
+pending bit of ``STATUS`` clears and LEARN_CANCELLED is set. This is the way out of a jump over U, which
+otherwise holds the update until the next learned pulse or a core reset. A capture that waits for
+loopback samples that do not come stays open in the same way; only a core reset or a later learned pulse
+closes it.
+
+Run length. Call w the cycle in which the core takes the starting write. BUSY reads 1 in cycles w + 1 to
+w + 5,639 and DONE reads 1 from cycle w + 5,640 on, when ``MBIST_STATUS`` and ``MBIST_FAIL`` hold the
+results. A test therefore takes 5,639 core cycles: 37.6 us at 150 MHz and 41.0 us at 137.5 MHz. Each
+selected macro's ``A_BIST_EN`` is high from cycle w + 4 to cycle w + 5,637. ``A_MEN`` and ``A_BIST_MEN``
+are low in the cycle before and the cycle after each change of ``A_BIST_EN``, as the macro's datasheet
+requires. The first BIST operation reaches the macros at the edge that ends cycle w + 5 and the last at
+the edge that ends cycle w + 5,636.
+
+During a test
+~~~~~~~~~~~~~
+
+- An APB access to any table window ends at once with ``apb_slverr`` and has no effect. That includes
+  the descriptor's low-word write, which would only fill the staging register, and its high-word read,
+  which would be served from the held word. Register accesses work as usual, and ``MBIST_STATUS`` and ``MBIST_FAIL`` can be read at any time. A write of
+  ``MBIST_CTRL`` ends with ``apb_slverr`` and has no effect.
+- ARM is refused: the sequence is not armed and the event ARM_REFUSED is set. As with ARM_LATE, the NCO
+  load and the LFSR seeding take place. HALT, ABORT and NCO_LOAD act as usual, on an idle sequence.
+- The loopback path takes no sample: ``lb_*`` is ignored, and no pair, reference or capture entry is
+  made.
+- The samples stay invalid and zero, and the sync bus passes through unchanged.
+- A test destroys the selected tables' contents. Software loads them again afterwards. Tables that are not
+  selected keep their contents.
+- ``scan_mode`` raised during a test returns every macro to its functional port at once, since
+  ``A_BIST_EN`` is held low while it is high. The controller runs on with its schedule, and
+  ``A_BIST_EN`` of the selected macros rises again when ``scan_mode`` falls before the test's end. The
+  results and the selected tables are then undefined, except that every selected macro fails whose
+  compares in that time expect other data than its last read before ``scan_mode`` rose.
+
+Resets during a test. A core reset ends the test at once: ``A_BIST_EN`` is cleared asynchronously, which
+returns every macro to its functional port, the three registers return to their reset values, and the
+selected tables are undefined. An APB reset alone does not stop the test; the results can be read once
+the bridge is out of reset.
+
+After a test. The first table access or sequencer fetch after a test reaches a macro no earlier than two
+edges after its ``A_BIST_EN`` falls. An APB table access that starts while BUSY is 1 ends with
+``apb_slverr``; one that starts later is served as usual.
+
 APB and the clock crossing
 --------------------------
 
@@ -388,12 +525,13 @@ rst_core_n     Every core register returns to its reset value, including all APB
                NCOs and the learner. The sequence stops and every tile's pipeline is cleared, so
                ``smpN_*`` are zero and invalid within one cycle. They stay zero, ``smpN_tag``
                included, until the first valid sample after the reset leaves the tile. Table
-               contents are kept. The sync bus passes through unchanged. Every APB access ends with
+               contents are kept, except those of a memory test in progress, which ends and leaves its
+               selected tables undefined. The sync bus passes through unchanged. Every APB access ends with
                ``apb_slverr`` within 4 ``clk_apb`` cycles, and an access in flight when the reset
                came may or may not have taken effect.
 rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low.
                No transfer is accepted until the reset has been released. The core side keeps its
-               state. A write in flight may or may not have been performed, and the core side
+               state, and a memory test runs on. A write in flight may or may not have been performed, and the core side
                completes its half of the handshake.
 =============  ===============================================================================
 
