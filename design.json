@@ -10,6 +10,8 @@
     "rtl/tile_cmul.sv",
     "rtl/tile_round.sv",
     "rtl/wfg_tile.sv",
+    "rtl/wfg_mbist.sv",
+    "rtl/wfg_mbist_collar.sv",
     "rtl/wfg_sram_256x64.sv",
     "rtl/wfg_sram_64x64.sv",
     "rtl/wfg_sram_256x32.sv",

@@ -1,4 +1,4 @@
-// arauca-wfg instance: sync bus, sequencer, NCOs, envelope, feeder, learner, APB and four sample tiles
+// arauca-wfg instance: sync bus, sequencer, NCOs, envelope, feeder, learner, APB, memory test, tiles
 module arauca_wfg
   import wfg_pkg::*;
 (
@@ -150,6 +150,36 @@ module arauca_wfg
   logic ev_learn_done;
   logic ev_learn_skipped;
   logic ev_learn_cancelled;
+  logic ev_arm_refused;
+
+  // memory test, macro bits in the order of MBIST_CTRL
+  localparam int MACRO_DESC = 0;
+  localparam int MACRO_CODE = 1;
+  localparam int MACRO_REFDLY = 2;
+  localparam int MACRO_CAPTURE = 3;
+  localparam int MACRO_COEF0 = 4;
+  localparam int MACRO_STEER = 5;
+  localparam int MACRO_COEF1 = 6;
+
+  logic sq_arm;
+  logic feed_busy;
+  logic ln_quiet;
+  logic mbist_start;
+  logic [6:0] mbist_select;
+  logic mbist_busy;
+  logic mbist_done;
+  logic [15:0] mbist_failure;
+  logic [6:0] mbist_read_done;
+  logic [6:0] mbist_fail_now;
+  logic [6:0] mbist_failed;
+  logic [7:0] bist_address;
+  logic bist_write;
+  logic bist_read;
+  logic bist_background;
+  logic bist_polarity;
+  logic bist_mask;
+  logic bist_enable;
+  logic bist_clear;
 
   wfg_apb u_apb (
     .clk_apb(clk_apb),
@@ -209,7 +239,39 @@ module arauca_wfg
     .ev_arm_late(ev_arm_late),
     .ev_learn_done(ev_learn_done),
     .ev_learn_skipped(ev_learn_skipped),
-    .ev_learn_cancelled(ev_learn_cancelled)
+    .ev_learn_cancelled(ev_learn_cancelled),
+    .ev_arm_refused(ev_arm_refused),
+    .scan_mode(scan_mode),
+    .sq_arm(sq_arm),
+    .feed_busy(feed_busy),
+    .ln_quiet(ln_quiet),
+    .mbist_busy(mbist_busy),
+    .mbist_done(mbist_done),
+    .mbist_clear(bist_clear),
+    .mbist_failed(mbist_failed),
+    .mbist_failure(mbist_failure),
+    .mbist_start(mbist_start),
+    .mbist_select(mbist_select)
+  );
+
+  // memory test controller
+  wfg_mbist u_mbist (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .start(mbist_start),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .fail_now(mbist_fail_now),
+    .busy(mbist_busy),
+    .done(mbist_done),
+    .failure(mbist_failure)
   );
 
   // north row: descriptor and code tables
@@ -233,7 +295,23 @@ module arauca_wfg
     .addr(desc_addr),
     .din(desc_din),
     .bm(desc_bm),
-    .dout(desc_dout)
+    .dout(desc_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_DESC]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data(desc_rdata),
+    .bist_read_done(mbist_read_done[MACRO_DESC]),
+    .bist_fail_now(mbist_fail_now[MACRO_DESC]),
+    .bist_fail(mbist_failed[MACRO_DESC])
   );
 
   wfg_sram_256x32 u_code_ram (
@@ -243,7 +321,23 @@ module arauca_wfg
     .addr(code_addr),
     .din(code_din),
     .bm(code_bm),
-    .dout(code_dout)
+    .dout(code_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_CODE]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data(code_rdata),
+    .bist_read_done(mbist_read_done[MACRO_CODE]),
+    .bist_fail_now(mbist_fail_now[MACRO_CODE]),
+    .bist_fail(mbist_failed[MACRO_CODE])
   );
 
   // sequencer
@@ -293,6 +387,10 @@ module arauca_wfg
     .code_ack(code_ack),
     .code_err(code_err),
     .code_rdata(code_rdata),
+    .mbist_busy(mbist_busy),
+    .desc_bist_read(mbist_read_done[MACRO_DESC]),
+    .code_bist_read(mbist_read_done[MACRO_CODE]),
+    .sq_arm(sq_arm),
     .mt_valid(mt_valid),
     .mt_active(mt_active),
     .mt_tag(mt_tag),
@@ -310,7 +408,8 @@ module arauca_wfg
     .st_armed(st_armed),
     .st_in_pulse(st_in_pulse),
     .st_desc_index(st_desc_index),
-    .ev_arm_late(ev_arm_late)
+    .ev_arm_late(ev_arm_late),
+    .ev_arm_refused(ev_arm_refused)
   );
 
   // carrier NCOs
@@ -410,6 +509,9 @@ module arauca_wfg
   logic [63:0] coef1_din;
   logic [63:0] coef1_bm;
   logic [63:0] coef1_dout;
+  logic [3:0][15:0] fd_steer;
+  logic [3:0][15:0] fd_coef_re;
+  logic [3:0][15:0] fd_coef_im;
 
   wfg_sram_64x64 u_coef_ram0 (
     .clk(clk_core),
@@ -418,7 +520,23 @@ module arauca_wfg
     .addr(coef0_addr),
     .din(coef0_din),
     .bm(coef0_bm),
-    .dout(coef0_dout)
+    .dout(coef0_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_COEF0]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data({fd_coef_im[1], fd_coef_re[1], fd_coef_im[0], fd_coef_re[0]}),
+    .bist_read_done(mbist_read_done[MACRO_COEF0]),
+    .bist_fail_now(mbist_fail_now[MACRO_COEF0]),
+    .bist_fail(mbist_failed[MACRO_COEF0])
   );
 
   wfg_sram_256x64 u_steer_ram (
@@ -428,7 +546,23 @@ module arauca_wfg
     .addr(steer_addr),
     .din(steer_din),
     .bm(steer_bm),
-    .dout(steer_dout)
+    .dout(steer_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_STEER]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data(fd_steer),
+    .bist_read_done(mbist_read_done[MACRO_STEER]),
+    .bist_fail_now(mbist_fail_now[MACRO_STEER]),
+    .bist_fail(mbist_failed[MACRO_STEER])
   );
 
   wfg_sram_64x64 u_coef_ram1 (
@@ -438,7 +572,23 @@ module arauca_wfg
     .addr(coef1_addr),
     .din(coef1_din),
     .bm(coef1_bm),
-    .dout(coef1_dout)
+    .dout(coef1_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_COEF1]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data({fd_coef_im[3], fd_coef_re[3], fd_coef_im[2], fd_coef_re[2]}),
+    .bist_read_done(mbist_read_done[MACRO_COEF1]),
+    .bist_fail_now(mbist_fail_now[MACRO_COEF1]),
+    .bist_fail(mbist_failed[MACRO_COEF1])
   );
 
   // feeder
@@ -448,9 +598,6 @@ module arauca_wfg
   logic fd_code;
   logic [15:0] fd_env;
   logic [3:0] fd_ref_slot;
-  logic [3:0][15:0] fd_steer;
-  logic [3:0][15:0] fd_coef_re;
-  logic [3:0][15:0] fd_coef_im;
   logic [3:0][15:0] tile_ref_i;
   logic [3:0][15:0] tile_ref_q;
 
@@ -528,6 +675,10 @@ module arauca_wfg
     .coef_ack(coef_ack),
     .coef_err(coef_err),
     .coef_rdata(coef_rdata),
+    .steer_bist_read(mbist_read_done[MACRO_STEER]),
+    .coef0_bist_read(mbist_read_done[MACRO_COEF0]),
+    .coef1_bist_read(mbist_read_done[MACRO_COEF1]),
+    .feed_busy(feed_busy),
     .ln_element(ln_element),
     .lr_valid(lr_valid),
     .lr_i(lr_i),
@@ -560,6 +711,7 @@ module arauca_wfg
   logic [31:0] capture_din;
   logic [31:0] capture_bm;
   logic [31:0] capture_dout;
+  logic [31:0] ln_reference;
 
   wfg_sram_256x32 u_refdly_ram (
     .clk(clk_core),
@@ -568,7 +720,23 @@ module arauca_wfg
     .addr(refdly_addr),
     .din(refdly_din),
     .bm(refdly_bm),
-    .dout(refdly_dout)
+    .dout(refdly_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_REFDLY]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data(ln_reference),
+    .bist_read_done(mbist_read_done[MACRO_REFDLY]),
+    .bist_fail_now(mbist_fail_now[MACRO_REFDLY]),
+    .bist_fail(mbist_failed[MACRO_REFDLY])
   );
 
   wfg_sram_256x32 u_capture_ram (
@@ -578,7 +746,23 @@ module arauca_wfg
     .addr(capture_addr),
     .din(capture_din),
     .bm(capture_bm),
-    .dout(capture_dout)
+    .dout(capture_dout),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .bist_select(mbist_select[MACRO_CAPTURE]),
+    .bist_address(bist_address),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_background(bist_background),
+    .bist_polarity(bist_polarity),
+    .bist_mask(bist_mask),
+    .bist_enable(bist_enable),
+    .bist_clear(bist_clear),
+    .check_data(cap_rdata),
+    .bist_read_done(mbist_read_done[MACRO_CAPTURE]),
+    .bist_fail_now(mbist_fail_now[MACRO_CAPTURE]),
+    .bist_fail(mbist_failed[MACRO_CAPTURE])
   );
 
   // learner
@@ -628,6 +812,12 @@ module arauca_wfg
     .capture_din(capture_din),
     .capture_bm(capture_bm),
     .capture_dout(capture_dout),
+    .mbist_busy(mbist_busy),
+    .mbist_start(mbist_start),
+    .refdly_bist_read(mbist_read_done[MACRO_REFDLY]),
+    .capture_bist_read(mbist_read_done[MACRO_CAPTURE]),
+    .ln_reference(ln_reference),
+    .ln_quiet(ln_quiet),
     .tbl_index(tbl_index),
     .cap_req(cap_req),
     .cap_ack(cap_ack),

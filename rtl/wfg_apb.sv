@@ -70,7 +70,20 @@ module wfg_apb (
   input  logic ev_arm_late,
   input  logic ev_learn_done,
   input  logic ev_learn_skipped,
-  input  logic ev_learn_cancelled
+  input  logic ev_learn_cancelled,
+  input  logic ev_arm_refused,
+
+  input  logic scan_mode,
+  input  logic sq_arm,
+  input  logic feed_busy,
+  input  logic ln_quiet,
+  input  logic mbist_busy,
+  input  logic mbist_done,
+  input  logic mbist_clear,
+  input  logic [6:0] mbist_failed,
+  input  logic [15:0] mbist_failure,
+  output logic mbist_start,
+  output logic [6:0] mbist_select
 );
 
   // crossing signals
@@ -268,7 +281,19 @@ module wfg_apb (
     .ev_arm_late(ev_arm_late),
     .ev_learn_done(ev_learn_done),
     .ev_learn_skipped(ev_learn_skipped),
-    .ev_learn_cancelled(ev_learn_cancelled)
+    .ev_learn_cancelled(ev_learn_cancelled),
+    .ev_arm_refused(ev_arm_refused),
+    .scan_mode(scan_mode),
+    .sq_arm(sq_arm),
+    .feed_busy(feed_busy),
+    .ln_quiet(ln_quiet),
+    .mbist_busy(mbist_busy),
+    .mbist_done(mbist_done),
+    .mbist_clear(mbist_clear),
+    .mbist_failed(mbist_failed),
+    .mbist_failure(mbist_failure),
+    .mbist_start(mbist_start),
+    .mbist_select(mbist_select)
   );
 
 endmodule

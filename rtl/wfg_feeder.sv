@@ -78,6 +78,12 @@ module wfg_feeder
   output logic coef_err,
   output logic [31:0] coef_rdata,
 
+  // memory test
+  input  logic steer_bist_read,
+  input  logic coef0_bist_read,
+  input  logic coef1_bist_read,
+  output logic feed_busy,
+
   // learner
   input  logic [5:0] ln_element,
   output logic lr_valid,
@@ -151,6 +157,8 @@ module wfg_feeder
       pipe_capture <= {pipe_capture[COEF_TAP-1:2], mt_active & mt_first & (mt_tag == learn_slot)};
     end
   end
+
+  assign feed_busy = |pipe_active;
 
   // reference pipeline, clocked while the sequence runs
   logic [REF_TAP:2] pipe_reference;
@@ -257,9 +265,10 @@ module wfg_feeder
     end
   end
 
+  // the memory test's reads load the pins too
   wfg_clock_gate u_steer_pin_gate (
     .clk(clk),
-    .enable(steer_read_done),
+    .enable(steer_read_done | steer_bist_read),
     .test_enable(scan_en),
     .gclk(steer_pin_clk)
   );
@@ -367,30 +376,31 @@ module wfg_feeder
     end
   end
 
+  // a memory test read loads both halves
   wfg_clock_gate u_coef0_low_gate (
     .clk(clk),
-    .enable(coef0_low_done),
+    .enable(coef0_low_done | coef0_bist_read),
     .test_enable(scan_en),
     .gclk(coef0_low_clk)
   );
 
   wfg_clock_gate u_coef0_high_gate (
     .clk(clk),
-    .enable(coef0_high_done),
+    .enable(coef0_high_done | coef0_bist_read),
     .test_enable(scan_en),
     .gclk(coef0_high_clk)
   );
 
   wfg_clock_gate u_coef1_low_gate (
     .clk(clk),
-    .enable(coef1_low_done),
+    .enable(coef1_low_done | coef1_bist_read),
     .test_enable(scan_en),
     .gclk(coef1_low_clk)
   );
 
   wfg_clock_gate u_coef1_high_gate (
     .clk(clk),
-    .enable(coef1_high_done),
+    .enable(coef1_high_done | coef1_bist_read),
     .test_enable(scan_en),
     .gclk(coef1_high_clk)
   );

@@ -69,7 +69,15 @@ module wfg_learner
   output logic [7:0] capture_addr,
   output logic [31:0] capture_din,
   output logic [31:0] capture_bm,
-  input  logic [31:0] capture_dout
+  input  logic [31:0] capture_dout,
+
+  // memory test
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read,
+  output logic [31:0] ln_reference,
+  output logic ln_quiet
 );
 
   localparam logic [11:0] DELAY_MIN = 12'd16;
@@ -209,7 +217,7 @@ module wfg_learner
         captured <= 1'b0;
         late_write <= 1'b0;
       end else begin
-        if (dropped | cw_hit | update_due) begin
+        if (dropped | cw_hit | update_due | mbist_start) begin
           active <= 1'b0;
         end
         if (capture_coef) begin
@@ -245,7 +253,7 @@ module wfg_learner
 
   assign in_window = (since_start[TIME_WIDTH-1:23] == '0) & (since_start[22:0] < length);
 
-  // Loopback port registers
+  // Loopback port registers, deaf while the memory test runs
 
   logic [15:0] loop_i;
   logic [15:0] loop_q;
@@ -259,7 +267,7 @@ module wfg_learner
     end else begin
       loop_i <= lb_i;
       loop_q <= lb_q;
-      loop_valid <= lb_valid;
+      loop_valid <= lb_valid & ~mbist_busy;
     end
   end
 
@@ -435,7 +443,7 @@ module wfg_learner
 
   wfg_clock_gate u_pin_gate (
     .clk(clk),
-    .enable(read_done | capture_read_done),
+    .enable(read_done | capture_read_done | refdly_bist_read | capture_bist_read),
     .test_enable(scan_en),
     .gclk(pin_clk)
   );
@@ -451,6 +459,8 @@ module wfg_learner
       cap_rdata <= capture_dout;
     end
   end
+
+  assign ln_reference = {reference_q, reference_i};
 
   // Pairing and products
   //
@@ -759,6 +769,11 @@ module wfg_learner
     end
   end
 
+  // A memory test may start with no write on its way, no pair in flight, the capture closed, and
+  // no update pending unless the time has jumped past its U. Such a start cancels that update.
+  assign ln_quiet = ~update_request & ~write_held & ~learn_busy & ~capture_armed & ~capture_open
+                    & ~(active & update_ahead);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_learn_done <= 1'b0;
@@ -768,8 +783,8 @@ module wfg_learner
     end else begin
       ev_learn_done <= (update_request & lu_ack & ~write_held) | (finish & (~captured | learn_busy));
       ev_learn_skipped <= dropped | (finish & captured & update_request);
-      ev_learn_cancelled <= cw_hit;
-      st_learn_pending <= learn_begin | (active & ~dropped & ~cw_hit & ~update_due)
+      ev_learn_cancelled <= cw_hit | (mbist_start & active);
+      st_learn_pending <= learn_begin | (active & ~dropped & ~cw_hit & ~update_due & ~mbist_start)
                           | (finish & captured) | (update_request & ~lu_ack & ~write_held);
     end
   end

@@ -65,7 +65,21 @@ module wfg_regs (
   input  logic ev_arm_late,
   input  logic ev_learn_done,
   input  logic ev_learn_skipped,
-  input  logic ev_learn_cancelled
+  input  logic ev_learn_cancelled,
+  input  logic ev_arm_refused,
+
+  // memory test
+  input  logic scan_mode,
+  input  logic sq_arm,
+  input  logic feed_busy,
+  input  logic ln_quiet,
+  input  logic mbist_busy,
+  input  logic mbist_done,
+  input  logic mbist_clear,
+  input  logic [6:0] mbist_failed,
+  input  logic [15:0] mbist_failure,
+  output logic mbist_start,
+  output logic [6:0] mbist_select
 );
 
   // register words (byte offset / 4)
@@ -87,8 +101,11 @@ module wfg_regs (
   localparam logic [4:0] WORD_FREQ3 = 5'd15;
   localparam logic [4:0] WORD_TIME_LO = 5'd16;
   localparam logic [4:0] WORD_TIME_HI = 5'd17;
+  localparam logic [4:0] WORD_MBIST_CTRL = 5'd18;
+  localparam logic [4:0] WORD_MBIST_STATUS = 5'd19;
+  localparam logic [4:0] WORD_MBIST_FAIL = 5'd20;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5746_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h5746_0003;
 
   // reset values
   localparam logic [31:0] LFSR_SEED_RESET = 32'd1;
@@ -177,7 +194,7 @@ module wfg_regs (
   logic read_only;
 
   assign word = address[6:2];
-  assign in_registers = (address[15:7] == '0) & (word <= WORD_TIME_HI);
+  assign in_registers = (address[15:7] == '0) & (word <= WORD_MBIST_FAIL);
   assign in_desc = address[15:11] == 5'b00010;
   assign in_code = address[15:10] == 6'b001000;
   assign in_steer = address[15:12] == 4'h3;
@@ -198,12 +215,22 @@ module wfg_regs (
       WORD_FREQ0,
       WORD_FREQ1,
       WORD_FREQ2,
-      WORD_FREQ3: writable = 1'b1;
+      WORD_FREQ3,
+      WORD_MBIST_CTRL: writable = 1'b1;
       default: writable = 1'b0;
     endcase
   end
 
   assign read_only = in_registers & ~writable;
+
+  // Memory test start, taken only with every table user quiet. While a test runs, a write of
+  // MBIST_CTRL and every access to a table window are refused.
+  logic start_ok;
+  logic control_refused;
+
+  assign start_ok = (|wdata[6:0]) & ~scan_mode & ~st_running & ~st_armed & ~st_in_pulse & ~sq_arm
+                    & ~feed_busy & ln_quiet;
+  assign control_refused = (word == WORD_MBIST_CTRL) & (mbist_busy | (wdata[8] & ~start_ok));
 
   // what the decoded access does
   logic register_write;
@@ -213,12 +240,13 @@ module wfg_regs (
   logic table_start;
   logic refused;
 
-  assign register_write = decoding & in_registers & write & writable;
+  assign register_write = decoding & in_registers & write & writable & ~control_refused;
   assign register_read = decoding & in_registers & ~write;
-  assign stage_write = decoding & in_desc & write & ~desc_high;
-  assign stage_read = decoding & in_desc & ~write & desc_high;
-  assign table_start = decoding
+  assign stage_write = decoding & in_desc & write & ~desc_high & ~mbist_busy;
+  assign stage_read = decoding & in_desc & ~write & desc_high & ~mbist_busy;
+  assign table_start = decoding & ~mbist_busy
                        & ((in_desc & (write == desc_high)) | in_code | in_steer | in_coef | (in_capture & ~write));
+  assign mbist_start = register_write & (word == WORD_MBIST_CTRL) & wdata[8];
   assign refused = decoding & ~register_write & ~register_read & ~stage_write & ~stage_read & ~table_start;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -309,6 +337,7 @@ module wfg_regs (
       cfg_freq1 <= '0;
       cfg_freq2 <= '0;
       cfg_freq3 <= '0;
+      mbist_select <= '0;
     end else if (register_write) begin
       case (word)
         WORD_START_TIME_LO: cfg_start_time[31:0] <= wdata;
@@ -325,6 +354,7 @@ module wfg_regs (
         WORD_FREQ1: cfg_freq1 <= wdata;
         WORD_FREQ2: cfg_freq2 <= wdata;
         WORD_FREQ3: cfg_freq3 <= wdata;
+        WORD_MBIST_CTRL: mbist_select <= wdata[6:0];
         default: begin
         end
       endcase
@@ -370,13 +400,13 @@ module wfg_regs (
 
   // Events are set by their pulses and cleared by writing ones. A pulse in the clearing cycle wins.
 
-  logic [4:0] events;
-  logic [4:0] events_set;
-  logic [4:0] events_clear;
+  logic [5:0] events;
+  logic [5:0] events_set;
+  logic [5:0] events_clear;
 
-  assign events_set = {table_done & table_err, ev_learn_cancelled, ev_learn_skipped, ev_learn_done,
-                       ev_arm_late};
-  assign events_clear = (register_write & (word == WORD_EVENTS)) ? wdata[4:0] : 5'd0;
+  assign events_set = {ev_arm_refused, table_done & table_err, ev_learn_cancelled, ev_learn_skipped,
+                       ev_learn_done, ev_arm_late};
+  assign events_clear = (register_write & (word == WORD_EVENTS)) ? wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -388,13 +418,18 @@ module wfg_regs (
 
   // Response, still while core_ack is high
 
+  // The collars clear their fail flags one edge after the start, so that cycle reads them as zero.
+  logic [6:0] failed_macros;
+
+  assign failed_macros = mbist_failed & ~{7{mbist_clear}};
+
   logic [31:0] register_value;
 
   always_comb begin
     case (word)
       WORD_ID: register_value = BLOCK_ID;
       WORD_STATUS: register_value = {28'd0, st_learn_pending, st_in_pulse, st_armed, st_running};
-      WORD_EVENTS: register_value = {27'd0, events};
+      WORD_EVENTS: register_value = {26'd0, events};
       WORD_POSITION: register_value = {30'd0, pos_strap};
       WORD_START_TIME_LO: register_value = cfg_start_time[31:0];
       WORD_START_TIME_HI: register_value = {16'd0, cfg_start_time[47:32]};
@@ -410,6 +445,9 @@ module wfg_regs (
       WORD_FREQ3: register_value = cfg_freq3;
       WORD_TIME_LO: register_value = local_time[31:0];
       WORD_TIME_HI: register_value = {16'd0, time_high};
+      WORD_MBIST_CTRL: register_value = {25'd0, mbist_select};
+      WORD_MBIST_STATUS: register_value = {17'd0, failed_macros, 5'd0, |failed_macros, mbist_done, mbist_busy};
+      WORD_MBIST_FAIL: register_value = {mbist_failure[15], 16'd0, mbist_failure[14:0]};
       default: register_value = '0;
     endcase
   end

@@ -52,6 +52,12 @@ module wfg_sequencer
   output logic code_err,
   output logic [31:0] code_rdata,
 
+  // memory test
+  input  logic mbist_busy,
+  input  logic desc_bist_read,
+  input  logic code_bist_read,
+  output logic sq_arm,
+
   // sample of the previous cycle's local time
   output logic mt_valid,
   output logic mt_active,
@@ -74,7 +80,8 @@ module wfg_sequencer
   output logic st_armed,
   output logic st_in_pulse,
   output logic [7:0] st_desc_index,
-  output logic ev_arm_late
+  output logic ev_arm_late,
+  output logic ev_arm_refused
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -96,14 +103,15 @@ module wfg_sequencer
   assign halt_now = cmd_valid & (cmd == CMD_HALT);
   assign abort_now = cmd_valid & (cmd == CMD_ABORT);
 
-  // ARM lead, 32 to 2^47 - 1 cycles
+  // ARM lead, 32 to 2^47 - 1 cycles, and no memory test running
   logic [TIME_WIDTH-1:0] arm_lead;
   logic lead_ok;
   logic arm_ok;
 
   assign arm_lead = cfg_start_time - local_time;
   assign lead_ok = ~arm_lead[TIME_WIDTH-1] & (|arm_lead[TIME_WIDTH-2:5]);
-  assign arm_ok = arm_now & lead_ok;
+  assign arm_ok = arm_now & lead_ok & ~mbist_busy;
+  assign sq_arm = arm_now;
 
   // next descriptor, fields
   logic [63:0] next_desc;
@@ -178,7 +186,7 @@ module wfg_sequencer
   always_comb begin
     state_next = state;
     if (arm_now) begin
-      state_next = lead_ok ? ARMED : IDLE;
+      state_next = arm_ok ? ARMED : IDLE;
     end else if (abort_now) begin
       state_next = IDLE;
     end else if (halt_now) begin
@@ -200,6 +208,7 @@ module wfg_sequencer
       mt_tag <= '0;
       st_armed <= 1'b0;
       ev_arm_late <= 1'b0;
+      ev_arm_refused <= 1'b0;
     end else begin
       state <= state_next;
       due <= ~to_start[TIME_WIDTH-1] & ~start_load;
@@ -207,6 +216,7 @@ module wfg_sequencer
       mt_tag <= local_time[3:0];
       st_armed <= state_next == ARMED;
       ev_arm_late <= arm_now & ~lead_ok;
+      ev_arm_refused <= arm_now & mbist_busy;
     end
   end
 
@@ -446,10 +456,10 @@ module wfg_sequencer
   assign desc_din = tbl_wdata;
   assign desc_bm = '1;
 
-  // read data registered at the macro pins
+  // read data registered at the macro pins, also for the memory test's reads
   wfg_clock_gate u_desc_pin_gate (
     .clk(clk),
-    .enable(desc_read_done),
+    .enable(desc_read_done | desc_bist_read),
     .test_enable(scan_en),
     .gclk(desc_pin_clk)
   );
@@ -564,7 +574,7 @@ module wfg_sequencer
 
   wfg_clock_gate u_code_pin_gate (
     .clk(clk),
-    .enable(code_read_done),
+    .enable(code_read_done | code_bist_read),
     .test_enable(scan_en),
     .gclk(code_pin_clk)
   );
