@@ -62,9 +62,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=strap1",
-      "+test=strap2",
-      "+test=strap3",
+      "+test=straps",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cdc",
@@ -72,7 +70,9 @@
       "+test=fullscale",
       "+test=wrap",
       "+test=apb_wait",
-      "+test=status"
+      "+test=status",
+      "+test=mbist_faults",
+      "+test=mbist_starts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,11 +5,11 @@ import math
 import random
 
 from wfg_model import (
-    ABORT, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, BENCH_RESET_NS, CORE_PERIOD_NS, END, HALT,
-    LB_MODEL,
-    LB_RAW, LFSR_CODE, MARK_START, NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE,
-    SET_TIME, STORED_CODE, STRAP, SYNC_CMD, TIME_MASK, Cordic, Descriptor, ScenarioError, Stim, apb_edge,
-    capture_address, code_address, coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
+    ABORT, ALL_MACROS, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, BENCH_RESET_NS, CORE_PERIOD_NS,
+    END, EVENT_BITS, HALT, LB_MODEL, LB_RAW, LFSR_CODE, MACROS, MARK_START, MBIST_DONE, MBIST_START, NCO_LOAD,
+    NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE, SCAN_MODE, SET_TIME, STORED_CODE, STRAP, SYNC_CMD,
+    TIME_MASK, Cordic, Descriptor, Fault, ScenarioError, Stim, apb_edge, capture_address, code_address,
+    coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
 )
 
 LATENCY = Cordic(16).latency
@@ -499,8 +499,8 @@ def reset_apb():
     # after they end, so the HALT finds the sequence between pulses at either core clock grade.
     # Each access is cut twice, once behind a pulse of 1,000 cycles and once behind one of 1,001, so
     # that the access after the reset meets the end of the wait an even and an odd number of core
-    # cycles after it reaches the core. At 150 MHz a clk_apb period is exactly three core cycles,
-    # and the phase between the two clocks no longer moves from one round to the next.
+    # cycles after it reaches the core. At 150 MHz a clk_apb period is within 100 ppm of three core
+    # cycles, so the phase between the two clocks hardly moves from one round to the next.
     long_pulse = Descriptor(interval=2000, bauds=10, baud_len=100, channel=channel, beam=beam, last=True)
     odd_pulse = Descriptor(interval=2000, bauds=7, baud_len=143, channel=channel, beam=beam, last=True)
     cuts = ((steer_address(beam, 3), 2600), (coef_address(channel, 40), 11900), (steer_address(beam, 60), 6100))
@@ -1796,8 +1796,9 @@ def held_plan(kind=None, after=0, offset_ps=0, jump=True):
             else:
                 b.read(address, "coefficient read performed from U + %d on" % after)
         elif kind in ("core", "apb"):
-            b.at(act - 5)
-            b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the %s reset" % kind)
+            # The read is requested five cycles ahead even where the jump came later, so that it is in
+            # flight at the reset whatever the phase of clk_apb.
+            b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the %s reset" % kind, at=act - 5)
             release = b.reset(kind, act, offset_ps)
             b.at(first_cycle_after(release) + 48)
             if kind == "core":
@@ -1959,6 +1960,12 @@ def joined(name, summary, parts):
     return b
 
 
+def straps():
+    return joined("straps", "The sets strap1, strap2 and strap3 one after the other in one run, each after a "
+                  "reset of both domains in which the strap and the time are set for it.",
+                  [lambda: strap(1), lambda: strap(2), lambda: strap(3)])
+
+
 def learn_jumps():
     parts = [learn, learn_jump, learn_jump_pair, learn_jump_one, learn_jump_ahead3, learn_jump_back3,
              learn_jump_ahead5, learn_jump_back5, learn_jump_first, learn_jump_last, learn_jump_reread,
@@ -2105,8 +2112,8 @@ def status():
     channel, beam = 1, 6
     b.reg("ENV_STEP", 7000)
     b.reg("FREQ1", frequency(3.7))
-    # The interval is not a multiple of three, so that at 150 MHz, where a clk_apb period is exactly
-    # three core cycles, each start still moves one cycle against the clk_apb edge.
+    # The interval is not a multiple of three, so that at 150 MHz, where a clk_apb period is within
+    # 100 ppm of three core cycles, each start still moves one cycle against the clk_apb edge.
     interval, length = 97, 56
     descs = [Descriptor(interval=interval, bauds=7, baud_len=8, channel=channel, beam=beam) for _ in range(6)]
     descs[3] = Descriptor(interval=interval, bauds=0, baud_len=8, channel=channel, beam=beam)
@@ -2162,9 +2169,9 @@ def apb_wait():
     b.reg("LEARN_CTRL", 0)
     b.reg("EVENTS", 0x1F, "W1C with nothing set")
     # read-only registers and unmapped addresses
-    for name in ("ID", "STATUS", "POSITION", "DESC_INDEX", "TIME_LO", "TIME_HI"):
+    for name in ("ID", "STATUS", "POSITION", "DESC_INDEX", "TIME_LO", "TIME_HI", "MBIST_STATUS", "MBIST_FAIL"):
         b.reg(name, 0x12345678, "read-only")
-    for address in (0x0048, 0x0FFC, 0x1800, 0x2400, 0x2FFC, 0x4400, 0x5400, 0x6000, 0x8000, 0xFFFC):
+    for address in (0x0054, 0x0FFC, 0x1800, 0x2400, 0x2FFC, 0x4400, 0x5400, 0x6000, 0x8000, 0xFFFC):
         b.write(address, 0xFFFFFFFF, "unmapped")
         b.read(address, "unmapped")
     b.read(0x0003, "bits 1:0 ignored")
@@ -2241,6 +2248,522 @@ def apb_wait():
     b.read_reg("ENV_STEP", "reset value")
     b.end()
     return b
+
+
+# memory test
+
+MBIST_CTRL = REGISTER_ADDRESS["MBIST_CTRL"]
+
+# Table words at each macro's first and last address, which its test must clear and every other
+# test must leave alone. Written again before a test, they also show a first or last word that a
+# test does not write.
+MARKERS = {
+    0: (("desc", 0), ("desc", 255)),
+    1: (("code", 0), ("code", 255)),
+    4: (("coef", (0, 0)), ("coef", (3, 31))),
+    5: (("steer", (0, 0)), ("steer", (15, 63))),
+    6: (("coef", (0, 32)), ("coef", (3, 63))),
+}
+
+
+def mbist_start(b, select, note, faults=(), loose=False, at=None, stale=None):
+    """Write MBIST_CTRL with the start bit from cycle `at` on, with the APB idle, so that the core
+    takes the write within a few cycles. Returns the request cycle."""
+    cycle = b.now if at is None else b.at(at)
+    if b.apb_hi > cycle * CORE_PERIOD_NS:
+        raise ScenarioError("%s: a start at cycle %d finds the APB busy" % (b.name, cycle))
+    stim = b.write(MBIST_CTRL, MBIST_START | select, note)
+    stim.faults = tuple(faults)
+    stim.loose = loose
+    stim.stale = stale
+    return cycle
+
+
+def mbist_finish(b, request, note):
+    """Wait out a test requested in cycle `request` and read its results."""
+    b.at(request + MBIST_DONE + 40)
+    b.read_reg("MBIST_STATUS", note)
+    b.read_reg("MBIST_FAIL", note)
+
+
+def write_markers(b, macros):
+    for number in macros:
+        for kind, key in MARKERS.get(number, ()):
+            value = b.rng.randrange(1, 1 << 32)
+            if kind == "desc":
+                b.write(desc_address(key), value, "marker low")
+                b.write(desc_address(key, True), b.rng.randrange(1, 1 << 32), "marker high")
+            elif kind == "code":
+                b.write(code_address(key), value, "marker")
+            elif kind == "steer":
+                b.write(steer_address(*key), value & 0xFFFF, "marker")
+            else:
+                b.write(coef_address(*key), value, "marker")
+
+
+def read_markers(b, note, captures=(0, 255)):
+    for number in sorted(MARKERS):
+        for kind, key in MARKERS[number]:
+            if kind == "desc":
+                b.read(desc_address(key), note)
+                b.read(desc_address(key, True), note)
+            elif kind == "code":
+                b.read(code_address(key), note)
+            elif kind == "steer":
+                b.read(steer_address(*key), note)
+            else:
+                b.read(coef_address(*key), note)
+    for entry in captures:
+        b.read(capture_address(entry), note)
+
+
+def selected(select):
+    return [macro.number for macro in MACROS if select >> macro.number & 1]
+
+
+def pulse_train(b, channel, beam, note, learn=None):
+    """Tables loaded again and a short train over a stored code, an LFSR code and, with `learn` as
+    (element, delay, gain), a learned pulse against the loopback model; HALTed in its last pulse."""
+    b.settle(8)
+    b.reg("LFSR_SEED", b.rng.randrange(1, 1 << 32))
+    b.codes(0, [b.rng.randrange(1 << 32) for _ in range(2)])
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    descs = [Descriptor(interval=240, bauds=9, baud_len=16, code_kind=STORED_CODE, code_addr=0, channel=channel,
+                        beam=beam),
+             Descriptor(interval=200, bauds=20, baud_len=7, code_kind=LFSR_CODE, channel=channel, beam=beam)]
+    if learn is not None:
+        element, delay, gain = learn
+        words[element] = q14(1.0)
+        b.reg("LEARN_CTRL", element | 19 << 8)
+        b.reg("LB_DELAY", delay)
+        descs.append(Descriptor(interval=128 + delay + LATENCY + 13 + 24, bauds=8, baud_len=16,
+                                code_kind=STORED_CODE, code_addr=1, channel=channel, beam=beam, learn=True))
+    descs[-1].last = True
+    b.descriptors(descs)
+    b.coefficients(channel, words)
+    b.settle(8)
+    if learn is not None:
+        b.loopback(element, delay, gain)
+    start = b.arm(64, note)
+    length = sum(d.period for d in descs)
+    b.command(HALT, b.cycle_of(start) + length + 20, "HALT in the train's second round")
+    b.at(b.cycle_of(start) + length + 300 + (learn[1] if learn is not None else 0))
+    b.read_reg("STATUS", "idle after the train")
+    b.read_reg("EVENTS", "after the train")
+    if learn is not None:
+        b.read(coef_address(channel, learn[0]), "learned coefficient")
+        for entry in (0, 1, 7):
+            b.read(capture_address(entry), "capture of the learned pulse")
+    b.reg("EVENTS", EVENT_BITS, "clear")
+    return start
+
+
+def mbist_faults():
+    b = Builder("mbist_faults", "Memory tests of good memories, each macro alone and all seven together, then "
+                "one planted fault of each kind in each macro size with the good macros tested beside it, faults "
+                "that fail in the same cycle, and the tables loaded again for a pulse train.",
+                strap=1, time0=0x0000_2718_2818_2845, seed=301)
+    b.reg("ENV_STEP", 3500)
+    b.reg("FREQ0", frequency(1.9))
+
+    # good memories, each alone and then all seven
+    write_markers(b, MARKERS)
+    read_markers(b, "before any test", captures=())
+    b.settle(8)
+    for select in [1 << macro.number for macro in MACROS] + [ALL_MACROS]:
+        request = mbist_start(b, select, "good memories 0x%02x" % select)
+        b.at(request + 400)
+        b.read_reg("MBIST_STATUS", "busy, no fail")
+        b.read_reg("MBIST_CTRL", "select")
+        mbist_finish(b, request, "good memories 0x%02x" % select)
+        read_markers(b, "after the test of 0x%02x" % select, captures=(0, 255) if select & 8 else ())
+        write_markers(b, selected(select))
+        b.settle(8)
+
+    # Planted faults, all seven macros selected. The first failure is the earliest failing read,
+    # and a tie in one cycle goes to the lowest macro number.
+    sessions = [
+        # 256 x 64
+        [Fault(0, "sa0", 200, 63)],
+        [Fault(5, "sa1", 255, 0)],
+        [Fault(0, "tf_up", 17, 40)],
+        [Fault(5, "tf_down", 128, 31)],
+        [Fault(0, "af", 66, 0, 130, 0)],
+        [Fault(5, "cf", 12, 7, 250, 56)],
+        [Fault(0, "bm", bit=33)],
+        # 64 x 64
+        [Fault(4, "sa0", 63, 0)],
+        [Fault(6, "sa1", 0, 63)],
+        [Fault(4, "tf_up", 31, 32)],
+        [Fault(6, "tf_down", 62, 1)],
+        [Fault(6, "af", 63, 0, 1, 0)],
+        [Fault(4, "cf", 40, 2, 9, 3)],
+        [Fault(6, "bm", bit=62)],
+        # 256 x 32
+        [Fault(1, "sa0", 99, 31)],
+        [Fault(2, "sa1", 7, 16)],
+        [Fault(3, "tf_up", 254, 0)],
+        [Fault(2, "tf_down", 77, 5)],
+        [Fault(3, "af", 200, 0, 45, 0)],
+        [Fault(1, "cf", 129, 30, 128, 1)],
+        [Fault(2, "bm", bit=0)],
+        # ties and order
+        [Fault(0, "sa1", 10, 4), Fault(1, "sa1", 10, 9), Fault(3, "sa1", 10, 30)],
+        [Fault(5, "sa0", 3, 2), Fault(6, "sa1", 3, 1)],
+        [Fault(1, "tf_down", 250, 7), Fault(4, "cf", 5, 0, 60, 63), Fault(5, "cf", 70, 1, 69, 0)],
+        # the first and last addresses, in the order of each element
+        [Fault(1, "cf", 0, 3, 255, 4)],
+        [Fault(6, "cf", 0, 40, 63, 41)],
+        [Fault(5, "cf", 254, 0, 255, 1)],
+        [Fault(3, "af", 0, 0, 255, 0)],
+    ]
+    for faults in sessions:
+        label = ", ".join("%s %s" % (MACROS[f.macro].instance, f.kind) for f in faults)
+        write_markers(b, MARKERS)
+        b.settle(8)
+        request = mbist_start(b, ALL_MACROS, "faults: " + label, faults=faults)
+        mbist_finish(b, request, "faults: " + label)
+        b.settle(8)
+
+    # one macro alone with a fault, and what a failed test leaves in its table
+    request = mbist_start(b, 1 << 1, "code table alone, stuck at 1", faults=[Fault(1, "sa1", 21, 9)])
+    mbist_finish(b, request, "code table alone, stuck at 1")
+    b.read(code_address(21), "the stuck bit after the test")
+    b.read(code_address(22), "cleared")
+    read_markers(b, "after the faults", captures=(0, 255))
+
+    pulse_train(b, 0, 9, "ARM for the train after the tests", learn=(45, 60, cmath.rect(0.85, math.radians(15))))
+    b.end()
+    return b
+
+
+def halt_attempts(b, channel, beam, select, descriptor, halt_offset, last_offset, note):
+    """A start in each cycle from the HALT on, one a pulse, until one lands where the test certainly
+    starts. Attempts that may start a test are waited out and the selected tables written again."""
+    stop_offset = descriptor.length
+    for offset in range(last_offset + 1):
+        b.settle(8)
+        start = b.arm(48, "ARM for the start %d cycles after HALT" % offset)
+        first = b.cycle_of(start)
+        halt = first + halt_offset
+        b.command(HALT, halt, "HALT in the pulse")
+        request = mbist_start(b, select, "%s, %d cycles after HALT" % (note, offset), loose=True, at=halt + offset)
+        # the core takes the write from three to about fourteen cycles after the request
+        if request + 14 < first + stop_offset:
+            b.wait(40)
+            continue
+        mbist_finish(b, request, "start %d cycles after HALT" % offset)
+        for number in selected(select):
+            if number in (4, 6):
+                base = 32 * (number == 6)
+                words = b.random_coefficients()
+                for element in range(base, base + 32):
+                    b.write(coef_address(channel, element), words[element], "coefficient again")
+            elif number == 5:
+                b.steering(beam, b.random_steering())
+            elif number == 0:
+                b.descriptor(0, descriptor)
+
+
+def mbist_halt():
+    b = Builder("mbist_halt", "A start of the memory test in each cycle after HALT, while the pulse completes and "
+                "the feeder's last reads drain, until it is accepted, with every sample checked.", strap=2,
+                time0=0x0000_1414_2135_6237, seed=302)
+    channel, beam = 2, 7
+    b.reg("ENV_STEP", 5000)
+    b.reg("FREQ2", frequency(2.9))
+    descriptor = Descriptor(interval=1000, bauds=6, baud_len=16, channel=channel, beam=beam, last=True)
+    b.descriptor(0, descriptor)
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+    halt_attempts(b, channel, beam, 1 << 6, descriptor, descriptor.length + 1, LATENCY - 6,
+                  "coefficients of tiles 2 and 3")
+    b.read_reg("MBIST_STATUS", "last test")
+    b.read_reg("MBIST_CTRL", "select")
+    pulse_train(b, channel, beam, "ARM after the starts")
+    b.end()
+    return b
+
+
+def learned_pulse(b, element, delay, length, note, halt=None):
+    """A learned pulse whose loopback samples are our own, one in every cycle from S + L + X, 256 in all,
+    so that its capture fills and closes. Returns S."""
+    b.settle(8)
+    b.reg("LEARN_CTRL", element | 21 << 8)
+    b.reg("LB_DELAY", delay)
+    b.settle(4)
+    b.loopback(element, delay, 0, enable=False)
+    start = arm_on_frame(b, 48, note)
+    first = b.cycle_of(start)
+    if halt is not None:
+        b.command(HALT, first + halt, "HALT in the learned pulse")
+    opens = first + LATENCY + delay
+    gain = cmath.rect(0.9, math.radians(-25))
+    for cycle in range(opens, opens + 256):
+        value = gain * complex(b.rng.randrange(-9000, 9000), b.rng.randrange(-9000, 9000))
+        b.raw_loopback(cycle, int(value.real), int(value.imag))
+    b.note("own loopback samples in cycles %d to %d" % (opens, opens + 255), opens)
+    return start
+
+
+def mbist_learn():
+    b = Builder("mbist_learn", "Starts refused during a learned pulse, while its update is pending and while its "
+                "capture is open, then accepted once the capture closes; the update and the capture stand.",
+                strap=3, time0=0x0000_0577_2156_6490, seed=303)
+    channel, beam, element, delay, length = 1, 4, 22, 40, 64
+    b.reg("ENV_STEP", 4500)
+    b.reg("ENV_LEVEL", 14000)
+    b.reg("FREQ1", frequency(-2.2))
+    b.descriptor(0, Descriptor(interval=3000, bauds=length // 16, baud_len=16, channel=channel, beam=beam, learn=True,
+                               last=True))
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    words[element] = q14(0.9 + 0.1j)
+    b.coefficients(channel, words)
+
+    start = learned_pulse(b, element, delay, length, "ARM for the learned pulse", halt=length // 2)
+    first = b.cycle_of(start)
+    update = first + length + LATENCY + delay + 12
+    closes = first + LATENCY + delay + 255
+    b.at(first - 30)
+    b.read_reg("STATUS", "armed")
+    attempts = [(first + 10, "in the learned pulse"), (first + length + 8, "learner update pending"),
+                (update - 20, "learner update pending"), (update + 30, "capture open"),
+                (closes - 60, "capture open")]
+    for cycle, note in attempts:
+        b.settle(4)
+        mbist_start(b, ALL_MACROS, "refused: " + note, at=cycle)
+
+    # around the close, then certainly after it
+    b.settle(4)
+    request = mbist_start(b, 0x27, "as the capture closes", loose=True, at=closes - 8)
+    mbist_finish(b, request, "as the capture closes")
+    b.read_reg("EVENTS", "LEARN_DONE")
+    b.read(coef_address(channel, element), "updated")
+    b.settle(8)
+    request = mbist_start(b, 0x27, "after the capture closed")
+    b.at(request + 200)
+    b.read_reg("MBIST_STATUS", "busy")
+    mbist_finish(b, request, "after the capture closed")
+    b.read(coef_address(channel, element), "kept: not selected")
+    for entry in (0, 1, 100, 255):
+        b.read(capture_address(entry), "kept: not selected")
+    b.read(steer_address(beam, 5), "cleared")
+    b.read_reg("STATUS", "idle")
+    pulse_train(b, channel, beam, "ARM after the test")
+    b.end()
+    return b
+
+
+def mbist_over():
+    b = Builder("mbist_over", "A jump over U leaves the update undecided, a start is refused while the capture is "
+                "open, then accepted once it closes, which cancels the update (LEARN_CANCELLED) and runs the "
+                "test; the coefficient keeps its value.", strap=0, time0=0x0000_3380_4711_0000, seed=304)
+    channel, beam, element, delay, length = 3, 11, 50, 48, 64
+    b.reg("ENV_STEP", 4500)
+    b.reg("ENV_LEVEL", 14000)
+    b.reg("FREQ3", frequency(1.1))
+    b.descriptor(0, Descriptor(interval=3000, bauds=length // 16, baud_len=16, channel=channel, beam=beam, learn=True,
+                               last=True))
+    b.steering(beam, b.random_steering())
+    words = b.random_coefficients()
+    words[element] = q14(0.8 - 0.2j)
+    b.coefficients(channel, words)
+
+    start = learned_pulse(b, element, delay, length, "ARM for the learned pulse", halt=length // 2)
+    first = b.cycle_of(start)
+    update = first + length + LATENCY + delay + 12
+    closes = first + LATENCY + delay + 255
+    jump_by(b, update - 10, 16 * 16, "jump +16 frames at U - 10, over U")
+    b.at(update + 20)
+    b.read_reg("STATUS", "update pending, undecided")
+    mbist_start(b, 0x01, "refused: capture open after the jump", at=max(b.settle(4), update + 60))
+    b.settle(4)
+    b.read_reg("STATUS", "update pending, undecided")
+    b.settle(4)
+    b.read_reg("EVENTS", "nothing yet")
+    request = mbist_start(b, 0x01, "accepted: cancels the undecided update", at=max(b.settle(4), closes + 30))
+    b.at(request + 120)
+    b.read_reg("STATUS", "update cancelled")
+    b.read_reg("EVENTS", "LEARN_CANCELLED")
+    b.read_reg("MBIST_STATUS", "busy")
+    mbist_finish(b, request, "after the cancel")
+    b.read(coef_address(channel, element), "kept: the update is discarded")
+    b.read(desc_address(0), "cleared")
+    b.read(desc_address(0, True), "cleared")
+    b.reg("EVENTS", EVENT_BITS, "clear")
+    pulse_train(b, channel, beam, "ARM after the test", learn=(element, delay, cmath.rect(0.9, math.radians(10))))
+    b.end()
+    return b
+
+
+def mbist_during():
+    b = Builder("mbist_during", "During a test: register reads, MBIST_CTRL writes, table accesses in every window, "
+                "ARM, HALT, ABORT and NCO_LOAD, and loopback samples; a start in scan mode, with a zero mask and "
+                "a mask alone.", strap=1, time0=0x0000_0BAD_CAFE_1234, seed=305)
+    channel, beam, element, delay = 0, 2, 9, 32
+    b.reg("ENV_STEP", 6000)
+    b.reg("FREQ0", frequency(3.1))
+    b.descriptor(0, Descriptor(interval=3000, bauds=4, baud_len=16, channel=channel, beam=beam, learn=True,
+                               last=True))
+    b.steering(beam, b.random_steering())
+    b.coefficients(channel, b.random_coefficients())
+    b.codes(0, [0x13572468, 0x9ABCDEF0])
+    learned_pulse(b, element, delay, 64, "ARM for a learned pulse that fills the capture", halt=32)
+    b.wait(LATENCY + delay + 400)
+    b.settle(8)
+
+    # scan mode, a zero mask and a mask alone
+    scan = b.settle(8)
+    b.stims.append(Stim(scan, SCAN_MODE, 1, "scan_mode high"))
+    mbist_start(b, ALL_MACROS, "refused: scan_mode high", at=scan + 20)
+    b.settle(4)
+    b.read_reg("MBIST_STATUS", "no test in scan mode")
+    b.read_reg("MBIST_CTRL", "mask unchanged")
+    b.settle(4)
+    b.stims.append(Stim(b.now, SCAN_MODE, 0, "scan_mode low"))
+    mbist_start(b, 0, "refused: empty mask", at=b.now + 20)
+    b.write(MBIST_CTRL, 0x55, "mask alone")
+    b.read_reg("MBIST_CTRL", "mask stored")
+    b.read(code_address(1), "kept")
+    b.read(coef_address(channel, 17), "kept")
+
+    # the test, with the capture table kept
+    b.write(desc_address(9), 0x600DF00D, "staged before the test")
+    b.settle(8)
+    request = mbist_start(b, 0x77, "all but the capture table")
+    b.at(request + 60)
+    b.read_reg("MBIST_STATUS", "busy")
+    b.read_reg("MBIST_CTRL", "select")
+    b.read_reg("MBIST_FAIL", "no fail yet")
+    b.write(MBIST_CTRL, 0x03, "refused: mask alone during a test")
+    b.write(MBIST_CTRL, MBIST_START | 0x03, "refused: start during a test")
+    for address, write in ((desc_address(9), True), (desc_address(9), False), (desc_address(9, True), False),
+                           (desc_address(2, True), True), (code_address(1), False), (code_address(1), True),
+                           (steer_address(beam, 3), False), (steer_address(beam, 3), True),
+                           (coef_address(channel, 17), False), (coef_address(channel, 17), True),
+                           (capture_address(4), False), (capture_address(4), True)):
+        if write:
+            b.write(address, 0x0BADBEEF, "refused: table write during a test")
+        else:
+            b.read(address, "refused: table read during a test")
+    b.read_reg("ID", "registers work")
+    b.settle(4)
+    b.reg("START_TIME_LO", b.local(b.now + 400) & 0xFFFFFFFF)
+    b.reg("START_TIME_HI", b.local(b.now + 400) >> 32)
+    arm = b.settle(4) + 8
+    b.command(ARM, arm, "refused: ARM during a test")
+    b.command(NCO_LOAD, arm + 40, "NCO_LOAD during a test")
+    b.command(HALT, arm + 80, "HALT during a test")
+    b.command(ABORT, arm + 120, "ABORT during a test")
+    b.at(arm + 130)
+    b.read_reg("STATUS", "not armed")
+    b.read_reg("EVENTS", "ARM_REFUSED")
+    for cycle in range(arm + 600, arm + 900):
+        b.raw_loopback(cycle, 1000 + cycle % 77, -2000 + cycle % 91)
+    b.at(arm + 1000)
+    b.read_reg("MBIST_STATUS", "still busy")
+    mbist_finish(b, request, "all but the capture table")
+    b.read_reg("MBIST_CTRL", "select")
+    b.read_reg("EVENTS", "ARM_REFUSED only")
+    b.reg("EVENTS", EVENT_BITS, "clear")
+    for entry in (0, 3, 200, 255):
+        b.read(capture_address(entry), "kept: loopback ignored during the test")
+    b.read(code_address(1), "cleared")
+    b.write(desc_address(9, True), 0x12345678, "high word with the low word staged before the test")
+    b.read(desc_address(9), "staged low word")
+    b.read(desc_address(9, True), "high word")
+    b.read_reg("STATUS", "idle")
+
+    # scan_mode in mid-test returns the macros to their functional ports, and the results are open
+    b.settle(8)
+    request = mbist_start(b, 0x21, "scan_mode raised in the test")
+    b.stims.append(Stim(request + 1500, SCAN_MODE, 1, "scan_mode high in the test"))
+    b.stims.append(Stim(request + 1700, SCAN_MODE, 0, "scan_mode low"))
+    b.at(request + 1800)
+    b.read_reg("MBIST_CTRL", "select")
+    mbist_finish(b, request, "results open after scan_mode")
+    b.settle(8)
+    request = mbist_start(b, 0x21, "a test after the one that scan_mode cut")
+    mbist_finish(b, request, "a clean test")
+
+    # scan_mode over every read of a test: each read compares the word that its macro last returned
+    # to a functional read. The steering and coefficient words are read as zero after a passing test
+    # and then written, which must leave the macros' outputs at zero.
+    b.settle(8)
+    request = mbist_start(b, 0x60, "steering and coefficients 1 cleared")
+    mbist_finish(b, request, "a clean test")
+    b.read(steer_address(beam, 5), "zero after the test")
+    b.read(coef_address(channel, 37), "zero after the test")
+    b.write(steer_address(beam, 5), 0x1234, "written after its read")
+    b.write(coef_address(channel, 37), 0x5A5A_C3C3, "written after its read")
+    b.settle(8)
+    request = mbist_start(b, 0x60, "scan_mode over every read", stale={5: 0, 6: 0})
+    b.stims.append(Stim(request + 150, SCAN_MODE, 1, "scan_mode high before the first read"))
+    b.stims.append(Stim(request + MBIST_DONE + 60, SCAN_MODE, 0, "scan_mode low after the test"))
+    b.at(request + MBIST_DONE + 80)
+    b.read_reg("MBIST_STATUS", "both fail at element 2, which expects ones")
+    b.read_reg("MBIST_FAIL", "u_steer_ram, element 2, address 0")
+    b.settle(8)
+    request = mbist_start(b, 0x60, "a test after the one under scan_mode")
+    mbist_finish(b, request, "a clean test")
+    pulse_train(b, channel, beam, "ARM after the test", learn=(element, delay, cmath.rect(0.95, math.radians(-5))))
+    b.end()
+    return b
+
+
+def mbist_resets():
+    b = Builder("mbist_resets", "An APB reset in mid-test, which the test runs through, and a core reset in "
+                "mid-test, which ends it, clears the registers and leaves the tables to be loaded again.",
+                strap=2, time0=0x0000_7700_0000_0041, seed=306)
+    channel, beam = 1, 13
+    b.reg("ENV_STEP", 2500)
+    b.reg("FREQ1", frequency(-0.8))
+    b.settle(8)
+
+    request = mbist_start(b, ALL_MACROS, "runs through an APB reset")
+    cut = request + 2000
+    b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the APB reset", at=cut - 5)
+    release = b.reset("apb", cut, 4300)
+    b.at(first_cycle_after(release))
+    b.read(REGISTER_ADDRESS["MBIST_STATUS"], "first access after the APB reset, still busy",
+           extra_ns=12 * APB_PERIOD_NS)
+    b.read_reg("MBIST_CTRL", "select kept")
+    mbist_finish(b, request, "after the APB reset")
+
+    b.write(coef_address(channel, 3), 0x1234_5678, "not selected")
+    b.settle(8)
+    request = mbist_start(b, 0x63, "ended by a core reset")
+    cut = request + 3000
+    b.read(REGISTER_ADDRESS["LFSR_SEED"], "in flight at the core reset", at=cut - 5)
+    release = b.reset("core", cut, 1900)
+    b.at(first_cycle_after(release))
+    b.read(REGISTER_ADDRESS["MBIST_STATUS"], "first access after the core reset", extra_ns=12 * APB_PERIOD_NS)
+    b.settle(4)
+    b.at(first_cycle_after(release) + 48)
+    for name in ("MBIST_STATUS", "MBIST_FAIL", "MBIST_CTRL", "STATUS", "EVENTS"):
+        b.read_reg(name, "after the core reset")
+    b.read(coef_address(channel, 3), "kept: not selected")
+    b.read_reg("ID", "release 3.0")
+
+    # the tables are loaded again, and a second test runs
+    b.reg("ENV_STEP", 2500)
+    b.reg("FREQ1", frequency(-0.8))
+    b.settle(8)
+    request = mbist_start(b, 0x63, "after the core reset")
+    mbist_finish(b, request, "after the core reset")
+    pulse_train(b, channel, beam, "ARM after the tests")
+    b.end()
+    return b
+
+
+def mbist_starts():
+    parts = [mbist_halt, mbist_learn, mbist_over, mbist_during, mbist_resets]
+    return joined(
+        "mbist_starts", "The memory test's start conditions and what it does to the rest: mbist_halt, mbist_learn, "
+        "mbist_over, mbist_during and mbist_resets one after the other in one run, each after a reset of both "
+        "domains.", parts)
 
 
 # four chained instances
@@ -2455,5 +2978,13 @@ SCENARIOS = {
     "fullscale": fullscale,
     "wrap": wrap,
     "apb_wait": apb_wait,
+    "straps": straps,
+    "mbist_faults": mbist_faults,
+    "mbist_halt": mbist_halt,
+    "mbist_learn": mbist_learn,
+    "mbist_over": mbist_over,
+    "mbist_during": mbist_during,
+    "mbist_resets": mbist_resets,
+    "mbist_starts": mbist_starts,
     "status": status,
 }

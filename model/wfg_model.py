@@ -17,7 +17,7 @@ REFERENCE_KEPT = 4092
 # cycles after a pair's loopback sample in which its products are still on their way
 PRODUCT_CYCLES = 12
 TABLE_TIMEOUT = 1024
-ID_VALUE = 0x57460001
+ID_VALUE = 0x57460003
 
 
 def clock_period(port):
@@ -32,7 +32,8 @@ def clock_period(port):
 
 
 CORE_PERIOD_NS = clock_period("clk_core")
-APB_PERIOD_NS = 20.0
+# clk_apb runs 100 ppm slow, so that it drifts against clk_core in every run
+APB_PERIOD_NS = 20.002
 APB_PHASE_NS = 3.0
 BENCH_RESET_NS = 200.0
 APB_ACCESS_LIMIT = 12
@@ -51,6 +52,7 @@ RESET_APB = 0x08
 MARK_START = 0x09
 CHECK = 0x0A
 LB_RAW = 0x0B
+SCAN_MODE = 0x0C
 END = 0x0F
 
 # expected record kinds
@@ -62,8 +64,9 @@ NOP, ARM, HALT, ABORT, NCO_LOAD = 0, 1, 2, 3, 4
 COMMAND_NAMES = {NOP: "NOP", ARM: "ARM", HALT: "HALT", ABORT: "ABORT", NCO_LOAD: "NCO_LOAD"}
 
 # events
-ARM_LATE, LEARN_DONE, LEARN_SKIPPED, LEARN_CANCELLED, TABLE_TIMEOUT_EVENT = range(5)
-EVENT_NAMES = ["ARM_LATE", "LEARN_DONE", "LEARN_SKIPPED", "LEARN_CANCELLED", "TABLE_TIMEOUT"]
+ARM_LATE, LEARN_DONE, LEARN_SKIPPED, LEARN_CANCELLED, TABLE_TIMEOUT_EVENT, ARM_REFUSED = range(6)
+EVENT_NAMES = ["ARM_LATE", "LEARN_DONE", "LEARN_SKIPPED", "LEARN_CANCELLED", "TABLE_TIMEOUT", "ARM_REFUSED"]
+EVENT_BITS = (1 << len(EVENT_NAMES)) - 1
 
 # code kinds
 NO_CODE, STORED_CODE, LFSR_CODE = 0, 1, 2
@@ -208,7 +211,7 @@ class Descriptor:
 REGISTERS = {
     0x00: ("ID", "const", ID_VALUE, 0),
     0x04: ("STATUS", "status", 0, 0),
-    0x08: ("EVENTS", "events", 0, 0x1F),
+    0x08: ("EVENTS", "events", 0, EVENT_BITS),
     0x0C: ("POSITION", "position", 0, 0),
     0x10: ("START_TIME_LO", "rw", 0, 0xFFFFFFFF),
     0x14: ("START_TIME_HI", "rw", 0, 0xFFFF),
@@ -224,6 +227,9 @@ REGISTERS = {
     0x3C: ("FREQ3", "rw", 0, 0xFFFFFFFF),
     0x40: ("TIME_LO", "time_lo", 0, 0),
     0x44: ("TIME_HI", "time_hi", 0, 0),
+    0x48: ("MBIST_CTRL", "mbist_ctrl", 0, 0x17F),
+    0x4C: ("MBIST_STATUS", "mbist_status", 0, 0),
+    0x50: ("MBIST_FAIL", "mbist_fail", 0, 0),
 }
 REGISTER_ADDRESS = {entry[0]: offset for offset, entry in REGISTERS.items()}
 
@@ -256,6 +262,7 @@ class Target:
     key: object = None
     error: bool = False
     table: str = ""
+    window: bool = False
 
 
 def decode(address, write):
@@ -266,23 +273,212 @@ def decode(address, write):
             return Target("reg", name)
         if kind == "events":
             return Target("events")
+        if kind == "mbist_ctrl":
+            return Target(kind, name)
         return Target(kind, name, error=write)
     if DESC_BASE <= address < DESC_BASE + 0x800:
         entry = (address - DESC_BASE) >> 3
         if address & 4:
-            return Target("desc_hi", entry, table="desc" if write else "")
-        return Target("desc_lo", entry, table="" if write else "desc")
+            return Target("desc_hi", entry, table="desc" if write else "", window=True)
+        return Target("desc_lo", entry, table="" if write else "desc", window=True)
     if CODE_BASE <= address < CODE_BASE + 0x400:
-        return Target("code", (address - CODE_BASE) >> 2, table="code")
+        return Target("code", (address - CODE_BASE) >> 2, table="code", window=True)
     if STEER_BASE <= address < STEER_BASE + 0x1000:
         index = (address - STEER_BASE) >> 2
-        return Target("steer", (index >> 6, index & 63), table="steer")
+        return Target("steer", (index >> 6, index & 63), table="steer", window=True)
     if COEF_BASE <= address < COEF_BASE + 0x400:
         index = (address - COEF_BASE) >> 2
-        return Target("coef", (index >> 6, index & 63), table="coef")
+        return Target("coef", (index >> 6, index & 63), table="coef", window=True)
     if CAPTURE_BASE <= address < CAPTURE_BASE + 0x400:
-        return Target("capture", (address - CAPTURE_BASE) >> 2, error=write, table="" if write else "capture")
+        return Target("capture", (address - CAPTURE_BASE) >> 2, error=write, table="" if write else "capture",
+                      window=True)
     return Target("unmapped", error=True)
+
+
+# memory test
+
+MBIST_START = 1 << 8
+MBIST_SELECT = 0x7F
+# BUSY reads 1 in cycles w + 1 to w + MBIST_RUN, DONE from w + MBIST_DONE, where w takes the start
+MBIST_RUN = 5639
+MBIST_DONE = 5640
+# the first operation reaches the macros at the edge that ends cycle w + 5
+MBIST_FIRST_OPERATION = 5
+# A_BIST_EN is high in cycles w + 4 to w + 5637
+MBIST_ENABLE = (4, 5637)
+
+
+@dataclass(frozen=True)
+class Macro:
+    number: int
+    instance: str
+    words: int
+    width: int
+
+
+MACROS = (
+    Macro(0, "u_desc_ram", 256, 64),
+    Macro(1, "u_code_ram", 256, 32),
+    Macro(2, "u_refdly_ram", 256, 32),
+    Macro(3, "u_capture_ram", 256, 32),
+    Macro(4, "u_coef_ram0", 64, 64),
+    Macro(5, "u_steer_ram", 256, 64),
+    Macro(6, "u_coef_ram1", 64, 64),
+)
+ALL_MACROS = (1 << len(MACROS)) - 1
+
+FAULT_KINDS = ("sa0", "sa1", "tf_up", "tf_down", "af", "cf", "bm")
+
+
+@dataclass(frozen=True)
+class Fault:
+    """A fault of the testbench's SRAM model, active while A_BIST_EN is high in one session of its macro."""
+
+    macro: int
+    kind: str
+    address: int = 0
+    bit: int = 0
+    address2: int = 0
+    bit2: int = 0
+
+    def check(self):
+        macro = MACROS[self.macro]
+        if self.kind not in FAULT_KINDS:
+            raise ScenarioError("unknown fault kind %s" % self.kind)
+        addresses = (self.address, self.address2) if self.kind in ("af", "cf") else (self.address,)
+        if any(not 0 <= a < macro.words for a in addresses) or not 0 <= self.bit < macro.width \
+                or not 0 <= self.bit2 < macro.width:
+            raise ScenarioError("fault %s lies outside %s" % (self, macro.instance))
+        if self.kind in ("af", "cf") and self.address == self.address2:
+            raise ScenarioError("fault %s needs two addresses" % (self,))
+
+    def line(self, session):
+        used = {"af": (self.address, 0, self.address2, 0), "cf": (self.address, self.bit, self.address2, self.bit2),
+                "bm": (0, self.bit, 0, 0)}.get(self.kind, (self.address, self.bit, 0, 0))
+        return "%s %d %s %d %d %d %d" % ((MACROS[self.macro].instance, session, self.kind) + used)
+
+
+@dataclass(frozen=True)
+class Operation:
+    element: int
+    background: int
+    write: bool
+    polarity: int
+    address: int
+
+
+def checkerboard(address, width):
+    """Bit i of the word at `address` is (i + address) mod 2."""
+    return (0x5555555555555555 if address & 1 else 0xAAAAAAAAAAAAAAAA) & ((1 << width) - 1)
+
+
+def march_operations():
+    """The controller's operations in order: March C- on the solid and the checkerboard background,
+    then the masked write and read of element 6. Polarity None is element 6's read, which expects zero.
+    """
+    up, down = range(256), range(255, -1, -1)
+    elements = ((0, up, ((True, 0),)), (1, up, ((False, 0), (True, 1))), (2, up, ((False, 1), (True, 0))),
+                (3, down, ((False, 0), (True, 1))), (4, down, ((False, 1), (True, 0))), (5, up, ((False, 0),)))
+    operations = []
+    for background in (0, 1):
+        for element, order, steps in elements:
+            for address in order:
+                for write, polarity in steps:
+                    operations.append(Operation(element, background, write, polarity, address))
+    for address in up:
+        operations.append(Operation(6, 1, True, 1, address))
+        operations.append(Operation(6, 1, False, None, address))
+    return tuple(operations)
+
+
+OPERATIONS = march_operations()
+
+
+@dataclass
+class MarchResult:
+    failure: tuple = None
+    uncertain: int = None
+    image: list = None
+
+    def fail_word(self, macro):
+        if self.failure is None:
+            return 0
+        index, operation = self.failure
+        return (operation.address | macro << 8 | operation.element << 11 | operation.background << 14 | 1 << 31)
+
+
+def march(macro, fault=None, initial=None):
+    """Run the test on one macro with at most one planted fault.
+
+    Words are (value, known) pairs, so contents that the test meets unknown stay unknown until they
+    are written. The result holds the first read that certainly fails, as (operation index, operation),
+    the index of the first read that may fail before it, and the contents at the end.
+    """
+    full = (1 << macro.width) - 1
+    image = list(initial) if initial is not None else [(0, 0)] * macro.words
+    kind = fault.kind if fault is not None else None
+    fault_address = fault.address if fault is not None else None
+    if kind is not None:
+        fault.check()
+    if kind in ("sa0", "sa1"):
+        value, known = image[fault.address]
+        bit = 1 << fault.bit
+        image[fault.address] = ((value & ~bit) | (bit if kind == "sa1" else 0), known | bit)
+
+    def where(address):
+        return fault.address2 if kind == "af" and address == fault.address else address
+
+    def write(address, data, mask):
+        place = where(address)
+        old, known = image[place]
+        if kind == "bm":
+            mask |= 1 << fault.bit
+        new = (old & ~mask) | (data & mask)
+        new_known = (known & ~mask) | mask
+        if place == fault_address and kind in ("tf_up", "tf_down"):
+            bit = 1 << fault.bit
+            held = bit if kind == "tf_down" else 0
+            if new & bit != held:
+                if known & bit and old & bit == held:
+                    new = (new & ~bit) | held
+                elif not known & bit:
+                    new_known &= ~bit
+        if place == fault_address and kind in ("sa0", "sa1"):
+            bit = 1 << fault.bit
+            new = (new & ~bit) | (bit if kind == "sa1" else 0)
+            new_known |= bit
+        image[place] = (new & new_known, new_known)
+        if kind == "cf" and place == fault.address2:
+            aggressor = 1 << fault.bit2
+            victim = 1 << fault.bit
+            if new & aggressor and new_known & aggressor and not (old & aggressor and known & aggressor):
+                value, victim_known = image[fault.address]
+                if known & aggressor:
+                    image[fault.address] = (value | victim, victim_known | victim)
+                elif not (value & victim and victim_known & victim):
+                    image[fault.address] = (value & ~victim, victim_known & ~victim)
+
+    result = MarchResult()
+    for index, operation in enumerate(OPERATIONS):
+        address = operation.address
+        if address >= macro.words:
+            continue
+        pattern = checkerboard(address, macro.width) if operation.background else 0
+        if operation.write:
+            if operation.element == 6:
+                write(address, ~pattern & full, pattern)
+            else:
+                write(address, pattern ^ (full if operation.polarity else 0), full)
+            continue
+        expected = 0 if operation.polarity is None else pattern ^ (full if operation.polarity else 0)
+        value, known = image[where(address)]
+        if result.failure is None:
+            if (value ^ expected) & known:
+                result.failure = (index, operation)
+            elif known != full and result.uncertain is None:
+                result.uncertain = index
+    result.image = image
+    return result
 
 
 # records
@@ -300,6 +496,11 @@ class Stim:
     slverr: int = 0
     either: int = 0
     cycles: int = 0
+    # memory test start: faults planted for its session, whether the outcome may stay open, and the
+    # word that each selected macro last returned, where scan_mode is to stand over all the reads
+    faults: tuple = ()
+    loose: bool = False
+    stale: dict = None
 
     def encode(self):
         payload = self.payload
@@ -447,6 +648,8 @@ class Access:
     cycles: int = 0
     effect: str = "no"
     outcome: str = ""
+    arrive_lo: int = 0
+    arrive_hi: int = 0
 
 
 @dataclass
@@ -495,12 +698,14 @@ class Learn:
     judged: int = 0
     late_write: Change = None
     held: Change = None
+    write_end: int = None
 
 
 @dataclass
 class Capture:
     opens: int
     index: int = 0
+    closed: int = None
 
 
 @dataclass
@@ -512,6 +717,75 @@ class Pulse:
     desc: Descriptor
     end_cycle: int = None
     outcome: str = "complete"
+
+
+@dataclass(eq=False)
+class Test:
+    """A memory test whose start the core takes in one cycle w of [low, high]; `maybe` when it may
+    also have been refused."""
+
+    low: int
+    high: int
+    select: int
+    order: int
+    note: str = ""
+    maybe: bool = False
+    sessions: dict = field(default_factory=dict)
+    faults: dict = field(default_factory=dict)
+    results: dict = field(default_factory=dict)
+    failed: int = 0
+    fail_word: int = 0
+    first: tuple = None
+    first_offset: int = None
+    cut: int = None
+    scanned: int = None
+    stale: dict = None
+    changes: list = field(default_factory=list)
+
+    def running(self, cycle):
+        """1 when BUSY reads 1 in `cycle` whatever w is, 2 when that depends on w, else 0."""
+        if self.cut is not None and cycle >= self.cut:
+            return 0
+        if self.scanned is not None and cycle >= self.scanned:
+            return 2 if cycle <= self.high + MBIST_DONE else 0
+        if self.maybe:
+            return 2 if self.low < cycle <= self.high + MBIST_DONE else 0
+        if self.high < cycle <= self.low + MBIST_RUN:
+            return 1
+        if self.low < cycle <= self.high + MBIST_DONE:
+            return 2
+        return 0
+
+    def span(self):
+        """Cycles in which BUSY certainly reads 1, and the cycles that the test can reach at all."""
+        inside = (1, 0) if self.maybe else (self.high + 1, self.low + MBIST_RUN)
+        last = self.high + MBIST_DONE
+        if self.cut is not None:
+            inside = (inside[0], min(inside[1], self.cut - 1))
+            last = min(last, self.cut)
+        if self.scanned is not None:
+            inside = (inside[0], min(inside[1], self.scanned - 1))
+        return inside + (self.low, last)
+
+
+def stale_march(macro, word):
+    """First failure of a test whose every read finds the macro on its functional port.
+
+    With scan_mode high, A_BIST_EN is held low and the macro's output keeps the word of its last
+    read, against which the collar compares each read of the test. Returns a MarchResult with the
+    first failing read, or none.
+    """
+    full = (1 << macro.width) - 1
+    result = MarchResult()
+    for index, operation in enumerate(OPERATIONS):
+        if operation.write or operation.address >= macro.words:
+            continue
+        pattern = checkerboard(operation.address, macro.width) if operation.background else 0
+        expected = 0 if operation.polarity is None else pattern ^ (full if operation.polarity else 0)
+        if expected != word & full:
+            result.failure = (index, operation)
+            break
+    return result
 
 
 class Instance:
@@ -529,6 +803,9 @@ class Instance:
         self.apb = []
         self.checks = []
         self.marks = []
+        self.scan_changes = []
+        self.decisions = {}
+        self.test_spans = []
         for order, s in enumerate(self.stims):
             if s.kind == SET_TIME:
                 if s.cycle != 0:
@@ -557,10 +834,17 @@ class Instance:
                 self.checks.append(s)
             elif s.kind == MARK_START:
                 self.marks.append(s.payload & TIME_MASK)
+            elif s.kind == SCAN_MODE:
+                self.scan_changes.append((s.cycle, s.payload & 1))
         if self.end_cycle is None:
             raise ScenarioError("no END record")
         self.core_resets = [r for r in self.resets if r.domain == "core"]
         self.apb_resets = [r for r in self.resets if r.domain == "apb"]
+        self.scan_cycles = [cycle for cycle, _ in self.scan_changes]
+        for cycle, value in self.scan_changes:
+            if value and any(r.assert_cycle - 40 <= cycle <= r.release_cycle + 40 for r in self.resets[2:]):
+                raise ScenarioError("scan_mode rises at cycle %d next to a reset, whose synchronizers it bypasses"
+                                    % cycle)
 
     # time
 
@@ -592,6 +876,7 @@ class Instance:
     def schedule(self, busy):
         """APB access windows, outcomes and the changes that they make."""
         self.build_words()
+        self.ctrl_writes = []
         previous_lo = previous_hi = 0.0
         staging = 0
         core_resets = sorted(self.core_resets[1:], key=lambda r: r.assert_ns)
@@ -610,6 +895,19 @@ class Instance:
             perform_lo_ns = access.start_lo + APB_PERIOD_NS
             perform_hi_ns = access.end_hi
             timeout = None
+
+            # the cycles in which the core can take the access, as for a table access
+            access.arrive_lo = cycle_floor(access.start_lo + APB_PERIOD_NS)
+            access.arrive_hi = cycle_ceil(access.start_hi + 3 * APB_PERIOD_NS) + 2
+            tested = False
+            if target.window:
+                place = self.meets_test(access.arrive_lo, access.arrive_hi)
+                if place == "inside":
+                    access.error = tested = True
+                    access.outcome = "refused in a memory test"
+                elif place == "edge" and Word.strict:
+                    raise ScenarioError("APB access %d at 0x%04x may reach the core as a memory test starts or ends"
+                                        % (access.order, s.addr))
 
             if target.table in ("steer", "coef") and not access.error:
                 arrive_lo = cycle_floor(perform_lo_ns)
@@ -644,7 +942,7 @@ class Instance:
                 perform_hi_ns = max(perform) * CORE_PERIOD_NS + CORE_PERIOD_NS
                 perform_lo_ns = max(perform_lo_ns, min(perform) * CORE_PERIOD_NS)
                 access.end_hi = max(access.end_hi, apb_edge(perform_hi_ns + 8 * APB_PERIOD_NS))
-            elif target.table:
+            elif target.table and not tested:
                 perform_hi_ns += 4 * CORE_PERIOD_NS
                 access.end_hi = apb_edge(access.end_hi + 4 * CORE_PERIOD_NS)
 
@@ -690,6 +988,17 @@ class Instance:
                 access.outcome = "either"
                 timeout = None
                 perform_hi_ns = max(perform_hi_ns, access.end_hi)
+
+            # the memory test's own register, decided on the previous pass
+            if target.kind == "mbist_ctrl" and s.kind == APB_WRITE:
+                self.ctrl_writes.append(access)
+                decision = self.decisions.get(access.order, "accepted")
+                if decision == "refused" and not access.error:
+                    access.error = True
+                    access.outcome = "refused"
+                elif decision == "either" and not access.error:
+                    access.either = True
+                    access.outcome = "either"
 
             access.perform_lo = cycle_floor(perform_lo_ns) - 1
             access.perform_hi = cycle_ceil(perform_hi_ns) + 1
@@ -746,7 +1055,7 @@ class Instance:
             offset = s.addr & 0xFFFC
             self.regs[target.key].add(change(s.data & REGISTERS[offset][3]))
         elif target.kind == "events":
-            for bit in range(5):
+            for bit in range(len(EVENT_NAMES)):
                 if s.data >> bit & 1:
                     self.events[bit].add(change(0))
         elif target.kind == "desc_lo":
@@ -765,24 +1074,27 @@ class Instance:
     # simulation
 
     def run(self):
-        """Settle the table wait windows on loose passes, then run once with every race check on."""
+        """Settle the table wait windows and the memory tests on loose passes, then run once with every
+        race check on."""
         busy = []
+        settled = self.mbist_key()
         try:
             Word.strict = False
-            for _ in range(6):
+            for _ in range(12):
                 self.schedule(busy)
                 self.simulate()
-                if self.busy == busy:
+                if self.busy == busy and self.mbist_key() == settled:
                     break
                 busy = self.busy
+                settled = self.mbist_key()
             else:
-                raise ScenarioError("table wait windows do not settle")
+                raise ScenarioError("table wait windows or memory tests do not settle")
         finally:
             Word.strict = True
         self.schedule(busy)
         self.simulate()
-        if self.busy != busy:
-            raise ScenarioError("table wait windows differ on the checked pass")
+        if self.busy != busy or self.mbist_key() != settled:
+            raise ScenarioError("table wait windows or memory tests differ on the checked pass")
         self.check_commands()
         self.evaluate_reads()
         self.check_bench_rules()
@@ -848,6 +1160,23 @@ class Instance:
         self.learn_pulse = None
         self.index_known = True
 
+        # memory test
+        self.tests = []
+        self.sessions = [0] * len(MACROS)
+        self.open_sessions = set()
+        self.new_decisions = {}
+        self.ctrl_changes = []
+        self.last_pulse_sample = None
+        self.quiet_log = {}
+        self.arm_cycles = set()
+        self.reference_image = None
+        decide_at = {}
+        quiet_cycles = set()
+        scan_rises = {cycle for cycle, value in self.scan_changes if value}
+        for access in self.ctrl_writes:
+            decide_at.setdefault(access.arrive_hi + 1, []).append(access)
+            quiet_cycles.update(range(access.arrive_lo - 1, access.arrive_hi + 1))
+
         reset_starts = {r.assert_cycle: r for r in self.core_resets[1:]}
         self.reset_starts = sorted(reset_starts)
         lb_segments = sorted(self.lb_segments)
@@ -858,6 +1187,10 @@ class Instance:
             previous, time = time, self.local(cycle)
             if time != (previous + 1) & TIME_MASK:
                 self.time_jump(cycle, (time - previous - 1) & TIME_MASK)
+            for access in decide_at.get(cycle, ()):
+                self.decide(access)
+            if cycle in scan_rises:
+                self.scan_test(cycle)
             if cycle in reset_starts:
                 self.core_reset(cycle)
 
@@ -895,8 +1228,19 @@ class Instance:
 
             self.sequence(time, cycle)
             self.sample(time, cycle)
+            if lb is not None and self.test_running(cycle):
+                lb = None
             self.learner(time, cycle, lb)
             self.record_status(time, cycle)
+            if cycle in quiet_cycles:
+                self.quiet_log[cycle] = self.quiet(cycle)
+
+        for access in decide_at.get(end + 1, ()):
+            self.decide(access)
+        self.check_scan_mode()
+        self.decisions = self.new_decisions
+        self.test_spans = [test.span() for test in self.tests]
+        self.mbist_series()
 
         for pulse in self.pulses:
             if pulse.desc.length:
@@ -934,6 +1278,10 @@ class Instance:
         self.next_capture = None
         self.learn_pulse = None
         self.index_known = True
+        self.last_pulse_sample = None
+        for test in self.tests:
+            if test.cut is None and test.low <= cycle <= test.high + MBIST_DONE:
+                self.cut_test(test, cycle)
         for later in range(cycle + 1, min(cycle + self.latency + 1, len(self.out))):
             self.out[later] = None
         self.check_off.append((cycle, cycle + 3))
@@ -958,6 +1306,16 @@ class Instance:
         name = COMMAND_NAMES.get(command, "reserved %d" % command)
         self.log.append((cycle, name))
         if command == ARM:
+            self.arm_cycles.add(cycle)
+            running = self.test_running(cycle)
+            if running == 2 and Word.strict:
+                raise ScenarioError("ARM at cycle %d may meet the start or the end of a memory test" % cycle)
+            if running:
+                self.nco_load(time, cycle)
+                self.lfsr = self.regs["LFSR_SEED"].use(cycle - 2, cycle + 2, "at ARM") or 1
+                self.lfsr_known = True
+                self.set_event(ARM_REFUSED, cycle)
+                return
             if self.state == "run":
                 self.stop(cycle, "stopped by ARM")
             self.state = "idle"
@@ -1037,6 +1395,7 @@ class Instance:
                 self.begin_pulse(time, cycle)
 
     def begin_pulse(self, time, cycle):
+        self.reference_image = None
         desc = self.next_desc
         entry = self.next_entry
         pulse = Pulse(len(self.pulses), entry, time, cycle, desc)
@@ -1080,6 +1439,7 @@ class Instance:
         if offset >= desc.length or offset >= desc.period:
             self.out[out_cycle] = (slot, (0,) * 8)
             return
+        self.last_pulse_sample = cycle
         baud = offset // desc.baud_len
         if desc.code_kind == STORED_CODE:
             word = self.code[(desc.code_addr + (baud >> 5)) & 0xFF].use(cycle - 64, cycle, "by a stored code")
@@ -1135,6 +1495,8 @@ class Instance:
             maybe = self.next_capture is not None
             self.capture[capture.index].add(Change(cycle, cycle, pack_iq(*lb), maybe=maybe, source="capture"))
             capture.index += 1
+            if capture.index == 256:
+                capture.closed = cycle
 
         learn = self.learn
         if learn is None:
@@ -1230,8 +1592,10 @@ class Instance:
                 if cycle < change.lo <= latest and not change.maybe:
                     latest = change.lo - 1
             learn.held = Change(cycle, latest, learn.new_coef, source="held learner update")
+            learn.write_end = latest
             word.add(learn.held)
             return
+        learn.write_end = cycle + 1
         word.add(Change(cycle, cycle, learn.new_coef, source="learner update"))
 
     def record_status(self, time, cycle):
@@ -1268,6 +1632,355 @@ class Instance:
         else:
             self.desc_index[cycle] = (0, 0xFF)
 
+    # memory test
+
+    def mbist_key(self):
+        return tuple(sorted(self.decisions.items())), tuple(self.test_spans)
+
+    def test_running(self, cycle):
+        """1 when a memory test certainly runs in `cycle`, 2 when that is open, else 0."""
+        running = 0
+        for test in self.tests:
+            state = test.running(cycle)
+            if state == 1:
+                return 1
+            running = max(running, state)
+        return running
+
+    def meets_test(self, low, high):
+        """Where an access that reaches the core in [low, high] stands against the tests of the last pass."""
+        for inside_lo, inside_hi, span_lo, span_hi in self.test_spans:
+            if inside_lo <= low and high <= inside_hi:
+                return "inside"
+            if high >= span_lo and low <= span_hi:
+                return "edge"
+        return None
+
+    def scan_at(self, cycle):
+        index = bisect.bisect_right(self.scan_cycles, cycle) - 1
+        return self.scan_changes[index][1] if index >= 0 else 0
+
+    def check_scan_mode(self):
+        for reset in self.resets[2:]:
+            if any(self.scan_at(cycle) for cycle in range(reset.assert_cycle - 40, reset.release_cycle + 41)):
+                raise ScenarioError("scan_mode is high next to the reset at cycle %d, whose synchronizers it bypasses"
+                                    % reset.assert_cycle)
+        for cycle, value in self.scan_changes:
+            if any(t.low - 8 <= cycle <= t.high + 8 for t in self.tests):
+                raise ScenarioError("scan_mode changes at cycle %d as a memory test starts" % cycle)
+
+    def scan_test(self, cycle):
+        """scan_mode rises in a test: the macros return to their functional ports, and the results,
+        the selected tables and the session counts are open from then on."""
+        for test in self.tests:
+            if test.cut is not None or test.scanned is not None or not test.low < cycle <= test.high + MBIST_DONE:
+                continue
+            if Word.strict and cycle > test.low + MBIST_RUN - 8:
+                raise ScenarioError("scan_mode rises at cycle %d as a memory test ends" % cycle)
+            if test.stale is not None:
+                # The first read reaches the macros 261 cycles after w, and the last at w + 5,636.
+                falls = [c for c, value in self.scan_changes if c > cycle and not value]
+                if not (test.high + 8 <= cycle <= test.low + 250) or not falls or falls[0] <= test.high + MBIST_DONE:
+                    raise ScenarioError("scan_mode at cycle %d does not stand over every read of the test" % cycle)
+                self.log.append((cycle, "scan_mode high over every read of the memory test"))
+                continue
+            test.scanned = cycle
+            for word, change in test.changes:
+                change.value = None
+                word.cache = None
+            if test.select >> 2 & 1:
+                self.reference_image = None
+            self.open_sessions.update(n for n in range(len(MACROS)) if test.select >> n & 1)
+            self.log.append((cycle, "scan_mode high in the memory test"))
+
+    def quiet(self, cycle):
+        """Whether the table users let a test start, at the end of `cycle`: 0 no, 1 yes, 2 open.
+
+        The feeder reads a pulse's last coefficient up to L - 4 cycles after its last sample's match
+        cycle, and the learner's write, its last products and the capture's last entry take a few
+        cycles more, so the cycles right after each of them are left open.
+        """
+        if self.state != "idle" or self.next_capture is not None or self.scan_at(cycle):
+            return 0
+        value = 1
+        if self.scan_at(cycle - 1) or self.scan_at(cycle + 1):
+            value = 2
+        if self.last_pulse_sample is not None and cycle - self.last_pulse_sample <= self.latency - 4:
+            value = 2
+        learn = self.learn
+        if learn is not None:
+            if learn.pending and ((learn.update_time - self.local(cycle)) & TIME_MASK) < HALF_TIME:
+                return 0
+            if learn.write_end is not None and cycle <= learn.write_end + 2:
+                value = 2
+            if learn.last_pair is not None and cycle - learn.last_pair <= PRODUCT_CYCLES + 2:
+                value = 2
+        capture = self.capture_state
+        if capture is not None:
+            if capture.index < 256:
+                return 0
+            if cycle - capture.closed <= 3:
+                value = 2
+        return value
+
+    def decide(self, access):
+        """Accept or refuse an MBIST_CTRL write over the cycles in which the core can take it."""
+        s = access.stim
+        low, high = access.arrive_lo, access.arrive_hi
+        select = s.data & MBIST_SELECT
+        start = bool(s.data & MBIST_START)
+        values = set()
+        for cycle in range(low, high + 1):
+            value = (1, 0, 2)[self.test_running(cycle)]
+            if start:
+                before, after = self.quiet_log.get(cycle - 1, 0), self.quiet_log.get(cycle, 0)
+                quiet = after if before == after else 2
+                if cycle in self.arm_cycles:
+                    quiet = 0
+                value = 0 if 0 in (value, quiet) else 2 if 2 in (value, quiet) else 1
+            values.add(value)
+        if (start and not select) or (access.error and not access.either):
+            values = {0}
+        if access.either:
+            values.add(2)
+        outcome = "accepted" if values == {1} else "refused" if values == {0} else "either"
+        self.new_decisions[access.order] = outcome
+        strict = Word.strict
+        where = "MBIST_CTRL write %d (0x%03x), taken in cycles %d..%d," % (access.order, s.data, low, high)
+        if strict and s.faults and outcome != "accepted":
+            raise ScenarioError("%s plants faults and is %s" % (where, outcome))
+        if outcome == "either":
+            if strict and (not s.loose or not start):
+                raise ScenarioError("%s may be accepted or refused" % where)
+            if strict and any(c in self.arm_cycles for c in range(low, high + 1)):
+                raise ScenarioError("%s may be accepted before an ARM in the same window" % where)
+        if outcome == "refused":
+            self.log.append((high, "memory test start refused" if start else "MBIST_CTRL write refused"))
+            return
+        if not start:
+            self.ctrl_changes.append((low, high, select))
+            return
+
+        test = Test(low, high, select, access.order, s.note, maybe=outcome == "either", stale=s.stale)
+        if s.stale is not None and (test.maybe or s.faults or set(s.stale) != {m.number for m in MACROS
+                                                                                 if select >> m.number & 1}):
+            raise ScenarioError("%s: a test under scan_mode needs a certain start, no fault and the last word "
+                                "of every selected macro" % where)
+        self.log.append((high, "memory test of 0x%02x %s" % (select, "may start" if test.maybe else "starts")))
+        learn = self.learn
+        if learn is not None and learn.pending:
+            if test.maybe and strict:
+                raise ScenarioError("%s may or may not cancel the undecided update" % where)
+            learn.pending = False
+            learn.outcome = "cancelled"
+            learn.cancel_lo, learn.cancel_hi = low, high
+            self.set_event(LEARN_CANCELLED, high, lo=low)
+            for cycle in range(low, min(high + 1, len(self.status))):
+                value, unknown = self.status[cycle]
+                self.status[cycle] = (value, unknown | 8)
+
+        faults = {}
+        for fault in s.faults:
+            if not select >> fault.macro & 1 or fault.macro in faults:
+                raise ScenarioError("%s: a fault in macro %d, which it does not select or has one already"
+                                    % (where, fault.macro))
+            if fault.macro in self.open_sessions:
+                raise ScenarioError("%s: the session count of macro %d is open" % (where, fault.macro))
+            faults[fault.macro] = fault
+        first = None
+        for macro in MACROS:
+            if not select >> macro.number & 1:
+                continue
+            if test.maybe:
+                self.open_sessions.add(macro.number)
+            else:
+                self.sessions[macro.number] += 1
+                test.sessions[macro.number] = self.sessions[macro.number]
+            if s.stale is not None:
+                result = stale_march(macro, s.stale[macro.number])
+                test.results[macro.number] = result
+                if result.failure is not None:
+                    test.failed |= 1 << macro.number
+                    if first is None or result.failure[0] < first[0]:
+                        first = (result.failure[0], macro.number)
+                # the writes of the test are lost, so the table is left open
+                self.set_table(test, macro, [(0, 0)] * macro.words)
+                continue
+            fault = faults.get(macro.number)
+            if fault is None:
+                self.set_table(test, macro, [(0, (1 << macro.width) - 1)] * macro.words)
+                continue
+            test.faults[macro.number] = fault
+            result = march(macro, fault, self.table_image(macro, low))
+            test.results[macro.number] = result
+            index = result.failure[0] if result.failure is not None else len(OPERATIONS)
+            if result.uncertain is not None and result.uncertain < index and strict:
+                raise ScenarioError("%s: the fault %s may fail at operation %d on contents that the run leaves open"
+                                    % (where, fault, result.uncertain))
+            if result.failure is not None:
+                test.failed |= 1 << macro.number
+                if first is None or index < first[0]:
+                    first = (index, macro.number)
+            self.set_table(test, macro, result.image)
+        if first is not None:
+            test.first = first
+            test.fail_word = test.results[first[1]].fail_word(first[1])
+            test.first_offset = MBIST_FIRST_OPERATION + first[0] + 1
+        self.tests.append(test)
+
+    def macro_fields(self, number, index):
+        """The model's words that make up word `index` of macro `number`, with their bit offsets."""
+        if number == 0:
+            return [(self.desc[index], 0)]
+        if number == 1:
+            return [(self.code[index], 0)]
+        if number == 3:
+            return [(self.capture[index], 0)]
+        if number in (4, 6):
+            base = 32 * (number == 6)
+            channel, slot = index >> 4, index & 15
+            return [(self.coef[(channel, base + slot)], 0), (self.coef[(channel, base + 16 + slot)], 32)]
+        if number == 5:
+            beam, slot = index >> 4, index & 15
+            return [(self.steer[(beam, 16 * part + slot)], 16 * part) for part in range(4)]
+        return []
+
+    def table_image(self, macro, cycle):
+        # The reference delay has no APB window. Its contents are known after a test until the
+        # learner writes it again, which it does while the sequence runs.
+        if macro.number == 2:
+            return list(self.reference_image) if self.reference_image is not None else None
+        image = []
+        for index in range(macro.words):
+            value = known = 0
+            for word, shift in self.macro_fields(macro.number, index):
+                part, mask = word.read(cycle, cycle)
+                value |= (part & mask) << shift
+                known |= mask << shift
+            image.append((value, known))
+        return image
+
+    def set_table(self, test, macro, image):
+        if macro.number == 2:
+            self.reference_image = None if test.maybe else list(image)
+        low, high = test.low + MBIST_ENABLE[0], test.high + MBIST_ENABLE[1]
+        for index, (value, known) in enumerate(image):
+            for word, shift in self.macro_fields(macro.number, index):
+                full = (1 << word.bits) - 1
+                part = None if (known >> shift) & full != full else (value >> shift) & full
+                change = Change(low, high, part, maybe=test.maybe, source="memory test")
+                word.add(change)
+                test.changes.append((word, change))
+
+    def cut_test(self, test, cycle):
+        """A core reset ends the test and leaves the selected tables undefined."""
+        strict = Word.strict
+        if strict and test.low - 2 <= cycle <= test.high + MBIST_ENABLE[0] + 1:
+            raise ScenarioError("core reset at cycle %d as the memory test starts" % cycle)
+        if cycle > test.high + MBIST_ENABLE[1] + 1:
+            if strict and cycle <= test.high + MBIST_DONE + 1:
+                raise ScenarioError("core reset at cycle %d as the memory test ends" % cycle)
+            return
+        if strict and cycle >= test.low + MBIST_ENABLE[1] - 1:
+            raise ScenarioError("core reset at cycle %d as the memory test ends" % cycle)
+        test.cut = cycle
+        if test.select >> 2 & 1:
+            self.reference_image = None
+        for word, change in test.changes:
+            change.value = None
+            change.hi = max(change.lo, cycle)
+            word.cache = None
+        self.log.append((cycle, "memory test ended by a core reset"))
+
+    def mbist_series(self):
+        """MBIST_CTRL, MBIST_STATUS and MBIST_FAIL in every cycle, with the bits that the cycle of w,
+        an open start or a failure in a running test leave open.
+
+        Each alternative is a world (ctrl, done, failed, fail word, test, w, pending), where pending
+        holds the changes still to come, each at its own cycle.
+        """
+        end = self.end_cycle
+        idle = (0, 0)
+        self.mbist = {name: [idle] * (end + 1) for name in ("ctrl", "status", "fail")}
+        events = [(low, high, "ctrl", select, False) for low, high, select in self.ctrl_changes]
+        events += [(t.low, t.high, "test", t, t.maybe) for t in self.tests]
+        if not events:
+            return
+        events.sort(key=lambda e: e[0])
+        starts = {}
+        for event in events:
+            starts.setdefault(event[0], []).append(event)
+        resets = {}
+        for reset in self.core_resets[1:]:
+            for cycle in range(reset.assert_cycle, reset.release_cycle + 4):
+                resets[cycle] = True
+        zero = (0, 0, 0, 0, None, None, (), False)
+        worlds = {zero}
+        ctrl, status, fail = self.mbist["ctrl"], self.mbist["status"], self.mbist["fail"]
+        for cycle in range(events[0][0], end + 1):
+            if cycle in resets:
+                worlds = {zero}
+                continue
+            for low, high, kind, payload, maybe in starts.get(cycle, ()):
+                forks = set()
+                for world in worlds:
+                    for w in sorted({low, high}):
+                        forks.add(world[:6] + (world[6] + ((w, kind, payload),), world[7]))
+                    if maybe:
+                        forks.add(world)
+                worlds = forks
+            values = []
+            changed = set()
+            for world in worlds:
+                select, done, failed, word, test, w, pending, undefined = world
+                later = []
+                for item in pending:
+                    if item[0] == cycle:
+                        if item[1] == "ctrl":
+                            select = item[2]
+                        else:
+                            test, w = item[2], cycle
+                            select, done, failed, word, undefined = test.select, 0, 0, 0, False
+                    else:
+                        later.append(item)
+                unknown = 0
+                busy = 0
+                if test is not None:
+                    if test.scanned is not None and cycle >= test.scanned:
+                        undefined = True
+                    if test.cut is not None and cycle >= test.cut:
+                        test = w = None
+                    elif cycle >= w + MBIST_DONE:
+                        done, failed, word = 1, test.failed, test.fail_word
+                        test = w = None
+                    else:
+                        busy = int(w < cycle <= w + MBIST_RUN)
+                        if test.first_offset is not None and cycle >= w + test.first_offset:
+                            unknown = 1
+                if undefined:
+                    unknown = 2
+                changed.add((select, done, failed, word, test, w, tuple(later), undefined))
+                values.append((select, busy | done << 1 | int(failed != 0) << 2 | failed << 8, word, unknown))
+            worlds = changed
+            first = values[0]
+            differ = [0, 0, 0]
+            for value in values:
+                for n in range(3):
+                    differ[n] |= value[n] ^ first[n]
+                if value[3]:
+                    differ[1] |= 0x7F04 if value[3] == 1 else 0x7F07
+                    differ[2] |= 0xFFFFFFFF
+            ctrl[cycle] = (first[0], differ[0])
+            status[cycle] = (first[1], differ[1])
+            fail[cycle] = (first[2], differ[2])
+
+    def fault_lines(self):
+        lines = []
+        for test in self.tests:
+            for number, fault in sorted(test.faults.items()):
+                lines.append(fault.line(test.sessions[number]))
+        return lines
+
     # checks after the run
 
     def check_commands(self):
@@ -1300,6 +2013,8 @@ class Instance:
         core_resets = sorted(self.core_resets[1:], key=lambda r: r.assert_ns)
         reset_index = 0
         previous = None
+        # an MBIST_CTRL write is taken before any later access reaches the core
+        ctrl_taken = -1
         for access in self.apb:
             s, target = access.stim, access.target
             while reset_index < len(core_resets) and core_resets[reset_index].assert_ns < access.start_hi:
@@ -1313,6 +2028,8 @@ class Instance:
             s.either = int(access.either)
             s.cycles = access.cycles
             if s.kind == APB_WRITE:
+                if target.kind == "mbist_ctrl":
+                    ctrl_taken = max(ctrl_taken, access.arrive_hi)
                 continue
             lo, hi = access.perform_lo, access.perform_hi
             value, mask = 0, 0xFFFFFFFF
@@ -1329,13 +2046,16 @@ class Instance:
                     bit_value, bit_mask = word.read(lo, hi, access.order)
                     value |= bit_value << bit
                     mask |= bit_mask << bit
-                mask |= 0xFFFFFFE0
+                mask |= 0xFFFFFFFF & ~EVENT_BITS
             elif kind == "status":
                 value, known = self.window_value(self.status, lo, hi, 4)
                 mask = 0xFFFFFFF0 | known
             elif kind == "desc_index":
                 value, known = self.window_value(self.desc_index, lo, hi, 8)
                 mask = 0xFFFFFF00 | known
+            elif kind in ("mbist_ctrl", "mbist_status", "mbist_fail"):
+                value, mask = self.window_value(self.mbist[kind[6:]], max(lo, ctrl_taken + 5), max(hi, ctrl_taken + 5),
+                                                32)
             elif kind == "time_lo":
                 time, known = self.local_window(lo, hi)
                 value, mask = time & 0xFFFFFFFF, known & 0xFFFFFFFF
@@ -1362,7 +2082,8 @@ class Instance:
             if access.error and not access.either:
                 value, mask = 0, 0
             if access.error or access.either:
-                if kind == "desc_lo":
+                # a read that the memory test refuses leaves the held high word as it was
+                if kind == "desc_lo" and access.outcome != "refused in a memory test":
                     hold = (0, 0)
                 if kind == "time_lo":
                     time_high = (0, 0)

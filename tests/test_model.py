@@ -95,7 +95,10 @@ def test_word_orders_apb_and_core_changes():
 
 def test_decode_map():
     assert m.decode(0x0000, True).error
-    assert m.decode(0x0048, False).kind == "unmapped"
+    assert m.decode(0x0054, False).kind == "unmapped"
+    assert m.decode(0x0048, True).kind == "mbist_ctrl" and not m.decode(0x0048, True).error
+    assert m.decode(0x004C, True).error and m.decode(0x0050, True).error
+    assert m.decode(0x1000, False).window and m.decode(0x5000, True).window and not m.decode(0x0048, True).window
     assert m.decode(0x17FC, True).kind == "desc_hi"
     assert m.decode(0x3FFC, False).key == (15, 63)
     assert m.decode(0x43FC, False).key == (3, 63)
@@ -372,3 +375,126 @@ def test_update_write_held_back_by_the_last_pairs_products():
     _, instance = planned_pulse(scenarios.held_plan(jump=False), element=15, delay=40)
     (learn,) = instance.learns
     assert [(c.lo, c.hi) for c in instance.coef[(0, 15)].changes if c.order is None] == [(learn.update_cycle,) * 2]
+
+
+# memory test
+
+def known(macro, value=0):
+    return [(value, (1 << macro.width) - 1)] * macro.words
+
+
+@pytest.mark.parametrize("fault, element, background, address", [
+    (m.Fault(0, "sa0", 200, 63), 2, 0, 200),
+    (m.Fault(0, "sa1", 200, 63), 1, 0, 200),
+    (m.Fault(1, "tf_up", 17, 31), 2, 0, 17),
+    (m.Fault(1, "tf_down", 17, 31), 3, 0, 17),
+    (m.Fault(5, "af", 66, 0, 130, 0), 1, 0, 130),
+    (m.Fault(5, "af", 130, 0, 66, 0), 1, 0, 130),
+    (m.Fault(4, "cf", 12, 7, 50, 56), 3, 0, 12),
+    (m.Fault(4, "cf", 50, 7, 12, 56), 1, 0, 50),
+    (m.Fault(6, "bm", bit=33), 6, 1, 1),
+    (m.Fault(3, "bm", bit=0), 6, 1, 0),
+    (m.Fault(6, "sa1", 63, 0), 1, 0, 63),
+])
+def test_march_reports_each_fault_kind_at_its_element(fault, element, background, address):
+    macro = m.MACROS[fault.macro]
+    result = m.march(macro, fault, known(macro))
+    index, operation = result.failure
+    assert (operation.element, operation.background, operation.address) == (element, background, address)
+    assert result.uncertain is None and not m.OPERATIONS[index].write
+    word = result.fail_word(fault.macro)
+    assert word == address | fault.macro << 8 | element << 11 | background << 14 | 1 << 31
+
+
+def test_march_sequence_and_good_memories():
+    assert len(m.OPERATIONS) == 5632
+    assert sum(1 for op in m.OPERATIONS if op.element < 6) == 2 * 10 * 256
+    assert [op.address for op in m.OPERATIONS if op.element == 3 and op.background == 0][:4] == [255, 255, 254, 254]
+    assert m.checkerboard(0, 32) == 0xAAAAAAAA and m.checkerboard(3, 64) == 0x5555555555555555
+    for macro in m.MACROS:
+        result = m.march(macro)
+        assert result.failure is None and result.uncertain is None
+        assert result.image == known(macro)
+
+    # A fault outside the 64 words that a small macro's collar serves is refused, and a transition
+    # to 0 met on unknown contents leaves the first failure open.
+    with pytest.raises(m.ScenarioError):
+        m.march(m.MACROS[4], m.Fault(4, "sa1", 64, 0))
+    result = m.march(m.MACROS[0], m.Fault(0, "tf_down", 5, 3))
+    assert result.uncertain < result.failure[0]
+    assert m.Fault(5, "cf", 12, 7, 250, 56).line(8) == "u_steer_ram 8 cf 12 7 250 56"
+
+
+def memory_run(faults=(), select=m.ALL_MACROS, pulse=False, scan=False):
+    b = Builder("unit", "unit", strap=1, time0=0x0000_0000_1000_0000, seed=5)
+    b.coefficients(0, [q14(0.5)] * 64)
+    b.steering(0, [1000 * e for e in range(64)])
+    b.descriptor(0, m.Descriptor(interval=300, bauds=4, baud_len=50, last=True))
+    if pulse:
+        start = b.arm(40)
+        b.command(m.HALT, b.cycle_of(start) + 100)
+        b.at(b.cycle_of(start) + 60)
+    b.settle(4)
+    if scan:
+        b.stims.append(m.Stim(b.now, m.SCAN_MODE, 1))
+        b.wait(20)
+    request = scenarios.mbist_start(b, select, "start", faults=faults)
+    if scan:
+        b.stims.append(m.Stim(b.now + 40, m.SCAN_MODE, 0))
+    b.at(request + 300)
+    b.read(m.coef_address(0, 3), "table during the test")
+    b.settle(4)
+    b.reg("START_TIME_LO", b.local(b.now + 200))
+    arm = b.settle(4) + 8
+    b.command(m.ARM, arm, "ARM during the test")
+    b.command(m.HALT, arm + 300, "HALT")
+    scenarios.mbist_finish(b, request, "results")
+    b.read_reg("MBIST_CTRL", "select")
+    b.read_reg("EVENTS", "events")
+    b.read(m.coef_address(0, 3), "table after the test")
+    b.end()
+    return b, m.Instance(b.stims).run()
+
+
+def test_memory_test_registers_and_first_failure():
+    b, instance = memory_run([m.Fault(0, "sa1", 10, 4), m.Fault(3, "sa1", 10, 30), m.Fault(6, "sa0", 3, 2)])
+    (test,) = instance.tests
+    assert test.failed == 0x49 and test.sessions == {n: 1 for n in range(7)}
+    # sa1 at address 10 fails element 1 in macros 0 and 3 in the same cycle, so macro 0 is recorded
+    status, fail = [(s.data, s.mask) for s in b.stims if s.note == "results"]
+    assert fail == (0x80000000 | 1 << 11 | 10, 0xFFFFFFFF)
+    assert status == (0x4906, 0xFFFFFFFF)
+    assert read_noted(b, "select") == (0x7F, 0xFFFFFFFF)
+    assert read_noted(b, "events") == (1 << m.ARM_REFUSED, 0xFFFFFFFF)
+    (during,) = [s for s in b.stims if s.note == "table during the test"]
+    assert during.slverr and not during.either
+    assert read_noted(b, "table after the test") == (0, 0xFFFFFFFF)
+    assert instance.fault_lines() == ["u_desc_ram 1 sa1 10 4 0 0", "u_capture_ram 1 sa1 10 30 0 0",
+                                      "u_coef_ram1 1 sa0 3 2 0 0"]
+    assert not instance.pulses
+
+
+def test_memory_test_start_conditions():
+    # refused during a pulse and in scan mode: no test, the table stays and the ARM arms
+    for options in ({"pulse": True}, {"scan": True}):
+        b, instance = memory_run(**options)
+        (start,) = [s for s in b.stims if s.note == "start"]
+        assert start.slverr and not instance.tests
+        assert read_noted(b, "table after the test") == (q14(0.5), 0xFFFFFFFF)
+        assert read_noted(b, "select") == (0, 0xFFFFFFFF)
+
+    # a start right after HALT may find the feeder still reading, which a plain start must not meet
+    b = Builder("unit", "unit", strap=1, time0=0x0000_0000_1000_0000, seed=5)
+    b.coefficients(0, [q14(0.5)] * 64)
+    b.steering(0, [1000 * e for e in range(64)])
+    b.descriptor(0, m.Descriptor(interval=300, bauds=4, baud_len=50, last=True))
+    start = b.arm(40)
+    b.command(m.HALT, b.cycle_of(start) + 201)
+    scenarios.mbist_start(b, 0x10, "start", at=b.cycle_of(start) + 201)
+    b.end(6000)
+    with pytest.raises(m.ScenarioError, match="may be accepted or refused"):
+        m.Instance(b.stims).run()
+
+    # faults planted for a start that is refused
+    with pytest.raises(m.ScenarioError, match="plants faults"):
+        memory_run([m.Fault(0, "sa1", 10, 4)], pulse=True)
