@@ -1,13 +1,18 @@
 # SRAMs, modes, port budgets and settings that the release and its ECO round share
 
+# The testbench's own SRAM models plant faults for the memory test and check each macro's BIST
+# port. The core that all three share stands in the 256 x 64 file.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"
 
 # The bench takes twelve runs at most, and all twelve are in design.json. The time jump after
 # HALT that catches the inverted pair_ready load of u_learner.error_re_negated runs here; the

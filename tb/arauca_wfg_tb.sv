@@ -14,7 +14,10 @@ module arauca_wfg_tb;
   localparam longint APB_WAIT_CYCLES = 3000;
   localparam longint APB_ROOM_CYCLES = 200;
   localparam longint APB_LEAD_PS = 3000;
-  localparam longint APB_HALF_PS = 10000;
+
+  // clk_apb runs 100 ppm slow, as a 50 MHz crystal may, so that it drifts against clk_core in every
+  // run. At 150 MHz an exact 20 ns would be three core cycles and hold one phase for ever.
+  localparam longint APB_HALF_PS = 10001;
   localparam longint START_RESET_PS = 200000;
   localparam longint FIRST_EDGE_PS = 10000;
   localparam longint DRIVE_PS = 1000;
@@ -35,6 +38,7 @@ module arauca_wfg_tb;
   localparam logic [7:0] KIND_MARK_START = 8'h09;
   localparam logic [7:0] KIND_CHECK = 8'h0A;
   localparam logic [7:0] KIND_LB_RAW = 8'h0B;
+  localparam logic [7:0] KIND_SCAN_MODE = 8'h0C;
   localparam logic [7:0] KIND_END = 8'h0F;
 
   // expected sample kinds
@@ -262,6 +266,9 @@ module arauca_wfg_tb;
   logic [15:0] lb_ring_q [LB_RING];
   bit lb_raw_due = 1'b0;
   logic [32:0] lb_raw_word = '0;
+
+  // scan mode from SCAN_MODE records
+  logic scan_mode_value = 1'b0;
 
   // reset observation
   int core_reset_samples = 0;
@@ -690,6 +697,7 @@ module arauca_wfg_tb;
           lb_raw_due = 1'b1;
           lb_raw_word = payload[32:0];
         end
+        KIND_SCAN_MODE: scan_mode_value = payload[0];
         KIND_END: end_due = 1'b1;
         default: mismatch($sformatf("stimulus record %0d has the unknown kind %h", index, stim_kind(index)));
       endcase
@@ -717,6 +725,7 @@ module arauca_wfg_tb;
     sync_in_cmd = strobe_due ? cmd_due : 4'h0;
     strobe_due = 1'b0;
     sync_sent[cycle % 8] = {sync_in_time, sync_in_strobe, sync_in_cmd};
+    scan_mode = scan_mode_value;
 
     slot = int'(cycle % LB_RING);
     if (lb_ring_valid[slot]) begin

@@ -38,7 +38,11 @@ module miter_learner_element
   input  logic [9:0] tbl_index,
   input  logic [31:0] refdly_dout,
   input  logic [31:0] capture_dout,
-  input  logic coef_read
+  input  logic coef_read,
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read
 );
 
   logic core_reset_n;
@@ -94,6 +98,8 @@ module miter_learner_element
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 
@@ -122,6 +128,8 @@ module miter_learner_element
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 

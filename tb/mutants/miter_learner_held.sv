@@ -40,7 +40,11 @@ module miter_learner_held
   input  logic cap_req,
   input  logic [9:0] tbl_index,
   input  logic [31:0] refdly_dout,
-  input  logic [31:0] capture_dout
+  input  logic [31:0] capture_dout,
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read
 );
 
   logic core_reset_n;
@@ -83,6 +87,8 @@ module miter_learner_held
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 
@@ -111,6 +117,8 @@ module miter_learner_held
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 

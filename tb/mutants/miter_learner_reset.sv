@@ -39,7 +39,11 @@ module miter_learner_reset
   input  logic cap_req,
   input  logic [9:0] tbl_index,
   input  logic [31:0] refdly_dout,
-  input  logic [31:0] capture_dout
+  input  logic [31:0] capture_dout,
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read
 );
 
   logic core_reset_n;
@@ -76,6 +80,8 @@ module miter_learner_reset
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 
@@ -104,6 +110,8 @@ module miter_learner_reset
     .capture_addr(),
     .capture_din(),
     .capture_bm(),
+    .ln_reference(),
+    .ln_quiet(),
     .*
   );
 

@@ -26,7 +26,10 @@ module miter_sequencer_reset
   input  logic [9:0] tbl_index,
   input  logic [63:0] tbl_wdata,
   input  logic desc_request,
-  input  logic code_request
+  input  logic code_request,
+  input  logic mbist_busy,
+  input  logic desc_bist_read,
+  input  logic code_bist_read
 );
 
   logic core_reset_n;
@@ -105,6 +108,8 @@ module miter_sequencer_reset
     .st_in_pulse(),
     .st_desc_index(),
     .ev_arm_late(),
+    .sq_arm(),
+    .ev_arm_refused(),
     .*
   );
 
@@ -145,6 +150,8 @@ module miter_sequencer_reset
     .st_in_pulse(),
     .st_desc_index(),
     .ev_arm_late(),
+    .sq_arm(),
+    .ev_arm_refused(),
     .*
   );
 
@@ -158,6 +165,17 @@ module miter_sequencer_reset
   always_comb begin
     if (!compared) begin
       assume (!rst_core_n);
+    end
+  end
+
+  // The memory test reads the tables only while it runs, and it starts only with the sequence
+  // idle and refuses ARM until it ends, so the sequence stays idle while it runs.
+  always_comb begin
+    if (compared) begin
+      assume (!(desc_bist_read | code_bist_read) | mbist_busy);
+      assume (!mbist_busy | !(u_original.st_running | u_original.st_armed | u_original.st_in_pulse));
+      // One table serves both copies, so a memory test read gives both the same word.
+      assume (!code_bist_read | (original_code_dout == mutant_code_dout));
     end
   end
 

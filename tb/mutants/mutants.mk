@@ -6,7 +6,8 @@
 #   make mutant-proofs-seen      each miter without the assumption that hides its mutant, which
 #                                must fail
 #   make mutant-proof-seen-NAME  one of them
-#   make bench-NAME              the top bench on tests/cases/NAME in the simulator
+#   make bench-NAME              the top bench on tests/cases/NAME in the simulator, at design.json's
+#                                clk_core period
 #   make bench-learn_jump-mutant learn_jump on the mutant that it kills, which must fail
 #
 # tb/mutants/mutate.py writes the mutated module under its own name, and the miter beside it holds
@@ -118,8 +119,8 @@ MUTANT_BENCH_CASES = learn_jump learn_jump_pair learn_jump_one learn_jump_ahead3
 
 $(addprefix bench-,$(MUTANT_BENCH_CASES)): bench-%: tests/cases/%.stim tests/cases/%.exp
 	@mkdir -p $(MUTANT_PROOF_DIR)
-	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
-	    $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv) +test=$* > $(MUTANT_PROOF_DIR)/bench-$*.log 2>&1
+	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(SRAM_MODELS), \
+	    $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv) +test=$* +period_ns=$(CORE_PERIOD_NS) > $(MUTANT_PROOF_DIR)/bench-$*.log 2>&1
 	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-$*.log | head -12
 	@grep -q "^BENCH PASS" $(MUTANT_PROOF_DIR)/bench-$*.log
 
@@ -127,8 +128,8 @@ $(addprefix bench-,$(MUTANT_BENCH_CASES)): bench-%: tests/cases/%.stim tests/cas
 bench-learn_jump-mutant: tests/cases/learn_jump.stim tests/cases/learn_jump.exp
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	python3 tb/mutants/mutate.py learner_negated_error_load rtl/wfg_learner.sv --out $(MUTANT_PROOF_DIR)/learn_jump_mutant
-	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
+	$(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(KIT_CELL_MODELS) $(SRAM_MODELS), \
 	    $(filter-out rtl/wfg_learner.sv,$(arauca_wfg_RTL)) $(MUTANT_PROOF_DIR)/learn_jump_mutant/wfg_learner.sv \
-	    tb/arauca_wfg_tb.sv) +test=learn_jump > $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log 2>&1
+	    tb/arauca_wfg_tb.sv) +test=learn_jump +period_ns=$(CORE_PERIOD_NS) > $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log 2>&1
 	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log | head -12
 	@grep -q "^BENCH FAIL" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log

@@ -65,7 +65,12 @@ module proof_command_readers
   output logic st_armed,
   output logic st_in_pulse,
   output logic [7:0] st_desc_index,
-  output logic ev_arm_late
+  output logic ev_arm_late,
+  input  logic mbist_busy,
+  input  logic desc_bist_read,
+  input  logic code_bist_read,
+  output logic sq_arm,
+  output logic ev_arm_refused
 );
 
   logic cmd_valid;

@@ -66,7 +66,13 @@ module proof_learner_pairs
   output logic [7:0] capture_addr,
   output logic [31:0] capture_din,
   output logic [31:0] capture_bm,
-  input  logic [31:0] capture_dout
+  input  logic [31:0] capture_dout,
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read,
+  output logic [31:0] ln_reference,
+  output logic ln_quiet
 );
 
   // local time

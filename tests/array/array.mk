@@ -8,13 +8,11 @@ ARRAY_DIR = build/array
 ARRAY_BENCH = tests/array/array_tb.sv
 ARRAY_CASES = array array_reset
 ARRAY_RTL = rtl/wfg_pkg.sv $(filter-out rtl/wfg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ARRAY_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-ARRAY_MODELS = tests/models/clock_gate.sv $(ARRAY_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(foreach macro,256x32 256x64 64x64,$(ARRAY_SRAM_MODELS)/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)
+ARRAY_MODELS = tests/models/clock_gate.sv $(SRAM_MODELS)
 ARRAY_VECTORS = $(foreach case,$(ARRAY_CASES),$(foreach lane,0 1 2 3,tests/cases/$(case)_$(lane).stim tests/cases/$(case)_$(lane).exp))
 ARRAY_SIMULATOR = $(ARRAY_DIR)/obj/array_tb
 
-# The macro models take their functional view, without timing checks.
+# The testbench's SRAM models have no timing checks.
 $(ARRAY_SIMULATOR): $(ARRAY_BENCH) $(ARRAY_MODELS) $(ARRAY_RTL)
 	@mkdir -p $(ARRAY_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \

@@ -9,7 +9,8 @@ module array_tb;
   localparam int SHOWN_MISMATCHES = 30;
   localparam longint APB_WAIT_CYCLES = 3000;
   localparam longint APB_LEAD_PS = 3000;
-  localparam longint APB_HALF_PS = 10000;
+  // clk_apb runs 100 ppm slow, as a 50 MHz source may, so that it drifts against clk_core
+  localparam longint APB_HALF_PS = 10001;
   localparam longint START_RESET_PS = 200000;
   localparam longint FIRST_EDGE_PS = 10000;
   localparam longint DRIVE_PS = 1000;

@@ -4,9 +4,9 @@
 #   make fourstate-NAME         one run: a run of design.json or a case of MUTANT_BENCH_CASES
 #   make fourstate-broken       a short run with an unknown forced onto smp0_i, which must fail
 #
-# Each run plays tests/cases/NAME in the simulator with the kit's cell and SRAM models and +fourstate,
-# under which the bench counts every unknown output into its verdict. A run passes on BENCH PASS
-# alone, so one that crashes, times out or ends without a verdict fails.
+# Each run plays tests/cases/NAME in the simulator with the kit's cell models, the testbench's SRAM
+# models and +fourstate, under which the bench counts every unknown output into its verdict. A run
+# passes on BENCH PASS alone, so one that crashes, times out or ends without a verdict fails.
 
 FOURSTATE_DIR ?= build/fourstate
 FOURSTATE_TIMEOUT_S ?= 1200
@@ -24,7 +24,7 @@ define fourstate_run
 mkdir -p $(FOURSTATE_DIR); \
 start=$$(date +%s.%N); \
 status=0; \
-timeout $(FOURSTATE_TIMEOUT_S) $(call simulate,arauca_wfg_tb,FUNCTIONAL $(2),,$(KIT_CELL_MODELS) $(KIT_MACRO_MODELS), \
+timeout $(FOURSTATE_TIMEOUT_S) $(call simulate,arauca_wfg_tb,FUNCTIONAL $(2),,$(KIT_CELL_MODELS) $(SRAM_MODELS), \
     $(fourstate_sources)) +test=$(1) +period_ns=$(CORE_PERIOD_NS) +fourstate > $(3) 2>&1 || status=$$?; \
 seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")
 endef

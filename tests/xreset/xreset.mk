@@ -4,9 +4,10 @@ XRESET_DIR = build/xreset
 XRESET_BENCH = tests/xreset/xreset_tb.sv
 
 KIT_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-KIT_MACRO_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(foreach macro,$(arauca_wfg_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
-XRESET_MODELS = $(KIT_CELL_MODELS) $(KIT_MACRO_MODELS)
+# The testbench's own SRAM models behave as the kit's functional ones, and also plant faults and
+# check the BIST port of every macro (tb/README.rst, Memory test).
+SRAM_MODELS = $(foreach macro,$(arauca_wfg_MACROS),tb/sram/$(macro).sv)
+XRESET_MODELS = $(KIT_CELL_MODELS) $(SRAM_MODELS)
 
 # one run: name, defines, sources
 define xreset_run
