@@ -147,3 +147,13 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Nor towards clk_apb.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+
+# memory test enables
+# A_BIST_EN has no setup or hold arc in the SRAM Liberty, so each macro's pin would be an
+# unconstrained endpoint. The memory test controller keeps A_MEN and A_BIST_MEN low for a core
+# cycle on each side of every change of it, which is the SRAM datasheet's rule, so one core
+# period bounds the path and hold needs no check. The bench asserts the rule at every macro.
+set bist_enables [get_pins */A_BIST_EN]
+set_max_delay $core_period -to $bist_enables
+# The quiet cycle after each change covers hold.
+set_min_delay 0 -to $bist_enables

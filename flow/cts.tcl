@@ -20,22 +20,40 @@ report_cts -out_file $build_dir/cts.tree.rpt
 
 # early clock pins
 # Each macro that the settings list (early_clock_pins: a cell pattern and a count of levels)
-# takes its clock pin that many buffers up the tree, as long as the net above stays within the
-# fanout limit.
+# takes its clock pins that many buffers up the tree, as long as the net above stays within the
+# fanout limit. A_BIST_CLK moves with A_CLK, onto the same net: a BIST read runs on A_BIST_CLK
+# while the Liberty gives A_DOUT an arc from A_CLK alone, so the two must never part.
 if {[info exists early_clock_pins]} {
     foreach {pattern levels} $early_clock_pins {
         foreach inst [get_cells -filter "ref_name =~ $pattern"] {
-            set iterm [[sta::sta_to_db_inst $inst] findITerm A_CLK]
+            set db_inst [sta::sta_to_db_inst $inst]
+            set clock_pin [$db_inst findITerm A_CLK]
+            set pins [list $clock_pin]
+            set bist_pin [$db_inst findITerm A_BIST_CLK]
+            if {$bist_pin ne "NULL" && [$bist_pin getNet] ne "NULL" && [[$bist_pin getNet] getSigType] eq "CLOCK"} {
+                if {[[$bist_pin getNet] getName] ne [[$clock_pin getNet] getName]} {
+                    $bist_pin disconnect
+                    $bist_pin connect [$clock_pin getNet]
+                }
+                lappend pins $bist_pin
+            }
             for {set level 0} {$level < $levels} {incr level} {
-                set driver [[$iterm getNet] getFirstOutput]
+                set driver [[$clock_pin getNet] getFirstOutput]
                 if {$driver eq "NULL"} break
                 set input [[$driver getInst] findITerm A]
-                if {$input eq "NULL" || [llength [[$input getNet] getITerms]] > $cts_cluster_size} break
+                if {$input eq "NULL"} break
                 set net [$input getNet]
-                $iterm disconnect
-                $iterm connect $net
+                if {[llength [$net getITerms]] - 1 + [llength $pins] > $cts_cluster_size} break
+                foreach pin $pins {
+                    $pin disconnect
+                    $pin connect $net
+                }
             }
-            puts "early clock pin [get_full_name $inst]: [[$iterm getNet] getName]"
+            set line "early clock pins [get_full_name $inst]:"
+            foreach pin $pins {
+                append line " [[$pin getMTerm] getName] on [[$pin getNet] getName]"
+            }
+            puts $line
         }
     }
 }

@@ -63,6 +63,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build_dir/groute.congestion.rpt -verbose
+# Each incremental route below rewrites the report, so the tree's own route is kept aside.
+if {[file exists $build_dir/groute.congestion.rpt]} {
+    file copy -force $build_dir/groute.congestion.rpt $build_dir/groute.tree.congestion.rpt
+}
 estimate_parasitics -global_routing
 
 # Port budgets count from the mean clock arrival on the routes' wires.

@@ -88,9 +88,14 @@ set side_pin_size {1.0 0.2}
 # the die's centre in um, density
 # The sync bus pass-through registers stand at the die's centre, so that the bus's input and
 # output budgets each see half the die's width of wire. Left to the placer, both ranks went to
-# the west edge, and the east outputs missed their budget by 0.55 ns.
+# the west edge, and the east outputs missed their budget by 0.55 ns. The carrier NCOs stand in
+# the control band's west part, where release 2.2's placement had most of them. Once the memory
+# test took its room in the control band, the placer moved all 260 NCO registers into the feeder
+# band, whose cells then filled 59% of its rows after the tree against 54%, and the route after the
+# tree left four gcell edges over the reserve there (run arauca_wfg-13).
 set control_regions {
     sync_centre {u_sync.pass_first* u_sync.pass_second*} 0.0 0.5
+    carrier_ncos {u_nco0.* u_nco1.* u_nco2.* u_nco3.*} -1025.0 0.5
 }
 
 # scan
