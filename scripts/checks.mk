@@ -9,6 +9,7 @@
 #   make check-views               the Liberty views against the routed level, at every port and corner
 #   make check-abutment            two abutted instances timed by the views alone, at every corner
 #   make check-antenna-strict      the stricter antenna deck on the top's GDS (scripts/antenna.mk)
+#   make check-clock-pins          both clock pins of every SRAM on one net with equal arrival, after the tree and routed
 #   make checks-broken             each check on a bad input, on which it must fail
 #   make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (scripts/handoff.mk)
 #
@@ -79,10 +80,10 @@ endef
 
 .PHONY: checks checks-broken
 .PHONY: check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-views check-abutment
-.PHONY: check-spares
+.PHONY: check-spares check-clock-pins check-clock-pins-stage
 
 CHECKS = check-flat-timing check-clock-insertion check-floorplan-figures check-topmetal2 check-spares check-views \
-    check-abutment check-antenna-strict
+    check-abutment check-antenna-strict check-clock-pins
 
 checks:
 	@failed=; for check in $(CHECKS); do \
@@ -116,6 +117,28 @@ check-clock-insertion:
 	    sta -no_splash -exit scripts/clock_insertion.tcl > $(CLOCK_DIR)/insertion.log 2>&1; \
 	    sed -n '/^latest flops/,/^CLOCK INSERTION/p' $(CLOCK_DIR)/insertion.log | grep -v "^CLOCK INSERTION"; \
 	    $(call verdict,CLOCK INSERTION,$(CLOCK_DIR)/insertion.log,^CLOCK INSERTION,$(check_note))
+
+# SRAM clock pins
+# A_BIST_CLK shares the net of A_CLK in the RTL, and the tree must keep it so: the top's tree stage
+# (after the tree and its repair, wires not yet extracted) at slow, and the routed top at slow and
+# fast. Two pins 1.5 um apart on one net arrive within a picosecond or two.
+CLOCK_PINS_TOLERANCE = 0.002
+CLOCK_PINS_DIR = $(CHECKS_DIR)/clock_pins/$(check_name)
+CLOCK_PINS_CORNERS = slow fast
+CLOCK_PINS_LOGS = $(CLOCK_PINS_DIR)/cts_slow.log $(CLOCK_PINS_DIR)/final_slow.log $(CLOCK_PINS_DIR)/final_fast.log
+
+check-clock-pins:
+	@$(MAKE) --no-print-directory check-clock-pins-stage CHECK_LEVEL=arauca_wfg CHECK_STAGE=cts CLOCK_PINS_CORNERS=slow \
+	    CLOCK_PINS_DIR=$(CLOCK_PINS_DIR)
+	@$(MAKE) --no-print-directory check-clock-pins-stage CHECK_LEVEL=arauca_wfg CLOCK_PINS_DIR=$(CLOCK_PINS_DIR)
+	@grep -h "^u_" $(CLOCK_PINS_DIR)/final_slow.log 2>/dev/null | head -7 || true
+	@$(call verdict,CLOCK PINS,$(CLOCK_PINS_LOGS),^CLOCK PINS,$(check_note))
+
+check-clock-pins-stage:
+	@mkdir -p $(CLOCK_PINS_DIR)
+	@$(foreach corner,$(CLOCK_PINS_CORNERS),CLOCK_PINS_TOLERANCE=$(CLOCK_PINS_TOLERANCE) CLOCK_PINS_STAGE=$(CHECK_STAGE) \
+	    $(call flat_env,func,$(corner)) sta -no_splash -exit scripts/clock_pins.tcl \
+	    > $(CLOCK_PINS_DIR)/$(CHECK_STAGE)_$(corner).log 2>&1 & ) wait
 
 # tile utilization, channels and outline
 # The tile's core is sized for 58% from its synthesized area with the growth that the tree and
@@ -186,6 +209,14 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 
 	@# a listed miss that passes
 	@$(call must_fail,$(MAKE) --no-print-directory listed-misses LISTED_MISSES=bench-learn_jump,listed-misses)
+
+	@# the routed top with the BIST clock pin of u_steer_ram moved onto its own net, tied low
+	@mkdir -p $(BROKEN_DIR)/clock_pins_view/layout
+	@ln -sfn $(abspath $(VIEW_SIGNOFF_arauca_wfg))/parasitics $(BROKEN_DIR)/clock_pins_view/parasitics
+	@python3 scripts/move_pin.py $(VIEW_SIGNOFF_arauca_wfg)/layout/final.v u_steer_ram.u_macro A_BIST_CLK \
+	    > $(BROKEN_DIR)/clock_pins_view/layout/final.v
+	@$(call must_fail,$(MAKE) --no-print-directory check-clock-pins VIEW_SIGNOFF_arauca_wfg=$(BROKEN_DIR)/clock_pins_view \
+	    CLOCK_PINS_DIR=$(BROKEN_DIR)/clock_pins,clock-pins)
 
 	@# the placed top, whose clock reaches every flop without a tree
 	@$(call must_fail,$(MAKE) --no-print-directory check-clock-insertion CHECK_LEVEL=arauca_wfg CHECK_STAGE=$(BROKEN_TOP_STAGE) \
