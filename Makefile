@@ -260,6 +260,12 @@ $(addsuffix -views,$(LEVELS)): %-views: $$(foreach view,.lef _slow.lib _typ.lib 
 $(addsuffix -signoff,$(LEVELS)): %-signoff: build/%/synth.v build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml -j $(THREADS)
 
+# Power and static drop during a memory test, from the bench's run mbist_faults, for the
+# integration notes. Only the power and drop checks run.
+.PHONY: arauca_wfg-test-power
+arauca_wfg-test-power: build/arauca_wfg/synth.v build/arauca_wfg/final.def build/arauca_wfg/final.gds
+	signoff run signoff/arauca_wfg_test_power.toml --only power,ir -j $(THREADS) --out build/signoff/arauca_wfg_test_power
+
 $(addsuffix -image,$(LEVELS)): %-image: doc/images/%.png
 
 $(addsuffix -placed-image,$(LEVELS)): %-placed-image: doc/images/%_placed.png

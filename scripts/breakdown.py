@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import math
 import re
 import sys
@@ -482,6 +483,34 @@ class Design:
             classes[inst] = found
         return classes
 
+    def in_unit(self, node, members):
+        inst, pin = node
+        if inst == 'PIN':
+            return False
+        return inst in members or (self.is_sram(inst) and pin.startswith('A_BIST_'))
+
+    # unit by exclusive fan-out
+    # A cell joins when every load of its outputs, diodes aside, is one of the unit's registers or clock
+    # gates, an SRAM's A_BIST_ pin or a cell that joined before. Joining repeats until nothing changes,
+    # so buffers and logic of any origin that serve the unit alone count with it.
+    def unit(self, seeds):
+        members = set(seeds)
+        nets = [net for (inst, pin), net in self.net_of.items() if self.in_unit((inst, pin), members)]
+        while nets:
+            node = self.driver.get(nets.pop())
+            if node is None or node[0] == 'PIN' or node[0] in members:
+                continue
+            inst = node[0]
+            if self.kind(inst) != 'logic':
+                continue
+            loads = [load for pin in self.function(inst)[2] if (inst, pin) in self.net_of
+                     for load in self.loads.get(self.net_of[(inst, pin)], []) if self.pin_kind(load) != 'diode']
+            if not loads or not all(self.in_unit(load, members) for load in loads):
+                continue
+            members.add(inst)
+            nets += [self.net_of[(inst, pin)] for pin in self.function(inst)[1] if (inst, pin) in self.net_of]
+        return members
+
 
 HOLD_ORDER = ['SRAM pins', 'sample outputs', 'flop D pins', 'scan SD pins', 'tile input pins', 'other ports',
               'other flop pins', 'logic inputs']
@@ -491,6 +520,7 @@ CELL_ORDER = ['Logic', 'Scan gates', 'Registers', 'Clock gates', 'Clock tree buf
 SUB_ORDER = ['into SRAM pins', 'out of SRAM pins', 'into tile pins', 'out of tile pins', 'from input ports',
              'to output ports', 'behind tie cells', 'register to register'] + HOLD_ORDER \
     + ['load_slew', 'max_length', 'max_cap', 'fanout', 'input', 'output']
+UNIT_ORDER = ['Registers', 'Clock gates', 'Logic', 'Buffers']
 POWER_ORDER = ['Clock tree', 'Registers', 'Logic', 'Scan gates', 'Timing buffers', 'Hold buffers',
                'Slew and length repair', 'Scan-enable tree', 'Reset tree', 'Port buffers', 'SRAMs', 'Tiles',
                'Tie cells', 'Diodes', 'Spare cells', 'Fill']
@@ -545,7 +575,15 @@ def main():
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--scan-mode', default='scan_mode')
     parser.add_argument('--rst', action='store_true', help='reStructuredText tables')
+    parser.add_argument('--unit', metavar='NAME=PATTERN,...',
+                        help="cells and power of one unit, found from its registers' and clock gates' names")
     args = parser.parse_args()
+    if args.unit:
+        unit_name, _, listed = args.unit.partition('=')
+        patterns = [pattern.strip() for pattern in listed.split(',') if pattern.strip()]
+        if not unit_name.strip() or not patterns:
+            parser.error('--unit takes NAME=PATTERN[,PATTERN...]')
+        unit_name = unit_name.strip()
 
     design = Design(args)
     limit = design.fanout_limit
@@ -628,6 +666,44 @@ def main():
         notes.append(f'Zero power in the power file: {", ".join(silent)}.')
     output.append(render(f'{args.level}: power at the workload by group',
                          ['Group', 'Internal mW', 'Switching mW', 'Leakage mW', 'Total mW', '%'], table, args.rst))
+
+    # one unit's cells and power
+    if args.unit:
+        seeds = set()
+        for pattern in patterns:
+            matched = [inst for inst in design.components
+                       if fnmatch.fnmatchcase(inst, pattern) and design.kind(inst) in ('register', 'gate')]
+            registers = sum(design.kind(inst) == 'register' for inst in matched)
+            if not registers:
+                raise Fault(f'--unit {unit_name}: {pattern} matches no register')
+            gates = len(matched) - registers
+            notes.append(f'{unit_name}: {pattern} matches {registers} registers and {gates} clock '
+                         + ('gate.' if gates == 1 else 'gates.'))
+            seeds.update(matched)
+        sums = defaultdict(lambda: [0, 0.0] + [0.0] * 4)
+        for inst in design.unit(seeds):
+            kind = {'register': 'Registers', 'gate': 'Clock gates'}.get(design.kind(inst), 'Logic')
+            sub = ''
+            if kind == 'Logic' and design.passes(inst):
+                group = classes[inst][0]
+                kind, sub = 'Buffers', 'from synthesis' if group == 'Logic' else group.lower().replace(' buffers', '')
+            row = sums[(kind, sub)]
+            row[0] += 1
+            row[1] += design.masters[design.components[inst][0]]['area']
+            for column in range(4):
+                row[2 + column] += power[inst][1][column] * 1e3
+        rows = ordered(sums, UNIT_ORDER)
+        whole = [sum(values[column] for _, sub, values in rows if not sub) for column in range(6)]
+
+        def shares(values):
+            return [values[0], f'{values[1]:.1f}', f'{100 * values[1] / placed_area:.1f}'] \
+                + [milliwatts(value) for value in values[2:]] + [f'{100 * values[5] / total[3]:.1f}']
+
+        table = [(name, sub, shares(values)) for name, sub, values in rows]
+        table.append((f'Total {unit_name}', False, shares(whole)))
+        output.append(render(f'{args.level}: {unit_name}, cells and power at the workload',
+                             ['Cells', 'Count', 'Area um2', 'Area %', 'Internal mW', 'Switching mW',
+                              'Leakage mW', 'Total mW', '%'], table, args.rst))
 
     # trees against the fanout limit
     table = []
