@@ -29,7 +29,7 @@ or run exists only in the test plan so far.
      - high
      - Each instance delays its copy of the bus by 2(3 - p) cycles and acts when the local time equals the
        command's time.
-     - bench runs ``strap1`` to ``strap3`` and ``make test-array``
+     - bench run ``straps`` (the sets ``strap1`` to ``strap3`` in turn) and ``make test-array``
    * - DR-3
      - The pass-through registers were reset with the core, so one instance's reset cut the bus to the east.
      - high
@@ -271,3 +271,71 @@ U with the next learned pulse discarding the update without an event; and the ca
 Not examined: an ARM in the jump's own bus word at U in the held case, part-frame jumps at delays where
 the line's read and write meet, four-state runs of the reviewer's sets, netlists, and the timing of the
 new comparison with U.
+
+Memory test of release 3.0
+--------------------------
+
+The memory test was reviewed on the plan before the RTL was written, by working cases against the RTL of
+release 2.2, the flow's clock-tree step and the SRAM datasheet and Liberty. The plan and the
+specification carry each fix. The bench runs named below play the joined vector sets ``mbist_faults``
+and ``mbist_starts`` (parts ``mbist_halt``, ``mbist_learn``, ``mbist_over``, ``mbist_during`` and
+``mbist_resets``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - MB-1
+     - The registers at the SRAM pins are clock-gated and load only on a functional read, so during a
+       test they hold their last value and the (r1, w0) element fails every good macro at address 0.
+     - high
+     - A BIST read opens the same clock gates, both halves of each coefficient word, through the collar's
+       read flag.
+     - ``mbist_faults``: eight tests of good memories (each macro alone, then all seven) pass with no
+       fail bit, and 29 tests with 34 planted faults report the macro, address and element that the
+       model predicts
+   * - MB-2
+     - A start was accepted while the feeder still read coefficients, a learner write was on its way or
+       the capture was open, so up to 40 samples left with wrong coefficients and an update was lost.
+     - high
+     - A start needs the sequence idle, the feeder's read pipeline empty, no learner write requested or
+       held, no pair in flight and the capture closed. ``A_MEN`` and ``A_BIST_MEN`` are low for a cycle on
+       each side of every change of ``A_BIST_EN``, and each macro has its own ``A_BIST_EN``.
+     - ``mbist_halt`` (a start in each cycle after HALT until one is accepted, every sample checked),
+       ``mbist_learn`` (starts during a learned pulse, a pending update and an open capture); the
+       quiet-cycle assertion of the bench's SRAM models in every run
+   * - MB-3
+     - ``A_BIST_EN`` has no timing arc in the Liberty, so its seven pins were unconstrained endpoints and
+       the datasheet's quiet-cycle rule was covered by nothing.
+     - high
+     - ``set_max_delay`` of one core period and ``set_min_delay`` 0 to the pins, with the quiet-cycle
+       rule as the written reason. The controller keeps the rule. A core reset in mid-test leaves the
+       selected tables undefined.
+     - sign-off's constraint checks on the routed top (run arauca_wfg-13); the bench's quiet-cycle
+       assertion; ``mbist_resets``
+   * - MB-4
+     - The clock-tree step moved only ``A_CLK`` two levels up, leaving ``A_BIST_CLK`` on a leaf about
+       0.15 ns later, so the macro's clock switch saw two edges.
+     - high
+     - The step moves both pins onto one net, and ``make check-clock-pins`` (part of ``make signoff``)
+       fails where the two pins of a macro are not on one net with equal arrival, after the tree and on
+       the routed top.
+     - ``make check-clock-pins`` (run arauca_wfg-13, and its bad input in ``make checks-broken``); the
+       bench's clock-pin assertion
+   * - MB-5
+     - A test started in scan mode ran with ``A_BIST_EN`` held low and failed good memories.
+     - medium
+     - A start with ``scan_mode`` high ends with ``apb_slverr`` and has no effect.
+     - ``mbist_during``
+   * - MB-6
+     - After a jump over U the update stays pending until the next learned pulse or a core reset, and a
+       start needs no pending update, so the test was blocked.
+     - medium
+     - A start that finds the update undecided (the local time past U) cancels it and sets
+       LEARN_CANCELLED.
+     - ``mbist_over``

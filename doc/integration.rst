@@ -280,6 +280,34 @@ testbench notes). For the master, this means:
 
 Release 2.0 has no spare flops in its function, so every flop of the top is on a scan chain again.
 
+Memory test
+-----------
+
+Release 3.0 tests the seven SRAMs at the core clock through their BIST ports (specification, section
+Memory test). A production test, or software in the field, runs it over APB with the sequence idle:
+
+1. Stop the sequence (HALT or ABORT) and wait until ``STATUS`` reads 0, with no learner update pending and
+   no capture open. A capture that waits for loopback samples that never come is closed only by a core
+   reset.
+2. Write ``MBIST_CTRL`` with the select mask in bits 6:0 and bit 8 set, for example 0x17F for all seven
+   macros. A start that the block cannot take ends with ``apb_slverr`` and changes nothing.
+3. Poll ``MBIST_STATUS`` until DONE (bit 1) reads 1. BUSY stays up for 5,639 core cycles: 41.0 us at
+   137.5 MHz and 37.6 us at 150 MHz.
+4. Read FAIL (bit 2) and the failed macros (bits 14:8), and ``MBIST_FAIL`` for the first failure: macro,
+   word address, March element and background.
+5. Load every selected table again (descriptors, codes, steering and coefficients) before the next ARM.
+   A passing test leaves zeros in them, and the reference delay and capture tables need no loading.
+
+While the test runs, table accesses end with ``apb_slverr``, an ARM is refused with the event
+ARM_REFUSED, and the loopback input is ignored. Every selected SRAM is accessed in every cycle, so the
+top's own power rises from 12.9 mW at the workload to 43.5 mW at the slow corner at 150 MHz, 28.8 mW of
+it in the SRAMs, with the tiles idle (run arauca_wfg-13, the bench's activity in the test of all seven
+SRAMs). The static drop during the test stays at 0.098% at slow, from the feed points of section Power. A core reset ends the test and leaves the selected tables
+undefined. The test covers the arrays (stuck-at, transition, address-decoder and coupling faults), each
+macro's BIST multiplexer and bit-mask bits, and the read path into the registers at the pins. It does not
+cover the functional inputs ``A_ADDR``, ``A_DIN``, ``A_BM`` and the functional enables, which only the
+block's own function exercises, nor retention, nor the physical bit order of the arrays.
+
 Hand-off views
 --------------
 

@@ -177,6 +177,33 @@ cross the tiles' Metal5 pins. The chip feeds the TopMetal1 straps from TopMetal2
 integration notes assume them. The TopMetal1 straps are the top's supply pins. The static IR-drop limit of
 3% per rail is split into 1.5% for the tile and 1.5% for the top, since their drops add.
 
+Memory test
+-----------
+
+The memory test controller sits in the control band and the collars at their macros' pins: the north
+row's four in the control band under it, the south row's three in the feeder band above the tiles. The
+controller's broadcast is flop to flop, since each collar registers it before driving its macro's BIST
+pins, so the 1,100 um to the farthest macro cost no cycle. The collar compares the registers at the
+macro's read data pins one cycle after they load, never ``A_DOUT`` itself, whose 5.2 ns access leaves no
+room. In the routed top of release 3.0 the test holds 1,753 cells and 32,197 um2 (1.5% of the top's placed
+area), 275 of them registers and 8 clock gates, counted by ``scripts/breakdown.py --unit`` (run
+arauca_wfg-13). Its clocks are gated while no test runs, so at the workload it draws 0.07 mW.
+
+``A_BIST_EN`` has no timing arc in the SRAM Liberty. The constraints bound it by one core period and
+0 ns, and the timer then times the seven pins as internal path endpoints (it warns that they are not
+valid endpoints, STA-1551, and times them all the same): +2.14 ns and +2.18 ns of slack at the slow
+corner. The quiet cycles around each change, which the bench asserts at every macro, stand in for the
+setup and hold checks that the macro does not state. ``A_BIST_CLK`` is on the ``A_CLK`` net. The tree
+step hangs both pins two levels up together, and ``make check-clock-pins`` holds them on one net with
+arrivals within 2 ps after the tree and on the routed top (both within 0.2 ps, run arauca_wfg-13).
+
+The memory test added about 8% to the top's cells at scan size. The bands had held release 2.2's logic
+at 54% (feeder band) and 65% (control band) of their rows after the tree, and the placer then moved all
+260 NCO registers into the feeder band. A placement region in the control band's west part keeps them
+where release 2.2 had most of them, and leaves the route after the tree one gcell edge one track over
+its reserve, at the north mouth of the south row's west gap (run arauca_wfg-13, which lists the other
+attempts).
+
 Scan
 ----
 
