@@ -13,7 +13,7 @@ arauca_wfg,period_ns,6.6667
 arauca_wfg,power_mw,79.0626
 arauca_wfg,setup_slack_ns,0.418352
 arauca_wfg,synth_cells,17278
-arauca_wfg,timed_endpoints,25052
+arauca_wfg,timed_endpoints,28625
 arauca_wfg,wire_length_um,2.48381e+06
 wfg_tile,bench_cycles,7400
 wfg_tile,cell_area_um2,182452
