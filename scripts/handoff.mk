@@ -104,7 +104,12 @@ $(handoff_sdc): $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_%.sdc: build/$(HAND
 # The abstract must give every pin on its planned edge and layer, obstruct Metal1 to TopMetal1,
 # carry the supplies on TopMetal1 and hold nothing on TopMetal2. The GDS must hold every tile and
 # SRAM as drawn, and each Liberty view the abstract's pins, supplies and area, with an arc on
-# every port that some mode times. Each SDC must read back without a warning.
+# every port that some mode times. Each SDC must read back without a warning, but for the
+# timer's STA-1551 on each SRAM's A_BIST_EN: that pin has no check arc in the SRAM Liberty, so the
+# timer names it no valid endpoint for its set_max_delay and set_min_delay, and then times it as an
+# internal path endpoint all the same (plan, section Memory test).
+HANDOFF_SDC_EXPECTED = Warning 1551: .*'[^']*/A_BIST_EN' is not a valid endpoint\.$$
+
 check-handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@python3 scripts/lef_abstract.py $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef --top $(HANDOFF_TOP) \
@@ -122,10 +127,13 @@ check-handoff:
 	    sta -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/read_$(mode).log 2>&1 & ) wait
 	@for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_LOGS)/read_$$mode.log; \
-	    warnings=$$(sed -n '/^HANDOFF READ START/,/^HANDOFF READ END/p' $$log | grep -ci "warning\|error"); \
+	    read=$$(sed -n '/^HANDOFF READ START/,/^HANDOFF READ END/p' $$log); \
+	    expected=$$(echo "$$read" | grep -c "$(HANDOFF_SDC_EXPECTED)"); \
+	    warnings=$$(echo "$$read" | grep -i "warning\|error" | grep -vc "$(HANDOFF_SDC_EXPECTED)"); \
 	    if ! grep -q "^HANDOFF READ END" $$log; then echo "HANDOFF SDC FAIL $$mode: the read did not finish"; \
 	    elif [ $$warnings != 0 ]; then echo "HANDOFF SDC FAIL $$mode: $$warnings warnings on reading it back"; \
-	    else echo "HANDOFF SDC PASS $$mode: read back without a warning"; fi > $(HANDOFF_LOGS)/read_$$mode.txt; \
+	    else echo "HANDOFF SDC PASS $$mode: read back without a warning but $$expected on A_BIST_EN pins"; fi \
+	    > $(HANDOFF_LOGS)/read_$$mode.txt; \
 	    grep "^$(HANDOFF_TOP) $$mode" $$log || true; \
 	done
 	@$(call verdict,HANDOFF,$(HANDOFF_LOGS)/views.log $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/read_$(mode).txt),^HANDOFF \(VIEWS\|SDC\))
