@@ -60,3 +60,5 @@ arauca_wfg-12,arauca_wfg,signoff,0.462,0.000,0.050,0,0,22949,393411,-,arauca_wfg
 signoff-08,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-08.rst
 signoff-08,arauca_wfg,signoff,0.462,0.000,0.050,0,0,22949,393411,-,signoff-08.rst
 arauca_wfg-13,arauca_wfg,signoff,0.418,0.000,0.030,1,0,24293,423690,-,arauca_wfg-13-memory-test.rst
+signoff-09,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-09.rst
+signoff-09,arauca_wfg,signoff,0.418,0.000,0.030,1,0,24293,423690,-,signoff-09.rst

@@ -15,7 +15,7 @@ straps and Metal1 are not drawn.
 
 ## Status
 
-Release 3.0 is commit a9a3b30. It adds a memory built-in self-test of the seven SRAMs: one controller
+Release 3.0 is commit d8d40a3. It adds a memory built-in self-test of the seven SRAMs: one controller
 in the control band runs March C- on a solid and a checkerboard background, plus an element that writes
 through half masks, through each macro's own BIST port at the core clock, in 5,639 cycles (37.6 us at
 150 MHz), and a collar at each macro builds its data and compares what the registers at its pins read.
@@ -93,7 +93,9 @@ Open:
   `u_mbist`'s broadcast address bit set while no March runs, changes only an idle macro's BIST pins, and
   neither a test nor a proof settles it (tb/README.rst).
 - `A_BIST_EN` is bounded by `set_max_delay` and `set_min_delay`; the timer warns that the pins are not
-  valid endpoints (STA-1551) and times them as internal path endpoints (+2.14 ns, +2.18 ns).
+  valid endpoints (STA-1551) and times them as internal path endpoints (+2.14 ns, +2.18 ns). The
+  hand-off check counts those 14 warnings apart when it reads the hand-off SDC back; the chip's timer
+  will print them too.
 - The model leaves the cycles of a test's start open by the window in which the core takes the APB
   write (about ten cycles), so a test's length is checked by BUSY and DONE reads around it, not to the
   cycle; the RTL's length was seen exactly in a directed simulation that is not part of the bench.
