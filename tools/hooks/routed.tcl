@@ -3,6 +3,9 @@
 
 # Setup and the limits are repaired on the slow corner's copy of the extraction rules, and hold
 # on the fast corner's in a round of its own, where setup already meets and nothing else moves.
+# The hold round pads only the ends that miss its margin, as the earlier hold repairs do. Once
+# started it otherwise pads every end under its own target, which put 69 buffers on release
+# 2.2's top for two SRAM pins (run hold-round-01).
 if {[info exists routed_repair] && $routed_repair} {
     if {![info exists routed_hold_margin]} {
         set routed_hold_margin $hold_margin
@@ -10,5 +13,6 @@ if {[info exists routed_repair] && $routed_repair} {
     repair_routed_timing -setup_margin $setup_margin -skip_hold \
         -extract_args [list -ext_model_file $::env(RCX_SLOW_RULES)]
     repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -skip_design \
+        -hold_args [list -hold_missed_only] \
         -extract_args [list -ext_model_file $::env(RCX_FAST_RULES)]
 }
