@@ -6,10 +6,10 @@ import random
 
 from wfg_model import (
     ABORT, ALL_MACROS, APB_ACCESS_LIMIT, APB_PERIOD_NS, APB_READ, APB_WRITE, ARM, BENCH_RESET_NS, CORE_PERIOD_NS,
-    END, EVENT_BITS, HALT, LB_MODEL, LB_RAW, LFSR_CODE, MACROS, MARK_START, MBIST_DONE, MBIST_START, NCO_LOAD,
-    NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE, SCAN_MODE, SET_TIME, STORED_CODE, STRAP, SYNC_CMD,
-    TIME_MASK, Cordic, Descriptor, Fault, ScenarioError, Stim, apb_edge, capture_address, code_address,
-    coef_address, cycle_ceil, desc_address, pack_iq, steer_address,
+    END, EVENT_BITS, HALT, LB_MODEL, LB_RAW, LFSR_CODE, MACROS, MARK_START, MBIST_DONE, MBIST_RUN, MBIST_START,
+    NCO_LOAD, NO_CODE, REGISTER_ADDRESS, REGISTERS, RESET_APB, RESET_CORE, SCAN_MODE, SET_TIME, STORED_CODE, STRAP,
+    SYNC_CMD, TIME_MASK, Cordic, Descriptor, Fault, ScenarioError, Stim, apb_edge, capture_address, code_address,
+    coef_address, cycle_ceil, desc_address, exact_take, pack_iq, steer_address,
 )
 
 LATENCY = Cordic(16).latency
@@ -2266,7 +2266,7 @@ MARKERS = {
 }
 
 
-def mbist_start(b, select, note, faults=(), loose=False, at=None, stale=None):
+def mbist_start(b, select, note, faults=(), loose=False, at=None, stale=None, exact=False):
     """Write MBIST_CTRL with the start bit from cycle `at` on, with the APB idle, so that the core
     takes the write within a few cycles. Returns the request cycle."""
     cycle = b.now if at is None else b.at(at)
@@ -2276,6 +2276,7 @@ def mbist_start(b, select, note, faults=(), loose=False, at=None, stale=None):
     stim.faults = tuple(faults)
     stim.loose = loose
     stim.stale = stale
+    stim.exact = exact
     return cycle
 
 
@@ -2284,6 +2285,69 @@ def mbist_finish(b, request, note):
     b.at(request + MBIST_DONE + 40)
     b.read_reg("MBIST_STATUS", note)
     b.read_reg("MBIST_FAIL", note)
+
+
+def exact_requests(b, first, last):
+    """Request cycles from `first` to `last` whose access finds the bridge idle and no clk_core edge
+    next to its request, each with the cycle in which the core takes it."""
+    earliest = cycle_ceil(b.apb_hi + 4 * APB_PERIOD_NS)
+    for cycle in range(max(first, earliest), last + 1):
+        take = exact_take(apb_edge(cycle * CORE_PERIOD_NS))
+        if take is not None:
+            yield cycle, take
+
+
+def status_probe(b, act, busy):
+    """The read request whose take comes closest to cycle `act`, at or before it with busy and at or
+    after it otherwise, as (request, take), or None."""
+    probes = [p for p in exact_requests(b, act - 48, act + 40) if (p[1] <= act if busy else p[1] >= act)]
+    if not probes:
+        return None
+    return max(probes, key=lambda p: p[1]) if busy else min(probes, key=lambda p: p[1])
+
+
+def mbist_length(b, select, busy):
+    """A test taken in a known cycle w, and the cycle in which BUSY falls, seen at the ports.
+
+    With busy, an ARM acts in cycle w + 5,639 and must be refused. Otherwise it acts in w + 5,640,
+    arms the sequence, and is ABORTed. A read of MBIST_STATUS comes as close to that cycle, on its
+    side, as the two clocks allow. At 150 MHz a clk_apb cycle is three core cycles and 100 ppm, so
+    over one test a read's take moves against w in steps of three cycles and never lands on
+    w + 5,639.
+    """
+    name = "busy" if busy else "done"
+    b.settle(8)
+    low = b.reg("START_TIME_LO", 0, "start time of the ARM at the end of the test")
+    high = b.reg("START_TIME_HI", 0, "start time of the ARM at the end of the test")
+    offset = MBIST_RUN if busy else MBIST_DONE
+
+    # the first start whose read lands closest to the ARM
+    best = None
+    for request, w in exact_requests(b, b.now, b.now + 12000):
+        probe = status_probe(b, w + offset, busy)
+        if probe is not None and (best is None or abs(probe[1] - w - offset) < best[0]):
+            best = (abs(probe[1] - w - offset), request, w, probe)
+            if best[0] == 0:
+                break
+    if best is None:
+        raise ScenarioError("%s: no start for the length check whose reads the model knows" % b.name)
+    _, request, w, (read_request, read_cycle) = best
+    mbist_start(b, select, "length, %s side: taken in cycle %d" % (name, w), at=request, exact=True)
+
+    act = w + offset
+    start = (b.local(act) + 400) & TIME_MASK
+    low.data, high.data = start & 0xFFFFFFFF, start >> 32
+    b.command(ARM, act, "ARM at w + %d, %s" % (offset, "refused" if busy else "taken"))
+    if not busy:
+        b.command(ABORT, act + 20, "ABORT of the ARM after the test")
+    b.at(read_request)
+    b.read_reg("MBIST_STATUS", "length, %s side: read in cycle w + %d" % (name, read_cycle - w)).exact = True
+
+    b.at(w + MBIST_DONE + 40)
+    b.read_reg("EVENTS", "ARM_REFUSED set by the ARM at w + %d" % offset if busy else "no ARM_REFUSED")
+    b.reg("EVENTS", EVENT_BITS, "clear")
+    b.read_reg("MBIST_STATUS", "length, %s side: done" % name)
+    b.note("memory test taken in cycle %d, ARM at w + %d, status read at w + %d" % (w, offset, read_cycle - w), w)
 
 
 def write_markers(b, macros):
@@ -2432,6 +2496,10 @@ def mbist_faults():
     b.read(code_address(21), "the stuck bit after the test")
     b.read(code_address(22), "cleared")
     read_markers(b, "after the faults", captures=(0, 255))
+
+    # the test's length to the cycle, on both sides of BUSY's fall
+    mbist_length(b, ALL_MACROS, busy=True)
+    mbist_length(b, 0x21, busy=False)
 
     pulse_train(b, 0, 9, "ARM for the train after the tests", learn=(45, 60, cmath.rect(0.85, math.radians(15))))
     b.end()

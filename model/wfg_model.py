@@ -31,7 +31,9 @@ def clock_period(port):
     raise KeyError("%s lists no clock %s" % (path, port))
 
 
-CORE_PERIOD_NS = clock_period("clk_core")
+# CORE_PERIOD_NS in the environment makes vectors for another clk_core period, such as the
+# specification's 7.2727 ns, which the bench then needs as +period_ns.
+CORE_PERIOD_NS = float(os.environ.get("CORE_PERIOD_NS") or clock_period("clk_core"))
 # clk_apb runs 100 ppm slow, so that it drifts against clk_core in every run
 APB_PERIOD_NS = 20.002
 APB_PHASE_NS = 3.0
@@ -39,6 +41,9 @@ BENCH_RESET_NS = 200.0
 APB_ACCESS_LIMIT = 12
 BRIDGE_FIRST_EDGE = 5
 EDGE_MARGIN_NS = 1.0
+# The bench runs without delays and rounds its edges to the picosecond, so two edges this far
+# apart always act in their own order.
+EXACT_MARGIN_NS = 0.1
 
 # stimulus kinds
 SYNC_CMD = 0x01
@@ -501,6 +506,8 @@ class Stim:
     faults: tuple = ()
     loose: bool = False
     stale: dict = None
+    # an access on an idle bridge whose take cycle the model knows (exact_take)
+    exact: bool = False
 
     def encode(self):
         payload = self.payload
@@ -622,6 +629,21 @@ def apb_edge_after(time_ns):
     if edge - time_ns < EDGE_MARGIN_NS or time_ns - (edge - APB_PERIOD_NS) < EDGE_MARGIN_NS:
         raise ScenarioError("a reset edge at %.3f ns falls within %.1f ns of a clk_apb edge" % (time_ns, EDGE_MARGIN_NS))
     return edge
+
+
+def exact_take(start_ns):
+    """Cycle in which the core takes an access whose setup phase starts at start_ns, or None when a
+    clk_core edge falls next to the request.
+
+    The bridge raises its request at the clk_apb edge after the setup edge. The core's two-stage
+    synchronizer passes it at the second clk_core edge after that, and the access is decoded and
+    performed in the cycle after, which is the cycle w of a memory test's start.
+    """
+    request = start_ns + APB_PERIOD_NS
+    first = math.floor(request / CORE_PERIOD_NS) + 1
+    if min(first * CORE_PERIOD_NS - request, request - (first - 1) * CORE_PERIOD_NS) < EXACT_MARGIN_NS:
+        return None
+    return first + 2
 
 
 def cycle_floor(time_ns):
@@ -752,7 +774,7 @@ class Test:
             return 2 if self.low < cycle <= self.high + MBIST_DONE else 0
         if self.high < cycle <= self.low + MBIST_RUN:
             return 1
-        if self.low < cycle <= self.high + MBIST_DONE:
+        if self.low < cycle <= self.high + MBIST_RUN:
             return 2
         return 0
 
@@ -899,6 +921,8 @@ class Instance:
             # the cycles in which the core can take the access, as for a table access
             access.arrive_lo = cycle_floor(access.start_lo + APB_PERIOD_NS)
             access.arrive_hi = cycle_ceil(access.start_hi + 3 * APB_PERIOD_NS) + 2
+            if s.exact:
+                access.arrive_lo = access.arrive_hi = self.exact_arrival(access, previous_access)
             tested = False
             if target.window:
                 place = self.meets_test(access.arrive_lo, access.arrive_hi)
@@ -1002,6 +1026,10 @@ class Instance:
 
             access.perform_lo = cycle_floor(perform_lo_ns) - 1
             access.perform_hi = cycle_ceil(perform_hi_ns) + 1
+            if s.exact and s.kind == APB_READ:
+                if access.error or access.either:
+                    raise ScenarioError("APB access %d is marked exact and may end in error" % access.order)
+                access.perform_lo = access.perform_hi = access.arrive_lo
             if s.kind != APB_WRITE or target.error or (access.error and not access.either):
                 access.effect = "no"
             else:
@@ -1023,6 +1051,23 @@ class Instance:
                 staging = self.apply_write(access, staging)
             previous_lo, previous_hi = access.end_lo, access.end_hi
             previous_access = access
+
+    def exact_arrival(self, access, previous):
+        """Take cycle of an access marked exact, which must find the bridge idle, its last acknowledge
+        gone and both domains long out of reset, with no clk_core edge next to its request."""
+        s, target = access.stim, access.target
+        where = "APB access %d at 0x%04x, marked exact," % (access.order, s.addr)
+        if target.table or access.start_lo != access.start_hi:
+            raise ScenarioError("%s is a table access or has no single start edge" % where)
+        if previous is not None and access.start_lo < previous.end_hi + 4 * APB_PERIOD_NS:
+            raise ScenarioError("%s may meet the previous access's acknowledge" % where)
+        if any(reset.assert_ns - 40 * APB_PERIOD_NS < access.start_lo < reset.release_ns + 40 * APB_PERIOD_NS
+               for reset in self.resets[2:]):
+            raise ScenarioError("%s lies next to a reset" % where)
+        take = exact_take(access.start_lo)
+        if take is None:
+            raise ScenarioError("%s has a clk_core edge next to its request" % where)
+        return take
 
     def exact_length(self, access, holding):
         """Length in clk_apb cycles of an access that the bridge answers while the core is held in reset.
@@ -1988,10 +2033,10 @@ class Instance:
             if act > self.end_cycle:
                 raise ScenarioError("command at cycle %d acts after the end" % act)
 
-    def window_value(self, series, lo, hi, bits):
+    def window_value(self, series, lo, hi, bits, margin=4):
         """Value of a per-cycle (value, unknown bits) series and the bits that hold over [lo, hi]."""
-        lo = max(lo - 4, 0)
-        hi = min(hi + 4, len(series) - 1)
+        lo = max(lo - margin, 0)
+        hi = min(hi + margin, len(series) - 1)
         value = series[lo][0]
         known = (1 << bits) - 1
         for cycle in range(lo, hi + 1):
@@ -2055,7 +2100,7 @@ class Instance:
                 mask = 0xFFFFFF00 | known
             elif kind in ("mbist_ctrl", "mbist_status", "mbist_fail"):
                 value, mask = self.window_value(self.mbist[kind[6:]], max(lo, ctrl_taken + 5), max(hi, ctrl_taken + 5),
-                                                32)
+                                                32, 0 if s.exact else 4)
             elif kind == "time_lo":
                 time, known = self.local_window(lo, hi)
                 value, mask = time & 0xFFFFFFFF, known & 0xFFFFFFFF

@@ -498,3 +498,38 @@ def test_memory_test_start_conditions():
     # faults planted for a start that is refused
     with pytest.raises(m.ScenarioError, match="plants faults"):
         memory_run([m.Fault(0, "sa1", 10, 4)], pulse=True)
+
+
+def test_core_takes_an_access_two_edges_after_the_first_edge_behind_its_request():
+    period = m.CORE_PERIOD_NS
+    assert m.exact_take(100 * period + 2.0 - m.APB_PERIOD_NS) == 103
+    assert m.exact_take(100 * period - 0.05 - m.APB_PERIOD_NS) is None
+    assert m.exact_take(100 * period + 0.05 - m.APB_PERIOD_NS) is None
+
+
+def test_memory_test_length_seen_at_the_ports():
+    b = Builder("unit", "unit", strap=1, time0=0x0000_0000_1000_0000, seed=5)
+    scenarios.mbist_length(b, 0x01, busy=True)
+    scenarios.mbist_length(b, 0x01, busy=False)
+    b.end()
+    instance = m.Instance(b.stims).run()
+    assert all(test.low == test.high for test in instance.tests) and len(instance.tests) == 2
+
+    # BUSY in the read before the fall and DONE from w + 5,640, with both bits compared
+    reads = [s for s in b.stims if s.exact and s.kind == m.APB_READ]
+    assert [(s.data & 3, s.mask & 3) for s in reads] == [(1, 3), (2, 3)]
+    assert read_noted(b, "ARM_REFUSED set by the ARM at w + 5639") == (1 << m.ARM_REFUSED, 0xFFFFFFFF)
+    assert read_noted(b, "no ARM_REFUSED") == (0, 0xFFFFFFFF)
+    last, = [test.low for test in instance.tests[1:]]
+    assert (last + m.MBIST_DONE, "ARM") in instance.log
+
+    # an exact read that a clk_core edge meets is refused
+    b = Builder("unit", "unit", seed=5)
+    b.settle(8)
+    cycle = next(c for c in range(b.now, b.now + 20000)
+                 if m.exact_take(m.apb_edge(c * m.CORE_PERIOD_NS)) is None)
+    b.at(cycle)
+    b.read_reg("MBIST_STATUS").exact = True
+    b.end()
+    with pytest.raises(m.ScenarioError, match="clk_core edge"):
+        m.Instance(b.stims).run()

@@ -9,6 +9,7 @@
 #   make bench-NAME              the top bench on tests/cases/NAME in the simulator, at design.json's
 #                                clk_core period
 #   make bench-learn_jump-mutant learn_jump on the mutant that it kills, which must fail
+#   make bench-spec-clock-NAME   the top bench on scenario NAME at the specification's 137.5 MHz
 #
 # tb/mutants/mutate.py writes the mutated module under its own name, and the miter beside it holds
 # the mutant and the original. What each miter asserts and assumes is in tb/README.rst.
@@ -21,7 +22,7 @@ MUTANT_RTL_ROOT ?= .
 mutant_rtl = $(patsubst tb/mutants/%,$(MUTANT_RTL_ROOT)/tb/mutants/%,$(patsubst rtl/%,$(MUTANT_RTL_ROOT)/rtl/%,$(1)))
 
 MUTANT_PROOF_NAMES = learner_write_pending_reset sequencer_want_first_reset learner_held_q6_hold \
-    learner_element_load
+    learner_element_load mbist_address_idle
 
 # miter, mutated module, other sources
 learner_write_pending_reset_MITER = miter_learner_reset
@@ -47,6 +48,14 @@ learner_element_load_MITER = miter_learner_element
 learner_element_load_MUTATED = rtl/wfg_learner.sv
 learner_element_load_SBY_FILES = $(learner_write_pending_reset_SBY_FILES)
 learner_element_load_SEEN = FREE_STARTS=1
+
+# The memory test controller and its seven collars, with the clock toggling at every step as above.
+mbist_address_idle_MITER = miter_mbist_address
+mbist_address_idle_MUTATED = rtl/wfg_mbist.sv
+mbist_address_idle_SBY_FILES = tests/models/clock_gate.sv rtl/wfg_clock_gate.sv rtl/wfg_reset_sync.sv \
+    rtl/wfg_mbist_collar.sv
+mbist_address_idle_VERILOG = tb/mutants/formal_past_step.v
+mbist_address_idle_SEEN = IDLE_PINS=1
 
 mutant_copy = $(basename $(notdir $($(1)_MUTATED)))_mutant.sv
 mutant_sources = $(notdir $($(1)_SBY_FILES) $($(1)_MUTATED)) $(call mutant_copy,$(1)) $($(1)_MITER).sv
@@ -103,7 +112,8 @@ $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES)): mutant-proof-%:
 
 # Without the synchronizer, a reset shorter than a clock period leaves the mutated register set
 # after it, and the mutant then differs from the original. The learner's other two miters fail
-# without their rules on pairs, capture and pulse starts.
+# without their rules on pairs, capture and pulse starts, and the memory test's when it also
+# compares the macros' address, data and mask pins in idle cycles.
 mutant-proofs-seen: $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES))
 
 $(addprefix mutant-proof-seen-,$(MUTANT_PROOF_NAMES)): mutant-proof-seen-%:
@@ -133,3 +143,17 @@ bench-learn_jump-mutant: tests/cases/learn_jump.stim tests/cases/learn_jump.exp
 	    tb/arauca_wfg_tb.sv) +test=learn_jump +period_ns=$(CORE_PERIOD_NS) > $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log 2>&1
 	@grep -h "MISMATCH\|^test\|BENCH" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log | head -12
 	@grep -q "^BENCH FAIL" $(MUTANT_PROOF_DIR)/bench-learn_jump-mutant.log
+
+# The vectors in tests/cases follow design.json's clk_core period. A run at the specification's
+# period gets vectors that the model makes for it, in the run's own folder.
+SPEC_CORE_PERIOD_NS = 7.2727
+SPEC_CLOCK_DIR = $(MUTANT_PROOF_DIR)/spec_clock
+
+bench-spec-clock-%:
+	rm -rf $(SPEC_CLOCK_DIR)/$*
+	mkdir -p $(SPEC_CLOCK_DIR)/$*/tests/cases
+	CORE_PERIOD_NS=$(SPEC_CORE_PERIOD_NS) python3 model/gen_vectors.py --quiet --out $(SPEC_CLOCK_DIR)/$*/tests/cases $*
+	cd $(SPEC_CLOCK_DIR)/$* && $(call simulate,arauca_wfg_tb,FUNCTIONAL,,$(abspath $(KIT_CELL_MODELS) $(SRAM_MODELS)), \
+	    $(abspath $(arauca_wfg_RTL) tb/arauca_wfg_tb.sv)) +test=$* +period_ns=$(SPEC_CORE_PERIOD_NS) > bench.log 2>&1
+	@grep -h "MISMATCH\|^test\|BENCH" $(SPEC_CLOCK_DIR)/$*/bench.log | head -12
+	@grep -q "^BENCH PASS" $(SPEC_CLOCK_DIR)/$*/bench.log

@@ -113,6 +113,15 @@ MUTANTS = {
          "      held_q[6] <= 1'b0;\n"
          "    end\n"),
     ],
+    "mbist_address_idle": [
+        ("rtl/wfg_mbist.sv",
+         "        operation_element <= element;\n"
+         "      end\n",
+         "        operation_element <= element;\n"
+         "      end else begin\n"
+         "        bist_address[0] <= 1'b1;\n"
+         "      end\n"),
+    ],
     "learner_element_load": [
         ("rtl/wfg_learner.sv",
          "        lu_element <= ln_element;\n",
