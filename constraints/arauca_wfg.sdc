@@ -1,4 +1,4 @@
-# arauca_wfg timing constraints, modes func and shift (SIGNOFF_MODE), and layout for the flow
+# arauca_wfg timing constraints, modes func, shift and capture (SIGNOFF_MODE), and layout for the flow
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -37,6 +37,11 @@ if {$mode eq "shift"} {
     set core_uncertainty 0.2182
     set apb_uncertainty 0.6
 }
+# Capture is timed at the grade unless CAPTURE_PERIOD gives another core period, which is how
+# the fastest capture clock is found.
+if {$mode eq "capture" && [info exists ::env(CAPTURE_PERIOD)]} {
+    set core_period $::env(CAPTURE_PERIOD)
+}
 # A crossing between the clocks and an asynchronous input each get one core period, which
 # follows the grade because a synchronized request is seen two core edges after it rises. In shift
 # mode the resets bypass their synchronizers onto the whole reset tree, and the tester holds
@@ -68,6 +73,12 @@ switch $mode {
         # Shift mode covers the whole scan test at the shift clock, capture cycles included, so
         # the scan enable switches and its network is timed to the test protocol (the plan,
         # section Scan). The reset ports bypass the synchronizers.
+        set_case_analysis 1 [get_ports scan_mode]
+    }
+    capture {
+        # Capture cycles at the core clock, with the scan enable low and the reset ports driving
+        # the reset trees through the synchronizers' bypass. clk_apb keeps its own period.
+        set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 1 [get_ports scan_mode]
     }
     layout {
@@ -132,7 +143,10 @@ if {$mode eq "shift"} {
 # and need no hold check. The input delays only name a clock for them.
 budget $core_outside [get_ports {rst_core_n pos_strap*}] {} 0.0
 budget $apb_outside [get_ports rst_apb_n] {} 0.0
-set_max_delay -ignore_clock_latency $crossing_bound -from $asynchronous_inputs
+# In capture the tester changes the resets and the strap only in shift cycles and holds them
+# through the capture pulses, so their bound stays the shift period.
+set asynchronous_bound [expr {$mode eq "capture" ? 40.0 : $crossing_bound}]
+set_max_delay -ignore_clock_latency $asynchronous_bound -from $asynchronous_inputs
 # Hold does not apply to the resets and the strap, which are asynchronous to both clocks.
 set_false_path -hold -from $asynchronous_inputs
 

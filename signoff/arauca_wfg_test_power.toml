@@ -11,15 +11,19 @@ patience = 3
 workload = "test=mbist_faults"
 from_ns = 304078
 to_ns = 341345
+# Each tile counts at its idle power (signoff/wfg_tile_idle_power.toml), because the sequence
+# stands still during the test and the tiles' pipeline clocks are off. The steering and
+# coefficient inputs still follow the test's reads, which that figure covers only in part.
+macro_mw.wfg_tile = 1.072
 
 [files]
 synth = "build/arauca_wfg/synth.v"
 def = "build/arauca_wfg/final.def"
-gds = "build/arauca_wfg/final.gds"
+gds = "build/arauca_wfg/final_filled.gds"
 
 [[macro]]
 name = "wfg_tile"
 lef = "build/wfg_tile/views/wfg_tile.lef"
 lib = { slow = "build/wfg_tile/views/wfg_tile_slow.lib", typical = "build/wfg_tile/views/wfg_tile_typ.lib", fast = "build/wfg_tile/views/wfg_tile_fast.lib" }
-gds = "build/wfg_tile/final.gds"
+gds = "build/wfg_tile/final_filled.gds"
 report = "build/signoff/wfg_tile/report.json"
