@@ -7,7 +7,8 @@
 #   make wfg_tile-report      placed timing in each mode, and the floorplan check
 #   make wfg_tile-cts         clock tree, and setup and hold repair at both corners
 #   make wfg_tile-route       global route, antenna repair and detailed route
-#   make wfg_tile-gds         fill, final database, netlist, parasitics and GDS, with timing by mode
+#   make wfg_tile-gds         fill, final database, netlist, parasitics and GDS, with timing by mode,
+#                             and the GDS with density fill (final_filled.gds)
 #   make wfg_tile-views       LEF abstract and Liberty at each corner in build/LEVEL/views
 #   make wfg_tile-signoff     the sign-off command on the level's GDS
 #   make wfg_tile-image       picture of the routed level in doc/images
@@ -100,10 +101,11 @@ export TYP_LIBS = $(CELL_TYP) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(mac
 # A stamp holds the hashes of every file that its stage reads: its prerequisites, the level's
 # scripts, the layout tool's hooks, and the LEF and Liberty of the cells, SRAMs and blocks. It
 # is rewritten only when one of them changes, so that make sees a stage's inputs as new only
-# when their content is. The hooks of the views and of the ECO round are read by those alone.
+# when their content is. The hooks of the views and of the ECO round, and the density fill's
+# settings, are read by those alone.
 stage_hooks = $(filter-out $(HOOKS)/views.tcl $(HOOKS)/eco_%.tcl,$(wildcard $(HOOKS)/*))
 stamp_reads = $(sort $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) \
-    $(stage_hooks) $(wildcard flow/$*/*.tcl) $(stamp_extra))
+    $(stage_hooks) $(filter-out flow/$*/density_fill.tcl,$(wildcard flow/$*/*.tcl)) $(stamp_extra))
 
 define stamp
 @mkdir -p $(@D)
@@ -196,16 +198,49 @@ doc/images/%.png: build/%/final.gds flow/picture.py
 	$(call logged,klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH) \
 	    -rd caption=build/$*/picture.caption,build/$*/picture.log)
 
+# A corner of the filled level, where the output strip meets the first tile at the top
+FILL_PICTURE_BOX = $(if $(filter arauca_wfg,$*),170 0 250 40,0 0 80 40)
+
+doc/images/%_fill.png: build/%/final_filled.gds flow/fill_picture.py
+	@mkdir -p $(@D)
+	$(call logged,klayout -zz -r flow/fill_picture.py -rd gds=$< -rd out=$@ -rd box="$(FILL_PICTURE_BOX)" -rd width=800 \
+	    -rd caption=build/$*/fill_picture.caption,build/$*/fill_picture.log)
+
 # GDS, with the cells' own layouts in place of their abstracts
-gds_layouts = $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final.gds)
+# Blocks go in with their density fill.
+gds_layouts = $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(foreach block,$($*_BLOCKS),build/$(block)/final_filled.gds)
 
 build/%/gds.stamp: private stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
-build/%/gds.stamp: build/%/final.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds) FORCE
+build/%/gds.stamp: build/%/final.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final_filled.gds) FORCE
 	$(stamp)
 
 build/%/final.gds: build/%/gds.stamp
 	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=build/$*/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(gds_layouts)",build/$*/gds.log)
+
+# density fill, a stage of its own after the final one
+# The fill goes into a copy of the level's GDS (flow/density_fill.py), by the kit's tables of fill
+# rules, and flow/LEVEL/density_fill.tcl gives its layers and keep-outs. A round of the ECO flow fills
+# its own GDS in the same way (flow/eco.mk).
+FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+fill_lefs_of = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef)
+fill_lefs = $(call fill_lefs_of,$*)
+
+# density_fill: round (final or eco)
+define density_fill
+$(call logged,klayout -zz -r flow/density_fill.py -rd gds=build/$*/$(1).gds -rd design=build/$*/$(1).def \
+    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(fill_lefs)" -rd settings=flow/$*/density_fill.tcl -rd rules="$(FILL_RULES)" \
+    -rd out=$@,build/$*/$(1)_filled.log)
+endef
+
+build/%/final_filled.stamp: private stamp_extra = $(KLAYOUT_TECH) $(FILL_RULES)
+build/%/final_filled.stamp: build/%/final.gds build/%/final.def flow/%/density_fill.tcl flow/density_fill.py scripts/check_floorplan.py FORCE
+	$(stamp)
+
+build/%/final_filled.gds: build/%/final_filled.stamp
+	$(call density_fill,final)
 
 # views for the level above, one session each
 # Every view reads the level's layout as the sign-off command exports it, and each Liberty view
@@ -223,7 +258,7 @@ build/signoff/%.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call v
 
 define view_rule
 build/$(1)/views/$(2): build/%/views/$(2): build/signoff/%.views/layout/final.def $(4) flow/views.tcl constraints/%.sdc \
-    $(wildcard $(HOOKS)/views.tcl)
+    $(wildcard $(HOOKS)/views.tcl flow/$(1)/density_fill.tcl)
 	@mkdir -p $$(@D)
 	VIEW=$(3) VIEW_DIR=$$(@D) VIEW_DEF=$$< VIEW_SPEF=$$(filter %.spef,$$^) $$(call layout,flow/views.tcl,build/$$*/views/$(3).log)
 endef
@@ -251,22 +286,22 @@ $(addsuffix -cts,$(LEVELS)): %-cts: build/%/cts.def
 
 $(addsuffix -route,$(LEVELS)): %-route: build/%/route.def
 
-$(addsuffix -gds,$(LEVELS)): %-gds: build/%/final.gds build/%/final.func.rpt build/%/final.shift.rpt
+$(addsuffix -gds,$(LEVELS)): %-gds: build/%/final_filled.gds build/%/final.func.rpt build/%/final.shift.rpt
 	@grep -h "^mode\|^setup\|^hold\|^corner\|^Design area" $(filter %.rpt,$^)
 
 $(addsuffix -views,$(LEVELS)): %-views: $$(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$$*/views/$$*$$(view))
 
 # The sign-off command runs on at most THREADS cores, and its whole run takes tens of minutes.
-$(addsuffix -signoff,$(LEVELS)): %-signoff: build/%/synth.v build/%/final.def build/%/final.gds
+$(addsuffix -signoff,$(LEVELS)): %-signoff: build/%/synth.v build/%/final.def build/%/final_filled.gds
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # Power and static drop during a memory test, from the bench's run mbist_faults, for the
 # integration notes. Only the power and drop checks run.
 .PHONY: arauca_wfg-test-power
-arauca_wfg-test-power: build/arauca_wfg/synth.v build/arauca_wfg/final.def build/arauca_wfg/final.gds
+arauca_wfg-test-power: build/arauca_wfg/synth.v build/arauca_wfg/final.def build/arauca_wfg/final_filled.gds
 	signoff run signoff/arauca_wfg_test_power.toml --only power,ir -j $(THREADS) --out build/signoff/arauca_wfg_test_power
 
-$(addsuffix -image,$(LEVELS)): %-image: doc/images/%.png
+$(addsuffix -image,$(LEVELS)): %-image: doc/images/%.png doc/images/%_fill.png
 
 $(addsuffix -placed-image,$(LEVELS)): %-placed-image: doc/images/%_placed.png
 

@@ -1,6 +1,7 @@
 # Metal-only ECO rounds on each routed level, included by the Makefile
 #
-#   make wfg_tile-eco           the tile's round: build/wfg_tile/eco.odb, .def, .v, .gds, and its views
+#   make wfg_tile-eco           the tile's round: build/wfg_tile/eco.odb, .def, .v, .gds, eco_filled.gds
+#                               and its views
 #   make arauca_wfg-eco         the top's round, on the released tiles
 #   make arauca_wfg-eco-views   LEF and Liberty of the top's round in build/arauca_wfg/eco_views
 #   make eco-signoff            the sign-off command on each round whose list has edits, then
@@ -9,7 +10,7 @@
 #   make arauca_wfg-eco-image   picture of the top's round in doc/images/arauca_wfg_eco.png
 #
 # A round reads build/LEVEL/final.odb and applies eco/LEVEL.edits. The top's round, its GDS and
-# its sign-off read the released tiles (build/wfg_tile/views and final.gds). A round changes wires
+# its sign-off read the released tiles (build/wfg_tile/views and final_filled.gds). A round changes wires
 # and spare cells' pins only; an RTL change that it stands for goes into rtl/ with it, so that the
 # synthesized netlist and the equivalence check follow the round.
 
@@ -37,12 +38,20 @@ build/%/eco.v: build/%/eco.def ;
 
 # GDS, with the released blocks
 build/%/eco_gds.stamp: private stamp_extra = $(KLAYOUT_TECH) $(gds_layouts)
-build/%/eco_gds.stamp: build/%/eco.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds) FORCE
+build/%/eco_gds.stamp: build/%/eco.def flow/stream_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final_filled.gds) FORCE
 	$(stamp)
 
 build/%/eco.gds: build/%/eco_gds.stamp
 	$(call logged,klayout -zz -r flow/stream_gds.py -rd design=build/$*/eco.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(gds_layouts)",build/$*/eco_gds.log)
+
+# The round fills its GDS again after its wires have moved, as the release's fill stage does.
+build/%/eco_filled.stamp: private stamp_extra = $(KLAYOUT_TECH) $(FILL_RULES)
+build/%/eco_filled.stamp: build/%/eco.gds build/%/eco.def flow/%/density_fill.tcl flow/density_fill.py scripts/check_floorplan.py FORCE
+	$(stamp)
+
+build/%/eco_filled.gds: build/%/eco_filled.stamp
+	$(call density_fill,eco)
 
 # views of a round, written as the release's are (Makefile, views for the level above), into
 # build/LEVEL/eco_views. The top's export also needs the released tiles' views, which its
@@ -50,14 +59,14 @@ build/%/eco.gds: build/%/eco_gds.stamp
 eco_view_spef = build/signoff/%_eco.views/parasitics/$(call view_corner,$(1),2).spef
 
 build/signoff/%_eco.views/layout/final.def $(foreach corner,$(VIEW_CORNERS),$(call eco_view_spef,$(corner))): \
-        build/%/eco.def build/%/eco.gds constraints/%.sdc signoff/%_eco.toml signoff/%.limits.toml \
-        $$(if $$(filter arauca_wfg,$$*),$$(TILE_VIEW_FILES) build/wfg_tile/final.gds)
+        build/%/eco.def build/%/eco_filled.gds constraints/%.sdc signoff/%_eco.toml signoff/%.limits.toml \
+        $$(if $$(filter arauca_wfg,$$*),$$(TILE_VIEW_FILES) build/wfg_tile/final_filled.gds)
 	@mkdir -p build/signoff
 	$(call logged,signoff run signoff/$*_eco.toml --only parasitics -j $(THREADS) --out build/signoff/$*_eco.views,build/signoff/$*_eco.views.log)
 
 define eco_view_rule
 build/$(1)/eco_views/$(2): build/%/eco_views/$(2): build/signoff/%_eco.views/layout/final.def $(4) flow/views.tcl \
-    constraints/%.sdc $(wildcard $(HOOKS)/views.tcl)
+    constraints/%.sdc $(wildcard $(HOOKS)/views.tcl flow/$(1)/density_fill.tcl)
 	@mkdir -p $$(@D)
 	VIEW=$(3) VIEW_DIR=$$(@D) VIEW_DEF=$$< VIEW_SPEF=$$(filter %.spef,$$^) $$(call layout,flow/views.tcl,$$(@D)/$(3).log)
 endef
@@ -68,18 +77,19 @@ $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_vie
 # unchanged rounds
 # The sign-off command does not compare a layout with a start that equals it byte for byte
 # ("frozen.start is the final layout itself"), so while a list is empty this stands in for its
-# frozen check (signoff/pending): the round's DEF, netlist and GDS must equal the release's.
-ECO_UNCHANGED_FILES = def v gds
+# frozen check (signoff/pending): the round's DEF, netlist and GDS, the filled one too, must
+# equal the release's.
+ECO_UNCHANGED_FILES = .def .v .gds _filled.gds
 ECO_ROUND_NAME ?= eco
 
-eco-unchanged: $(foreach level,$(ECO_EMPTY_LEVELS),build/$(level)/eco.def build/$(level)/eco.gds)
+eco-unchanged: $(foreach level,$(ECO_EMPTY_LEVELS),build/$(level)/eco.def build/$(level)/eco_filled.gds)
 	@status=0; \
 	$(foreach level,$(ECO_EDITED_LEVELS),echo "note  $(level): $(call eco_edit_count,$(level)) edits, judged by the frozen check of its sign-off";) \
 	for level in $(ECO_EMPTY_LEVELS); do \
 	    for kind in $(ECO_UNCHANGED_FILES); do \
-	        round=build/$$level/$(ECO_ROUND_NAME).$$kind; \
-	        if cmp -s $$round build/$$level/final.$$kind; then echo "ok    $$level: $$round equals final.$$kind"; \
-	        else echo "FAIL  $$level: $$round differs from final.$$kind"; status=1; fi; \
+	        round=build/$$level/$(ECO_ROUND_NAME)$$kind; \
+	        if cmp -s $$round build/$$level/final$$kind; then echo "ok    $$level: $$round equals final$$kind"; \
+	        else echo "FAIL  $$level: $$round differs from final$$kind"; status=1; fi; \
 	    done; \
 	done; \
 	if [ $$status = 0 ]; then echo "ECO UNCHANGED PASS"; else echo "ECO UNCHANGED FAIL"; exit 1; fi
@@ -87,9 +97,9 @@ eco-unchanged: $(foreach level,$(ECO_EMPTY_LEVELS),build/$(level)/eco.def build/
 # targets
 .PHONY: $(addsuffix -eco,$(LEVELS)) $(addsuffix -eco-views,$(LEVELS)) eco-signoff eco-unchanged
 
-wfg_tile-eco: build/wfg_tile/eco.gds $(call eco_view_files,wfg_tile)
+wfg_tile-eco: build/wfg_tile/eco_filled.gds $(call eco_view_files,wfg_tile)
 
-arauca_wfg-eco: build/arauca_wfg/eco.gds
+arauca_wfg-eco: build/arauca_wfg/eco_filled.gds
 
 $(addsuffix -eco-views,$(LEVELS)): %-eco-views: $$(call eco_view_files,$$*)
 

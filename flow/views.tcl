@@ -36,6 +36,18 @@ if {$view eq "lef"} {
     set file [open $abstract]
     set lines [split [read $file] "\n"]
     close $file
+    # Density fill that the level draws above its signal layers is obstructed where it lies.
+    set filled_above {}
+    if {[file exists flow/$top/density_fill.tcl]} {
+        source flow/$top/density_fill.tcl
+    }
+    if {[info exists density_fill_area]} {
+        foreach {name x0 y0 x1 y1} $density_fill_area {
+            if {[[$tech findLayer $name] getRoutingLevel] > $top_level} {
+                lappend filled_above $name $x0 $y0 $x1 $y1
+            }
+        }
+    }
     set file [open $abstract w]
     set in_obstruction 0
     set keep 1
@@ -45,6 +57,10 @@ if {$view eq "lef"} {
         } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
             set in_obstruction 0
             set keep 1
+            foreach {name x0 y0 x1 y1} $filled_above {
+                puts $file "    LAYER $name ;"
+                puts $file "     RECT  $x0 $y0 $x1 $y1 ;"
+            }
         } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
             set layer [$tech findLayer $name]
             set keep [expr {$layer eq "NULL" || [$layer getRoutingLevel] <= $top_level}]

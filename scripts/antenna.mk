@@ -12,7 +12,7 @@
 
 ANTENNA_LEVEL ?= arauca_wfg
 ANTENNA_DIR ?= build/checks/antenna$(if $(filter eco,$(call round_of,$(ANTENNA_LEVEL))),_eco)
-ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/$(call round_of,$(ANTENNA_LEVEL)).gds
+ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/$(call round_of,$(ANTENNA_LEVEL))_filled.gds
 ANTENNA_DEF ?= build/$(ANTENNA_LEVEL)/$(call round_of,$(ANTENNA_LEVEL)).def
 ANTENNA_THREADS ?= 2
 KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

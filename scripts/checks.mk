@@ -10,6 +10,8 @@
 #   make check-abutment            two abutted instances timed by the views alone, at every corner
 #   make check-antenna-strict      the stricter antenna deck on the top's GDS (scripts/antenna.mk)
 #   make check-clock-pins          both clock pins of every SRAM on one net with equal arrival, after the tree and routed
+#   make check-capture             capture in scan mode at the core clock, and its fastest clock (scripts/capture.mk)
+#   make check-fill-abutment       the kit's DRC deck across the shared edge of two filled instances (scripts/fill.mk)
 #   make checks-broken             each check on a bad input, on which it must fail
 #   make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (scripts/handoff.mk)
 #
@@ -169,7 +171,7 @@ check-spares:
 # TopMetal2
 # TopMetal2 is left to the chip, so the GDS must hold none. The top's GDS holds the tiles'.
 check-topmetal2:
-	@$(PYTHON_EXE) scripts/topmetal2_spacing.py build/$(CHECK_LEVEL)/$(call round_of,$(CHECK_LEVEL)).gds --top $(CHECK_LEVEL) --empty
+	@$(PYTHON_EXE) scripts/topmetal2_spacing.py build/$(CHECK_LEVEL)/$(call round_of,$(CHECK_LEVEL))_filled.gds --top $(CHECK_LEVEL) --empty
 
 # bad inputs
 # Each check runs on an input that it must reject, and this fails if it does not. The inputs are
@@ -192,7 +194,7 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 	@$(call must_fail,python3 scripts/check_floorplan.py wfg_tile $(BROKEN_DIR)/loose_spare.def --lef $(TECH_LEF) $(CELL_LEF),floorplan)
 
 	@# the rounds with one cell of the tile one site further east in its DEF
-	@for level in $(LEVELS); do for kind in def v gds; do cp build/$$level/eco.$$kind build/$$level/eco_moved.$$kind; done; done
+	@for level in $(LEVELS); do for kind in .def .v .gds _filled.gds; do cp build/$$level/eco$$kind build/$$level/eco_moved$$kind; done; done
 	@awk '!done && $$1 == "-" && $$2 ~ /^spare_00_/ { $$7 += 480; done = 1 } { print }' build/wfg_tile/eco.def > build/wfg_tile/eco_moved.def
 	@$(call must_fail,$(MAKE) --no-print-directory eco-unchanged ECO_ROUND_NAME=eco_moved,eco-unchanged)
 
@@ -238,11 +240,21 @@ checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
 # must equal their release. The project's own checks then run on both levels. Each step runs to
 # its end, so that one miss does not hide the next, and the target fails if any did.
 .PHONY: signoff
+# The density runs go beside the rest on threads of their own, since the top's takes most of an
+# hour, once both layouts are built.
+DENSITY_THREADS = 4
+
 signoff:
+	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory wfg_tile-signoff || status=1; \
+	$(MAKE) --no-print-directory arauca_wfg-gds || status=1; \
+	{ $(MAKE) --no-print-directory density THREADS=$(DENSITY_THREADS) DENSITY_BUILT=1 > $(CHECKS_DIR)/density.log 2>&1; \
+	    echo $$? > $(CHECKS_DIR)/density.status; } & \
 	$(MAKE) --no-print-directory arauca_wfg-signoff || status=1; \
 	$(MAKE) --no-print-directory wfg_tile-views arauca_wfg-views || status=1; \
+	$(MAKE) --no-print-directory fill-extraction fill-bound || status=1; \
+	$(MAKE) --no-print-directory check-fill-bound || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
@@ -252,6 +264,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift LEVEL=arauca_wfg SCAN_STAGE=final SCAN_TILE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k mutant-proofs fourstate || status=1; \
 	$(MAKE) --no-print-directory listed-misses || status=1; \
+	wait; cat $(CHECKS_DIR)/density.log; \
+	[ "$$(cat $(CHECKS_DIR)/density.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
 # listed misses
@@ -267,4 +281,5 @@ listed-misses:
 	    else echo "OPEN  $$miss fails, as listed in signoff/pending"; fi; \
 	done; exit $$status
 
-include scripts/views.mk scripts/abutment.mk scripts/handoff.mk scripts/antenna.mk scripts/power.mk
+include scripts/views.mk scripts/abutment.mk scripts/handoff.mk scripts/antenna.mk scripts/power.mk scripts/capture.mk \
+    scripts/fill.mk

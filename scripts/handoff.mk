@@ -43,7 +43,7 @@ endef
 # whole sign-off run of a level
 # The run is redone only where it did not read the level's present synthesis netlist, layout
 # and GDS, by their hashes in its report, because it takes the better part of an hour.
-signoff_inputs = build/$(1)/synth.v build/$(1)/$(call round_of,$(1)).def build/$(1)/$(call round_of,$(1)).gds
+signoff_inputs = build/$(1)/synth.v build/$(1)/$(call round_of,$(1)).def build/$(1)/$(call round_of,$(1))_filled.gds
 
 define signoff_run_rule
 $(SIGNOFF_OUT_$(1))/report.json: $(call signoff_inputs,$(1)) \
@@ -72,7 +72,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT_$(1))/report.json
 endef
 $(foreach level,$(HANDOFF_TOP) $(HANDOFF_BLOCKS),$(eval $(call handoff_level_rules,$(level))))
 
-$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: build/$(HANDOFF_TOP)/$(call round_of,$(HANDOFF_TOP)).gds
+$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: build/$(HANDOFF_TOP)/$(call round_of,$(HANDOFF_TOP))_filled.gds
 	$(call copy,$<)
 
 $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: $(call round_views,$(HANDOFF_TOP))/$(HANDOFF_TOP).lef
@@ -117,7 +117,7 @@ check-handoff:
 	    --supply-layer TopMetal1 --forbidden-layers TopMetal2 TopVia2 \
 	    --gds $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds --gds-sources $(CELL_GDS) \
 	        $(foreach macro,$($(HANDOFF_TOP)_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
-	        $(foreach block,$(HANDOFF_BLOCKS),build/$(block)/final.gds) \
+	        $(foreach block,$(HANDOFF_BLOCKS),build/$(block)/final_filled.gds) \
 	    --liberty $(call handoff_liberty,$(HANDOFF_TOP)) --sdc $(handoff_sdc) \
 	    --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).v > $(HANDOFF_LOGS)/views.log 2>&1; \
 	    grep -v "PASS$$" $(HANDOFF_LOGS)/views.log || true
@@ -162,7 +162,7 @@ broken-handoff:
 	@python3 scripts/lef_abstract.py $(HANDOFF_BROKEN_DIR)/$(HANDOFF_TOP).lef --top $(HANDOFF_TOP) \
 	    --settings flow/$(HANDOFF_TOP)/settings.tcl --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 \
 	    --supply-layer TopMetal1 --forbidden-layers TopMetal2 TopVia2 \
-	    --gds $(HANDOFF_BROKEN_DIR)/$(HANDOFF_TOP).gds --gds-sources $(foreach block,$(HANDOFF_BLOCKS),build/$(block)/final.gds) \
+	    --gds $(HANDOFF_BROKEN_DIR)/$(HANDOFF_TOP).gds --gds-sources $(foreach block,$(HANDOFF_BLOCKS),build/$(block)/final_filled.gds) \
 	    --liberty $(HANDOFF_BROKEN_DIR)/$(HANDOFF_TOP)_slow.lib --sdc $(handoff_sdc) \
 	    --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).v > $(BROKEN_DIR)/handoff.log 2>&1 && { echo "handoff: passed a bad input"; exit 1; } || true
 	@missed=0; for fault in $(handoff_planted); do \

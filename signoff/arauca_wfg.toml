@@ -7,7 +7,7 @@ patience = 3
 [files]
 synth = "build/arauca_wfg/synth.v"
 def = "build/arauca_wfg/final.def"
-gds = "build/arauca_wfg/final.gds"
+gds = "build/arauca_wfg/final_filled.gds"
 
 # tiles, by the routed tile's views and GDS, whose decks and level rest on the tile's own
 # sign-off run (make wfg_tile-signoff)
@@ -15,5 +15,5 @@ gds = "build/arauca_wfg/final.gds"
 name = "wfg_tile"
 lef = "build/wfg_tile/views/wfg_tile.lef"
 lib = { slow = "build/wfg_tile/views/wfg_tile_slow.lib", typical = "build/wfg_tile/views/wfg_tile_typ.lib", fast = "build/wfg_tile/views/wfg_tile_fast.lib" }
-gds = "build/wfg_tile/final.gds"
+gds = "build/wfg_tile/final_filled.gds"
 report = "build/signoff/wfg_tile/report.json"

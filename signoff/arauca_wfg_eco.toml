@@ -10,7 +10,7 @@ patience = 3
 [files]
 synth = "build/arauca_wfg/synth.v"
 def = "build/arauca_wfg/eco.def"
-gds = "build/arauca_wfg/eco.gds"
+gds = "build/arauca_wfg/eco_filled.gds"
 
 # Cells, placement, fill, pins and outline stay those of the released layout. Only wires and
 # vias may change.
@@ -40,5 +40,5 @@ figure = "nets_rerouted"
 name = "wfg_tile"
 lef = "build/wfg_tile/views/wfg_tile.lef"
 lib = { slow = "build/wfg_tile/views/wfg_tile_slow.lib", typical = "build/wfg_tile/views/wfg_tile_typ.lib", fast = "build/wfg_tile/views/wfg_tile_fast.lib" }
-gds = "build/wfg_tile/final.gds"
+gds = "build/wfg_tile/final_filled.gds"
 report = "build/signoff/wfg_tile/report.json"

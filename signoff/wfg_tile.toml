@@ -7,4 +7,4 @@ patience = 2
 [files]
 synth = "build/wfg_tile/synth.v"
 def = "build/wfg_tile/final.def"
-gds = "build/wfg_tile/final.gds"
+gds = "build/wfg_tile/final_filled.gds"

@@ -9,7 +9,7 @@ patience = 2
 [files]
 synth = "build/wfg_tile/synth.v"
 def = "build/wfg_tile/eco.def"
-gds = "build/wfg_tile/eco.gds"
+gds = "build/wfg_tile/eco_filled.gds"
 
 # Cells, placement, fill, pins and outline stay those of the released layout. Only wires and
 # vias may change.
