@@ -122,11 +122,11 @@ check-fill-bound:
 	@$(MAKE) --no-print-directory check-flat-timing $(fill_bound_views) FLAT_DIR=$(FILL_DIR)/flat
 	@$(MAKE) --no-print-directory check-clock-insertion $(fill_bound_views) CLOCK_DIR=$(FILL_DIR)/clock
 	@for level in $(LEVELS); do python3 scripts/fill_drop.py build/signoff/$$level/report.json \
-	    $(call FILL_BOUND_SIGNOFF,$$level)/report.json; done > $(FILL_DIR)/drop.txt; cat $(FILL_DIR)/drop.txt
-	@! grep -q "FILL DROP FAIL" $(FILL_DIR)/drop.txt
+	    $(call FILL_BOUND_SIGNOFF,$${level})/report.json 2>&1; done > $(FILL_DIR)/drop.txt; cat $(FILL_DIR)/drop.txt
+	@test "$$(grep -c '^FILL DROP PASS' $(FILL_DIR)/drop.txt)" = $(words $(LEVELS)) || { echo "FILL DROP FAIL"; exit 1; }
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do for level in $(LEVELS); do \
 	    echo "$$level $$corner:"; python3 scripts/spef_compare.py build/signoff/$$level.views/parasitics/$$corner.spef \
-	        $(call FILL_BOUND_SIGNOFF,$$level)/parasitics/$$corner.spef --worst 5; \
+	        $(call FILL_BOUND_SIGNOFF,$${level})/parasitics/$$corner.spef --worst 5; \
 	done; done > $(FILL_DIR)/bound_nets.txt; grep -h "^nets \|^[a-z_]* [a-z0-9_]*:" $(FILL_DIR)/bound_nets.txt
 
 # The bad input: the tile's bound with twenty times its power.
