@@ -38,6 +38,9 @@ FILLER = 22
 # MFil.b) but gives in no table.
 PIECE_WIDTH = 1.0
 PIECE_SPACE = 0.42
+# The smallest space between Activ fill boxes (AFil.b) and between GatPoly fill boxes (GFil.c), which
+# that deck alone checks too.
+BOX_SPACE = {"Activ": 0.42, "GatPoly": 0.8}
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
@@ -180,12 +183,25 @@ def fill_cell(name, width, height):
     return cell
 
 
-def place_boxes(region, name, width, height, step_x, step_y):
-    """Whole fill boxes wherever they fit, each polygon on its own pattern; returns the fill."""
+def place_boxes(region, name, width, height, step_x, step_y, space):
+    """Whole fill boxes wherever they fit, each polygon on its own pattern; returns the fill.
+
+    Two polygons of the region can lie closer than the pattern's gap, and then so can their boxes.
+    A box under the given space to another is taken out again."""
     cell = fill_cell(name, width, height)
     box = db.Box(0, 0, um(width), um(height))
     top.fill_region(region, cell.cell_index(), box, db.Vector(um(step_x), 0), db.Vector(0, um(step_y)), None)
-    return db.Region(top.begin_shapes_rec(layout.layer(LAYERS[name][0], FILLER)))
+    layer = layout.layer(LAYERS[name][0], FILLER)
+    faults = db.Region(top.begin_shapes_rec(layer)).space_check(um(space)).polygons(1)
+    if not faults.is_empty():
+        placed = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+        for instance in placed:
+            if instance.is_regular_array():
+                instance.explode()
+        for instance in [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]:
+            if not faults.interacting(db.Region(instance.bbox())).is_empty():
+                instance.delete()
+    return db.Region(top.begin_shapes_rec(layer))
 
 
 def place_pieces(region, name, size, gap, smallest):
@@ -240,7 +256,7 @@ if "Activ" in fill_layers:
     excluded += sized(block_outlines, rule["AFil_c"])
     region = inside - excluded
     step = rule["AFil_size_x"] + rule["AFil_space"]
-    activ_fill = place_boxes(region, "Activ", rule["AFil_size_x"], rule["AFil_size_y"], step, step)
+    activ_fill = place_boxes(region, "Activ", rule["AFil_size_x"], rule["AFil_size_y"], step, step, BOX_SPACE["Activ"])
     report("Activ", region, activ_fill)
 
     if "GatPoly" in fill_layers:
@@ -252,7 +268,8 @@ if "Activ" in fill_layers:
         excluded += sized(block_outlines, rule["GFil_d"])
         region = inside - excluded
         poly_fill = place_boxes(region, "GatPoly", rule["GFil_size_x"], rule["GFil_size_y"],
-                                rule["GFil_size_x"] + rule["GFil_space"], rule["GFil_size_y"] + rule["GFil_space"])
+                                rule["GFil_size_x"] + rule["GFil_space"], rule["GFil_size_y"] + rule["GFil_space"],
+                                BOX_SPACE["GatPoly"])
         report("GatPoly", region, poly_fill)
 
 # Metal1 to Metal5
@@ -280,7 +297,8 @@ if "TopMetal1" in fill_layers:
     excluded = sized(metal, rule["TM1Fil_c"]) + sized(trans, rule["TM1Fil_d"]) + sized(wires, wire_space["TopMetal1"])
     region = inside - excluded
     fill = place_boxes(region, "TopMetal1", rule["TM1Fil_size_x"], rule["TM1Fil_size_y"],
-                       rule["TM1Fil_size_x"] + rule["TM1Fil_b"] + 0.05, rule["TM1Fil_size_y"] + rule["TM1Fil_b"] + 0.05)
+                       rule["TM1Fil_size_x"] + rule["TM1Fil_b"] + 0.05, rule["TM1Fil_size_y"] + rule["TM1Fil_b"] + 0.05,
+                       rule["TM1Fil_b"])
     report("TopMetal1", region, fill)
 
 save = db.SaveLayoutOptions()
