@@ -11,7 +11,9 @@ closed and signed off with ``clk_core`` at 6.6667 ns instead of 7.2727 ns (see C
 west edges, and the sample streams on the south edge move with their tiles by up to 4.8 um. Sign-off
 gives setup at slow +0.462 ns and hold at fast +0.050 ns, against +0.414 and +0.027 ns for release 2.1,
 and the instance draws 79.06 mW at 150 MHz, against 71.51 mW at 137.5 MHz (see Power). The check of two
-abutted instances passes with the new views.
+abutted instances passes with the new views. Release 3.1 adds density fill at both levels (see Fill),
+and its top was placed and routed again on the tile's new abstract (run arauca_wfg-14), so its figures
+below name that run.
 
 Outline and pins
 ----------------
@@ -152,15 +154,16 @@ release 2.2 (55 for VDD and 66 for VSS, the same at every position). ``make powe
 lists from the top's routed DEF into files that the sign-off configurations include.
 
 =====  ====================================  ====================================
-level  worst static drop, slow, release 2.2  release 1.0, typical, run signoff-02
+level  worst static drop, slow, release 3.1  release 1.0, typical, run signoff-02
 =====  ====================================  ====================================
-top    0.103% (1.11 mV)                      0.091% (1.09 mV)
+top    0.117% (1.26 mV)                      0.091% (1.09 mV)
 tile   0.094% (1.02 mV)                      0.091% (1.10 mV)
 =====  ====================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-At 150 MHz the instance draws 79.06 mW at the functional workload at the slow corner (the top's own
-12.87 mW and four tiles at 16.55 mW each), from one supply of 1.08 V there and 1.2 V nominal. Dynamic
+At 150 MHz the instance draws 79.07 mW at the functional workload at the slow corner (the top's own
+12.88 mW and four tiles at 16.55 mW each, run arauca_wfg-14), from one supply of 1.08 V there and 1.2 V
+nominal. With every fill piece tied to VSS the same workload takes 79.20 mW (run fill-01). Dynamic
 power scales with the clock, and release 2.2 was analysed at 150 MHz only. At 137.5 MHz release 2.1's
 71.51 mW (run arauca_wfg-11) is the figure measured there. Per sample release 2.2 takes 131.8 pJ against
 release 2.1's 130.0 pJ, and its power at 137.5 MHz was not analysed. Release 1.0 drew 89.0 mW at the
@@ -191,8 +194,12 @@ may be sampled at the end of the cycle. The tester changes ``scan_en``, like eve
 edge too (22.28 ns to spare in release 2.2, on the path to the tiles' ``scan_en`` pins). Sign-off times
 this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
 pattern through every chain of the routed netlist (run signoff-07: 0 bits wrong in every chain). Every
-flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a timed
-mode of the hand-off; shift mode times capture cycles at the shift clock.
+flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a mode
+of the hand-off, but the constraints' own capture mode (``scan_mode`` high, ``scan_en`` low, ``clk_apb``
+at its own period) times it flat with ``make check-capture``: at the grade setup at slow is +0.386 ns and
+hold at fast +0.027 ns, and the fastest capture clock is 6.281 ns (159.2 MHz) at slow (run arauca_wfg-14).
+The resets and the strap are bounded by the shift period there, so the tester must keep both resets high
+through a capture burst and change them only in shift cycles.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -214,11 +221,48 @@ pins and outline unchanged. The plan, section Metal-only fixes, gives the detail
 Fill
 ----
 
-Every free site in the instance's rows holds a filler cell (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no
-decap cells, which break the kit's Metal1 spacing rule beside the instance's wires). The GDS holds no
-density fill on any layer, and the kit's density rules were not run on the instance. The chip's fill
-must cover the instance on every layer from Activ to TopMetal2, and keep the TM2.bR spacing to its
-TopMetal2 straps.
+The instance carries its own density fill on every layer that it draws, and the kit's density rules pass
+on it but for TopMetal2 (run fill-01). Every free site in its rows holds a filler cell (``sg13g2_fill_1``
+to ``sg13g2_fill_8``, no decap cells, which break the kit's Metal1 spacing rule beside the instance's
+wires). Above that, the tiles fill Activ, GatPoly and Metal1 to Metal4 inside their outlines and Metal5
+between their straps in their lower 420 um, and the top fills Activ, GatPoly and Metal1 to Metal5 outside
+the tiles and SRAMs and TopMetal1 over the whole die. All fill is on the kit's filler datatype (22) and
+floats.
+
+=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
+level      Activ   GatPoly Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
+=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
+tile       35.8    21.9    47.6    38.1    38.4    49.8    43.2    0          0
+instance   35.9    19.8    50.7    43.7    43.2    48.9    43.6    43.5       0
+=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
+
+The figures are global densities in percent of the die, and the 800 x 800 um windows of the kit's rules
+lie between 25% and 75% (65% for Activ) everywhere on the instance. The chip must add:
+
+- TopMetal2 over the instance, which holds none. The kit wants 25% of it over the chip (TM2.c), so the
+  chip's TopMetal2 straps and fill must bring the instance's area to that share, and keep the TM2.bR
+  spacing of section Power.
+- No fill inside the instance's outline on any other layer, since the instance's own fill already stands
+  there and the abstract obstructs Metal1 to TopMetal1.
+
+Each layer keeps its whole fill-to-drawn rule from the die edge (1.1 um for Activ and GatPoly, 0.42 um
+for Metal1 to Metal5, 3 um for TopMetal1), so the chip's shapes next to the instance, and a second
+instance abutted to it, need no keep-out of their own. Two instances side by side pass the kit's deck
+across their shared edge (``make check-fill-abutment``).
+
+Sign-off's extraction does not see the fill. Its timing was therefore bounded with every fill piece tied
+to VSS, which couples each wire to the fill in full. That bound costs 0.14 ns in the tile and 0.20 ns at the top of setup at slow and
+leaves the margins below (run fill-01):
+
+===========================================  ==================  =============================
+figure                                       as extracted        with the fill tied to VSS
+===========================================  ==================  =============================
+setup at slow: tile, instance flat           +0.571, +0.386 ns   +0.433, +0.184 ns
+hold at fast: tile, instance flat            +0.056, +0.027 ns   +0.050, +0.030 ns
+clock insertion and skew, flat               1.563 to 1.839 ns,  1.605 to 1.909 ns, 0.304 ns
+                                             0.276 ns
+power at the workload, slow                  79.07 mW            79.20 mW
+===========================================  ==================  =============================
 
 Constraints assumed at the ports
 --------------------------------
@@ -300,9 +344,14 @@ Memory test). A production test, or software in the field, runs it over APB with
 
 While the test runs, table accesses end with ``apb_slverr``, an ARM is refused with the event
 ARM_REFUSED, and the loopback input is ignored. Every selected SRAM is accessed in every cycle, so the
-top's own power rises from 12.9 mW at the workload to 43.5 mW at the slow corner at 150 MHz, 28.8 mW of
-it in the SRAMs, with the tiles idle (run arauca_wfg-13, the bench's activity in the test of all seven
-SRAMs). The static drop during the test stays at 0.098% at slow, from the feed points of section Power. A core reset ends the test and leaves the selected tables
+top's own power rises from 12.9 mW at the workload to 43.4 mW at the slow corner at 150 MHz, most of it
+in the SRAMs (28.8 mW at release 3.0, run arauca_wfg-13), with the bench's activity in the test of all
+seven SRAMs. The tiles stand
+idle meanwhile, at 1.07 mW each at slow (their clocks run and their registers hold), so the instance
+draws 47.7 mW during a test, and the static drop stays at 0.119% at slow, from the feed points of section
+Power (runs capture-01 and arauca_wfg-14). The tiles' figure comes from a reset window of their own bench,
+whose inputs still switch, and the test's reads also reach the tiles' steering and coefficient inputs,
+so a tile in a test lies between 1.07 and 3.26 mW. A core reset ends the test and leaves the selected tables
 undefined. The test covers the arrays (stuck-at, transition, address-decoder and coupling faults), each
 macro's BIST multiplexer and bit-mask bits, and the read path into the registers at the pins. It does not
 cover the functional inputs ``A_ADDR``, ``A_DIN``, ``A_BM`` and the functional enables, which only the

@@ -316,8 +316,9 @@ A fault that is found after a level is released is mended on the released layout
 alone, with the spare cells above. The RTL and the flow scripts stay frozen, so ``make`` still rebuilds the
 released database from them. The ECO round (``flow/eco.tcl``) reads ``build/LEVEL/final.odb``, applies the
 edit list ``eco/LEVEL.edits``, takes the wires off every net that an edit touched, updates the global route
-incrementally and runs the detailed router. No cell is added, moved or resized, and the fill stays. The
-round writes ``eco.odb``, ``.def``, ``.v`` and ``.gds`` beside the release's files.
+incrementally and runs the detailed router. No cell is added, moved or resized, and the filler cells
+stay. The round writes ``eco.odb``, ``.def``, ``.v`` and ``.gds`` beside the release's files, and the density
+fill stage then fills the round's GDS again from its own wires (``eco_filled.gds``, see Fill).
 
 The edit list holds one edit a line, with names as the routed DEF gives them:
 
@@ -360,8 +361,8 @@ in their places), the clock tree, the pin shapes and order, and the outline, and
 added, moved or removed. The figure ``nets_rerouted`` gives the number of nets that the router laid anew.
 While an edit list is empty, the round's DEF equals the release's byte for byte, and the sign-off command
 stops with "frozen.start is the final layout itself" instead of comparing them. So a level with an empty
-list gets no ECO sign-off, and ``make eco-unchanged`` holds its round's DEF, netlist and GDS to the
-release's, byte for byte, instead.
+list gets no ECO sign-off, and ``make eco-unchanged`` holds its round's DEF, netlist and GDS, the filled GDS
+too, to the release's, byte for byte, instead.
 
 A functional fix also changes the RTL, and often the testbench. Since ``rtl/`` must go on rebuilding the
 release, that change comes as a patch that make applies to a copy of ``rtl/``, and the ECO configuration
@@ -373,3 +374,61 @@ rules that applied it (``make eco-rtl``, ``make arauca_wfg_eco-synth``), its edi
 that derived the list from the release (``eco/derive_edits.py``, checked by ``make check-eco-edits``) are
 kept at the release 1.3 commit, 6fa7c83, and serve as the pattern for the next one. Release 2.0 took the
 fix into ``rtl/`` itself and laid the top out again, so both edit lists are empty again.
+
+Fill
+----
+
+Each level carries its own density fill, drawn into a copy of its GDS by a stage after the final one
+(``flow/density_fill.py``, ``build/LEVEL/final_filled.gds``), and the kit's density rules hold at both
+levels. The fill never enters the layout database, so the stages before it and their timing are those
+of the unfilled layout, and the GDS that sign-off, the ECO round and the hand-off read is the filled one.
+
+=========  ==================================================================================
+level      layers it fills
+=========  ==================================================================================
+tile       Activ, GatPoly, Metal1 to Metal4 over the whole tile, and Metal5 between its straps
+           in the box (10, 10) to (566, 420) um, which its abstract obstructs
+top        Activ, GatPoly and Metal1 to Metal5 outside the tiles and SRAMs, and TopMetal1 over
+           the whole die, tiles and SRAMs included
+chip       TopMetal2 over the instance, which the block leaves empty
+=========  ==================================================================================
+
+The top routes Metal5 over the tiles north of about 430 um from their bottom edge, where the control
+band's nets cross them, and in the last 8 um of ``u_tile3``'s east edge. The tile therefore fills
+Metal5 only below 420 um and 10 um inside its other edges. The abstract's new Metal5 obstruction changed
+the global router's capacity over the tiles, so the top was placed and routed again with it (run
+arauca_wfg-14). Its RTL, netlist and settings are those of release 3.0.
+
+Spacings, widths and pattern sizes come from the kit's tables of fill rules, and the smallest metal
+piece (1.0 um) and space between pieces (0.42 um) from its full deck, which checks them.
+
+================  =======================================================================================
+keep-out          reason
+================  =======================================================================================
+0.42 um from      MFil.c, the kit's fill-to-metal space, on Metal1 to Metal5
+every shape
+0.5 um from       coupling to fill adds capacitance to every wire beside it. At 0.6 um the tile's
+signal wires      Metal2 reached only 34.8% against the 35% minimum, so 0.5 um is what the density
+                  leaves
+1.0 um from       clock nets, because fill beside them changes the arrival of the balanced tree,
+clock nets and    and the nets at the SRAMs' pins, because the top's worst setup paths are SRAM
+SRAM pin nets     reads into the pin registers and its SRAM inputs carry the hold buffers
+3.0 um from       TM1Fil.c, on TopMetal1, straps and signal wires alike
+TopMetal1
+die edge          the layer's whole fill-to-drawn rule (1.1 um for Activ and GatPoly, 0.42 um for
+                  Metal1 to Metal5, 3.0 um for TopMetal1), so that the shapes of an abutted
+                  neighbour at its own edge stay clear
+blocks            no fill inside a tile's or an SRAM's outline at the top, but for TopMetal1
+================  =======================================================================================
+
+Metal fill is a grid of 4.4 um squares, spaced 0.5 um on Metal1 to Metal3 (and Metal5 at the top),
+1.0 um on Metal4, to keep its global density under the 60% maximum, and 2.0 um on the tile's Metal5,
+whose 5 um straps already cover 19% of the tile. Each square is cut to the free area, and a piece
+narrower than 1.05 um, or one that breaks the smallest width or space anywhere, is dropped. Activ is
+filled with the kit's 3.4 um squares on a 5 um pitch, GatPoly with its 5 x 1.4 um bars 1.1 um from any
+Activ, and TopMetal1 with its 5 x 10 um boxes 3.05 um apart. Boxes go on a pattern of their own in each
+free area, so a box that ends up under the rule's space to a box of the next area (0.42 um for Activ,
+0.8 um for GatPoly, 3 um for TopMetal1) is taken out again. The kit's own fill scripts were run first and
+could not meet the density rules: on the tile their Metal fill, whose square sizes and spacing their
+batch mode cannot change, left Metal1 to Metal4 at 27.6%, 10.5%, 12.1% and 19.9%. On the top they took 35
+minutes and 9 GB and left the same layers at 30.7%, 19.5%, 22.2% and 25.0% (run fill-01).

@@ -3,7 +3,7 @@ capture-01: capture at the core clock, the sync margin of two instances, idle ti
 
 These runs read the routed release 3.0 (commit d8d40a3) as the dev build first rebuilt it. Its top DEF
 and netlist are byte for byte those of run signoff-09, and its parasitics differ only in their date line.
-A later rebuild of the top differs, and its figures stand in their own section below. Nothing of the
+Release 3.1's top differs, and its figures stand in their own section below. Nothing of the
 layout was changed here. The runs answer three questions that release 3.0 left open: how fast the scan
 test can capture, why the two-instance check lost half a nanosecond of setup margin, and what the
 instance draws during a memory test when the tiles are idle.
@@ -162,30 +162,30 @@ cycle against the window's 46, but they reach the input registers and the logic 
 in a test therefore lies between 1.07 and 3.26 mW, near the lower figure. The static drop stays at 0.098%
 at slow.
 
-The later rebuild of the top
-----------------------------
+Release 3.1's top
+-----------------
 
-The dev build then built the top once more from the same commit. The tile is unchanged, but its abstract
-now obstructs Metal5 over the whole tile (``RECT 10 10 566 420``), which the view script in the working
-tree adds for the density fill. The top's placement differs from global placement on, and so does all
-that follows. The same checks on that top:
+The dev build then built the top again from the same commit. The tile is unchanged, but its abstract
+now obstructs Metal5 over the filled part of the tile (``RECT 10 10 566 420``, plan, section
+Fill), so the top's placement differs from global placement on, and so does all that follows. That top,
+with the routed hold round's design repair of run arauca_wfg-14, is release 3.1's. The same checks on it:
 
 =============================================  ======================  ======================
-figure                                         signoff-09's layout     rebuilt top
+figure                                         signoff-09's layout     release 3.1's top
 =============================================  ======================  ======================
 capture setup at 6.6667 ns, slow               +0.418 ns               +0.386 ns
 capture hold, fast                             +0.030 ns               +0.027 ns
 fastest capture clock                          6.249 ns (160.0 MHz)    6.281 ns (159.2 MHz)
-two instances, setup at slow                   +0.276 ns (bit 5)       +0.445 ns (bit 39)
+two instances, setup at slow                   +0.276 ns (bit 5)       +0.444 ns (bit 39)
 two instances, hold at fast                    +0.438 ns               +0.386 ns
 instance during a memory test, tiles idle      47.76 mW                47.71 mW
 static drop during the test, slow              0.098%                  0.119%
 =============================================  ======================  ======================
 
-On the rebuilt top the slowest capture path is the descriptor table's read into the sequencer
+On release 3.1's top the slowest capture path is the descriptor table's read into the sequencer
 (``u_desc_ram`` ``A_DOUT[2]`` to ``u_sequencer.desc_rdata[2]``). The pair's margin moved by 0.17 ns with
-nothing done to the sync bus, which shows again that the flow does not hold it. The placement and routing
-of release 3.0 are not kept by this rebuild.
+nothing done to the sync bus, which shows again that the flow does not hold it. Since the cause is not
+the memory test, the layout fix above was not made.
 
 Not checked
 -----------

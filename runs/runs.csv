@@ -62,3 +62,8 @@ signoff-08,arauca_wfg,signoff,0.462,0.000,0.050,0,0,22949,393411,-,signoff-08.rs
 arauca_wfg-13,arauca_wfg,signoff,0.418,0.000,0.030,1,0,24293,423690,-,arauca_wfg-13-memory-test.rst
 signoff-09,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-09.rst
 signoff-09,arauca_wfg,signoff,0.418,0.000,0.030,1,0,24293,423690,-,signoff-09.rst
+hold-round-01,arauca_wfg,route,0.493,0.000,0.024,-,0,22883,-,-,hold-round-01.rst
+capture-01,arauca_wfg,capture,0.386,0.000,0.027,-,-,24179,422824,-,capture-01.rst
+arauca_wfg-14,arauca_wfg,signoff,0.386,0.000,0.027,1,3,24179,422824,-,arauca_wfg-14-tile-abstract.rst
+fill-01,wfg_tile,fill,0.433,0.000,0.050,0,0,12513,182452,58.2,fill-01.rst
+fill-01,arauca_wfg,fill,0.184,0.000,0.030,1,0,24179,422824,-,fill-01.rst

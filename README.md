@@ -13,104 +13,118 @@ The routed instance: placed logic in light grey, the four tiles in slate, the SR
 wires on Metal2 in green, Metal3 in blue, Metal4 in red, Metal5 in purple and TopMetal1 in orange. Supply
 straps and Metal1 are not drawn.
 
+![arauca_wfg, filled corner](doc/images/arauca_wfg_fill.png)
+
+The south-west corner of `u_tile0` in the filled instance, 80 x 40 um from (170, 0) um, with the output
+strip below the tile: drawn shapes solid and density fill hatched, Activ in dark green, Metal2 in green,
+Metal3 in blue and TopMetal1 in orange. Metal1, Metal4 and Metal5 are not drawn.
+
 ## Status
 
-Release 3.0 is commit d8d40a3. It adds a memory built-in self-test of the seven SRAMs: one controller
-in the control band runs March C- on a solid and a checkerboard background, plus an element that writes
-through half masks, through each macro's own BIST port at the core clock, in 5,639 cycles (37.6 us at
-150 MHz), and a collar at each macro builds its data and compares what the registers at its pins read.
-Three registers over APB start a test and give its result (specification, section Memory test). The
-tiles, the datapath, the sample ports and the sync bus are those of release 2.2, and the instance is
-signed off again at the 150 MHz grade (6.6667 ns), which covers the specification's 137.5 MHz. The
-design review's six findings on the test (MB-1 to MB-6) each have their run (doc/design_review.rst).
-Release 2.2 stays buildable at 136ac44.
+Release 3.1 is commit 111b607. It adds density fill at both levels, drawn by a stage after the final
+one into each level's GDS by the kit's fill rules, and signs both levels off again on the filled GDS at
+the 150 MHz grade (6.6667 ns), which covers the specification's 137.5 MHz. The tile fills Activ,
+GatPoly and Metal1 to Metal4 and Metal5 between its straps in its lower 420 um, and the top fills the same
+layers outside the tiles and SRAMs and TopMetal1 over the whole die (plan, section Fill). The
+kit's density rules pass at both levels, but for the TopMetal rules that belong to the level above
+(TopMetal1 and TopMetal2 at the tile, TopMetal2 at the top), which stand open in their own runs. The
+RTL is release 3.0's. The tile's new abstract obstructs the Metal5 that its fill covers, so the top was
+placed and routed again from the same synthesis and settings (run arauca_wfg-14). Release 3.0 stays
+buildable at d8d40a3.
 
 | target | limit | tile | instance |
 |---|---|---|---|
 | core clock, specification | 137.5 MHz (7.2727 ns) | covered by the grade | covered by the grade |
-| core clock, 150 MHz grade, setup at slow | 6.6667 ns | +0.571 ns | +0.418 ns (flat through the tiles +0.418 ns) |
-| hold at fast | 0.05 ns uncertainty | +0.056 ns | +0.030 ns (flat +0.030 ns) |
-| scan test at 25 MHz (shift mode), setup and hold | | +24.11 ns, +0.056 ns | +22.00 ns, +0.030 ns (flat) |
+| core clock, 150 MHz grade, setup at slow | 6.6667 ns | +0.571 ns | +0.386 ns (flat through the tiles +0.386 ns) |
+| hold at fast | 0.05 ns uncertainty | +0.056 ns | +0.027 ns (flat +0.027 ns) |
+| the same with every fill piece tied to VSS: setup at slow, hold at fast | | +0.433 ns, +0.050 ns | +0.184 ns, +0.030 ns (flat +0.184 ns, +0.030 ns) |
+| scan test at 25 MHz (shift mode), setup and hold | | +24.11 ns, +0.056 ns | +22.03 ns, +0.027 ns (flat) |
 | samples a cycle (four tiles) | 4.0 | | 4.0 (bench workload at 6.6667 ns) |
 | start latency | at most 22 cycles | | 20 cycles, every element and strap |
 | sync pass-through | at most 3 cycles | | 2 cycles |
-| clock insertion at every flop | at most 4.6 ns | | 1.578 to 1.906 ns (flat, 8,059 flops) |
-| clock skew | at most 0.7 ns | | 0.328 ns (flat) |
+| clock insertion at every flop | at most 4.6 ns | | 1.563 to 1.839 ns (flat, 8,059 flops), 1.605 to 1.909 ns with the fill tied to VSS |
+| clock skew | at most 0.7 ns | | 0.276 ns (flat), 0.304 ns with the fill tied to VSS |
 | tile utilization | 58% (57.5 to 58.49%) | 58.2% | |
 | outline | 2.5:1, channels at most 25 um | 576.00 x 574.56 um | 2,749.95 x 1,099.98 um, channels 20.16 um |
-| static IR drop at slow, fed where the level above crosses | 1.5% a level | 0.09% | 0.10% at the workload, 0.098% in a memory test |
-| router DRC, DRC and LVS decks | clean | clean | clean |
-| power at the workload, slow corner | 150 MHz: at most 81.9 mW | 16.55 mW | 79.06 mW, memory test idle |
+| static IR drop at slow, fed where the level above crosses | 1.5% a level | 0.094% (0.096% with the fill's bound) | 0.117% at the workload, 0.119% in a memory test |
+| router DRC, DRC and LVS decks on the filled GDS | clean | clean | clean |
+| density rules of the kit, global and in windows | pass | pass, but for TopMetal1 and TopMetal2 (level above) | pass, but for TopMetal2 (chip) |
+| power at the workload, slow corner | 150 MHz: at most 81.9 mW | 16.55 mW (16.89 mW with the fill's bound) | 79.07 mW (79.20 mW with the fill's bound), memory test idle |
 | global route after the tree | no overflow | none | one gcell edge one track over its reserve (open) |
-| two abutted instances at 150 MHz | every corner | | setup +0.276 ns at slow, hold +0.438 ns at fast |
+| two abutted instances at 150 MHz | every corner | | setup +0.444 ns at slow, hold +0.386 ns at fast |
 
-The figures are from the dev build of runs wfg_tile-13 (the tile is unchanged) and arauca_wfg-13
-(`signoff run`, `make checks`, the model's and the project's own benches at 6.6667 ns), and the
-release run signoff-09 rebuilt them from an empty build folder.
+The figures are from the dev build of runs wfg_tile-13 (the tile is unchanged), arauca_wfg-14 and fill-01
+(`signoff run`, `make checks`, `make density`, `make check-fill-bound`, the model's and the project's own
+benches at 6.6667 ns), and the release run signoff-10 rebuilt them from an empty build folder.
 
 The worst setup path at 150 MHz is, in the tile, a partial product of the complex multiply
-(`in_coef_re[2]` to `u_cmul.i_re_low[23]`, +0.571 ns), and at the top a read of the reference delay line
-into the learner's pin register (`u_refdly_ram.u_macro` to `u_learner.reference_i[2]`, +0.418 ns flat),
-the SRAM's 5.2 ns access and a short wire.
+(`in_coef_re[2]` to `u_cmul.i_re_low[23]`, +0.571 ns), and at the top a read of the descriptor table into
+the sequencer's pin register (`u_desc_ram.u_macro` to `u_sequencer.desc_rdata[2]`, +0.386 ns flat), the
+SRAM's access and a short wire. With the fill tied to VSS it is a table write into `u_coef_ram0`
+(`u_apb.u_regs.tbl_wdata[10]` to its data pin, +0.184 ns flat).
 
-Release 2.2 beside release 3.0:
+Sign-off's extraction does not see fill, and the layout flow's does (run fill-01), so the timing with
+the fill is bounded, not measured: every fill piece is written into a copy of the DEF as a stripe of VSS,
+which the sign-off extraction then couples to each wire in full, at every corner. Floating fill couples
+less. The bound adds 15.2% to the tile's total wire capacitance and 6.1% to the top's own, and up to
+45 fF on one net. The drop with the bound is the release's scaled by the bound's power, since the
+fill carries no current.
 
-| figure | release 2.2 (136ac44, runs wfg_tile-13, arauca_wfg-12) | release 3.0 (runs wfg_tile-13, arauca_wfg-13) |
+Release 3.0 beside release 3.1:
+
+| figure | release 3.0 (d8d40a3, runs wfg_tile-13, arauca_wfg-13) | release 3.1 (runs wfg_tile-13, arauca_wfg-14, fill-01) |
 |---|---|---|
-| setup at slow: tile, top, flat | +0.571, +0.462, +0.436 ns | +0.571, +0.418, +0.418 ns |
-| hold at fast: tile, top, flat | +0.056, +0.050, +0.050 ns | +0.056, +0.030, +0.030 ns |
-| power at slow, workload: instance, tile, top's own | 79.06, 16.55, 12.87 mW | 79.06, 16.55, 12.88 mW |
-| top's own power at the workload: clock tree, registers, logic, buffers, SRAMs | 3.18, 5.79, 0.24, 0.44, 3.01 mW | 3.16, 5.78, 0.25, 0.49, 3.01 mW |
-| the memory test's own power at the workload (idle) | | 0.07 mW |
-| top's own power during a memory test, slow, 150 MHz (SRAMs) | | 43.5 mW (28.8 mW); the tiles are idle |
-| top: cells placed (logic, registers, clock tree, timing, hold, repair buffers) | 22,949 (11,742, 3,317, 882, 2,757, 153, 459) | 24,293 (12,767, 3,601, 990, 3,042, 262, 699) |
-| top: scan-enable and reset tree buffers, port buffers | 532, 486, 389 | 574, 523, 389 |
-| the memory test's cells (registers, clock gates, logic, buffers) | | 1,753 (275, 8, 749, 721), 32,197 um2, 1.5% of the top's area |
-| hold buffers at the top: SRAM pins, sample outputs, other | 114, 24, 15 | 256 (120 of them at BIST pins), 0, 6 |
-| clock insertion and skew (flat) | 1.564 to 1.960 ns, 0.395 ns | 1.578 to 1.906 ns, 0.328 ns |
-| global route after the tree: tile, top | none, none | none, 1 edge one track over |
-| two abutted instances: setup at slow, hold at fast | +0.793, +0.349 ns | +0.276, +0.438 ns |
-| flow against sign-off: long-net load pins outside 10% (top) | 287 of 4,100 | 234 of 4,541 |
-| mutants caught, top: all, control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 (a new draw) |
-| coverage of the top's RTL by the design's bench: lines, branches | passed (bar 90%) | 100%, 100% |
-| bench runs | 12 | 12 (the three strap sets joined into one run), with 37 memory tests and 34 planted faults |
+| density of the tile: Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2 | 34.6, 21.8, 27.2, 8.7, 11.0, 10.6, 18.6, 0, 0% | 35.8, 21.9, 47.6, 38.1, 38.4, 49.8, 43.2, 0, 0% |
+| density of the instance: the same layers | 30.7, 19.5, 25.2, 11.4, 16.2, 15.1, 20.0, 16.2, 0% | 35.9, 19.8, 50.7, 43.7, 43.2, 48.9, 43.6, 43.5, 0% |
+| setup at slow: tile, top, flat | +0.571, +0.418, +0.418 ns | +0.571, +0.386, +0.386 ns |
+| the same with the fill tied to VSS | | +0.433, +0.184, +0.184 ns |
+| hold at fast: tile, top, flat | +0.056, +0.030, +0.030 ns | +0.056, +0.027, +0.027 ns |
+| the same with the fill tied to VSS | | +0.050, +0.030, +0.030 ns |
+| power at slow, workload: instance, tile | 79.06, 16.55 mW | 79.07, 16.55 mW (with the fill's bound 79.20, 16.89 mW) |
+| static drop at slow: tile, top | 0.09%, 0.10% | 0.094%, 0.117% at the workload, 0.119% in a memory test |
+| DRC and LVS of the top's sign-off run | not recorded | DRC 2,629 s (main and extra rules), LVS 1,114 s, in the dev run of arauca_wfg-14 beside other runs |
+| ECO rounds with empty lists | byte for byte the release | byte for byte the release, the filled GDS too |
+| clock insertion and skew (flat) | 1.578 to 1.906 ns, 0.328 ns | 1.563 to 1.839 ns, 0.276 ns |
+| two abutted instances: setup at slow, hold at fast | +0.276, +0.438 ns | +0.444, +0.386 ns |
+| capture in scan mode at the core clock, fastest | not timed | 159.2 MHz (6.281 ns) |
+| instance during a memory test, slow, 150 MHz | 109.7 mW with the tiles at their workload | 47.7 mW with the tiles at their idle 1.07 mW |
+| hold buffers added by the hold round after the detailed route | none (the round did not run) | 4, at SRAM pins |
 
-Cells are counted without fill, by `scripts/breakdown.py`, and the memory test's by its `--unit`
-option. The 24 hold buffers of release 2.2's sample outputs came from the hold round after the detailed
-route, which two SRAM pins 4 ps under its margin had started and which then padded every end under its
-own target; release 3.0's routed hold slack is 31 ps and the round does not run (run arauca_wfg-13).
+Cells are counted without fill, by `scripts/breakdown.py`. The two-instance margin fell at release 3.0
+because power recovery on the global routes sized the sync bus's repeaters down, each port alone against
+its budget; nothing of the memory test stands on those paths, and the new placement gives +0.444 ns (run
+capture-01).
 
 Open:
 
 - The top's global route after the tree leaves one gcell edge one track over its reserve, with free
-  tracks, at the north mouth of the south row's west gap. The memory test fills the feeder and control
-  bands about 5 points more, and of nine placements tried, the best left one edge (run arauca_wfg-13).
-  The detailed route is clean. Listed in `signoff/pending`.
-- 234 of the 4,541 load pins on the top's nets over 500 um differ from sign-off's wire delay by more
-  than 10%, since the two extractions build different RC networks for long wires. The flow's worst
-  setup and hold lie within 0.016 and 0.001 ns of sign-off's. Listed in `signoff/pending`.
-- Four mutants of release 3.0's top draw survive. Three have proofs from earlier releases; the fourth,
-  `u_mbist`'s broadcast address bit set while no March runs, changes only an idle macro's BIST pins, and
-  neither a test nor a proof settles it (tb/README.rst).
+  tracks, at the north mouth of the south row's west gap, as at release 3.0 (runs arauca_wfg-13 and
+  arauca_wfg-14). The detailed route is clean. Listed in `signoff/pending`.
+- The kit's global TopMetal2 minimum (TM2.c, 25%) is the chip's, and the tile's TopMetal1 and TopMetal2
+  minimums are the level above's. They fail in the density runs of their levels, where they stand in
+  `signoff/pending`, and the integration notes say what the chip adds.
+- Timing with the fill rests on a bound with the fill grounded, since sign-off's extraction does not
+  see fill. The tile's bound has 0.43 ns of setup at slow left and the top's 0.18 ns.
+- 234 of the 4,541 load pins on release 3.0's top nets over 500 um differ from sign-off's wire delay by
+  more than 10%, since the two extractions build different RC networks for long wires. The comparison was
+  not run again on release 3.1's top. Listed in `signoff/pending`.
+- Three mutants of the top's draw survive with proofs from earlier releases, and the fourth, `u_mbist`'s
+  broadcast address bit, now has its own proof (`make mutant-proofs`, tb/README.rst). The sign-off command
+  still counts it as a survivor (26 of 30).
 - `A_BIST_EN` is bounded by `set_max_delay` and `set_min_delay`; the timer warns that the pins are not
-  valid endpoints (STA-1551) and times them as internal path endpoints (+2.14 ns, +2.18 ns). The
-  hand-off check counts those 14 warnings apart when it reads the hand-off SDC back; the chip's timer
-  will print them too.
-- The model leaves the cycles of a test's start open by the window in which the core takes the APB
-  write (about ten cycles), so a test's length is checked by BUSY and DONE reads around it, not to the
-  cycle; the RTL's length was seen exactly in a directed simulation that is not part of the bench.
-- The hold round after the detailed route pads beyond the ends that miss its margin; it did not run in
-  this release.
+  valid endpoints (STA-1551) and times them as internal path endpoints. The hand-off check counts those
+  14 warnings apart when it reads the hand-off SDC back; the chip's timer will print them too.
 - The specification keeps two bounds on jumps and one rule for jumps by part of a frame, which the model
   enforces, and three equivalence proofs of `make mutant-equiv` end without an answer, as before.
 - The locked cell limits (28,000 a tile and 32,000 at the top) are twice the requirements' estimates and
-  bound the netlists from above only. Capture at the core clock, density rules and dynamic drop were not
-  run.
+  bound the netlists from above only. Dynamic drop is not run, since no tool for it is installed here.
+- The release 3.0 DRC and LVS run times were not recorded, so the table gives release 3.1's alone.
 
-Release 2.2 stays buildable: `git checkout 136ac44` in a fresh clone, then `make signoff` (run
-signoff-08). Release 2.1 is commit 86299c6 (run signoff-07), release 2.0 commit cf5ec53 (run
-signoff-06), release 1.3 commit 6fa7c83 (run signoff-05), release 1.2 commit 79cdc37 (run signoff-04),
-release 1.1 commit b8baaa4 (run signoff-03) and release 1.0 commit 9f70dc0 (run signoff-02).
+Release 3.0 stays buildable: `git checkout d8d40a3` in a fresh clone, then `make signoff` (run
+signoff-09). Release 2.2 is commit 136ac44 (run signoff-08), release 2.1 commit 86299c6 (run
+signoff-07), release 2.0 commit cf5ec53 (run signoff-06), release 1.3 commit 6fa7c83 (run signoff-05),
+release 1.2 commit 79cdc37 (run signoff-04), release 1.1 commit b8baaa4 (run signoff-03) and release 1.0
+commit 9f70dc0 (run signoff-02).
 
 ## Documents
 
@@ -139,8 +153,8 @@ tile and of the top's synthesized netlist, and the four-instance array test.
 
 | target | what it builds or checks |
 |---|---|
-| `make wfg_tile-gds wfg_tile-views` | the tile to GDS, its LEF and Liberty views |
-| `make arauca_wfg-gds` | the top to GDS |
+| `make wfg_tile-gds wfg_tile-views` | the tile to GDS with its density fill (`final_filled.gds`), its LEF and Liberty views |
+| `make arauca_wfg-gds` | the top to GDS with its density fill |
 | `make wfg_tile-signoff`, `make arauca_wfg-signoff` | the full sign-off run of a level |
 | `make wfg_tile-eco arauca_wfg-eco`, `make eco-signoff` | the ECO rounds from `eco/LEVEL.edits`, and their sign-off |
 | `make checks TOP_ROUND=eco` | the project's checks on the top's ECO round (likewise `handoff`, `scan-shift`, `xreset-netlist`) |
@@ -148,6 +162,11 @@ tile and of the top's synthesized netlist, and the four-instance array test.
 | `make fourstate` | every run of the top bench in four states, failing on an unknown output |
 | `make test-array` | four chained instances against the model |
 | `make check-clock-pins` | both clock pins of every SRAM on one net with equal arrival, after the tree and routed |
+| `make density` | the kit's density rules on each filled level, in a configuration of its own |
+| `make check-fill-abutment` | the kit's deck across the shared edge of two filled instances |
+| `make fill-extraction`, `make fill-bound check-fill-bound` | whether the extraction sees fill, and timing, power and drop with every fill piece tied to VSS |
+| `make check-capture` | capture in scan mode at the core clock, and its fastest clock |
+| `make arauca_wfg-test-power` | the top's power and drop during a memory test, with the tiles at their idle power |
 | `make arauca_wfg-test-power` | power and static drop of the routed top during a memory test, from the bench's activity |
 | `make xreset`, `make xreset-netlist` | four-state reset check on RTL and netlists |
 | `make scan-shift LEVEL=...` | a pattern through every scan chain |
