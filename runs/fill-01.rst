@@ -71,7 +71,7 @@ Density with the fill
 level       Activ   GatPoly Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
 ==========  ======  ======  ======  ======  ======  ======  ======  =========  =========
 tile        35.81   21.91   47.59   38.06   38.38   49.78   43.15   0          0
-top         35.93   19.82   50.73   43.70   43.20   48.92   43.63   43.51      0
+top         35.93   19.82   50.73   43.70   43.20   48.92   43.63   43.50      0
 ==========  ======  ======  ======  ======  ======  ======  ======  =========  =========
 
 Every global rule passes on the layers that a level owns, and so does every 800 x 800 um window
@@ -95,13 +95,13 @@ and GatPoly (0.8 um) fill; the tile's fill did not change.
 Does the extraction see fill?
 -----------------------------
 
-``make fill-extraction`` writes the tile's DEF again with its 66,756 fill rectangles as the DEF's own
+``make fill-extraction`` writes the tile's DEF again with its 64,468 fill rectangles as the DEF's own
 FILLS (``scripts/fill_parasitics.tcl``) and extracts it twice. Sign-off's extraction
 (``signoff run signoff/wfg_tile_fill.toml -D fill=fills --only parasitics``) gives every one of the
 12,402 nets the capacitance that it has without the fill, 61,099.0 fF in all at slow: it does not see
 fill. The layout flow's own extraction engine does: with the fill in its database the total at nominal
-rose from 54,565 to 60,280 fF (+10.5%). The flow never holds the fill, since the fill is drawn into the
-GDS after the final stage, so neither extraction that signs off a level counts it.
+rose from 54,565 to 59,984 fF (+9.9%, run signoff-10). The flow never holds the fill, since it is drawn
+into the GDS after the final stage, so neither extraction that signs off a level counts it.
 
 Timing with the fill as ground
 ------------------------------

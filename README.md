@@ -63,12 +63,12 @@ the sequencer's pin register (`u_desc_ram.u_macro` to `u_sequencer.desc_rdata[2]
 SRAM's access and a short wire. With the fill tied to VSS it is a table write into `u_coef_ram0`
 (`u_apb.u_regs.tbl_wdata[10]` to its data pin, +0.184 ns flat).
 
-Sign-off's extraction does not see fill, and the layout flow's does (run fill-01), so the timing with
-the fill is bounded, not measured: every fill piece is written into a copy of the DEF as a stripe of VSS,
-which the sign-off extraction then couples to each wire in full, at every corner. Floating fill couples
-less. The bound adds 15.2% to the tile's total wire capacitance and 6.1% to the top's own, and up to
-45 fF on one net. The drop with the bound is the release's scaled by the bound's power, since the
-fill carries no current.
+Sign-off's extraction does not see fill, and the layout flow's does (runs fill-01 and signoff-10), so
+the timing with the fill is bounded, not measured: every fill piece is written into a copy of the DEF as
+a stripe of VSS, which the sign-off extraction then couples to each wire in full, at every corner.
+Floating fill couples less. The bound adds 15.2% to the tile's total wire capacitance and 6.1% to the
+top's own, and up to 45 fF on one net. The drop with the bound is the release's scaled by the bound's
+power, since the fill carries no current.
 
 Release 3.0 beside release 3.1:
 
@@ -82,7 +82,7 @@ Release 3.0 beside release 3.1:
 | the same with the fill tied to VSS | | +0.050, +0.030, +0.030 ns |
 | power at slow, workload: instance, tile | 79.06, 16.55 mW | 79.07, 16.55 mW (with the fill's bound 79.20, 16.89 mW) |
 | static drop at slow: tile, top | 0.09%, 0.10% | 0.094%, 0.117% at the workload, 0.119% in a memory test |
-| DRC and LVS of the top's sign-off run | not recorded | DRC 2,629 s (main and extra rules), LVS 1,114 s, in the dev run of arauca_wfg-14 beside other runs |
+| DRC and LVS run times of the sign-off runs on the filled GDS: tile, top | not recorded | DRC 565 s, 2,626 s (main and extra rules), LVS 286 s, 1,107 s (run signoff-10, beside the density runs) |
 | ECO rounds with empty lists | byte for byte the release | byte for byte the release, the filled GDS too |
 | clock insertion and skew (flat) | 1.578 to 1.906 ns, 0.328 ns | 1.563 to 1.839 ns, 0.276 ns |
 | two abutted instances: setup at slow, hold at fast | +0.276, +0.438 ns | +0.444, +0.386 ns |
