@@ -152,10 +152,12 @@ set_false_path -hold -from $asynchronous_inputs
 
 # clk_apb and clk_core crossing
 # APB requests cross in a four-phase request and acknowledge handshake through two-stage
-# synchronizers, with address and data held while the request is up. Each path is bounded
+# synchronizers. Address and data are loaded before the request rises and have no reset, so
+# they stay still until the acknowledge returns, through an APB reset too. Each path is bounded
 # to one core period, so that the held data settles before the synchronized request.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_apb] -to [get_clocks clk_core]
-# The acknowledge and the held read data towards clk_apb are bounded alike.
+# The acknowledge and the read data and error towards clk_apb are bounded alike. The response is
+# loaded before the acknowledge rises and has no reset, so a core reset leaves it still.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # Hold does not apply between the two clocks, whose phase is free.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]

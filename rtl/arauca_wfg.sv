@@ -613,6 +613,7 @@ module arauca_wfg
   logic [1:0] cw_channel;
   logic [5:0] cw_element;
   logic lu_req;
+  logic lu_pending;
   logic [1:0] lu_channel;
   logic [5:0] lu_element;
   logic [15:0] lu_re;
@@ -691,6 +692,7 @@ module arauca_wfg
     .cw_channel(cw_channel),
     .cw_element(cw_element),
     .lu_req(lu_req),
+    .lu_pending(lu_pending),
     .lu_channel(lu_channel),
     .lu_element(lu_element),
     .lu_re(lu_re),
@@ -792,6 +794,7 @@ module arauca_wfg
     .cw_channel(cw_channel),
     .cw_element(cw_element),
     .lu_req(lu_req),
+    .lu_pending(lu_pending),
     .lu_channel(lu_channel),
     .lu_element(lu_element),
     .lu_re(lu_re),

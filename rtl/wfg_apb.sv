@@ -3,8 +3,9 @@
 // Every access becomes one four-phase request into clk_core. Its address and write data stay in
 // holding registers from the request until the acknowledge has been seen, and the core side keeps
 // its read data and error flag still while its acknowledge is high, so only req, ack and a
-// core-alive flag pass through synchronizers. While the core is in reset the alive flag is low
-// and every access ends with apb_slverr at once.
+// core-alive flag pass through synchronizers. Neither reset clears the held words, so a reset on
+// one side never changes a word that the other side is sampling. While the core is in reset the
+// alive flag is low and every access ends with apb_slverr at once.
 module wfg_apb (
   input  logic clk_apb,
   input  logic rst_apb_n,
@@ -145,10 +146,10 @@ module wfg_apb (
   // A request starts in the setup phase. It waits while the previous acknowledge is still high.
   assign start = (state == BRIDGE_IDLE) & apb_sel & alive_known & core_up & ~ack_seen;
 
-  // The core's response registers clear with its reset, which may come after the acknowledge
-  // has been synchronized. The response is therefore held for two cycles, until core_up shows
-  // the core alive at the cycle in which the response was sampled, and ends with apb_slverr
-  // otherwise. apb_rdata holds the read data meanwhile.
+  // The response is given two cycles after it was sampled, once core_up shows whether the core
+  // was alive at that edge, and ends with apb_slverr otherwise. apb_rdata holds the read data
+  // meanwhile. The core's held response has no reset, so a read that ends without apb_slverr
+  // returns what the core answered.
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       state <= BRIDGE_IDLE;
@@ -208,14 +209,10 @@ module wfg_apb (
     end
   end
 
-  // Held from the request until its acknowledge. The reset value is a read of ID, which has no
-  // effect if the core takes it while the APB reset clears these registers.
-  always_ff @(posedge clk_apb or negedge rst_apb_n) begin
-    if (!rst_apb_n) begin
-      bridge_addr <= '0;
-      bridge_write <= 1'b0;
-      bridge_wdata <= '0;
-    end else if (start) begin
+  // Held from the request until its acknowledge. They have no reset: the core may take them at
+  // the edge at which an APB reset falls, and a clear would reach each bit by its own path.
+  always_ff @(posedge clk_apb) begin
+    if (start) begin
       bridge_addr <= apb_addr[15:2];
       bridge_write <= apb_write;
       bridge_wdata <= apb_wdata;

@@ -97,6 +97,7 @@ module wfg_feeder
   output logic [1:0] cw_channel,
   output logic [5:0] cw_element,
   input  logic lu_req,
+  input  logic lu_pending,
   input  logic [1:0] lu_channel,
   input  logic [5:0] lu_element,
   input  logic [15:0] lu_re,
@@ -144,18 +145,31 @@ module wfg_feeder
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      steer_beam <= '0;
       pipe_active <= '0;
-      pipe_tag <= '0;
-      pipe_channel <= '0;
       pipe_capture <= '0;
     end else begin
-      steer_beam <= mt_beam;
       pipe_active <= {pipe_active[COEF_READ-1:2], mt_active};
-      pipe_tag <= {pipe_tag[COEF_READ-1:2], mt_tag};
-      pipe_channel <= {pipe_channel[COEF_TAP-1:2], mt_channel};
       pipe_capture <= {pipe_capture[COEF_TAP-1:2], mt_active & mt_first & (mt_tag == learn_slot)};
     end
+  end
+
+  // read addresses, without reset like every word at the macro pins
+  always_ff @(posedge read_clk) begin
+    steer_beam <= mt_beam;
+    pipe_tag <= {pipe_tag[COEF_READ-1:2], mt_tag};
+    pipe_channel <= {pipe_channel[COEF_TAP-1:2], mt_channel};
+  end
+
+  // Copies of the two read flags without reset, on the free-running clock. The flags only enable
+  // a read, and these copies select the address and block the write enable and the grants, so a
+  // core reset can lower a macro's enable but never turn a read into a write. Both copies clear
+  // at the first edge inside the reset.
+  logic steer_read_steady;
+  logic coef_read_steady;
+
+  always_ff @(posedge clk) begin
+    steer_read_steady <= mt_active;
+    coef_read_steady <= pipe_active[COEF_READ-1];
   end
 
   assign feed_busy = |pipe_active;
@@ -237,15 +251,15 @@ module wfg_feeder
     .clk(clk),
     .rst_n(rst_n),
     .req(steer_req),
-    .free(~steer_read),
+    .free(~steer_read_steady),
     .grant(steer_grant),
     .ack(steer_ack),
     .err(steer_err)
   );
 
   assign steer_en = steer_read | steer_grant;
-  assign steer_we = ~steer_read & tbl_we;
-  assign steer_addr = steer_read ? steer_read_addr : {tbl_index[9:6], tbl_index[3:0]};
+  assign steer_we = ~steer_read_steady & tbl_we;
+  assign steer_addr = steer_read_steady ? steer_read_addr : {tbl_index[9:6], tbl_index[3:0]};
   assign steer_din = {4{tbl_wdata[15:0]}};
 
   always_comb begin
@@ -288,6 +302,7 @@ module wfg_feeder
   logic coef_read;
   logic [5:0] coef_read_addr;
   logic update_go;
+  logic update_served;
   logic coef_grant;
   logic user_table;
   logic user_half;
@@ -298,13 +313,16 @@ module wfg_feeder
 
   assign coef_read = pipe_active[COEF_READ];
   assign coef_read_addr = {pipe_channel[COEF_READ], pipe_tag[COEF_READ]};
-  assign update_go = lu_req & ~lu_ack & ~coef_read;
+  // The update enables the macro on lu_req, which a reset clears, and selects the pins on
+  // lu_pending, its copy without reset.
+  assign update_go = lu_req & ~lu_ack & ~coef_read_steady;
+  assign update_served = lu_pending & ~lu_ack & ~coef_read_steady;
 
   wfg_table_port u_coef_port (
     .clk(clk),
     .rst_n(rst_n),
     .req(coef_req),
-    .free(~coef_read & ~(lu_req & ~lu_ack)),
+    .free(~coef_read_steady & ~(lu_pending & ~lu_ack)),
     .grant(coef_grant),
     .ack(coef_ack),
     .err(coef_err)
@@ -312,7 +330,7 @@ module wfg_feeder
 
   // a learner update or an APB access, whichever is served
   always_comb begin
-    if (update_go) begin
+    if (update_served) begin
       user_table = lu_element[5];
       user_half = lu_element[4];
       user_we = 1'b1;
@@ -330,14 +348,14 @@ module wfg_feeder
   assign user_mask = user_half ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
 
   assign coef0_en = coef_read | ((update_go | coef_grant) & ~user_table);
-  assign coef0_we = ~coef_read & user_we;
-  assign coef0_addr = coef_read ? coef_read_addr : user_addr;
+  assign coef0_we = ~coef_read_steady & user_we;
+  assign coef0_addr = coef_read_steady ? coef_read_addr : user_addr;
   assign coef0_din = {user_data, user_data};
   assign coef0_bm = user_mask;
 
   assign coef1_en = coef_read | ((update_go | coef_grant) & user_table);
-  assign coef1_we = ~coef_read & user_we;
-  assign coef1_addr = coef_read ? coef_read_addr : user_addr;
+  assign coef1_we = ~coef_read_steady & user_we;
+  assign coef1_addr = coef_read_steady ? coef_read_addr : user_addr;
   assign coef1_din = {user_data, user_data};
   assign coef1_bm = user_mask;
 
@@ -366,14 +384,18 @@ module wfg_feeder
       coef0_high_done <= 1'b0;
       coef1_low_done <= 1'b0;
       coef1_high_done <= 1'b0;
-      lu_ack <= 1'b0;
     end else begin
       coef0_low_done <= coef0_en & ~coef0_we & (coef_read | ~user_half);
       coef0_high_done <= coef0_en & ~coef0_we & (coef_read | user_half);
       coef1_low_done <= coef1_en & ~coef1_we & (coef_read | ~user_half);
       coef1_high_done <= coef1_en & ~coef1_we & (coef_read | user_half);
-      lu_ack <= update_go;
     end
+  end
+
+  // The acknowledge blocks the update's enable, so it has no reset. lu_req is low in reset, so it
+  // falls at the first edge there.
+  always_ff @(posedge clk) begin
+    lu_ack <= update_go;
   end
 
   // a memory test read loads both halves
@@ -458,12 +480,10 @@ module wfg_feeder
   // APB coefficient writes, reported to the learner
   logic write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cw_valid <= 1'b0;
-    end else begin
-      cw_valid <= coef_grant & tbl_we;
-    end
+  // Without reset, since the learner's held write request is masked by it. It falls at the first
+  // edge inside a reset, which clears the grant.
+  always_ff @(posedge clk) begin
+    cw_valid <= coef_grant & tbl_we;
   end
 
   wfg_clock_gate u_write_gate (

@@ -40,6 +40,7 @@ module wfg_learner
   input  logic [1:0] cw_channel,
   input  logic [5:0] cw_element,
   output logic lu_req,
+  output logic lu_pending,
   output logic [1:0] lu_channel,
   output logic [5:0] lu_element,
   output logic [15:0] lu_re,
@@ -309,10 +310,8 @@ module wfg_learner
 
   // Outside the sequence the tap has no valid sample and we store zero, so a pair whose
   // reference was never sent adds nothing.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refdly_din <= '0;
-    end else if (write_phase) begin
+  always_ff @(posedge clk) begin
+    if (write_phase) begin
       refdly_din <= lr_valid ? {lr_q, lr_i} : 32'd0;
     end
   end
@@ -323,30 +322,25 @@ module wfg_learner
     if (!rst_n) begin
       refdly_en <= 1'b0;
       refdly_we <= 1'b0;
-      refdly_addr <= '0;
       write_pending <= 1'b0;
-      write_address <= '0;
     end else begin
-      if (read_phase) begin
-        refdly_en <= 1'b1;
-        refdly_we <= 1'b0;
-        refdly_addr <= read_time[11:4];
-      end else if (write_phase) begin
-        refdly_en <= 1'b1;
-        refdly_we <= 1'b1;
-        refdly_addr <= write_line;
-      end else if (write_pending) begin
-        refdly_en <= 1'b1;
-        refdly_we <= 1'b1;
-        refdly_addr <= write_address;
-      end else begin
-        refdly_en <= 1'b0;
-        refdly_we <= 1'b0;
-      end
+      refdly_en <= read_phase | write_phase | write_pending;
+      refdly_we <= ~read_phase & (write_phase | write_pending);
       write_pending <= read_phase & write_phase;
-      if (read_phase & write_phase) begin
-        write_address <= write_line;
-      end
+    end
+  end
+
+  // The address and data at the pins have no reset, so a reset can end an access but not move it.
+  always_ff @(posedge clk) begin
+    if (read_phase) begin
+      refdly_addr <= read_time[11:4];
+    end else if (write_phase) begin
+      refdly_addr <= write_line;
+    end else if (write_pending) begin
+      refdly_addr <= write_address;
+    end
+    if (read_phase & write_phase) begin
+      write_address <= write_line;
     end
   end
 
@@ -400,14 +394,20 @@ module wfg_learner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_pending <= 1'b0;
-      capture_entry <= '0;
-      capture_din <= '0;
     end else begin
       capture_pending <= capture_write;
-      if (capture_write) begin
-        capture_entry <= capture_count;
-        capture_din <= {loop_q, loop_i};
-      end
+    end
+  end
+
+  // The write's address, data and a copy of its flag have no reset. The copy selects the address
+  // and holds off the APB grant, so a reset can only end the write.
+  logic capture_pending_steady;
+
+  always_ff @(posedge clk) begin
+    capture_pending_steady <= capture_write;
+    if (capture_write) begin
+      capture_entry <= capture_count;
+      capture_din <= {loop_q, loop_i};
     end
   end
 
@@ -415,7 +415,7 @@ module wfg_learner
     .clk(clk),
     .rst_n(rst_n),
     .req(cap_req),
-    .free(~capture_pending),
+    .free(~capture_pending_steady),
     .grant(capture_grant),
     .ack(cap_ack),
     .err(cap_err)
@@ -424,7 +424,7 @@ module wfg_learner
   // the capture write has the macro; an APB read takes a cycle without one
   assign capture_en = capture_pending | capture_grant;
   assign capture_we = capture_pending;
-  assign capture_addr = capture_pending ? capture_entry : tbl_index[7:0];
+  assign capture_addr = capture_pending_steady ? capture_entry : tbl_index[7:0];
   assign capture_bm = '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -732,41 +732,50 @@ module wfg_learner
   // too. The first held cycle sees the report of a write performed at U, which the update
   // overwrites, so the watch starts a cycle later. It compares the APB index a cycle ahead, as
   // the feeder takes it at the grant, so that lu_req gets only one more gate.
+  //
+  // lu_req enables the write and falls with a reset. lu_pending, a copy of it without reset,
+  // selects the write's pins and holds off APB, which a reset must not let in instead. The word,
+  // the watch and the feeder's cw_valid have no reset either, and the watch and cw_valid fall at
+  // the first edge inside a reset.
   logic update_request;
+  logic update_request_next;
+  logic update_request_steady;
+  logic update_load;
   logic write_held;
   logic held_watch;
   logic held_overwritten;
 
   assign held_overwritten = held_watch & cw_valid;
   assign lu_req = update_request & ~held_overwritten;
+  assign lu_pending = update_request_steady & ~held_overwritten;
+
+  assign update_load = ((finish & captured) | write_held) & ~learn_busy & ~update_request & ~held_overwritten;
+  assign update_request_next = update_load | (update_request & ~lu_ack & ~held_overwritten);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_request <= 1'b0;
       write_held <= 1'b0;
-      held_watch <= 1'b0;
-      lu_channel <= '0;
-      lu_element <= '0;
-      lu_re <= '0;
-      lu_im <= '0;
     end else begin
-      if (((finish & captured) | write_held) & ~learn_busy & ~update_request & ~held_overwritten) begin
-        update_request <= 1'b1;
-        lu_channel <= channel;
-        lu_element <= ln_element;
-        lu_re <= updated_re;
-        lu_im <= updated_im;
-      end else if (lu_ack | held_overwritten) begin
-        update_request <= 1'b0;
-      end
+      update_request <= update_request_next;
       if (finish & captured & learn_busy) begin
         write_held <= 1'b1;
       end else if (lu_ack | held_overwritten) begin
         write_held <= 1'b0;
       end
-      held_watch <= write_held & ~lu_ack & ~held_overwritten & (tbl_index[7:6] == channel)
-                    & (tbl_index[5:0] == ln_element);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    update_request_steady <= update_request_next;
+    if (update_load) begin
+      lu_channel <= channel;
+      lu_element <= ln_element;
+      lu_re <= updated_re;
+      lu_im <= updated_im;
+    end
+    held_watch <= write_held & ~lu_ack & ~held_overwritten & (tbl_index[7:6] == channel)
+                  & (tbl_index[5:0] == ln_element);
   end
 
   // A memory test may start with no write on its way, no pair in flight, the capture closed, and

@@ -252,7 +252,6 @@ module wfg_regs (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= ACCESS_IDLE;
-      core_ack <= 1'b0;
       abandoned <= 1'b0;
     end else begin
       case (state)
@@ -266,7 +265,6 @@ module wfg_regs (
           if (table_start) begin
             state <= ACCESS_TABLE;
           end else if (req_seen) begin
-            core_ack <= 1'b1;
             state <= ACCESS_DONE;
           end else begin
             state <= ACCESS_IDLE;
@@ -277,22 +275,44 @@ module wfg_regs (
             abandoned <= 1'b1;
           end
           if (table_ack) begin
-            if (req_seen & ~abandoned) begin
-              core_ack <= 1'b1;
-              state <= ACCESS_DONE;
-            end else begin
-              state <= ACCESS_IDLE;
-            end
+            state <= (req_seen & ~abandoned) ? ACCESS_DONE : ACCESS_IDLE;
           end
         end
         default: begin
           if (!req_seen) begin
-            core_ack <= 1'b0;
             state <= ACCESS_IDLE;
           end
         end
       endcase
     end
+  end
+
+  // acknowledge
+  logic ack_next;
+  logic ack_steady;
+
+  always_comb begin
+    ack_next = core_ack;
+    case (state)
+      ACCESS_DECODE: ack_next = core_ack | (~table_start & req_seen);
+      ACCESS_TABLE: ack_next = core_ack | (table_ack & req_seen & ~abandoned);
+      ACCESS_DONE: ack_next = core_ack & req_seen;
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= ack_next;
+    end
+  end
+
+  // A copy without reset, which a core reset leaves standing at the edge at which it falls
+  always_ff @(posedge clk_core) begin
+    ack_steady <= ack_next;
   end
 
   // table requests, held until the owner's ack
@@ -385,13 +405,10 @@ module wfg_regs (
     end
   end
 
-  // table request words
-  always_ff @(posedge bank_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tbl_we <= 1'b0;
-      tbl_index <= '0;
-      tbl_wdata <= '0;
-    end else if (table_start) begin
+  // Table request words. They drive the SRAM pins in the grant cycle and have no reset, so that a
+  // core reset never changes the word that a granted write selects or writes.
+  always_ff @(posedge bank_clk) begin
+    if (table_start) begin
       tbl_we <= write;
       tbl_index <= in_desc ? {2'b00, address[10:3]} : address[11:2];
       tbl_wdata <= in_desc ? {wdata, desc_stage_low} : {32'd0, wdata};
@@ -468,14 +485,14 @@ module wfg_regs (
     end
   end
 
-  always_ff @(posedge bank_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_rdata <= '0;
-      core_err <= 1'b0;
-    end else if (decoding & ~table_start) begin
+  // The bridge samples the response while core_ack is high, at an edge of its own clock, so the
+  // response has no reset and is loaded only while the copy of the acknowledge is low. A reset
+  // that clears the access state bit by bit can then not load another answer.
+  always_ff @(posedge bank_clk) begin
+    if (~ack_steady & decoding & ~table_start) begin
       core_rdata <= register_read ? register_value : (stage_read ? desc_stage_high : 32'd0);
       core_err <= refused;
-    end else if (table_done) begin
+    end else if (~ack_steady & table_done) begin
       core_rdata <= (table_err | tbl_we) ? 32'd0 : table_value;
       core_err <= table_err;
     end

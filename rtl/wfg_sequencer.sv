@@ -440,19 +440,27 @@ module wfg_sequencer
     end
   end
 
+  // The fetch flags enable their reads. Copies without reset select the address and hold off the
+  // write enable and APB, so a reset can end a fetch but never turn it into a write.
+  logic desc_fetch_steady;
+
+  always_ff @(posedge clk) begin
+    desc_fetch_steady <= arm_ok | start;
+  end
+
   wfg_table_port u_desc_port (
     .clk(clk),
     .rst_n(rst_n),
     .req(desc_req),
-    .free(~desc_fetch),
+    .free(~desc_fetch_steady),
     .grant(desc_grant),
     .ack(desc_ack),
     .err(desc_err)
   );
 
   assign desc_en = desc_fetch | desc_grant;
-  assign desc_we = ~desc_fetch & tbl_we;
-  assign desc_addr = desc_fetch ? next_index : tbl_index[7:0];
+  assign desc_we = ~desc_fetch_steady & tbl_we;
+  assign desc_addr = desc_fetch_steady ? next_index : tbl_index[7:0];
   assign desc_din = tbl_wdata;
   assign desc_bm = '1;
 
@@ -514,7 +522,12 @@ module wfg_sequencer
   // code fetch: the next pulse's first word, and the running pulse's word ahead
   logic want_first;
   logic want_ahead;
+  logic want_first_next;
+  logic want_ahead_next;
+  logic want_first_steady;
+  logic want_ahead_steady;
   logic code_fetch;
+  logic code_fetch_steady;
   logic fetch_ahead;
   logic [1:0] code_returning;
   logic [1:0] returning_ahead;
@@ -525,6 +538,31 @@ module wfg_sequencer
   assign fetch_ahead = want_ahead;
   assign code_fetch = want_ahead | want_first;
 
+  always_comb begin
+    want_first_next = want_first;
+    if (arm_now) begin
+      want_first_next = 1'b0;
+    end else if (desc_arrived) begin
+      want_first_next = desc_rdata[47:46] == CODE_STORED;
+    end else if (!fetch_ahead) begin
+      want_first_next = 1'b0;
+    end
+    if (arm_now) begin
+      want_ahead_next = 1'b0;
+    end else if (start) begin
+      want_ahead_next = next_kind == CODE_STORED;
+    end else begin
+      want_ahead_next = active & baud_end & word_end & (cur_kind == CODE_STORED) & proceed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    want_first_steady <= want_first_next;
+    want_ahead_steady <= want_ahead_next;
+  end
+
+  assign code_fetch_steady = want_first_steady | want_ahead_steady;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       want_first <= 1'b0;
@@ -533,22 +571,8 @@ module wfg_sequencer
       returning_ahead <= '0;
       code_read_done <= 1'b0;
     end else begin
-      if (arm_now) begin
-        want_first <= 1'b0;
-      end else if (desc_arrived) begin
-        want_first <= desc_rdata[47:46] == CODE_STORED;
-      end else if (!fetch_ahead) begin
-        want_first <= 1'b0;
-      end
-      if (arm_now) begin
-        want_ahead <= 1'b0;
-      end else if (start) begin
-        want_ahead <= next_kind == CODE_STORED;
-      end else if (active & baud_end & word_end & (cur_kind == CODE_STORED) & proceed) begin
-        want_ahead <= 1'b1;
-      end else begin
-        want_ahead <= 1'b0;
-      end
+      want_first <= want_first_next;
+      want_ahead <= want_ahead_next;
       // a new pulse or ARM discards reads still on their way
       code_returning <= (arm_now | start) ? '0 : {code_returning[0], code_fetch};
       returning_ahead <= (arm_now | start) ? '0 : {returning_ahead[0], fetch_ahead};
@@ -560,15 +584,15 @@ module wfg_sequencer
     .clk(clk),
     .rst_n(rst_n),
     .req(code_req),
-    .free(~code_fetch),
+    .free(~code_fetch_steady),
     .grant(code_grant),
     .ack(code_ack),
     .err(code_err)
   );
 
   assign code_en = code_fetch | code_grant;
-  assign code_we = ~code_fetch & tbl_we;
-  assign code_addr = code_fetch ? (fetch_ahead ? ahead_addr : next_code_addr) : tbl_index[7:0];
+  assign code_we = ~code_fetch_steady & tbl_we;
+  assign code_addr = code_fetch_steady ? (want_ahead_steady ? ahead_addr : next_code_addr) : tbl_index[7:0];
   assign code_din = tbl_wdata[31:0];
   assign code_bm = '1;
 

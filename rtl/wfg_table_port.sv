@@ -1,7 +1,8 @@
 // APB side of one SRAM: waits for a cycle that the core leaves free, or gives up.
 //
 // A request is granted in a cycle that the core user leaves free, and the owner drives the SRAM
-// from it in that same cycle. The acknowledge follows two cycles later, when read data stands
+// from it in that same cycle. The grant rises only with req, so a reset can only lower it, as
+// long as the owner's free flag comes from a register without reset. The acknowledge follows two cycles later, when read data stands
 // in the owner's pin registers, or after WAIT_LIMIT busy cycles with an error instead. A new
 // request is taken only after the old one has dropped.
 module wfg_table_port #(
@@ -26,11 +27,11 @@ module wfg_table_port #(
   assign grant = req & free & ~busy;
   assign timeout = req & ~free & ~busy & (waited == COUNT_WIDTH'(WAIT_LIMIT - 1));
 
-  // busy from grant or timeout until the request drops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else if (grant | timeout) begin
+  // Busy from grant or timeout until the request drops. It has no reset, because an
+  // asynchronous clear would raise the grant while the request still stands. The reset
+  // clears the request, so busy falls at the first edge inside the reset.
+  always_ff @(posedge clk) begin
+    if (grant | timeout) begin
       busy <= 1'b1;
     end else if (!req) begin
       busy <= 1'b0;

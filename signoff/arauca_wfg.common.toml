@@ -91,18 +91,19 @@ scheme = "synchroniser"
 from = ["u_apb.bridge_req", "u_apb.u_regs.core_ack", "u_apb.u_regs.core_alive"]
 reason = "request, acknowledge and liveness of the APB bridge, each a level held until the far side answers"
 
-# Address and data are held by clk_apb while the request is up, and read data and error by
-# clk_core while the acknowledge is up; each side loads them once its synchronised request or
-# acknowledge arrives.
+# Address and data are loaded by clk_apb before the request rises, and read data and error by
+# clk_core before the acknowledge rises. Neither has a reset, so they stay still until the far
+# side has answered, through a reset of either side. Each side loads them once its synchronised
+# request or acknowledge arrives.
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.bridge_addr", "u_apb.bridge_write", "u_apb.bridge_wdata"]
-reason = "held by clk_apb from before the request rises until the acknowledge returns"
+reason = "loaded by clk_apb before the request rises and not reset, so still until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_regs.core_rdata", "u_apb.u_regs.core_err"]
-reason = "held by clk_core from before the acknowledge rises until the request falls"
+reason = "loaded by clk_core before the acknowledge rises, not reset, and not loaded again while it is up"
 
 [[crossing]]
 scheme = "static"

@@ -63,24 +63,12 @@ MUTANTS = {
          "      want_ahead <= 1'b0;\n",
          "      want_ahead <= 1'b0;\n"),
         ("rtl/wfg_sequencer.sv",
-         "      if (arm_now) begin\n"
-         "        want_first <= 1'b0;\n"
-         "      end else if (desc_arrived) begin\n"
-         "        want_first <= desc_rdata[47:46] == CODE_STORED;\n"
-         "      end else if (!fetch_ahead) begin\n"
-         "        want_first <= 1'b0;\n"
-         "      end\n",
+         "      want_first <= want_first_next;\n",
          ""),
         ("rtl/wfg_sequencer.sv",
          "  wfg_table_port u_code_port (\n",
          "  always_ff @(posedge clk) begin\n"
-         "    if (arm_now) begin\n"
-         "      want_first <= 1'b0;\n"
-         "    end else if (desc_arrived) begin\n"
-         "      want_first <= desc_rdata[47:46] == CODE_STORED;\n"
-         "    end else if (!fetch_ahead) begin\n"
-         "      want_first <= 1'b0;\n"
-         "    end\n"
+         "    want_first <= want_first_next;\n"
          "  end\n"
          "\n"
          "  wfg_table_port u_code_port (\n"),
