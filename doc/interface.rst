@@ -32,7 +32,8 @@ apb_write           1      in    north   1 for a write
 apb_wdata           32     in    north   write data
 apb_rdata           32     out   north   read data, valid with apb_ready in a read
 apb_ready           1      out   north   the access ends in this cycle
-apb_slverr          1      out   north   the access ended in error and had no effect
+apb_slverr          1      out   north   the access ended in error and had no effect, except for an access
+                                         cut by a core reset
 scan_en             1      in    north   scan shift enable
 scan_mode           1      in    north   scan test mode: bypasses the reset synchronizers
 scan_in             9      in    north   scan chain inputs
@@ -71,7 +72,12 @@ offset   name             access  reset        contents
 =======  ===============  ======  ===========  ===============================================================
 0x0000   ID               RO      0x57460003   block identifier; the low half is the revision, 3 from release 3.0
 0x0004   STATUS           RO      0            [0] running, [1] armed and waiting for the first start,
-                                               [2] a pulse in progress, [3] a learner update pending
+                                               [2] a pulse in progress, [3] a learner update pending. For a
+                                               read that the core takes in the cycle of local time c, bit 3
+                                               reads 1 from c = S + 1. It reads 0 from the cycle after a drop
+                                               or cancel, from U + 1 when nothing was captured, from U + 2
+                                               after a jump that leaves products on their way, and otherwise
+                                               from U + 3, after the update's write.
 0x0008   EVENTS           W1C     0            [0] ARM_LATE, [1] LEARN_DONE, [2] LEARN_SKIPPED,
                                                [3] LEARN_CANCELLED, [4] TABLE_TIMEOUT, [5] ARM_REFUSED
 0x000C   POSITION         RO      --           [1:0] pos_strap

@@ -67,7 +67,7 @@ synchronizers of different instances may decide differently.
 the past, the sequence is not armed and the event ARM_LATE is set. While a memory test runs, ARM is
 refused and the event ARM_REFUSED is set (see Memory test), beside ARM_LATE if its lead is also too
 short. The NCO load and the LFSR seeding take place
-in each case.
+in each case. Every ARM first stops a sequence that runs or is armed, whether or not it arms the new one.
 
 A command whose local time T equals a pulse's start time acts first, so that pulse does not start when
 the command is HALT or ABORT, and is replaced by the new sequence when it is ARM.
@@ -122,14 +122,15 @@ Descriptors
 ~~~~~~~~~~~
 
 The sequence is a list of 64-bit descriptors in the descriptor table, starting at entry 0. Pulse n uses
-entry n, and the entry after one with the last flag is entry 0 again, so the list repeats until HALT or
-ABORT.
+entry n, and the entry after one with the last flag, and after entry 255, is entry 0, so the list repeats
+until HALT or ABORT.
 
 =======  ===========  ==================================================================
 bits     field        meaning
 =======  ===========  ==================================================================
 22:0     interval     cycles from this pulse's start to the next one; values below 32 count as 32
-33:23    bauds        pulse length in bauds; 0 gives a silent pulse that only keeps the timing
+33:23    bauds        pulse length in bauds; 0 gives a silent pulse that only keeps the timing and
+                      ignores the learn flag
 45:34    baud_len_m1  baud length in cycles, minus one (1 to 4096 cycles)
 47:46    code_kind    0 no code, 1 stored code, 2 LFSR code, 3 reserved (taken as no code)
 55:48    code_addr    first code word of a stored code
@@ -155,7 +156,7 @@ The code bit c of baud b adds pi to the sample's phase when it is 1.
 - Stored code: c is bit (b mod 32) of code word (code_addr + floor(b / 32)) mod 256.
 - LFSR code: a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1. Its state s gives
   c = s[0] for the current baud, and steps to (s >> 1) XOR (s[0] ? 0x80200003 : 0) after the last sample
-  of every baud of an LFSR-coded pulse that is sent whole, including the pulse's last baud. A baud that the
+  of every baud that is sent whole, in an LFSR-coded pulse, including the pulse's last baud. A baud that the
   next start, ABORT or ARM cuts short does not step it. ARM loads s from ``LFSR_SEED`` (0 is taken as 1),
   and the seed wins over a step in the same cycle. Pulses of other kinds leave s alone.
 
@@ -262,7 +263,7 @@ Reference
 The reference of element e for sample time t (t mod 16 = e mod 16) is its CORDIC output, before the
 correction. Its reference cycle is the cycle in which that sample is at the ports, of local time t + L.
 While the sequence runs, the learner writes e's reference into its delay line once a frame, with zero
-samples between pulses.
+samples wherever the sequence does not run.
 
 Pairing and gradient
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +316,7 @@ sets its event, and nothing later is judged. A drop and a cancel in the same cyc
 
 A time jump after HALT can change this in two ways. A jump ahead that brings U within 13 cycles of the
 last pair's loopback sample leaves that pair's products on their way at U: the update is still decided at
-U, and LEARN_DONE is set and the pending bit of ``STATUS`` cleared then, but the coefficient is written
+U, and LEARN_DONE is set then and the pending bit of ``STATUS`` reads 0 from U + 2, but the coefficient is written
 only once they are in, up to 13 cycles after U. An APB read of the coefficient in those cycles returns the
 old or the new value, an APB write of it performed in them stands, and a core reset in them may lose the
 update. A jump that passes over U, with no cycle at U, leaves the update undecided and ``STATUS`` keeps its
@@ -333,7 +334,8 @@ Capture
 ~~~~~~~
 
 The capture table keeps the first 256 loopback samples with ``lb_valid`` high from the cycle of local time
-S + L + X on, for each learned pulse, at entries 0 to 255. A later learned pulse starts over. A time jump
+S + L + X on, for each learned pulse, at entries 0 to 255. A later learned pulse closes the capture at
+its start time and opens it again at its own S + L + X. A time jump
 that passes over S + L + X opens the capture in the first cycle after the jump.
 
 Tables and the order of requests
@@ -356,12 +358,16 @@ capture                256 x 32    learner: one write a loopback sample        r
 
 Where requests meet on one word, the outcome is as follows.
 
-- The sequencer fetches descriptor n + 1 in the first cycles after pulse n starts (and descriptor 0 at ARM).
+- The sequencer fetches descriptor n + 1 in the cycle of local time S_n + 1 (descriptor 0 at T + 1, after
+  an ARM at T).
   An APB write to that entry that is performed before the fetch is used, a later one takes effect the next
   time round. The same holds for code words, which are fetched ahead of the baud that needs them, so a
   code word should not be written while a pulse that uses it can be in flight.
 - The feeder reads steering and coefficient entries only for samples inside a pulse. An APB access to
-  those tables waits for the end of the pulse's reads, so it never changes a pulse in flight.
+  those tables waits for the end of the pulse's reads, so it never changes a pulse in flight. The feeder
+  reads the steering entry of the sample of time t at local time t + 2 and its coefficient at t + 12, so
+  a pulse holds the steering table from S + 2 to S + len + 1 and the coefficient tables from S + 12 to
+  S + len + 11.
 - The learner's update against an APB write of the same coefficient: see Update.
 - An APB read of the capture table while a capture runs returns the old or the new sample of that entry.
 - An APB access to a table that does not find a free cycle within 1024 core cycles ends with
@@ -509,7 +515,7 @@ APB and the clock crossing
 
 The APB slave runs on ``clk_apb``. Every access crosses into ``clk_core`` over one four-phase request and
 acknowledge handshake, each direction through a two-stage synchronizer, with the address and data held
-stable while the request is up. A register access ends within 12 ``clk_apb`` cycles and a table access
+stable while the request is up. A register access ends within 12 ``clk_apb`` cycles of its setup cycle and a table access
 within 1024 ``clk_core`` cycles plus that. All registers live in the core domain.
 
 Resets
@@ -526,13 +532,16 @@ rst_core_n     Every core register returns to its reset value, including all APB
                ``smpN_*`` are zero and invalid within one cycle. They stay zero, ``smpN_tag``
                included, until the first valid sample after the reset leaves the tile. Table
                contents are kept, except those of a memory test in progress, which ends and leaves its
-               selected tables undefined. The sync bus passes through unchanged. Every APB access ends with
-               ``apb_slverr`` within 4 ``clk_apb`` cycles, and an access in flight when the reset
-               came may or may not have taken effect.
+               selected tables undefined. The sync bus passes through unchanged. Every APB access ends
+               within 4 ``clk_apb`` cycles. One that the core had already answered may complete
+               normally, and has then taken effect. Every other one ends with ``apb_slverr`` and, if
+               it was in flight, may or may not have taken effect. Loopback samples that reached
+               ``lb_*`` in the two cycles before the reset, and a coefficient update due to be written
+               in the cycle in which it falls, may be lost.
 rst_apb_n      The APB bridge is cleared and ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low.
                No transfer is accepted until the reset has been released. The core side keeps its
-               state, and a memory test runs on. A write in flight may or may not have been performed, and the core side
-               completes its half of the handshake.
+               state, and a memory test runs on. A write in flight is performed as issued or not at
+               all, and the core side completes its half of the handshake.
 =============  ===============================================================================
 
 Each reset must be held low for at least 120 ns, which covers 6 cycles of ``clk_apb`` and 16 of
