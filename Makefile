@@ -319,6 +319,7 @@ CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"]
     json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))')
 
 include tests/xreset/xreset.mk
+include tests/reset_skew/reset_skew.mk
 include tests/scan/scan.mk
 include tests/array/array.mk
 include tb/mutants/mutants.mk
