@@ -42,6 +42,28 @@ reset-skew: $(RESET_SKEW_BENCH) scripts/reset_skew_cells.py
 	$(call reset_skew_inputs,$(RESET_SKEW_TOP))
 	$(call reset_skew_run,$(RESET_SKEW_TOP),$(RESET_SKEW_DIR))
 
-# The broken copy ties the reset pin of the feeder's APB read flag of the steering table
-# (steer_read_done has none in the mended design) back to the core reset tree.
+# The broken copy puts a held register that has no reset back on the tree of its domain, by
+# taking the reset net of a register beside it. It is meant for a netlist in which that register
+# has lost its reset, and stops where the register still has one.
 RESET_SKEW_BROKEN_DIR = $(RESET_SKEW_DIR)/broken
+RESET_SKEW_BROKEN_REGISTER ?= u_apb.bridge_addr[7]
+RESET_SKEW_TREE_REGISTER ?= u_apb.bridge_req
+RESET_SKEW_BROKEN_TOP = $(RESET_SKEW_BROKEN_DIR)/arauca_wfg.v
+
+reset-skew-broken: $(RESET_SKEW_BENCH) scripts/reset_skew_cells.py
+	$(call reset_skew_inputs,$(RESET_SKEW_TOP))
+	@mkdir -p $(RESET_SKEW_BROKEN_DIR)
+	@tree=$$(grep -F -A4 '\$(RESET_SKEW_TREE_REGISTER)$$' $(RESET_SKEW_TOP) | sed -n 's/.*\.RESET_B(\([^)]*\)).*/\1/p' | head -1); \
+	held=$$(grep -F -A4 '\$(RESET_SKEW_BROKEN_REGISTER)$$' $(RESET_SKEW_TOP) | sed -n 's/.*\.RESET_B(\([^)]*\)).*/\1/p' | head -1); \
+	[ -n "$$tree" ] && [ -n "$$held" ] || { echo "reset-skew-broken: $(RESET_SKEW_BROKEN_REGISTER) or $(RESET_SKEW_TREE_REGISTER) not found"; exit 1; }; \
+	[ "$$held" != "$$tree" ] && grep -q "^  sg13g2_tie[a-z]* $$held\b\|wire $$held;" $(RESET_SKEW_TOP) && \
+	    ! grep -q "\.[XYQ]($$held)" $(RESET_SKEW_TOP) || \
+	    { echo "reset-skew-broken: $(RESET_SKEW_BROKEN_REGISTER) already has a reset ($$held)"; exit 1; }; \
+	sed '/\\$(subst [,\[,$(subst ],\],$(RESET_SKEW_BROKEN_REGISTER)))\$$/,/);/ s/\.RESET_B([^)]*)/.RESET_B('"$$tree"')/' \
+	    $(RESET_SKEW_TOP) > $(RESET_SKEW_BROKEN_TOP)
+	@! cmp -s $(RESET_SKEW_TOP) $(RESET_SKEW_BROKEN_TOP) || { echo "reset-skew-broken: the edit matched nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-skew RESET_SKEW_TOP=$(RESET_SKEW_BROKEN_TOP) RESET_SKEW_DIR=$(RESET_SKEW_BROKEN_DIR) \
+	    > $(RESET_SKEW_BROKEN_DIR)/make.log 2>&1; then \
+	    tail -5 $(RESET_SKEW_BROKEN_DIR)/make.log; echo "reset-skew-broken: the broken copy passed"; exit 1; fi
+	@grep -h '^FAIL\|^RESET_SKEW' $(RESET_SKEW_BROKEN_DIR)/reset_skew.log | head -4
+	@echo "reset-skew-broken: the broken copy fails, as it must"
