@@ -8,7 +8,7 @@
 CI_DIR = build/ci
 
 CI_STEPS = model signoff-top signoff-tile fourstate mutant-proofs tile-place tile-floorplan tile-equiv \
-    early-tile early-top $(if $(wildcard tests/array/array.mk),array)
+    early-tile early-top reset-skew $(if $(wildcard tests/array/array.mk),array)
 
 # The mutants run takes every core. The other runs take THREADS.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
@@ -82,6 +82,11 @@ ci-early-tile: $(CI_TILE_EARLY)
 
 ci-early-top: $(CI_TOP_EARLY)
 	$(call signoff_run,early_top,arauca_wfg,-j $(THREADS) --early $(CI_TOP_EARLY))
+
+# reset skew trials of the synthesized top, and of its copy with a held register put back on
+# the reset, which must fail
+ci-reset-skew: build/arauca_wfg/synth.v build/wfg_tile/synth.v
+	$(MAKE) --no-print-directory -j 2 reset-skew reset-skew-broken
 
 ci-top-equiv:
 	$(MAKE) --no-print-directory arauca_wfg-equiv

@@ -181,7 +181,7 @@ BROKEN_TOP_STAGE = resize
 must_fail = if $(1) > $(BROKEN_DIR)/$(2).log 2>&1; then tail -5 $(BROKEN_DIR)/$(2).log; echo "$(2): passed a bad input"; exit 1; \
     else grep "FAIL" $(BROKEN_DIR)/$(2).log | tail -4; echo "$(2): failed on its bad input, as it must"; fi
 
-checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff
+checks-broken: broken-views broken-abutment broken-antenna-strict broken-handoff reset-skew-broken
 	@mkdir -p $(BROKEN_DIR)
 
 	@# the tile with every capacitance of its parasitics tripled, which misses setup

@@ -399,12 +399,19 @@ module reset_skew_tb;
   // reset registers of a trial
   int subset [$];
 
+  // A named register without a reset has no clear to deliver, and the trial goes on without it.
+  bit reported_unreset [string];
+
   function automatic int named(string register);
     for (int index = 0; index < SKEW_REGISTERS; index++)
       if (skew_name[index].len() > register.len() && skew_name[index].substr(0, register.len() - 1) == register &&
           skew_name[index].getc(register.len()) == "$")
         return index;
-    $fatal(1, "no register %s with a reset in the netlist", register);
+    if (!reported_unreset.exists(register)) begin
+      $display("note: %s has no reset in the netlist, so no trial clears it", register);
+      reported_unreset[register] = 1'b1;
+    end
+    return -1;
   endfunction
 
   function automatic bit in_groups(int index, string domain, string groups);
@@ -599,7 +606,7 @@ module reset_skew_tb;
             name = "";
             for (int position = 0; position <= names.len(); position++)
               if (position == names.len() || names.getc(position) == " ") begin
-                if (name != "")
+                if (name != "" && named(name) >= 0)
                   subset.push_back(named(name));
                 name = "";
               end
