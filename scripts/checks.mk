@@ -256,7 +256,7 @@ signoff:
 	$(MAKE) --no-print-directory fill-extraction fill-bound || status=1; \
 	$(MAKE) --no-print-directory check-fill-bound || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks xreset xreset-netlist test-array || status=1; \
+	$(MAKE) --no-print-directory -k checks xreset xreset-netlist reset-skew test-array || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_LEVEL=wfg_tile || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory checks-broken || status=1; \
