@@ -117,11 +117,24 @@ proc free_pin {term} {
 }
 
 # A chain must not end on a flop that drives a port, which would join the scan output to
-# that port, nor on one that the settings name (a synchronizer's first stage).
+# that port, nor on one that the settings name (a synchronizer's first stage). Nor may it end
+# on a flop whose reset pin is tied, since the scan output would stay unknown after reset.
 proc fit_for_tail {flop} {
     set net [[$flop findITerm Q] getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]]} {
         return 0
+    }
+    set reset [$flop findITerm RESET_B]
+    if {$reset ne "NULL"} {
+        set reset_net [$reset getNet]
+        if {$reset_net eq "NULL"} {
+            return 0
+        }
+        foreach iterm [$reset_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
     }
     foreach pattern $::scan_tail_exclude {
         if {[string match $pattern [$flop getName]]} {
