@@ -116,6 +116,30 @@ proc free_pin {term} {
     odb::dbNet_destroy $net
 }
 
+# whether a net comes from a tie cell, through the buffers that repair put on it
+proc tied {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # A chain must not end on a flop that drives a port, which would join the scan output to
 # that port, nor on one that the settings name (a synchronizer's first stage). Nor may it end
 # on a flop whose reset pin is tied, since the scan output would stay unknown after reset.
@@ -125,16 +149,8 @@ proc fit_for_tail {flop} {
         return 0
     }
     set reset [$flop findITerm RESET_B]
-    if {$reset ne "NULL"} {
-        set reset_net [$reset getNet]
-        if {$reset_net eq "NULL"} {
-            return 0
-        }
-        foreach iterm [$reset_net getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                return 0
-            }
-        }
+    if {$reset ne "NULL" && [tied [$reset getNet]]} {
+        return 0
     }
     foreach pattern $::scan_tail_exclude {
         if {[string match $pattern [$flop getName]]} {
