@@ -112,12 +112,12 @@ MUTANTS = {
     ],
     "learner_element_load": [
         ("rtl/wfg_learner.sv",
-         "        lu_element <= ln_element;\n",
+         "      lu_element <= ln_element;\n",
          ""),
         ("rtl/wfg_learner.sv",
-         "      held_watch <= write_held",
-         "      lu_element <= ln_element;\n"
-         "      held_watch <= write_held"),
+         "    held_watch <= write_held",
+         "    lu_element <= ln_element;\n"
+         "    held_watch <= write_held"),
     ],
 }
 
