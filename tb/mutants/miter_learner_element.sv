@@ -65,18 +65,15 @@ module miter_learner_element
 
   assign update_go = u_original.lu_req & ~lu_ack & ~coef_read;
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      lu_ack <= 1'b0;
-    end else begin
-      lu_ack <= update_go;
-    end
+  always_ff @(posedge clk) begin
+    lu_ack <= update_go;
   end
 
   wfg_learner u_original (
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -107,6 +104,7 @@ module miter_learner_element
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -146,6 +144,29 @@ module miter_learner_element
     end
   end
 
+  // Registers without reset power up alike in both copies. They hold until the first edge, so
+  // we assume them equal while it has not come. The mutated register is left free.
+`define START(name) assume (u_original.name == u_mutant.name);
+
+  always_comb begin
+    if (!compared) begin
+      `START(refdly_din)
+      `START(refdly_addr)
+      `START(write_address)
+      `START(capture_pending_steady)
+      `START(capture_entry)
+      `START(capture_din)
+      `START(update_request_steady)
+      `START(lu_channel)
+      `START(lu_re)
+      `START(lu_im)
+      `START(held_watch)
+      `START(u_capture_port.busy)
+    end
+  end
+
+`undef START
+
   // No learned pulse starts from U until the feeder has taken the write. A start at or before U
   // drops the update, and one after U needs an ARM after U, at least 32 cycles ahead. The write
   // waits at most 13 cycles for the products in flight, and otherwise only for the coefficient
@@ -166,6 +187,7 @@ module miter_learner_element
     if (compared) begin
       `SAME(ln_element)
       `SAME(lu_req)
+      `SAME(lu_pending)
       `SAME(lu_channel)
       `SAME(st_learn_pending)
       `SAME(ev_learn_done)
@@ -203,6 +225,7 @@ module miter_learner_element
       `SAME(capture_open)
       `SAME(capture_count)
       `SAME(capture_pending)
+      `SAME(capture_pending_steady)
       `SAME(capture_entry)
       `SAME(capture_read_done)
       `SAME(pair_wait)
@@ -217,6 +240,7 @@ module miter_learner_element
       `SAME(product_im)
       `SAME(update_follow)
       `SAME(update_request)
+      `SAME(update_request_steady)
       `SAME(write_held)
       `SAME(held_watch)
       `SAME(u_capture_port.busy)

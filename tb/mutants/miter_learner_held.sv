@@ -66,6 +66,7 @@ module miter_learner_held
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -96,6 +97,7 @@ module miter_learner_held
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -147,6 +149,30 @@ module miter_learner_held
       assume (!rst_core_n);
     end
   end
+
+  // Registers without reset power up alike in both copies. They hold until the first edge, so
+  // we assume them equal while it has not come. The mutated register is left free.
+`define START(name) assume (u_original.name == u_mutant.name);
+
+  always_comb begin
+    if (!compared) begin
+      `START(refdly_din)
+      `START(refdly_addr)
+      `START(write_address)
+      `START(capture_pending_steady)
+      `START(capture_entry)
+      `START(capture_din)
+      `START(update_request_steady)
+      `START(lu_channel)
+      `START(lu_element)
+      `START(lu_re)
+      `START(lu_im)
+      `START(held_watch)
+      `START(u_capture_port.busy)
+    end
+  end
+
+`undef START
 
   // Local time and pairs
   //
@@ -224,6 +250,7 @@ module miter_learner_held
       // outputs but lu_re and lu_im
       `SAME(ln_element)
       `SAME(lu_req)
+      `SAME(lu_pending)
       `SAME(lu_channel)
       `SAME(lu_element)
       `SAME(st_learn_pending)
@@ -272,6 +299,7 @@ module miter_learner_held
       `SAME(capture_open)
       `SAME(capture_count)
       `SAME(capture_pending)
+      `SAME(capture_pending_steady)
       `SAME(capture_entry)
       `SAME(capture_read_done)
       `SAME(reference_i)
@@ -298,6 +326,7 @@ module miter_learner_held
       `SAME(coef_re)
       `SAME(coef_im)
       `SAME(update_request)
+      `SAME(update_request_steady)
       `SAME(write_held)
       `SAME(held_watch)
       `SAME(u_capture_port.busy)

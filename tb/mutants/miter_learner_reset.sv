@@ -59,6 +59,7 @@ module miter_learner_reset
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -89,6 +90,7 @@ module miter_learner_reset
     .rst_n(core_reset_n),
     .ln_element(),
     .lu_req(),
+    .lu_pending(),
     .lu_channel(),
     .lu_element(),
     .lu_re(),
@@ -128,18 +130,48 @@ module miter_learner_reset
     end
   end
 
+  // Registers without reset power up alike in both copies. They hold until the first edge, so
+  // we assume them equal while it has not come. The mutated register is left free.
+`define START(name) assume (u_original.name == u_mutant.name);
+
+  always_comb begin
+    if (!compared) begin
+      `START(refdly_din)
+      `START(refdly_addr)
+      `START(write_address)
+      `START(capture_pending_steady)
+      `START(capture_entry)
+      `START(capture_din)
+      `START(update_request_steady)
+      `START(lu_channel)
+      `START(lu_element)
+      `START(lu_re)
+      `START(lu_im)
+      `START(held_watch)
+      `START(u_capture_port.busy)
+    end
+  end
+
+`undef START
+
 `define SAME(name) assert (u_original.name == u_mutant.name);
 
   // The delay line's enable, write enable and address are the only readers of write_pending, and
   // every other register has the same logic in both learners. So once these readers agree in every
   // cycle, so do all registers and outputs. We assert them and the registers that feed them,
   // which keeps the multipliers and accumulators out of the solver's cone.
+  //
+  // The address is compared only while the enable is high, when the macro takes it. In the reset
+  // the mutant's write_pending, which powers up free, can load the held write address while the
+  // original keeps the last one.
   always_comb begin
     if (compared) begin
       // readers
       `SAME(refdly_en)
       `SAME(refdly_we)
-      `SAME(refdly_addr)
+      if (u_original.refdly_en) begin
+        `SAME(refdly_addr)
+      end
 
       // registers that feed them or write_pending
       `SAME(ln_element)

@@ -168,6 +168,22 @@ module miter_sequencer_reset
     end
   end
 
+  // Registers without reset power up alike in both copies. They hold until the first edge, so
+  // we assume them equal while it has not come. The mutated register is left free.
+`define START(name) assume (u_original.name == u_mutant.name);
+
+  always_comb begin
+    if (!compared) begin
+      `START(desc_fetch_steady)
+      `START(want_first_steady)
+      `START(want_ahead_steady)
+      `START(u_desc_port.busy)
+      `START(u_code_port.busy)
+    end
+  end
+
+`undef START
+
   // The memory test reads the tables only while it runs, and it starts only with the sequence
   // idle and refuses ARM until it ends, so the sequence stays idle while it runs.
   always_comb begin
@@ -241,6 +257,7 @@ module miter_sequencer_reset
       `SAME(cur_index)
       `SAME(cur_kind)
       `SAME(desc_fetch)
+      `SAME(desc_fetch_steady)
       `SAME(desc_read_done)
       `SAME(desc_returning)
       `SAME(due)
@@ -258,6 +275,8 @@ module miter_sequencer_reset
       `SAME(start_m1)
       `SAME(state)
       `SAME(want_ahead)
+      `SAME(want_ahead_steady)
+      `SAME(want_first_steady)
       `SAME(word_bit)
       `SAME(u_code_port.busy)
       `SAME(u_code_port.granted)
