@@ -38,6 +38,7 @@ module proof_learner_pairs
   input  logic [1:0] cw_channel,
   input  logic [5:0] cw_element,
   output logic lu_req,
+  output logic lu_pending,
   output logic [1:0] lu_channel,
   output logic [5:0] lu_element,
   output logic [15:0] lu_re,

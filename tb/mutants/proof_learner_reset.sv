@@ -36,6 +36,7 @@ module proof_learner_reset
   input  logic [1:0] cw_channel,
   input  logic [5:0] cw_element,
   output logic lu_req,
+  output logic lu_pending,
   output logic [1:0] lu_channel,
   output logic [5:0] lu_element,
   output logic [15:0] lu_re,
@@ -65,7 +66,13 @@ module proof_learner_reset
   output logic [7:0] capture_addr,
   output logic [31:0] capture_din,
   output logic [31:0] capture_bm,
-  input  logic [31:0] capture_dout
+  input  logic [31:0] capture_dout,
+  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic refdly_bist_read,
+  input  logic capture_bist_read,
+  output logic [31:0] ln_reference,
+  output logic ln_quiet
 );
 
   logic core_reset_n;
@@ -77,8 +84,14 @@ module proof_learner_reset
     .rst_sync_n(core_reset_n)
   );
 
+  // The delay line takes its address only with its enable, so the address is compared only then.
+  logic [7:0] refdly_address;
+
+  assign refdly_addr = refdly_en ? refdly_address : '0;
+
   wfg_learner u_learner (
     .rst_n(core_reset_n),
+    .refdly_addr(refdly_address),
     .*
   );
 

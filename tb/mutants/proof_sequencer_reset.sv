@@ -4,7 +4,8 @@
 // clears in the instance, so here they are free ports held low while the reset lasts. The code
 // table stands as its read register alone, which takes a free value at every read. Its pins are
 // compared outside the core reset, where both designs write and read the same words, so a read
-// during the reset can change only that register.
+// during the reset can change only that register. The memory test's reads of the code table are
+// left out, because this register does not take their words.
 module proof_sequencer_reset
   import wfg_pkg::*;
 (
@@ -57,7 +58,11 @@ module proof_sequencer_reset
   output logic st_armed,
   output logic st_in_pulse,
   output logic [7:0] st_desc_index,
-  output logic ev_arm_late
+  output logic ev_arm_late,
+  input  logic mbist_busy,
+  input  logic desc_bist_read,
+  output logic sq_arm,
+  output logic ev_arm_refused
 );
 
   logic core_reset_n;
@@ -91,6 +96,9 @@ module proof_sequencer_reset
     .tbl_we(tbl_we & core_reset_n),
     .desc_req(desc_req & core_reset_n),
     .code_req(code_req & core_reset_n),
+    .mbist_busy(mbist_busy & core_reset_n),
+    .desc_bist_read(desc_bist_read & core_reset_n),
+    .code_bist_read(1'b0),
     .*
   );
 
