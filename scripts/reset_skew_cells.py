@@ -91,7 +91,7 @@ def main():
 
     registers = []
     untraced = []
-    tied = 0
+    held = []
     for kind, name, pins in cells:
         if not FLOP.match(kind):
             continue
@@ -100,7 +100,7 @@ def main():
         if net is None:
             sys.exit(f"{name}: flop {kind} without RESET_B or SET_B")
         if CONSTANT.match(net) or (net in drivers and drivers[net][0].startswith("sg13g2_tie")):
-            tied += 1
+            held.append(plain(name))
             continue
         register = plain(name)
         if any(register.startswith(sync + ".") for sync in RESET_SYNCS):
@@ -133,6 +133,13 @@ def main():
         include.write("string skew_group [SKEW_REGISTERS] = '{\n")
         include.write(",\n".join('  "%s"' % group for _, _, _, group in registers))
         include.write("\n};\n\n")
+        # registers whose reset pin is tied, which a named set may list but no reset can clear
+        include.write("string held_name [$]")
+        if held:
+            include.write(" = '{\n")
+            include.write(",\n".join('  "%s"' % register.replace("\\", "\\\\") for register in held))
+            include.write("\n}")
+        include.write(";\n\n")
         for action in ("force", "release"):
             include.write(f"task automatic skew_{action}(int index);\n  case (index)\n")
             for index, (register, pin, _, _) in enumerate(registers):
@@ -144,7 +151,7 @@ def main():
     counts = {}
     for _, _, domain, group in registers:
         counts[(domain, group)] = counts.get((domain, group), 0) + 1
-    print(f"{len(registers)} registers with a reset, {tied} tied")
+    print(f"{len(registers)} registers with a reset, {len(held)} tied")
     for (domain, group), count in sorted(counts.items()):
         print(f"  {domain:5s} {group:11s} {count}")
 

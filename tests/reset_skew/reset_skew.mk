@@ -4,8 +4,9 @@
 #   make reset-skew-broken   the same on a copy with one held register put back on the core reset
 #
 # scripts/reset_skew_cells.py lists every register of the top whose reset pin is not tied and
-# writes the bench's force and release statements for them into the run's folder. The run passes
-# on RESET_SKEW PASS alone, so a crash, a time-out or a run without its verdict fails.
+# writes the bench's force and release statements for them into the run's folder, with the names
+# of the tied ones. The run passes on RESET_SKEW PASS alone, so a crash, a time-out or a run
+# without its verdict fails.
 
 RESET_SKEW_DIR ?= build/reset_skew
 RESET_SKEW_BENCH = tests/reset_skew/reset_skew_tb.sv

@@ -399,19 +399,20 @@ module reset_skew_tb;
   // reset registers of a trial
   int subset [$];
 
-  // A named register without a reset has no clear to deliver, and the trial goes on without it.
-  bit reported_unreset [string];
+  function automatic bit same_register(string listed, string register);
+    return listed.len() > register.len() && listed.substr(0, register.len() - 1) == register &&
+           listed.getc(register.len()) == "$";
+  endfunction
 
+  // A register that the netlist holds without a reset gives NONE.
   function automatic int named(string register);
     for (int index = 0; index < SKEW_REGISTERS; index++)
-      if (skew_name[index].len() > register.len() && skew_name[index].substr(0, register.len() - 1) == register &&
-          skew_name[index].getc(register.len()) == "$")
+      if (same_register(skew_name[index], register))
         return index;
-    if (!reported_unreset.exists(register)) begin
-      $display("note: %s has no reset in the netlist, so no trial clears it", register);
-      reported_unreset[register] = 1'b1;
-    end
-    return -1;
+    foreach (held_name[index])
+      if (same_register(held_name[index], register))
+        return NONE;
+    $fatal(1, "no register %s in the netlist", register);
   endfunction
 
   function automatic bit in_groups(int index, string domain, string groups);
@@ -589,6 +590,31 @@ module reset_skew_tb;
       judge_registers(register_of(access.address), access.data);
   endtask
 
+  // registers named in a list separated by spaces
+  bit held_shown [string];
+
+  task automatic named_subset(string names);
+    string name;
+    int index;
+    subset.delete();
+    name = "";
+    for (int position = 0; position <= names.len(); position++)
+      if (position == names.len() || names.getc(position) == " ") begin
+        if (name != "") begin
+          index = named(name);
+          if (index != NONE)
+            subset.push_back(index);
+          else if (!held_shown.exists(name)) begin
+            held_shown[name] = 1'b1;
+            $display("named register %s has no reset in this netlist and is left out of its sets", name);
+          end
+        end
+        name = "";
+      end
+      else
+        name = {name, string'(names.getc(position))};
+  endtask
+
   // every edge of the access and two after it, with the named registers and random subsets
   task automatic sweep(access_t access, bit core, logic [31:0] answer, string named_sets [$],
                        string random_groups, int core_edges, int apb_edges, logic [15:0] setup_address = 16'h0,
@@ -599,19 +625,9 @@ module reset_skew_tb;
         for (int set = 0; set < named_sets.size() + RANDOM_SUBSETS; set++) begin
           if (setup_address != 16'h0)
             apb_must_write(setup_address, setup_data);
-          subset.delete();
           if (set < named_sets.size()) begin
-            string name;
             names = named_sets[set];
-            name = "";
-            for (int position = 0; position <= names.len(); position++)
-              if (position == names.len() || names.getc(position) == " ") begin
-                if (name != "" && named(name) >= 0)
-                  subset.push_back(named(name));
-                name = "";
-              end
-              else
-                name = {name, string'(names.getc(position))};
+            named_subset(names);
             trial(access, core, clock == 0 ? CORE_EDGE : APB_EDGE, edge_count, answer, {"{", names, "}"});
           end
           else begin
