@@ -151,8 +151,26 @@ module reset_skew_tb;
     .pos_strap(pos_strap)
   );
 
-  always @(negedge clk_core)
+  // array sync bus, with one ARM word when asked for
+  localparam logic [3:0] CMD_ARM = 4'h1;
+
+  logic [47:0] arm_time = '0;
+  bit arm_wanted = 1'b0;
+
+  always @(negedge clk_core) begin
     sync_in_time <= sync_in_time + 1'b1;
+    sync_in_strobe <= arm_wanted && sync_in_time + 1'b1 == arm_time;
+    sync_in_cmd <= arm_wanted && sync_in_time + 1'b1 == arm_time ? CMD_ARM : 4'h0;
+  end
+
+  // loopback samples
+  bit loopback_on = 1'b0;
+
+  always @(negedge clk_core) begin
+    lb_valid <= loopback_on;
+    lb_i <= loopback_on ? 16'($urandom) : '0;
+    lb_q <= loopback_on ? 16'($urandom) : '0;
+  end
 
   // SRAM pins, as the macro models take them after their memory test multiplexer
   typedef struct packed {
@@ -443,6 +461,7 @@ module reset_skew_tb;
   } edge_clock_t;
 
   bit edge_armed = 1'b0;
+  bit snapshot_at_edge = 1'b0;
   realtime edge_time;
   bit reset_core;
   pins_t reference [MACROS];
@@ -463,6 +482,8 @@ module reset_skew_tb;
     #(edge_time - EARLY - 10ps - $realtime);
     for (int macro = 0; macro < MACROS; macro++)
       reference[macro] = pins_of(macro);
+    if (snapshot_at_edge)
+      snapshot_memories();
     #10ps;
     foreach (subset[position])
       skew_force(subset[position]);
@@ -495,22 +516,26 @@ module reset_skew_tb;
                                                 : "none was due"));
   endtask
 
-  task automatic judge_memories();
+  task automatic judge_memories(access_t allowed [$], string kind);
     logic [63:0] now;
     logic [63:0] written;
+    bit matched;
     for (int macro = 0; macro < MACROS; macro++)
       for (int word = 0; word < macro_words[macro]; word++) begin
         now = word_of(macro, word);
         if (now === memory_before[macro][word])
           continue;
-        if (macro == issued.macro && word == issued.word) begin
-          written = (memory_before[macro][word] & ~issued.mask) | (issued.value & issued.mask);
-          if (now === written)
-            continue;
-          fail($sformatf("%s word %0d is %h, neither its old %h nor the issued %h", macro_name[macro], word, now,
-                         memory_before[macro][word], written));
-        end
-        else
+        matched = 1'b0;
+        foreach (allowed[index])
+          if (macro == allowed[index].macro && word == allowed[index].word) begin
+            matched = 1'b1;
+            written = (memory_before[macro][word] & ~allowed[index].mask) |
+                      (allowed[index].value & allowed[index].mask);
+            if (now !== written)
+              fail($sformatf("%s word %0d is %h, neither its old %h nor the %s %h", macro_name[macro], word, now,
+                             memory_before[macro][word], kind, written));
+          end
+        if (!matched)
           fail($sformatf("%s word %0d changed from %h to %h", macro_name[macro], word, memory_before[macro][word],
                          now));
       end
@@ -552,6 +577,7 @@ module reset_skew_tb;
     bit done;
     bit error;
     logic [31:0] read_data;
+    access_t allowed [$];
 
     trials++;
     case_trials[case_name] = case_trials.exists(case_name) ? case_trials[case_name] + 1 : 1;
@@ -580,7 +606,8 @@ module reset_skew_tb;
     recover();
 
     judge_edge();
-    judge_memories();
+    allowed.push_back(access);
+    judge_memories(allowed, "issued");
     if (!access.write && done && !error && read_data !== answer)
       fail($sformatf("read of 0x%h ended without apb_slverr and returned %h, where the core answered %h",
                      access.address, read_data, answer));
@@ -658,11 +685,238 @@ module reset_skew_tb;
     recover();
   endtask
 
+  // pulses
+  // With pos_strap 0 the instance acts on a bus word 8 cycles after it stands at the port, so the
+  // core edge that ends the cycle of local time t is the one that samples sync_in_time t + 8.
+  localparam int DECODE_CYCLES = 8;
+  localparam int ARM_LEAD = 40;
+  localparam int START_TIME_CYCLES = 64;
+  localparam int PULSE_LENGTH = 128;
+  localparam int PULSE_WATCH = PULSE_LENGTH + 80;
+  localparam int WAITING_ISSUE = 16;
+
+  function automatic realtime local_edge(longint local_time);
+    return ((local_time + DECODE_CYCLES) * 2 + 1) * core_half_ps / 1000.0;
+  endfunction
+
+  function automatic string from_start(int offset);
+    return offset < 0 ? $sformatf("S-%0d", -offset) : $sformatf("S+%0d", offset);
+  endfunction
+
+  // Bauds of one cycle, so the stored code needs a new word every 32 cycles. The interval is the
+  // longest, so no second pulse starts in a trial.
+  function automatic logic [63:0] descriptor(int bauds, logic [7:0] code_address, logic [1:0] channel,
+                                             logic [3:0] beam, bit learn);
+    logic [63:0] word;
+    word = '0;
+    word[22:0] = 23'h7F_FFFF;
+    word[33:23] = 11'(bauds);
+    word[45:34] = 12'd0;
+    word[47:46] = 2'd1;
+    word[55:48] = code_address;
+    word[57:56] = channel;
+    word[61:58] = beam;
+    word[62] = learn;
+    word[63] = 1'b1;
+    return word;
+  endfunction
+
+  string pulse_name;
+  logic [63:0] pulse_descriptor;
+  logic [31:0] learn_control;
+  access_t flag_write;
+  access_t waiting;
+
+  function automatic bit learned();
+    return pulse_descriptor[62];
+  endfunction
+
+  // coefficient table of the followed element
+  function automatic int learn_table();
+    return learn_control[5] ? COEF1 : COEF0;
+  endfunction
+
+  // table accesses of a pulse, in cycles from its start time
+  bit pulse_watch = 1'b0;
+  longint watch_start;
+  int first_read [MACROS];
+  int first_write [MACROS];
+  int last_write [MACROS];
+  int reads_seen [MACROS];
+  int writes_seen [MACROS];
+  int steering_from;
+  int capture_from;
+
+  task automatic clear_watch(longint start_time);
+    watch_start = start_time;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      first_read[macro] = NONE;
+      first_write[macro] = NONE;
+      last_write[macro] = NONE;
+      reads_seen[macro] = 0;
+      writes_seen[macro] = 0;
+    end
+  endtask
+
+  task automatic watch_edge();
+    pins_t pins;
+    int offset;
+    offset = int'(longint'(sync_in_time) - DECODE_CYCLES - watch_start);
+    if (offset < 0)
+      return;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      pins = pins_of(macro);
+      if (pins.enable === 1'b1 && pins.write === 1'b0) begin
+        if (first_read[macro] == NONE)
+          first_read[macro] = offset;
+        reads_seen[macro]++;
+      end
+      if (writes(pins)) begin
+        if (first_write[macro] == NONE)
+          first_write[macro] = offset;
+        last_write[macro] = offset;
+        writes_seen[macro]++;
+      end
+    end
+  endtask
+
+  always @(posedge clk_core)
+    if (pulse_watch)
+      watch_edge();
+
+  // Load descriptor 0 and ARM for a start time S. The last table access before the pulse is a
+  // write, so that its write flag stays set while the pulse reads the tables.
+  task automatic start_pulse(output longint start_time);
+    apb_must_write(16'h1000, pulse_descriptor[31:0]);
+    apb_must_write(16'h1004, pulse_descriptor[63:32]);
+    if (learned())
+      apb_must_write(16'h0024, learn_control);
+    apb_must_write(flag_write.address, flag_write.data);
+
+    start_time = longint'(sync_in_time) + START_TIME_CYCLES + ARM_LEAD;
+    apb_must_write(16'h0010, 32'(start_time));
+    arm_time = 48'(start_time - ARM_LEAD);
+    if (sync_in_time + 1 >= arm_time)
+      fail($sformatf("START_TIME written at sync time %0d, too late for ARM at %0d", sync_in_time, arm_time));
+    arm_wanted = 1'b1;
+    loopback_on = learned();
+    clear_watch(start_time);
+    pulse_watch = 1'b1;
+  endtask
+
+  task automatic stop_pulse();
+    arm_wanted = 1'b0;
+    loopback_on = 1'b0;
+    pulse_watch = 1'b0;
+  endtask
+
+  // The waiting table write is issued once both tables are read, so that it waits for the pulse's end.
+  task automatic issue_waiting(longint start_time);
+    bit done;
+    bit error;
+    logic [31:0] read_data;
+    if (waiting.macro == NONE)
+      return;
+    #(local_edge(start_time + WAITING_ISSUE) - $realtime);
+    apb_access(1'b1, waiting.address, waiting.data, done, error, read_data);
+  endtask
+
+  // An undisturbed pulse, stopped by a core reset after its learner update, gives the cycles of
+  // its table accesses.
+  task automatic measure_pulse();
+    longint start_time;
+    start_pulse(start_time);
+    fork
+      issue_waiting(start_time);
+      #(local_edge(start_time + PULSE_WATCH) - $realtime);
+    join
+    stop_pulse();
+    rst_core_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    reset_register_model();
+    recover();
+    if (first_read[STEER] == NONE || first_read[COEF0] == NONE || first_read[COEF1] == NONE)
+      fail($sformatf("undisturbed %s read no steering or coefficient word", pulse_name));
+    if (waiting.macro != NONE && first_write[waiting.macro] <= PULSE_LENGTH)
+      fail($sformatf("undisturbed %s served the write of 0x%h %s", pulse_name, waiting.address,
+                     first_write[waiting.macro] == NONE ? "never" : "inside the pulse"));
+    if (learned() && (first_write[CAPTURE] == NONE || last_write[learn_table()] == NONE))
+      fail($sformatf("undisturbed %s captured nothing or wrote no coefficient update", pulse_name));
+    steering_from = first_read[STEER];
+    capture_from = first_write[CAPTURE];
+    $display("%s: reads from %s (descriptor), %s (code), %s (steering), %s (coefficients)", pulse_name,
+             from_start(first_read[DESC]), from_start(first_read[CODE]), from_start(first_read[STEER]),
+             from_start(first_read[COEF0]));
+    if (waiting.macro != NONE)
+      $display("%s: the waiting write served at %s", pulse_name, from_start(first_write[waiting.macro]));
+    if (learned())
+      $display("%s: delay line from %s, capture from %s, coefficient update at %s", pulse_name,
+               from_start(first_write[REFDLY]), from_start(first_write[CAPTURE]),
+               from_start(last_write[learn_table()]));
+  endtask
+
+  // One trial: the pulse, with the chosen registers cleared early before the edge at S + offset and
+  // the core reset asserted just after it.
+  task automatic pulse_trial(int offset, string subset_name);
+    longint start_time;
+    access_t due [$];
+
+    trials++;
+    case_trials[case_name] = case_trials.exists(case_name) ? case_trials[case_name] + 1 : 1;
+    trial_failed = 1'b0;
+    trial_label = $sformatf("%s trial %0d (%s, %0d registers %s, clk_core edge %s)", case_name, trials, pulse_name,
+                            subset.size(), subset_name, from_start(offset));
+    reset_core = 1'b1;
+
+    start_pulse(start_time);
+    edge_time = local_edge(start_time + offset);
+    snapshot_at_edge = 1'b1;
+    edge_armed = 1'b1;
+    fork
+      skew_at_edge();
+      issue_waiting(start_time);
+    join
+    edge_armed = 1'b0;
+    snapshot_at_edge = 1'b0;
+    stop_pulse();
+    recover();
+
+    // The trial must find the pulse under way.
+    if (offset > steering_from && reads_seen[STEER] == 0)
+      fail("no steering read before the edge, so the pulse did not run");
+    if (learned() && offset > capture_from && writes_seen[CAPTURE] == 0)
+      fail("no capture write before the edge, so the loopback was not taken");
+
+    judge_edge();
+    for (int macro = 0; macro < MACROS; macro++)
+      if (reference[macro].enable === 1'b1 && reference[macro].write === 1'b1)
+        due.push_back('{"due", 1'b1, 16'h0, 32'h0, macro, int'(reference[macro].address), reference[macro].data,
+                        reference[macro].mask});
+    judge_memories(due, "due");
+    reset_register_model();
+  endtask
+
+  // the edges from S + first to S + last, with the named registers and random subsets
+  task automatic pulse_sweep(int first, int last, string named_sets [$], string random_groups);
+    for (int offset = first; offset <= last; offset++)
+      for (int set = 0; set < named_sets.size() + RANDOM_SUBSETS; set++)
+        if (set < named_sets.size()) begin
+          named_subset(named_sets[set]);
+          pulse_trial(offset, {"{", named_sets[set], "}"});
+        end
+        else begin
+          random_subset("core", random_groups);
+          pulse_trial(offset, $sformatf("at random from %s", random_groups));
+        end
+  endtask
+
   // sequence
   int unsigned seed = 1;
   string named_sets [$];
   access_t access;
   int shown;
+  int served;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -743,6 +997,54 @@ module reset_skew_tb;
     measure(access);
     named_sets = '{"u_apb.u_regs.core_rdata[4]"};
     sweep(access, 1'b1, word_of(CAPTURE, 37), named_sets, "regs table_port learner", core_edges, apb_edges);
+
+    // core reset during pulses
+    flag_write = table_write("coefficient write 0x4324", 16'h4324, 32'h3C5A_A5C3, '0);
+    waiting = '{"none", 1'b0, 16'h0, 32'h0, NONE, 0, '0, '0};
+    // element 37, step shift 8
+    learn_control = 32'h0000_0825;
+
+    case_name = "pulse_start";
+    pulse_name = "pulse";
+    fill_memories();
+    pulse_descriptor = descriptor(PULSE_LENGTH, 8'h40, 2'd1, 4'd5, 1'b0);
+    measure_pulse();
+    named_sets = '{"u_feeder.pipe_active[2]", "u_feeder.pipe_active[12]", "u_sequencer.desc_fetch",
+                   "u_sequencer.want_ahead u_sequencer.want_first"};
+    pulse_sweep(-1, first_read[COEF0] + 1, named_sets, "feeder sequencer table_port");
+
+    // table writes waiting for the end of the pulse's reads
+    case_name = "steering_wait";
+    pulse_name = "pulse, steering write 0x3554 waiting";
+    fill_memories();
+    waiting = table_write("steering write 0x3554", 16'h3554, 32'h0000_9C3E, '0);
+    measure_pulse();
+    named_sets = '{"u_feeder.pipe_active[2]", "u_feeder.pipe_active[2] u_feeder.pipe_active[3]"};
+    served = first_write[STEER];
+    pulse_sweep(40, 41, named_sets, "feeder table_port regs");
+    pulse_sweep(served - 3, served + 1, named_sets, "feeder table_port regs");
+
+    case_name = "coefficient_wait";
+    pulse_name = "pulse, coefficient write 0x41A8 waiting";
+    fill_memories();
+    waiting = table_write("coefficient write 0x41A8", 16'h41A8, 32'h6D2B_79F5, '0);
+    measure_pulse();
+    named_sets = '{"u_feeder.pipe_active[12]", "u_feeder.pipe_active[11] u_feeder.pipe_active[12]"};
+    served = first_write[COEF1];
+    pulse_sweep(40, 41, named_sets, "feeder table_port regs");
+    pulse_sweep(served - 3, served + 1, named_sets, "feeder table_port regs");
+
+    case_name = "learned_pulse";
+    pulse_name = "learned pulse";
+    fill_memories();
+    waiting.macro = NONE;
+    pulse_descriptor = descriptor(PULSE_LENGTH, 8'h40, 2'd1, 4'd5, 1'b1);
+    measure_pulse();
+    named_sets = '{"u_learner.refdly_en u_learner.refdly_we", "u_learner.write_pending", "u_learner.capture_pending",
+                   "u_learner.update_request"};
+    served = last_write[learn_table()];
+    pulse_sweep(capture_from - 1, capture_from + 14, named_sets, "learner feeder");
+    pulse_sweep(served - 4, served + 2, named_sets, "learner feeder");
 
     // summary
     foreach (case_trials[name])
