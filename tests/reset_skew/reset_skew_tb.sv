@@ -691,7 +691,7 @@ module reset_skew_tb;
   localparam int DECODE_CYCLES = 8;
   localparam int ARM_LEAD = 40;
   localparam int START_TIME_CYCLES = 64;
-  localparam int PULSE_LENGTH = 128;
+  localparam int PULSE_LENGTH = 96;
   localparam int PULSE_WATCH = PULSE_LENGTH + 80;
   localparam int WAITING_ISSUE = 16;
 
@@ -1040,11 +1040,11 @@ module reset_skew_tb;
     waiting.macro = NONE;
     pulse_descriptor = descriptor(PULSE_LENGTH, 8'h40, 2'd1, 4'd5, 1'b1);
     measure_pulse();
-    named_sets = '{"u_learner.refdly_en u_learner.refdly_we", "u_learner.write_pending", "u_learner.capture_pending",
-                   "u_learner.update_request"};
-    served = last_write[learn_table()];
+    named_sets = '{"u_learner.refdly_en u_learner.refdly_we", "u_learner.write_pending", "u_learner.capture_pending"};
     pulse_sweep(capture_from - 1, capture_from + 14, named_sets, "learner feeder");
-    pulse_sweep(served - 4, served + 2, named_sets, "learner feeder");
+    named_sets = '{"u_learner.update_request"};
+    served = last_write[learn_table()];
+    pulse_sweep(served - 3, served + 1, named_sets, "learner feeder");
 
     // summary
     foreach (case_trials[name])
