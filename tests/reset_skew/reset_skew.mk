@@ -24,7 +24,7 @@ timeout $(RESET_SKEW_TIMEOUT_S) $(call simulate,reset_skew_tb,FUNCTIONAL,$(2),$(
     $(RESET_SKEW_BENCH) $(1) $(RESET_SKEW_TILE)) +period_ns=$(CORE_PERIOD_NS) +seed=$(RESET_SKEW_SEED) \
     > $(2)/reset_skew.log 2>&1 || status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
-grep -h '^FAIL\|^case ' $(2)/reset_skew.log | head -80; \
+grep -h '^FAIL' $(2)/reset_skew.log | head -80; grep -h '^case ' $(2)/reset_skew.log; \
 verdict=$$(grep -h '^RESET_SKEW \(PASS\|FAIL\)' $(2)/reset_skew.log | tail -1); \
 if [ $$status -eq 124 ]; then echo "RESET_SKEW FAIL: time-out after $(RESET_SKEW_TIMEOUT_S) s"; exit 1; fi; \
 if [ -z "$$verdict" ]; then tail -20 $(2)/reset_skew.log; echo "RESET_SKEW FAIL: no verdict (exit status $$status, $$seconds s)"; exit 1; fi; \
