@@ -2,19 +2,19 @@ name,figure,value
 arauca_wfg,bench_samples_per_cycle,4
 arauca_wfg,bench_start_latency_cycles,20
 arauca_wfg,bench_sync_passthrough_cycles,2
-arauca_wfg,cell_area_um2,422824
+arauca_wfg,cell_area_um2,427476
 arauca_wfg,core_area_um2,2.96661e+06
 arauca_wfg,die_area_um2,3.02489e+06
-arauca_wfg,excepted_endpoints,7274
+arauca_wfg,excepted_endpoints,6544
 arauca_wfg,exceptions,11
-arauca_wfg,hold_slack_ns,0.027389
+arauca_wfg,hold_slack_ns,0.029761
 arauca_wfg,max_delays_ns,46.6667
 arauca_wfg,period_ns,6.6667
-arauca_wfg,power_mw,79.0667
-arauca_wfg,setup_slack_ns,0.385688
-arauca_wfg,synth_cells,17278
-arauca_wfg,timed_endpoints,28625
-arauca_wfg,wire_length_um,2.48364e+06
+arauca_wfg,power_mw,79.414
+arauca_wfg,setup_slack_ns,0.353981
+arauca_wfg,synth_cells,17542
+arauca_wfg,timed_endpoints,27935
+arauca_wfg,wire_length_um,2.52571e+06
 wfg_tile,bench_cycles,7400
 wfg_tile,cell_area_um2,182452
 wfg_tile,core_area_um2,313644
