@@ -202,15 +202,16 @@ at 54% (feeder band) and 65% (control band) of their rows after the tree, and th
 260 NCO registers into the feeder band. A placement region in the control band's west part keeps them
 where release 2.2 had most of them, and leaves the route after the tree one gcell edge one track over
 its reserve, at the north mouth of the south row's west gap (run arauca_wfg-13, which lists the other
-attempts).
+attempts). Release 3.2's placement leaves two such edges in the same column (run arauca_wfg-15).
 
 Scan
 ----
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement. Each
 tile has two chains (556 and 557 flops). At the top, chains 0 to 7 each carry one tile chain and an eighth
-of the top's ``clk_core`` flops, and chain 8 carries the 94 ``clk_apb`` flops, so the longest chain has 956
-flops. No chain ends on the first stage of a synchronizer.
+of the top's ``clk_core`` flops, and chain 8 carries the 94 ``clk_apb`` flops, so the longest chain has 997
+flops. No chain ends on the first stage of a synchronizer, nor on a flop without reset, whose scan output
+would stay unknown after reset.
 
 The tester runs the whole scan test at 25 MHz. It holds ``scan_en`` high for the shift cycles and drives it
 low for each capture cycle, and it changes ``scan_en``, like every other input, within the shift mode's
@@ -396,8 +397,8 @@ chip       TopMetal2 over the instance, which the block leaves empty
 The top routes Metal5 over the tiles north of about 430 um from their bottom edge, where the control
 band's nets cross them, and in the last 8 um of ``u_tile3``'s east edge. The tile therefore fills
 Metal5 only below 420 um and 10 um inside its other edges. The abstract's new Metal5 obstruction changed
-the global router's capacity over the tiles, so the top was placed and routed again with it (run
-arauca_wfg-14). Its RTL, netlist and settings are those of release 3.0.
+the global router's capacity over the tiles, so the top was placed and routed again with it at release
+3.1 (run arauca_wfg-14).
 
 Spacings, widths and pattern sizes come from the kit's tables of fill rules, and the smallest metal
 piece (1.0 um) and space between pieces (0.42 um) from its full deck, which checks them.
