@@ -527,8 +527,8 @@ synchronizer. With ``scan_mode`` high the synchronizers are bypassed and the por
 =============  ===============================================================================
 reset          effect when asserted alone
 =============  ===============================================================================
-rst_core_n     Every core register returns to its reset value, including all APB registers, the
-               NCOs and the learner. The sequence stops and every tile's pipeline is cleared, so
+rst_core_n     The core returns to its reset state: every APB register takes its reset value, and
+               the NCOs and the learner are cleared. The sequence stops and every tile's pipeline is cleared, so
                ``smpN_*`` are zero and invalid within one cycle. They stay zero, ``smpN_tag``
                included, until the first valid sample after the reset leaves the tile. Table
                contents are kept, except those of a memory test in progress, which ends and leaves its
