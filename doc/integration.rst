@@ -3,17 +3,11 @@ Integration notes
 
 These notes are for the chip team that places four arauca-wfg instances on the exciter die. The ports,
 registers and behaviour are in :doc:`interface` and :doc:`specification`, and the floorplan and clocking
-in :doc:`plan`. Figures come from run arauca_wfg-12 (the layout of release 2.2 and its sign-off,
-recorded in ``runs/``), and the tile's own from run wfg_tile-13, unless another run is named. Release
-2.2 is the 150 MHz grade. Its RTL, function and ports are those of release 2.1, and both levels were
-closed and signed off with ``clk_core`` at 6.6667 ns instead of 7.2727 ns (see Clocks). The tile is
-2.4 um wider (576.00 x 574.56 um). The instance keeps its outline and the pins of its north, east and
-west edges, and the sample streams on the south edge move with their tiles by up to 4.8 um. Sign-off
-gives setup at slow +0.462 ns and hold at fast +0.050 ns, against +0.414 and +0.027 ns for release 2.1,
-and the instance draws 79.06 mW at 150 MHz, against 71.51 mW at 137.5 MHz (see Power). The check of two
-abutted instances passes with the new views. Release 3.1 adds density fill at both levels (see Fill),
-and its top was placed and routed again on the tile's new abstract (run arauca_wfg-14), so its figures
-below name that run.
+in :doc:`plan`. The instance handed off is release 3.2, signed off at the 150 MHz grade (see Clocks).
+Figures come from run arauca_wfg-15 (its layout and sign-off, recorded in ``runs/``), and the tile's own
+from run wfg_tile-13, unless another run is named. The outline, the pins and the tile are those of
+release 3.1. Sign-off gives setup at slow +0.354 ns and hold at fast +0.030 ns, and the instance draws
+79.41 mW at 150 MHz (see Power).
 
 Outline and pins
 ----------------
@@ -72,14 +66,15 @@ slacks one for one, so the skew that a pair tolerates is the allowance plus the 
 =======  ================  ===============  =============================
 corner   setup slack (ns)  hold slack (ns)  skew between neighbours, limit
 =======  ================  ===============  =============================
-slow     0.793             1.984            1.293 ns
-typical  2.932             0.897            1.397 ns
-fast     4.150             0.349            0.849 ns
+slow     0.430             2.376            0.930 ns
+typical  2.730             1.145            1.645 ns
+fast     4.031             0.498            0.998 ns
 =======  ================  ===============  =============================
 
-All 53 bits meet at every corner. The worst setup path is ``sync_out_time[2]`` to ``sync_in_time[2]`` and
-the worst hold path ``sync_out_time[37]`` to ``sync_in_time[37]``, at every corner. The margin left at the
-0.5 ns allowance is 0.349 ns, in hold at the fast corner. At a longer period the setup slacks only grow.
+All 53 bits meet at every corner. The worst setup path is ``sync_out_time[43]`` to ``sync_in_time[43]``
+at every corner, and the worst hold path ``sync_out_cmd[3]`` to ``sync_in_cmd[3]`` at slow and typical
+and ``sync_out_time[36]`` to ``sync_in_time[36]`` at fast. The margin left at the 0.5 ns allowance is
+0.430 ns, in setup at the slow corner. At a longer period the setup slacks only grow.
 ``make broken-abutment`` moves ``sync_in_time[5]`` of the eastern instance up by one Metal3 track, and
 then times the pair 50 ps beyond the fast corner's skew limit. The check fails on both.
 
@@ -87,7 +82,7 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_apb`` (50 MHz, asynchronous to ``clk_core``) enter on the north edge. The
-specification's core clock is 137.5 MHz, and release 2.2 is signed off for ``clk_core`` from 137.5 MHz to
+specification's core clock is 137.5 MHz, and the instance is signed off for ``clk_core`` from 137.5 MHz to
 150 MHz, so the chip may run any period from 7.2727 ns down to 6.6667 ns. Sign-off times the 6.6667 ns
 period, which covers the longer ones, because hold does not depend on the period and every setup check and
 the crossing bound only gain from a longer one.
@@ -100,12 +95,12 @@ slew:
 ==========  =========  ==========  =========
 clock       slow       typical     fast
 ==========  =========  ==========  =========
-clk_core    1.530 ns   0.948 ns    0.618 ns
+clk_core    1.579 ns   0.975 ns    0.634 ns
 ==========  =========  ==========  =========
 
-Inside the instance, flat through the tiles at the slow corner, the 7,775 ``clk_core`` registers (the
-100 spare flops among them) see 1.564 to 1.960 ns, a skew of 0.395 ns, against the specification's
-4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.174 to 1.319 ns. ``clk_apb`` reaches its 94
+Inside the instance, flat through the tiles at the slow corner, the 8,067 ``clk_core`` registers (the
+100 spare flops among them) see 1.630 to 2.056 ns, a skew of 0.426 ns, against the specification's
+4.6 ns and 0.7 ns. The seven SRAMs' clock pins see 1.217 to 1.701 ns. ``clk_apb`` reaches its 94
 registers through a tree of its own and crosses into ``clk_core`` only through synchronizers, so it needs
 no balancing against ``clk_core``.
 
@@ -154,20 +149,19 @@ release 2.2 (55 for VDD and 66 for VSS, the same at every position). ``make powe
 lists from the top's routed DEF into files that the sign-off configurations include.
 
 =====  ====================================  ====================================
-level  worst static drop, slow, release 3.1  release 1.0, typical, run signoff-02
+level  worst static drop, slow, release 3.2  release 1.0, typical, run signoff-02
 =====  ====================================  ====================================
-top    0.117% (1.26 mV)                      0.091% (1.09 mV)
+top    0.092% (0.99 mV)                      0.091% (1.09 mV)
 tile   0.094% (1.02 mV)                      0.091% (1.10 mV)
 =====  ====================================  ====================================
 
 The drop in the chip's own TopMetal2 grid and pads is not included, and dynamic drop was not analysed.
-At 150 MHz the instance draws 79.07 mW at the functional workload at the slow corner (the top's own
-12.88 mW and four tiles at 16.55 mW each, run arauca_wfg-14), from one supply of 1.08 V there and 1.2 V
-nominal. With every fill piece tied to VSS the same workload takes 79.20 mW (run fill-01). Dynamic
-power scales with the clock, and release 2.2 was analysed at 150 MHz only. At 137.5 MHz release 2.1's
-71.51 mW (run arauca_wfg-11) is the figure measured there. Per sample release 2.2 takes 131.8 pJ against
-release 2.1's 130.0 pJ, and its power at 137.5 MHz was not analysed. Release 1.0 drew 89.0 mW at the
-typical corner.
+At 150 MHz the instance draws 79.41 mW at the functional workload at the slow corner (the top's own
+13.21 mW and four tiles at 16.55 mW each), from one supply of 1.08 V there and 1.2 V nominal. With
+every fill piece tied to VSS the same workload takes 79.54 mW. Dynamic power
+scales with the clock. Release 3.2 was analysed at 150 MHz only, where it takes 132.4 pJ a sample, and
+at 137.5 MHz release 2.1's 71.51 mW (run arauca_wfg-11) is the figure measured. Release 1.0 drew 89.0 mW
+at the typical corner.
 
 Scan
 ----
@@ -179,9 +173,9 @@ registers, and chain 8 holds the 94 ``clk_apb`` registers:
 =============  =============
 chain          scan flops
 =============  =============
-0              958
-2, 4, 6        959
-1, 3, 5, 7     960
+0, 4, 6        995
+1, 2, 3        996
+5, 7           997
 8              94
 =============  =============
 
@@ -191,13 +185,13 @@ Shift runs at 25 MHz (40 ns) on both clocks. Chain 8 is clocked by ``clk_apb`` a
 chain's output valid after as many cycles as it has flops. The scan outputs change on the rising edge and
 may be sampled at the end of the cycle. The tester changes ``scan_en``, like every other input, within
 10 ns of a clock edge, and it reaches every scan flop, tile and clock gate before the next edge, a capture
-edge too (22.28 ns to spare in release 2.2, on the path to the tiles' ``scan_en`` pins). Sign-off times
+edge too (22.19 ns to spare). Sign-off times
 this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
 pattern through every chain of the routed netlist (run signoff-07: 0 bits wrong in every chain). Every
 flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a mode
 of the hand-off, but the constraints' own capture mode (``scan_mode`` high, ``scan_en`` low, ``clk_apb``
-at its own period) times it flat with ``make check-capture``: at the grade setup at slow is +0.386 ns and
-hold at fast +0.027 ns, and the fastest capture clock is 6.281 ns (159.2 MHz) at slow (run arauca_wfg-14).
+at its own period) times it flat with ``make check-capture``: at the grade setup at slow is +0.354 ns and
+hold at fast +0.030 ns, and the fastest capture clock is 6.313 ns (158.4 MHz) at slow.
 The resets and the strap are bounded by the shift period there, so the tester must keep both resets high
 through a capture burst and change them only in shift cycles.
 
@@ -222,19 +216,19 @@ Fill
 ----
 
 The instance carries its own density fill on every layer that it draws, and the kit's density rules pass
-on it but for TopMetal2 (run fill-01). Every free site in its rows holds a filler cell (``sg13g2_fill_1``
-to ``sg13g2_fill_8``, no decap cells, which break the kit's Metal1 spacing rule beside the instance's
-wires). Above that, the tiles fill Activ, GatPoly and Metal1 to Metal4 inside their outlines and Metal5
+on it but for TopMetal2 (runs fill-01 for the tile and arauca_wfg-15). Every free site in its rows holds
+a filler cell (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, which break the kit's Metal1
+spacing rule beside the instance's wires). Above that, the tiles fill Activ, GatPoly and Metal1 to Metal4 inside their outlines and Metal5
 between their straps in their lower 420 um, and the top fills Activ, GatPoly and Metal1 to Metal5 outside
 the tiles and SRAMs and TopMetal1 over the whole die. All fill is on the kit's filler datatype (22) and
 floats.
 
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
-level      Activ   GatPoly Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
-tile       35.8    21.9    47.6    38.1    38.4    49.8    43.2    0          0
-instance   35.9    19.8    50.7    43.7    43.2    48.9    43.6    43.5       0
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========
+=========  ======  =======  ======  ======  ======  ======  ======  =========  =========
+level      Activ   GatPoly  Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
+=========  ======  =======  ======  ======  ======  ======  ======  =========  =========
+tile       35.81   21.91    47.59   38.06   38.38   49.78   43.15   0          0
+instance   35.95   19.79    50.69   43.43   43.22   48.75   43.56   43.20      0
+=========  ======  =======  ======  ======  ======  ======  ======  =========  =========
 
 The figures are global densities in percent of the die, and the 800 x 800 um windows of the kit's rules
 lie between 25% and 75% (65% for Activ) everywhere on the instance. The chip must add:
@@ -251,17 +245,17 @@ instance abutted to it, need no keep-out of their own. Two instances side by sid
 across their shared edge (``make check-fill-abutment``).
 
 Sign-off's extraction does not see the fill. Its timing was therefore bounded with every fill piece tied
-to VSS, which couples each wire to the fill in full. That bound costs 0.14 ns in the tile and 0.20 ns at the top of setup at slow and
-leaves the margins below (run fill-01):
+to VSS, which couples each wire to the fill in full. That bound costs 0.14 ns in the tile and 0.06 ns at
+the top of setup at slow and leaves the margins below (run arauca_wfg-15):
 
 ===========================================  ==================  =============================
 figure                                       as extracted        with the fill tied to VSS
 ===========================================  ==================  =============================
-setup at slow: tile, instance flat           +0.571, +0.386 ns   +0.433, +0.184 ns
-hold at fast: tile, instance flat            +0.056, +0.027 ns   +0.050, +0.030 ns
-clock insertion and skew, flat               1.563 to 1.839 ns,  1.605 to 1.909 ns, 0.304 ns
-                                             0.276 ns
-power at the workload, slow                  79.07 mW            79.20 mW
+setup at slow: tile, instance flat           +0.571, +0.354 ns   +0.433, +0.295 ns
+hold at fast: tile, instance flat            +0.056, +0.030 ns   +0.050, +0.035 ns
+clock insertion and skew, flat               1.630 to 2.056 ns,  1.671 to 2.165 ns, 0.495 ns
+                                             0.426 ns
+power at the workload, slow                  79.41 mW            79.54 mW
 ===========================================  ==================  =============================
 
 Constraints assumed at the ports
@@ -344,12 +338,11 @@ Memory test). A production test, or software in the field, runs it over APB with
 
 While the test runs, table accesses end with ``apb_slverr``, an ARM is refused with the event
 ARM_REFUSED, and the loopback input is ignored. Every selected SRAM is accessed in every cycle, so the
-top's own power rises from 12.9 mW at the workload to 43.4 mW at the slow corner at 150 MHz, most of it
+top's own power rises from 13.2 mW at the workload to 43.9 mW at the slow corner at 150 MHz, most of it
 in the SRAMs (28.8 mW at release 3.0, run arauca_wfg-13), with the bench's activity in the test of all
-seven SRAMs. The tiles stand
-idle meanwhile, at 1.07 mW each at slow (their clocks run and their registers hold), so the instance
-draws 47.7 mW during a test, and the static drop stays at 0.119% at slow, from the feed points of section
-Power (runs capture-01 and arauca_wfg-14). The tiles' figure comes from a reset window of their own bench,
+seven SRAMs. The tiles stand idle meanwhile, at 1.07 mW each at slow (their clocks run and their
+registers hold, run capture-01), so the instance draws 48.2 mW during a test, and the static drop stays
+at 0.117% at slow, from the feed points of section Power. The tiles' figure comes from a reset window of their own bench,
 whose inputs still switch, and the test's reads also reach the tiles' steering and coefficient inputs,
 so a tile in a test lies between 1.07 and 3.26 mW. A core reset ends the test and leaves the selected tables
 undefined. The test covers the arrays (stuck-at, transition, address-decoder and coupling faults), each
@@ -399,7 +392,7 @@ match its own GDS layer for layer. Each Liberty view must have the abstract's pi
 insertion delay on each clock and an arc on every port that some mode times (the inputs ``apb_addr[1:0]``
 and ``apb_enable``, which the netlist reads nowhere, aside). Each SDC must be read back by ``sta`` on the
 hand-off netlist, Liberty and parasitics without a warning, and give the sign-off run's slack there
-(functional mode, run arauca_wfg-12: 0.462 ns of setup at slow and 0.050 ns of hold at fast).
+(functional mode: 0.354 ns of setup at slow and 0.030 ns of hold at fast).
 ``make broken-handoff`` plants one fault of each kind in copies of the views, and the check names them all.
 The GDS merge repeats the shapes of cells that several source files draw (the kit's cells, which the
 tile's GDS holds as well, and subcells that the three SRAM files share), which does not change the
