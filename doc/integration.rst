@@ -187,7 +187,7 @@ may be sampled at the end of the cycle. The tester changes ``scan_en``, like eve
 10 ns of a clock edge, and it reaches every scan flop, tile and clock gate before the next edge, a capture
 edge too (22.19 ns to spare). Sign-off times
 this in shift mode, with ``scan_en`` free. ``make scan-shift LEVEL=arauca_wfg SCAN_STAGE=final`` shifts a
-pattern through every chain of the routed netlist (run signoff-07: 0 bits wrong in every chain). Every
+pattern through every chain of the routed netlist (run signoff-11: 0 bits wrong in every chain). Every
 flop is on a chain but the spare flops, which hold no function. Capture at the core clock is not a mode
 of the hand-off, but the constraints' own capture mode (``scan_mode`` high, ``scan_en`` low, ``clk_apb``
 at its own period) times it flat with ``make check-capture``: at the grade setup at slow is +0.354 ns and

@@ -102,8 +102,14 @@ tracks. The detailed route has no violation. The pending row says so.
 Figures
 -------
 
-``signoff run signoff/arauca_wfg.toml`` on the filled GDS, ``make checks``, ``make reset-skew`` and the
-test power run:
+``signoff run signoff/arauca_wfg.toml`` on the filled GDS, ``make checks``, ``make reset-skew``, ``make
+density``, ``make fill-bound check-fill-bound`` and the test power run, on the dev build. The release run
+signoff-11 rebuilt the same netlists, DEFs and filled GDS byte for byte and passed every step.
+With every fill piece tied to VSS, the bound adds 15.17% to the tile's wire capacitance and 5.95% to
+the top's own, and the top's timing at slow keeps +0.295 ns flat (worst path an APB read of a
+coefficient into ``core_rdata[7]``), hold at fast +0.035 ns, insertion 1.671 to 2.165 ns and skew 0.495
+ns, at 79.54 mW. The top's density is Activ 35.95%, Metal1 to Metal5 50.69, 43.43, 43.22, 48.75 and
+43.56%, TopMetal1 43.20%, with only TM2.c open as listed.
 
 ===============================================  =============================  ===========================
 figure                                           release 3.1 (arauca_wfg-14)     arauca_wfg-15

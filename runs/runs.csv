@@ -70,3 +70,6 @@ fill-01,arauca_wfg,fill,0.184,0.000,0.030,1,0,24179,422824,-,fill-01.rst
 signoff-10,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-10.rst
 signoff-10,arauca_wfg,signoff,0.386,0.000,0.027,1,0,24179,422824,-,signoff-10.rst
 arauca_wfg-15,arauca_wfg,signoff,0.354,0.000,0.030,2,0,24678,427476,-,arauca_wfg-15-reset-crossings.rst
+arauca_wfg-15,arauca_wfg,fill,0.295,0.000,0.035,2,0,24678,427476,-,arauca_wfg-15-reset-crossings.rst
+signoff-11,wfg_tile,signoff,0.571,0.000,0.056,0,0,12513,182452,58.2,signoff-11.rst
+signoff-11,arauca_wfg,signoff,0.354,0.000,0.030,2,0,24678,427476,-,signoff-11.rst
