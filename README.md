@@ -30,7 +30,7 @@ enables and grants. The top was synthesized, placed and routed again from the ne
 arauca_wfg-15), and the tile is release 3.1's. Both levels are signed off on their filled GDS at the
 150 MHz grade (6.6667 ns), which covers the specification's 137.5 MHz. Density fill is as at release 3.1
 (plan, section Fill): the kit's density rules pass at both levels, but for the TopMetal rules that belong
-to the level above, which stand open in their own runs. Release 3.1 stays buildable at 111b607.
+to the level above, which stand open in their own runs.
 
 | target | limit | tile | instance |
 |---|---|---|---|
