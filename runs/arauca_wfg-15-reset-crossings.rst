@@ -135,5 +135,9 @@ mutants caught (all, control)                    86.7%, 95%                     
 ===============================================  =============================  ===========================
 
 The skew grew by 0.15 ns on the new placement and stays within the 0.7 ns limit; we did not trace
-where in the tree it grew. The views' insertion moved by 0.05 ns at slow. The flow against sign-off
-comparison of long nets (``scripts/parasitics_correlation.py``) was not run on this top.
+where in the tree it grew. The views' insertion moved by 0.05 ns at slow.
+
+``scripts/parasitics_correlation.py`` on this top: 202 of the 4,448 load pins of nets over 500 um have
+a wire delay more than 10% from sign-off's at slow (183 at fast, against 234 of 4,541 at release 3.0),
+and the flow's worst setup and hold lie within 0.001 and 0.003 ns of sign-off's (+0.355 against
++0.354 ns, +0.027 against +0.030 ns).

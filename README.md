@@ -103,9 +103,10 @@ Open:
   `signoff/pending`, and the integration notes say what the chip adds.
 - Timing with the fill rests on a bound with the fill grounded, since sign-off's extraction does not
   see fill. The tile's bound has 0.43 ns of setup at slow left and the top's 0.30 ns.
-- 234 of the 4,541 load pins on release 3.0's top nets over 500 um differ from sign-off's wire delay by
-  more than 10%, since the two extractions build different RC networks for long wires. The comparison was
-  not run again on release 3.1's or 3.2's top. Listed in `signoff/pending`.
+- 202 of the 4,448 load pins on release 3.2's top nets over 500 um differ from sign-off's wire delay by
+  more than 10% at slow, since the two extractions build different RC networks for long wires. The
+  flow's worst setup and hold lie within 0.001 and 0.003 ns of sign-off's (run arauca_wfg-15). Listed in
+  `signoff/pending`.
 - Three mutants of the top's draw survive with proofs from earlier releases, and the fourth, `u_mbist`'s
   broadcast address bit, has its own proof (`make mutant-proofs`, tb/README.rst). The sign-off command
   still counts it as a survivor (26 of 30). The proofs start the registers without reset of both copies
